@@ -1,0 +1,203 @@
+module rate_clock_mux (
+  input  logic clk_hr,
+  input  logic clk_lr,
+  input  logic rate_low,
+  input  logic clk_rst_n,
+  input  logic test_mode,
+  input  logic scan_clk,
+  output logic clk_acq,
+  output logic stop_warning
+);
+
+  localparam int RESET_HOLD = 5;
+
+  logic hr_reset_n;
+  logic hr_reset;
+  logic hr_reset_held;
+  logic hr_request_synced;
+  logic hr_allowed;
+  logic enable_hr;
+  logic warning_hr;
+  logic hr_acknowledge;
+
+  logic lr_reset_n;
+  logic lr_reset;
+  logic [RESET_HOLD-1:0] lr_reset_history;
+  logic lr_blocked;
+  logic rate_low_synced;
+  logic hr_acknowledge_synced;
+  logic target_low;
+  logic taking;
+  logic select_low;
+  logic lr_wanted;
+  logic hr_wanted;
+  logic enable_lr;
+  logic warning_lr;
+  logic hr_request;
+
+  logic latched_hr;
+  logic latched_lr;
+  logic gate_hr_n;
+  logic gate_lr_n;
+  logic rate_clock;
+  logic rate_path_n;
+  logic scan_path_n;
+
+  // high-rate side
+  synchronizer u_sync_reset_hr (
+    .clk(clk_hr),
+    .data_in(clk_rst_n),
+    .data_out(hr_reset_n)
+  );
+
+  synchronizer u_sync_request_hr (
+    .clk(clk_hr),
+    .data_in(hr_request),
+    .data_out(hr_request_synced)
+  );
+
+  assign hr_reset = ~hr_reset_n;
+  assign hr_allowed = hr_request_synced & ~hr_reset;
+
+  // a reset seen on two edges clears this side. In operation the warning has
+  // closed it by then, and the clear only brings a power-up state out of X.
+  always_ff @(posedge clk_hr) begin
+    hr_reset_held <= hr_reset;
+
+    if (hr_reset & hr_reset_held) begin
+      enable_hr <= 1'b0;
+      warning_hr <= 1'b0;
+    end else if (warning_hr) begin
+      enable_hr <= 1'b0;
+      warning_hr <= 1'b0;
+    end else if (enable_hr & ~hr_allowed) begin
+      warning_hr <= 1'b1;
+    end else if (~enable_hr & hr_allowed) begin
+      enable_hr <= 1'b1;
+    end
+  end
+
+  // the acknowledge rises no later than the gate opens and stays high until
+  // the request is gone and the gate has been closed for a full cycle
+  always_ff @(posedge clk_hr) begin
+    hr_acknowledge <= hr_request_synced | enable_hr;
+  end
+
+  // low-rate side and switch control
+  synchronizer u_sync_reset_lr (
+    .clk(clk_lr),
+    .data_in(clk_rst_n),
+    .data_out(lr_reset_n)
+  );
+
+  synchronizer u_sync_rate_lr (
+    .clk(clk_lr),
+    .data_in(rate_low),
+    .data_out(rate_low_synced)
+  );
+
+  synchronizer u_sync_acknowledge_lr (
+    .clk(clk_lr),
+    .data_in(hr_acknowledge),
+    .data_out(hr_acknowledge_synced)
+  );
+
+  assign lr_reset = ~lr_reset_n;
+
+  // a settled reset withdraws the request without waiting for its
+  // acknowledge, and the high-rate side may still open on the stale request
+  // within three of its cycles. Nothing here acts for RESET_HOLD edges after
+  // the reset, so that any such acknowledge (three more low-rate cycles) has
+  // arrived before this side opens or asks again.
+  assign lr_blocked = lr_reset | (|lr_reset_history);
+
+  // a new rate is taken only in reset or once the last switch has finished
+  assign taking = lr_blocked
+                | (target_low & enable_lr & ~warning_lr)
+                | (~target_low & hr_request & hr_acknowledge_synced);
+  assign select_low = taking ? rate_low_synced : target_low;
+  assign lr_wanted = select_low & ~lr_blocked;
+  assign hr_wanted = ~select_low & ~lr_blocked;
+
+  always_ff @(posedge clk_lr) begin
+    lr_reset_history <= {lr_reset_history[RESET_HOLD-2:0], lr_reset};
+    target_low <= select_low;
+
+    if (lr_reset & lr_reset_history[0]) begin
+      enable_lr <= 1'b0;
+      warning_lr <= 1'b0;
+    end else if (warning_lr) begin
+      enable_lr <= 1'b0;
+      warning_lr <= 1'b0;
+    end else if (enable_lr & ~lr_wanted) begin
+      warning_lr <= 1'b1;
+    end else if (~enable_lr & lr_wanted & ~hr_request & ~hr_acknowledge_synced) begin
+      enable_lr <= 1'b1;
+    end
+  end
+
+  // the request rises one edge after this gate closed, when its latch has
+  // already passed the low enable
+  always_ff @(posedge clk_lr) begin
+    if (lr_reset & lr_reset_history[0]) begin
+      hr_request <= 1'b0;
+    end else if (hr_request & hr_acknowledge_synced & ~hr_wanted) begin
+      hr_request <= 1'b0;
+    end else if (~hr_request & ~hr_acknowledge_synced & hr_wanted & ~enable_lr) begin
+      hr_request <= 1'b1;
+    end
+  end
+
+  assign stop_warning = warning_hr | warning_lr;
+
+  // clock gates
+  clock_latch u_latch_hr (
+    .d(enable_hr),
+    .gate_n(clk_hr),
+    .q(latched_hr)
+  );
+
+  clock_latch u_latch_lr (
+    .d(enable_lr),
+    .gate_n(clk_lr),
+    .q(latched_lr)
+  );
+
+  clock_nand2 u_gate_hr (
+    .a(clk_hr),
+    .b(latched_hr),
+    .y(gate_hr_n)
+  );
+
+  clock_nand2 u_gate_lr (
+    .a(clk_lr),
+    .b(latched_lr),
+    .y(gate_lr_n)
+  );
+
+  clock_nand2 u_merge (
+    .a(gate_hr_n),
+    .b(gate_lr_n),
+    .y(rate_clock)
+  );
+
+  // scan clock mux
+  clock_nand2 u_scan_rate (
+    .a(rate_clock),
+    .b(~test_mode),
+    .y(rate_path_n)
+  );
+
+  clock_nand2 u_scan_test (
+    .a(scan_clk),
+    .b(test_mode),
+    .y(scan_path_n)
+  );
+
+  clock_nand2 u_scan_merge (
+    .a(rate_path_n),
+    .b(scan_path_n),
+    .y(clk_acq)
+  );
+
+endmodule
