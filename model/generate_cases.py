@@ -1,0 +1,373 @@
+import argparse
+import os
+import sys
+from dataclasses import dataclass
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from shaula_params import *
+from shaula_model import Timing, run
+from channel import Stream, polarization_matrix
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+
+RATE_STEP = 32768
+RATE_BASE = -5 * RATE_STEP
+FRAME = 4096
+LEAD_IN = 314
+AMPLITUDE = 40.0
+
+TIMING_VARIANTS = [
+    Timing(),
+    Timing(config_delay=3),
+    Timing(detector_lag=1),
+    Timing(detector_lag=13),
+    Timing(confirm_keeps_candidate=True),
+    Timing(busy_inclusive=False),
+]
+
+
+def rate_of(hypothesis, base=RATE_BASE, step=RATE_STEP):
+    return base + hypothesis * step
+
+
+def setup(detect_threshold, fade_threshold=50000, min_kept=6, miss_limit=3, window=8, frame_length=FRAME,
+          base=RATE_BASE, step=RATE_STEP):
+    return [
+        (ADDR_FRAME_LENGTH, frame_length),
+        (ADDR_WINDOW, window),
+        (ADDR_MISS_LIMIT, miss_limit),
+        (ADDR_DETECT_THRESHOLD, detect_threshold),
+        (ADDR_FADE_THRESHOLD, fade_threshold),
+        (ADDR_MIN_KEPT, min_kept),
+        (ADDR_RATE_BASE, base & 0xFFFFFF),
+        (ADDR_RATE_STEP, step & 0xFFFFFF),
+    ]
+
+
+@dataclass
+class Expected:
+    slot: int
+    locked: int
+    detected: int
+    hypothesis: int = None
+
+
+@dataclass
+class Case:
+    name: str
+    summary: str
+    stimulus: list
+    expected: list
+
+
+# cases
+
+def workload():
+    winner = 7
+    stream = Stream(seed=11, amplitude=AMPLITUDE, noise=1.0, frequency=0.003, rate=rate_of(winner),
+                    rotation=0.3, rotation_speed=2e-5, retardance=0.4)
+    stream.config(setup(detect_threshold=6000))
+    stream.payload(LEAD_IN)
+    expected = []
+    for frame in range(4):
+        peak = stream.preamble()
+        stream.payload(FRAME - PREAMBLE_LEN)
+        expected.append(Expected(peak + 1, int(frame > 0), 1, winner))
+    summary = ("Configuration packet, then four back-to-back frames of continuous samples with a frequency offset "
+               f"of 0.003 turn per sample, Doppler rate {rate_of(winner)} (hypothesis {winner}), slow polarization "
+               "rotation and light noise.")
+    return Case("workload", summary, stream.render(), expected)
+
+
+def single_frame(name, seed, true_hypothesis, winner, summary):
+    stream = Stream(seed=seed, amplitude=AMPLITUDE, noise=1.0, frequency=-0.002, rate=rate_of(true_hypothesis),
+                    rotation=0.9, rotation_speed=1e-5, retardance=-0.7)
+    stream.config(setup(detect_threshold=6000))
+    stream.payload(LEAD_IN)
+    peak = stream.preamble()
+    stream.payload(512)
+    return Case(name, summary, stream.render(), [Expected(peak + 1, 0, 1, winner)])
+
+
+def doppler_first():
+    return single_frame("doppler_first", 21, 1, 1,
+                        f"One frame at Doppler rate {rate_of(1)}, so hypothesis 1 wins in the first pass.")
+
+
+def doppler_last():
+    return single_frame("doppler_last", 22, 11, 11,
+                        f"One frame at Doppler rate {rate_of(11)}, so hypothesis 11 wins in the last pass.")
+
+
+def rate_outside():
+    return single_frame("rate_outside", 23, 12, 11,
+                        f"One frame at Doppler rate {rate_of(12)}, one step beyond the sweep, so the edge "
+                        "hypothesis 11 wins and idle lanes never take part.")
+
+
+# a faded first or last repetition leaves a neighbour 32 samples away with one more kept repetition and a
+# metric of 7P + e, so the threshold is set between (7P + e) / 8 and the per-repetition energy P (about 12,400)
+FADES_DETECT_THRESHOLD = 11800
+
+
+def fades():
+    winner = 7
+    stream = Stream(seed=31, amplitude=AMPLITUDE, noise=1.0, frequency=0.002, rate=rate_of(winner),
+                    rotation=0.5, rotation_speed=0.0, retardance=0.2)
+    stream.config(setup(detect_threshold=FADES_DETECT_THRESHOLD, min_kept=4))
+    stream.payload(LEAD_IN)
+    peaks = []
+    for faded in [(7,), (0,), (1, 2, 3, 4), (0, 1, 2, 3, 4)]:
+        peaks.append(stream.preamble(faded=faded))
+        stream.payload(FRAME - PREAMBLE_LEN if len(peaks) < 4 else 300)
+    expected = [Expected(peaks[0] + 1, 0, 1, winner), Expected(peaks[1] + 1, 1, 1, winner),
+                Expected(peaks[2] + 1, 1, 1, winner), Expected(peaks[3] + 1, 1, 0)]
+    summary = ("Four frames at Doppler rate "
+               f"{rate_of(winner)} (hypothesis {winner}) with minimum kept count 4: the last repetition faded, the "
+               "first repetition faded, repetitions 1 to 4 faded, and repetitions 0 to 4 faded (three kept, so the "
+               "frame is coasted).")
+    return Case("fades", summary, stream.render(), expected)
+
+
+def noise():
+    stream = Stream(seed=41, amplitude=AMPLITUDE, noise=1.0, frequency=0.003, rate=0,
+                    rotation=0.2, rotation_speed=3e-5, retardance=0.5)
+    stream.config(setup(detect_threshold=6000))
+    stream.payload(4000)
+    stream.silence(2000, sigma=12.0)
+    stream.payload(3200, sigma=6.0)
+    summary = ("Payload with light noise, strong noise alone, then payload with heavier noise, 9,200 samples "
+               "without a preamble and the workload thresholds.")
+    return Case("noise", summary, stream.render(), [])
+
+
+def gaps():
+    stream = Stream(seed=51, amplitude=AMPLITUDE, noise=1.0, frequency=0.001, rate=0,
+                    rotation=0.4, rotation_speed=0.0, retardance=0.3)
+    stream.config(setup(detect_threshold=6000, base=0, step=0))
+    stream.alternate(2200)
+    stream.idle(2200, garbage=True)
+    stream.payload(400)
+    first = stream.preamble()
+    stream.payload(FRAME - PREAMBLE_LEN)
+    second = stream.preamble()
+    stream.idle(1)
+    stream.payload(400)
+    summary = ("Alternating valid and idle cycles for 2,200 cycles, a gap of 2,200 idle cycles, then two frames. "
+               "Idle cycles carry random tdata, tuser and tlast. The slot after the second preamble is idle, so "
+               "that tag is not shown while its estimate still leaves.")
+    return Case("gaps", summary, stream.render(), [Expected(first + 1, 0, 1, 0), Expected(second + 1, 1, 1, 0)])
+
+
+def config():
+    first_winner = 4
+    later_winner = 9
+    later_base = rate_of(first_winner) - later_winner * RATE_STEP
+    stream = Stream(seed=61, amplitude=AMPLITUDE, noise=1.0, frequency=0.0025, rate=rate_of(first_winner),
+                    rotation=0.6, rotation_speed=1e-5, retardance=0.1)
+    stream.config(setup(detect_threshold=6000, frame_length=5000))
+    stream.payload(LEAD_IN)
+    first = stream.preamble()
+
+    # rate fields change while the first search runs
+    stream.payload(400)
+    stream.config([(ADDR_RATE_BASE, later_base & 0xFFFFFF), (ADDR_RATE_STEP, RATE_STEP)])
+
+    # packet without a start bit is ignored
+    stream.payload(1100)
+    stream.config([(ADDR_FRAME_LENGTH, 6000), (ADDR_RATE_STEP, 0x1234)], start=False)
+
+    # interrupted packet, then frame length below range
+    stream.payload(500)
+    stream.config([(ADDR_RATE_BASE, 0x7FFFFF), (ADDR_WINDOW, 200)], last=False)
+    stream.config([(ADDR_FRAME_LENGTH, 100), (0x55, 0xABCDEF), (ADDR_MIN_KEPT, 6)])
+
+    stream.payload(first + 5000 - PREAMBLE_LEN + 1 - len(stream))
+    second = stream.preamble()
+    stream.payload(FRAME - PREAMBLE_LEN)
+    third = stream.preamble()
+    stream.payload(600)
+    summary = ("Frame length 5,000 at first. A packet during the first search moves rate_base, a packet without a "
+               "start bit is ignored, an open packet is discarded by a new start beat, and frame length 100 is "
+               "clamped to 4,096, so the third frame lands in the window.")
+    return Case("config", summary, stream.render(), [
+        Expected(first + 1, 0, 1, first_winner), Expected(second + 1, 1, 1, later_winner),
+        Expected(third + 1, 1, 1, later_winner)])
+
+
+def flywheel():
+    winner = 5
+    stream = Stream(seed=71, amplitude=AMPLITUDE, noise=1.0, frequency=0.0015, rate=rate_of(winner),
+                    rotation=0.1, rotation_speed=2e-5, retardance=0.6)
+    stream.config(setup(detect_threshold=6000, miss_limit=2))
+    stream.payload(LEAD_IN)
+    first = stream.preamble()
+
+    # lone burst ahead of the window, through another polarization state
+    stream.payload(FRAME - 1000 - PREAMBLE_LEN)
+    stream.preamble(gain=1.1, matrix=polarization_matrix(1.2, -0.9))
+    stream.payload(1000 - PREAMBLE_LEN)
+    second = stream.preamble()
+
+    # two dropouts reach the miss limit, and a burst during the busy time is dropped
+    stream.payload(2 * FRAME + 1000 - PREAMBLE_LEN)
+    stream.preamble(gain=0.9, matrix=polarization_matrix(-0.4, 0.3))
+    stream.payload(FRAME - 1000 - PREAMBLE_LEN)
+    fifth = stream.preamble()
+    stream.payload(600)
+    summary = ("Lock on the first frame, a lone preamble burst 1,000 samples ahead of the second frame, two "
+               "frames without a preamble (coasted, reaching miss limit 2), a burst while the last coasted tag "
+               "is still in the delay line, then acquisition again on the fifth frame.")
+    return Case("flywheel", summary, stream.render(), [
+        Expected(first + 1, 0, 1, winner), Expected(second + 1, 1, 1, winner),
+        Expected(second + FRAME + 1, 1, 0), Expected(second + 2 * FRAME + 1, 1, 0),
+        Expected(fifth + 1, 0, 1, winner)])
+
+
+CASES = [workload, doppler_first, doppler_last, rate_outside, fades, noise, gaps, config, flywheel]
+
+
+# checks
+
+def visible_tags(case, outcome):
+    valid = [tvalid and not tuser for tvalid, tuser, _, _ in case.stimulus]
+    return [tag for tag in outcome.tags if tag.slot < len(valid) and (tag.detected or valid[tag.slot])]
+
+
+def outputs(outcome):
+    return outcome.samples, outcome.estimates
+
+
+def check_case(case):
+    cache = {}
+    reference = run(case.stimulus, lanes=4, cache=cache)
+    horizon = len(case.stimulus)
+    shown = visible_tags(case, reference)
+    problems = []
+    if len(shown) != len(case.expected):
+        problems.append(f"{len(shown)} tags, expected {len(case.expected)}")
+    for tag, expected in zip(shown, case.expected):
+        got = (tag.slot, tag.locked, tag.detected, tag.result.hypothesis if tag.result else None)
+        want = (expected.slot, expected.locked, expected.detected, expected.hypothesis)
+        if got != want:
+            problems.append(f"tag {tag.count}: got {got}, expected {want}")
+    if reference.estimates and reference.estimates[-1][0] >= horizon:
+        problems.append("an estimate beat leaves after the stimulus ends")
+    if reference.samples and reference.samples[-1][0] >= horizon:
+        problems.append("a sample beat leaves after the stimulus ends")
+
+    for lanes in (3, 5, 6):
+        if outputs(run(case.stimulus, lanes=lanes, cache=cache)) != outputs(reference):
+            problems.append(f"LANES = {lanes} differs")
+    for timing in TIMING_VARIANTS[1:]:
+        if outputs(run(case.stimulus, timing=timing, cache=cache)) != outputs(reference):
+            problems.append(f"outputs depend on {timing}")
+    if problems:
+        raise RuntimeError(f"{case.name}: " + "; ".join(problems))
+    return reference
+
+
+# files
+
+def case_files(case, outcome):
+    stimulus = [f"{tvalid << 34 | tuser << 33 | tlast << 32 | tdata:09x}" for tvalid, tuser, tlast, tdata in case.stimulus]
+    samples = [f"{tuser:06x}{tdata:08x}" for _, tuser, tdata in outcome.samples]
+    estimates = [f"{data:016x}" for _, data in outcome.estimates]
+    return {
+        "stimulus.hex": stimulus,
+        "expected_samples.hex": samples,
+        "expected_est.hex": estimates,
+        "counts.hex": [f"{len(stimulus):08x}", f"{len(samples):08x}", f"{len(estimates):08x}"],
+        "expected_sample_cycles.hex": [f"{cycle:08x}" for cycle, _, _ in outcome.samples],
+        "expected_est_cycles.hex": [f"{cycle:08x}" for cycle, _ in outcome.estimates],
+    }
+
+
+def readme(rows):
+    lines = [
+        "The files in this folder are generated by model/generate_cases.py from the reference model",
+        "(model/shaula_model.py). Do not edit them by hand. Run python3 model/generate_cases.py to write them",
+        "again, or add --check to compare them with a fresh run.",
+        "",
+        "Each case folder contains these files, one value per line in hex:",
+        "",
+        "  stimulus.hex                 {tvalid, tuser, tlast, tdata[31:0]} per cycle, 9 digits",
+        "  expected_samples.hex         {tuser[23:0], tdata[31:0]} per m_axis beat with tvalid high, 14 digits",
+        "  expected_est.hex             est_data per beat with est_valid high, 16 digits",
+        "  counts.hex                   stimulus cycles, sample beats, estimate beats",
+        "  expected_sample_cycles.hex   output cycle of each sample beat",
+        "  expected_est_cycles.hex      output cycle of each estimate beat",
+        "",
+        "Cycle t is the clock edge that registers stimulus line t, counting from 0 for the first line after",
+        f"reset. A sample driven on line t is presented on m_axis at edge t + {LATENCY}, and an estimate",
+        "occupies the three edges starting at its tagged sample's output edge. Each stimulus ends with",
+        f"{LATENCY + 16} idle cycles, so every expected beat leaves before the stimulus runs out. The cases",
+        "start from reset with no configuration applied, and the model takes the correlator history before",
+        "line 0 as idle slots.",
+        "",
+        "Every case gives identical outputs at LANES from 3 to 6. The generator also checks that the outputs do",
+        "not depend on the configuration apply latency, on the detector pipeline depth, on whether a candidate",
+        "in the confirming cycle of a peak is held, or on whether a detection in the cycle that the last tag",
+        "leaves is dropped.",
+        "",
+        "  case            cycles  samples  est  tags (slot:locked,detected,hypothesis)",
+    ]
+    for name, cycles, samples, estimates, tags, _ in rows:
+        lines.append(f"  {name:<14} {cycles:>7} {samples:>8} {estimates:>4}  {tags}")
+    lines.append("")
+    for name, summary in ((row[0], row[5]) for row in rows):
+        lines.append(f"{name}: {summary}")
+        lines.append("")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true")
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+
+    builders = [builder for builder in CASES if not arguments.names or builder.__name__ in arguments.names]
+    rows = []
+    stale = []
+    for builder in builders:
+        case = builder()
+        outcome = check_case(case)
+        files = case_files(case, outcome)
+        shown = visible_tags(case, outcome)
+        tags = " ".join(f"{tag.slot}:{tag.locked},{tag.detected},{tag.result.hypothesis if tag.result else '-'}"
+                        for tag in shown) or "none"
+        rows.append((case.name, len(case.stimulus), len(outcome.samples), len(outcome.estimates), tags, case.summary))
+        print(f"{case.name}: {len(case.stimulus)} cycles, {len(outcome.samples)} samples, "
+              f"{len(outcome.estimates)} estimate beats, tags {tags}")
+
+        folder = os.path.join(CASES_DIR, case.name)
+        for filename, lines in files.items():
+            path = os.path.join(folder, filename)
+            text = "".join(line + "\n" for line in lines)
+            if arguments.check:
+                if not os.path.exists(path) or open(path).read() != text:
+                    stale.append(path)
+                continue
+            os.makedirs(folder, exist_ok=True)
+            with open(path, "w") as handle:
+                handle.write(text)
+
+    if not arguments.names:
+        path = os.path.join(CASES_DIR, "README.txt")
+        text = "\n".join(readme(rows))
+        if arguments.check:
+            if not os.path.exists(path) or open(path).read() != text:
+                stale.append(path)
+        else:
+            with open(path, "w") as handle:
+                handle.write(text)
+
+    if stale:
+        print("stale: " + " ".join(os.path.relpath(path) for path in stale))
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,204 @@
+import os
+import re
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), os.pardir))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import generate_cases
+import shaula_params
+from channel import Stream, config_beats
+from shaula_model import *
+
+
+def package_constants():
+    text = open(os.path.join(ROOT, "rtl", "shaula_pkg.sv")).read()
+    radix = {"d": 10, "h": 16, "b": 2, "o": 8}
+    literal = re.compile(r"\d*'[sS]?([dDhHbBoO])([0-9a-fA-F_]+)")
+    constants = {}
+    for name, expression in re.findall(r"localparam\s+(?:int|logic\s*(?:\[[^\]]*\])?)\s+(\w+)\s*=\s*([^;]+);", text):
+        expression = literal.sub(lambda m: str(int(m.group(2).replace("_", ""), radix[m.group(1).lower()])), expression)
+        constants[name] = eval(expression, {"__builtins__": {}}, dict(constants))
+    return constants
+
+
+def outputs(outcome):
+    return outcome.samples, outcome.estimates
+
+
+def tag_list(case, outcome):
+    return [(tag.slot, tag.locked, tag.detected, tag.result.hypothesis if tag.result else None)
+            for tag in generate_cases.visible_tags(case, outcome)]
+
+
+def expected_list(case):
+    return [(e.slot, e.locked, e.detected, e.hypothesis) for e in case.expected]
+
+
+# constants and tables
+
+def test_package_constants_match():
+    package = package_constants()
+    model = {name: value for name, value in vars(shaula_params).items() if name.isupper()}
+    assert len(package) > 50
+    assert sorted(package) == sorted(model)
+    assert {name: value for name, value in package.items() if model[name] != value} == {}
+
+
+def test_preamble_properties():
+    p = np.array([complex(*symbol) for symbol in P])
+    q = np.array([complex(*symbol) for symbol in Q])
+    assert np.array_equal(q, p * (-1) ** np.arange(SEGMENT_LEN))
+    assert np.sum(q * np.conj(p)) == 0
+    sidelobes = [abs(np.sum(np.roll(p, -lag) * np.conj(p))) for lag in range(1, SEGMENT_LEN)]
+    assert abs(np.sum(p * np.conj(p))) == 64
+    assert max(sidelobes) <= 8.95
+
+
+def test_tables():
+    assert COSINE[:4] == [256, 256, 256, 255] and SINE[:3] == [0, 6, 13]
+    assert SINE[64] == 256 and COSINE[64] == 0
+    assert COSINE[32] == 181 and COSINE[128] == -256
+    assert ARCTANGENT[:4] == [8192, 4836, 2555, 1297]
+    assert ARCTANGENT[12:] == [3, 1, 1, 0]
+    assert RECIPROCAL[1:] == [round(65536 / count) for count in range(1, REPETITIONS)]
+
+
+# configuration decoder
+
+def test_config_decoder():
+    beats = []
+    beats += config_beats([(ADDR_WINDOW, 20)], start=False)
+    beats += config_beats([(ADDR_RATE_BASE, 0x123456), (ADDR_MISS_LIMIT, 5)], last=False)
+    beats += config_beats([(ADDR_FRAME_LENGTH, 100), (0x55, 1), (ADDR_MIN_KEPT, 12), (ADDR_MISS_LIMIT, 0)])
+    beats += [(1, 0, 1, 0x01020304)]
+    beats += config_beats([(ADDR_FRAME_LENGTH, 0xFFFFFF), (ADDR_MIN_KEPT, 0)])
+    samples, valid, applies = decode(beats)
+    assert valid == [False] * 7 + [True, False, False]
+    assert samples[7] == 0x01020304 and samples[0] == 0
+    assert applies == [(6, {"frame_length": 4096, "min_kept": 8, "miss_limit": 1}),
+                       (9, {"frame_length": 1048576, "min_kept": 1})]
+    with pytest.raises(ValueError):
+        decode(config_beats([(ADDR_WINDOW, 256)]))
+
+
+# peak detector
+
+def peaks_for(spikes):
+    energy = [0] * 600
+    power = [100000] * 600
+    for n, value in spikes.items():
+        energy[n] = value
+    timeline = ConfigTimeline([(0, {"detect_threshold": 100, "min_kept": 1})])
+    detects, _ = detect_peaks(energy, power, timeline, Timing(config_delay=0, detector_lag=0))
+    return [peak for peak, _ in detects]
+
+
+def test_peak_rule():
+    # one energy sample enters the metric eight times, 32 samples apart, so each repeat is a tie
+    assert peaks_for({100: 5000}) == [100, 164, 228, 292]
+    assert peaks_for({100: 5000, 131: 6000})[0] == 131
+    assert peaks_for({100: 5000, 132: 6000})[0] == 132
+    assert peaks_for({100: 5000, 133: 6000})[:2] == [100, 133]
+    assert peaks_for({100: 5000, 110: 5000})[0] == 100
+
+
+# search
+
+def noise_free_frame(matrix):
+    stream = Stream(seed=1, amplitude=1.0, noise=0.0, frequency=0.0, rate=0)
+    stream.config(generate_cases.setup(detect_threshold=1000, fade_threshold=1000, base=0, step=0))
+    stream.silence(300)
+    peak = stream.preamble(matrix=matrix)
+    stream.silence(200)
+    return stream.render(pad=LATENCY + 8), peak
+
+
+def test_estimate_scale():
+    matrix = np.array([[30 + 10j, -12 + 7j], [5 - 20j, 25 + 15j]])
+    stimulus, peak = noise_free_frame(matrix)
+    outcome = run(stimulus)
+    assert [tag.slot for tag in outcome.tags if tag.detected] == [peak + 1]
+    beats = [beat for _, beat in outcome.estimates]
+    expected = []
+    for row in matrix:
+        words = [int(v) & 0xFFFF for h in row for v in (64 * h.real, 64 * h.imag)]
+        expected.append(words[0] << 48 | words[1] << 32 | words[2] << 16 | words[3])
+    assert beats[:2] == expected
+    assert beats[2] >> 40 == 0x0008
+    assert outcome.estimates[0][0] == peak + 1 + LATENCY
+
+
+@pytest.mark.parametrize("builder, winner", [
+    (generate_cases.workload, 7),
+    (generate_cases.doppler_first, 1),
+    (generate_cases.doppler_last, 11),
+    (generate_cases.rate_outside, 11),
+])
+def test_known_rate_wins(builder, winner):
+    case = builder()
+    outcome = run(case.stimulus)
+    tags = [tag for tag in outcome.tags if tag.detected]
+    assert tags and all(tag.result.hypothesis == winner for tag in tags)
+    assert all(max(tag.result.metrics) == HYPOTHESES - 1 for tag in tags)
+
+
+def test_lanes_identical():
+    case = generate_cases.rate_outside()
+    cache = {}
+    reference = run(case.stimulus, lanes=3, cache=cache)
+    for lanes in (4, 5, 6):
+        assert outputs(run(case.stimulus, lanes=lanes, cache=cache)) == outputs(reference)
+
+
+# whole cases
+
+def test_fades():
+    case = generate_cases.fades()
+    outcome = run(case.stimulus)
+    assert tag_list(case, outcome) == expected_list(case)
+    masks = [tag.kept_mask for tag in outcome.tags if tag.detected]
+    assert masks == [0x7F, 0xFE, 0xE1]
+    assert len(outcome.estimates) == 9
+
+
+def test_noise_has_no_detection():
+    case = generate_cases.noise()
+    outcome = run(case.stimulus)
+    assert outcome.detects == []
+    assert outcome.estimates == []
+    assert all(tuser == 0 for _, tuser, _ in outcome.samples)
+
+
+def test_flywheel():
+    case = generate_cases.flywheel()
+    outcome = run(case.stimulus)
+    assert tag_list(case, outcome) == expected_list(case)
+    assert [tag.count for tag in generate_cases.visible_tags(case, outcome)] == [0, 1, 2, 3, 4]
+    reasons = {reason for _, reason in outcome.dropped}
+    assert reasons == {"window", "busy"}
+
+
+def test_config_timing():
+    case = generate_cases.config()
+    outcome = run(case.stimulus)
+    assert tag_list(case, outcome) == expected_list(case)
+
+
+def test_latency():
+    case = generate_cases.gaps()
+    outcome = run(case.stimulus)
+    inputs = [t for t, (tvalid, tuser, _, _) in enumerate(case.stimulus) if tvalid and not tuser]
+    assert [cycle for cycle, _, _ in outcome.samples] == [t + LATENCY for t in inputs]
+    assert [data for _, _, data in outcome.samples] == [case.stimulus[t][3] for t in inputs]
+    assert tag_list(case, outcome) == expected_list(case)
+
+
+def test_cases_up_to_date():
+    script = os.path.join(ROOT, "model", "generate_cases.py")
+    result = subprocess.run([sys.executable, script, "--check"], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
