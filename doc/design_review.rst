@@ -1,0 +1,84 @@
+Shaula-ACQ design review
+========================
+
+Each row is a fault shown by a worked case against the plan (R1 to R14) or
+against a later architecture change (L1 to L5), with the fix now in the
+specification and the test or run that covers it. Bench runs are named by
+their ``+test`` argument.
+
+==== ================================================== ======== ============================================ ==============================
+id   failing case                                       severity fix or reason for none                       covered by
+==== ================================================== ======== ============================================ ==============================
+R1   All lanes started at the coarse frequency, which   high     Each lane starts at f_c - n_c rho_h.         +test=doppler
+     is measured mid-preamble, so a rate of 1e-4
+     rad/sample² left a residual ramp and the sweep
+     chose about -0.6 of the true rate.
+R2   A run-length gap queue needs an entry per gap in   high     One valid bit per word of the span (2,047    +test=gaps
+     flight, 1,028 for alternating valid and empty               flops), delayed by D and cleared by rst_n.
+     slots, and a smaller queue shows a stale word or
+     hides a sample. A gap longer than L had no length
+     when the output needed it.
+R3   A winner in pass 0 had its correlations            high     search_control keeps the best metric, index  +test=doppler, winner in the
+     overwritten by later passes before scaling.                 and correlations after each pass.            first and in the last pass
+R4   With faded repetitions skipped and the threshold   medium   A detection needs at least min_kept kept     +test=noise, +test=fades
+     scaled by the kept count, one noisy payload                 repetitions.
+     segment could pass alone, about two false
+     detections per 1,048,576-sample frame.
+R5   The lag-32 product needed the correlation 32       medium   A frequency pass over the frozen capture     +test=doppler
+     samples before the peak, which no store held when           forms the segment correlations, and a CORDIC
+     the peak was confirmed.                                     takes the angle of their lag-one sum.
+R6   clk_acq stopped with m_axis_tvalid and est_valid   high     stop_warning one cycle ahead, valids low at  +test=rate_switch,
+     high, and a neighbour on its own copy of the pin            the last edge and until the restart.         +test=mux_reset
+     clock took one beat many times.
+R7   A rate_low reversal within one switch reopened the high     Four-phase handshake that ends each switch   tests/clock_mux, 200 switches
+     high-rate side while the low-rate gate was still            before taking a new request. clk_rst_n acts  with short reversals and mux
+     open. clk_rst_n on a gate latch could cut a high            only through the request synchronizers.      resets
+     phase or leave the latch metastable.
+R8   A packet between two passes changed the rates mid- medium   Fields take effect at their consumer's       +test=config
+     search, and a new F below the flywheel's count was          boundary. A cut packet is discarded (L5).
+     not matched. A packet cut by rst_n had its later
+     beats decoded as a new packet.
+R9   In lock, a false detection ahead of the window     medium   In lock only a detection inside the window   +test=flywheel
+     froze the capture over the true preamble.                   is accepted, in acquisition a detection
+                                                                 during a search is dropped, and an estimate
+                                                                 leaves only with the tag of its search.
+R10  At ss the planned pin buffer, clock gate, OR2 and  high     Latch and NAND muxes, met3 trunk, far sinks  scripts/clock_insertion.tcl
+     mux2 took 1.2 to 2.2 ns and the correlator needed           pulled in from the east edge, further gates
+     two leaf levels, so insertion came to 3.9 to 4.4            only where the trial tree shows room, 3.3 ns
+     ns against 3.5. met4 carries the vertical straps            or less at ss with the derate.
+     and cannot hold the trunk.
+R11  The plan called 76,000 cells a ceiling, while the  low      No change to the limit, which is twice the   synthesis size record in runs/
+     size check allows 1.5 times the locked count.               estimate. LANES is still set for 38,000.
+R12  Macro control and address pins are met3 pins on    medium   A soft-blocked channel of 60 um on both      scripts/check_floorplan.py
+     the west and east edges, and rows flush with the            sides of each macro.
+     east core edge left the east-most banks' read chip
+     select and five address bits on the boundary.
+R13  Holding rate_low by case analysis left the mux     medium   Each rate mode holds the idle side's gate    sign-off crossing check in hr
+     live, and the crossing check saw each s_axis bit            output at its idle value 1, with the reason  and lr
+     enter a mux domain without a synchronizer.                  beside it.
+R14  At LANES = 5 three passes give hypotheses 0 to 14, medium   Lanes with h of 12 or more are idle and left +test=doppler with a rate just
+     and the selection could return a rate outside the           out of the selection.                        outside the sweep, built with
+     sweep.                                                                                                   LANES = 5
+L1   With fades judged by correlation energy, a faded   high     Fade judged by received power. Still open,   +test=fades, faded first and
+     last repetition gave the same kept set and metric           because the window next to a faded first or  last repetition, threshold set
+     32 samples early, and the tie rule confirmed the            last repetition is kept and the position 32  inside that band
+     early position.                                             samples away scores 7P + e against 7P. It is
+                                                                 rejected only with detect_threshold between
+                                                                 (7P + e) / 8 and P.
+L2   At a clock stop the core advanced at the last edge high     A core clock gate holds all core state and   +test=rate_switch,
+     while the output valids were forced low, and one            macro accesses at the last edge. Only the    +test=mux_reset
+     beat was lost at each stop.                                 output valids clear, and the held beat is
+                                                                 shown at the first edge after the restart.
+L3   The coarse frequency was referred to the fixed     medium   Centre taken from the kept pairs (n_c8).     +test=fades, +test=doppler
+     centre 127.5. With faded end repetitions the kept
+     pairs' centre moves by up to 96 samples, and each
+     lane started off by up to 96 rho_h.
+L4   An asynchronous clear on the core and the east     medium   rst_n synchronized on both edges,            +test=core_reset,
+     output registers let rst_n change the outputs               synchronous core reset, no asynchronous      +test=reset_lengths
+     between clock edges, also while clk_acq was                 clear at the east outputs.
+     stopped.
+L5   Dropping beats through the next tlast after rst_n  medium   Start bit in the first beat of each packet.  +test=config, +test=core_reset
+     lost the first whole packet when the reset fell             An open packet is discarded at a core reset
+     between packets, and a packet cut by a clock stop           and after a clock stop, and the first packet
+     was completed by beats of the next one.                     after a reset is taken.
+==== ================================================== ======== ============================================ ==============================

@@ -1,0 +1,909 @@
+Shaula-ACQ specification
+========================
+
+Shaula-ACQ is the burst acquisition engine of a ground-station coherent
+laser-communication modem. It takes one dual-polarization sample per clock from
+the coherent front end at its west edge, finds the preamble of every burst,
+estimates the Doppler rate and the 2x2 polarization matrix of the channel, and
+passes the stream on to the demodulator at its east edge after a fixed latency
+of 2,056 cycles. The first sample after each preamble leaves with the frame
+tag, and the channel estimate leaves beside it on a separate bus.
+
+The block is one flat level, ``shaula_acq``, in the sky130hd library with six
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 38,000 cells at the
+planned four search lanes. It runs from clk_hr (12.0 ns) in the high-rate mode
+and from clk_lr (25.0 ns) in the low-rate mode, and both rates are closed on one
+layout together with the scan shift mode. Ports, registers and transfer timing
+are given in the Shaula-ACQ interface specification. The widths and constants
+named here are parameters of the package ``shaula_pkg``.
+
+Frame format
+------------
+
+A frame starts with a preamble of 256 samples, eight repetitions of a 32-symbol
+segment, and continues with the payload up to the next preamble. The frame
+length F, counted from one preamble start to the next, is a configuration field
+between 4,096 and 1,048,576 samples. The X polarization carries segment P and
+the Y polarization carries segment Q. Both are QPSK sequences whose components
+are +1 or -1. Preamble sample n (n = 0 first) carries symbol i = n mod 32, and
+the first payload sample is the tagged sample.
+
+The package holds each segment as two masks. Bit i set means that component i
+of the symbol is -1.
+
+======== ============== ============== ==================================
+sequence parameter      value          signs of symbols 0 to 31
+======== ============== ============== ==================================
+P re     P_RE_NEGATIVE  32'h580ce0be   ``+-----+-+++++---++--+++++++--+-+``
+P im     P_IM_NEGATIVE  32'hb04acedf   ``-----+--+---++--+-+-++-+++++--+-``
+Q re     Q_RE_NEGATIVE  32'hf2a64a14   ``++-+-++++-+-++-++--++-+-+-++----``
+Q im     Q_IM_NEGATIVE  32'h1ae06475   ``-+-+---+++-++--++++++---+-+--+++``
+======== ============== ============== ==================================
+
+Q is P with every odd symbol negated, :math:`Q_i = (-1)^i P_i`. Each segment
+has energy 64, and the aligned cross-correlation of the pair is zero:
+
+.. math::
+
+   \sum_{i=0}^{31} P_i \overline{Q_i} = \sum_{i=0}^{31} (-1)^i \lvert P_i \rvert^2
+   = 2 \sum_{i=0}^{31} (-1)^i = 0
+
+The two segments therefore form an orthogonal training pair, and the
+least-squares estimate of the channel matrix reduces to four correlations and a
+fixed scale. The periodic autocorrelation of P peaks at 64 with sidelobes of at
+most 8.95, which is the live detector's margin against a misaligned window.
+
+A sample word is {XI, XQ, YI, YQ}, 8-bit two's complement each, with XI in bits
+31:24. Below, :math:`x(n) = XI + j\,XQ` and :math:`y(n) = YI + j\,YQ`, and
+:math:`x_r`, :math:`x_i` are the real and imaginary parts. A product with the
+conjugate of a symbol p is
+
+.. math::
+
+   \operatorname{Re}(x\bar{p}) = x_r p_r + x_i p_i, \qquad
+   \operatorname{Im}(x\bar{p}) = x_i p_r - x_r p_i
+
+All arithmetic is exact integer arithmetic. The operator :math:`\ggg`
+(``>>>``) is an arithmetic shift right, which rounds towards minus infinity, and
+:math:`\gg` is a shift right of an unsigned value.
+
+Data flow
+---------
+
+All units run at one sample per cycle. A sample is accepted at an edge of the
+core clock, and the index t of that edge is the index of the sample. From the
+input register the stream goes three ways: into the live detector
+(correlator, combiner and peak detector), into the capture banks, and into the
+delay line. A confirmed peak freezes the capture and starts a search over the
+stored preamble. The search result and the frame tag meet the delayed stream at
+the east output.
+
+======================= ========================== ==============================================
+instance                module                     function
+======================= ========================== ==============================================
+u_rate_mux              rate_clock_mux             glitch-free mux of clk_hr and clk_lr, scan mux
+u_reset                 reset_control              rst_n synchronizer, bypassed in test mode
+u_core_gate             clock_gate                 core clock gate, closed at the last edge of a stop
+u_config                config_decoder             input register, configuration packets
+u_correlator            preamble_correlator        live correlation with P, energy and power
+u_combiner              repetition_combiner        sum of eight repetitions, fade decisions
+u_peak                  peak_detector              candidate test, peak hold, detect pulse
+u_capture               capture_buffer             1,024-sample circular buffer in two banks
+u_search                search_control             frequency pass, hypothesis passes, selection
+u_search.u_frequency    frequency_estimator        lag-one sum, CORDIC, centre of the kept pairs
+u_search.u_lane[l]      search_lane                NCO, derotation, four correlations, metric
+u_search.u_polarization polarization_estimator     scaling of the winning correlations
+u_flywheel              flywheel                   frame prediction, window, misses, tags
+u_delay                 delay_line                 2,047-word delay in four banks, valid bits
+u_east                  east_output                output registers, tag and estimate beats
+======================= ========================== ==============================================
+
+Rate mux
+~~~~~~~~
+
+The rate mux makes clk_acq from clk_hr or clk_lr as selected by rate_low (1
+selects clk_lr), and a second mux after it passes scan_clk when test_mode is 1.
+Each side has a request synchronizer in its pin clock domain and a gate
+latch (``sky130_fd_sc_hd__dlxtn_1``) whose GATE_N is that side's pin clock.
+The enable can therefore change only while the clock is low. A two-input NAND per side gates
+the pin clock, and a third NAND merges the two sides. Three more NAND stages
+form the scan mux. The mux also gives stop_warning, which is synchronous to
+clk_acq and high during the last clk_acq cycle before clk_acq stops. The
+switching protocol is given under Clock switching and stops.
+
+Reset control
+~~~~~~~~~~~~~
+
+rst_n passes through a two-flop synchronizer in clk_acq without an
+asynchronous clear, and both its assertion and its release are synchronous. The
+output core_rst_n drives a synchronous reset in the core registers that need
+one. The synchronizer runs on the ungated clk_acq. In test mode core_rst_n
+follows rst_n directly and is controlled by scan.
+
+Core clock gate
+~~~~~~~~~~~~~~~
+
+The core clock is
+
+.. math::
+
+   \mathit{clk\_core} = \mathrm{gate}(\mathit{clk\_acq},\ \mathit{enable} =
+   \overline{\mathit{stop\_warning}},\ \mathit{test\_enable} = \mathit{test\_mode})
+
+in one ``sky130_fd_sc_hd__sdlclkp_4``. All core registers and SRAMs run on
+clk_core. The core does not see the last clk_acq edge before a stop, and to the
+core a stop is a pause. Only four groups of flops stay on the ungated
+clk_acq: the m_axis_tvalid and est_valid registers, which load 0 at the last
+edge, the clock_resumed flag, which loads stop_warning at each clk_acq edge,
+and the reset synchronizer.
+
+Configuration decoder
+~~~~~~~~~~~~~~~~~~~~~
+
+Each core clock edge registers s_axis_tdata, s_axis_tvalid, s_axis_tuser and
+s_axis_tlast. A beat with tvalid = 1 and tuser = 0 is a sample, and a slot
+without a sample carries the value 0 everywhere downstream (correlator, capture
+and delay line). A beat with tvalid = 1 and tuser = 1 is a configuration beat.
+Its start bit opens a packet, its writes go to shadow registers, and the beat
+with tlast applies all shadow registers of the packet at once in a one-cycle
+config_apply pulse. The beat format and the packet rules are given in the
+interface specification. An open packet is discarded at a core reset and at the
+first core edge after a stop, which the clock_resumed flag marks.
+
+Preamble correlator
+~~~~~~~~~~~~~~~~~~~
+
+The correlator keeps the last 32 samples and correlates both received
+polarizations with P at every sample. The window at n holds samples n-31 to n,
+and sample n-31+i meets :math:`\overline{P_i}`:
+
+.. math::
+
+   c_X(n) = \sum_{i=0}^{31} x(n-31+i)\,\overline{P_i}, \qquad
+   c_Y(n) = \sum_{i=0}^{31} y(n-31+i)\,\overline{P_i}
+
+Because the symbols are ±1, the four real sums are adder trees of 64 signed
+terms without multipliers. The energy and the window power follow:
+
+.. math::
+
+   E(n) = c_{X,r}^2 + c_{X,i}^2 + c_{Y,r}^2 + c_{Y,i}^2, \qquad
+   E_s(n) = E(n) \gg 9
+
+.. math::
+
+   \mathit{power}(n) = \sum_{m=n-31}^{n} \left( x_r^2 + x_i^2 + y_r^2 + y_i^2 \right)(m)
+
+The correlator has no reset. An empty slot enters the window as a zero sample
+and advances it like any other slot.
+
+Repetition combiner
+~~~~~~~~~~~~~~~~~~~
+
+Repetition r = 0 to 7 of a preamble whose last sample is n ends at
+n - 32(7 - r), and r = 7 is the newest. A repetition is faded when its received
+power is below the fade threshold. The decision is made on power rather than on
+correlation energy, and a window with normal power and low correlation is kept
+with its low energy. With a decision on energy, a faded last repetition gave the
+same kept set and metric 32 samples early, and the tie rule took the early
+position.
+
+Note that the power rule leaves a related case open. The window next to a
+faded first or last repetition has normal power and is kept, so the position 32
+samples away has one more kept repetition and a metric of 7P + e, where P is
+the energy of one repetition and e that of the neighbouring window. That
+position is rejected only when detect_threshold lies between (7P + e) / 8 and
+P. Otherwise it wins and the tag lands 32 samples off.
+
+.. math::
+
+   \mathit{faded}(m) = \mathit{power}(m) < T_\mathit{fade}, \qquad
+   \kappa_r(n) = \lnot \mathit{faded}\bigl(n - 32(7-r)\bigr)
+
+.. math::
+
+   M(n) = \sum_{r=0}^{7} \kappa_r(n)\, E_s\bigl(n - 32(7-r)\bigr), \qquad
+   K(n) = \sum_{r=0}^{7} \kappa_r(n)
+
+The fade decision of window m is taken once, when power(m) reaches the
+combiner, with the fade threshold then latched by the peak detector, and is
+stored with :math:`E_s(m)` in a 224-word store (COMBINER_DEPTH). The combiner
+outputs M, K and kept_mask, with bit r equal to :math:`\kappa_r`.
+
+Peak detector
+~~~~~~~~~~~~~
+
+Sample n is a candidate when
+
+.. math::
+
+   K(n) \ge K_\mathit{min} \quad\text{and}\quad M(n) \ge T_\mathit{det}\,K(n)
+
+The detector keeps the best candidate so far and replaces it only with a
+strictly greater M, so the earlier of two equal candidates wins. When the best
+candidate n0 is PEAK_HOLD = 32 samples old with no greater candidate in
+n0+1 to n0+32, the peak is confirmed, the detect pulse is given together with
+detect_kept_mask (the kept_mask of n0), and the best is cleared. A later
+candidate does not displace an unconfirmed best unless it is greater.
+
+The correlator, combiner and detector together take 8 cycles, and the detect
+pulse for a peak at n0 occurs in cycle n0 + DETECT_OFFSET = n0 + 40, where n0 is
+the accept edge of the last preamble sample.
+
+The detector latches detect_threshold, fade_threshold and min_kept while it
+holds no candidate, and its copy of fade_threshold is the one the combiner
+uses. After a core reset the detector takes no candidate until its windows hold
+only samples accepted after the reset. No n earlier than t0 + 255 is a
+candidate, where t0 is the first accept edge after the reset. The blanking is
+needed because the correlator window and the combiner store are not reset.
+
+Capture buffer
+~~~~~~~~~~~~~~
+
+Two capture banks form a 1,024-sample circular buffer that is written in each
+cycle, with empty slots written as 0. The accepted-detection pulse (cycle
+n0 + 40) freezes the writes, and at that moment the buffer holds preamble
+samples n0-255 to n0. The search reads them in that order through read_index
+i = 0 to 255, which returns sample n0-255+i after CAPTURE_READ_LATENCY cycles.
+The writes resume (release) when the search has read its last sample. The write
+port is idle while the capture is frozen, and the two ports cannot meet on one
+address.
+
+Search control
+~~~~~~~~~~~~~~
+
+A search starts at the capture freeze, where search_control latches rate_base,
+rate_step and detect_kept_mask. It runs one frequency pass and then PASSES
+hypothesis passes, each reading the 256 preamble samples once and presenting
+each sample to all lanes in the same cycle.
+
+The hypotheses are h = p x LANES + l for pass p and lane l, with
+PASSES = ceil(12 / LANES). A lane whose h is 12 or more is idle and takes no
+part in the selection. The rate and start frequency of hypothesis h are
+
+.. math::
+
+   \rho_h = \bigl(\mathrm{sext}(\mathit{rate\_base}) + h\,\mathrm{sext}(\mathit{rate\_step})\bigr) \ \mathrm{mod}\ 2^{32}
+
+.. math::
+
+   f_{0,h} = \Bigl(f_c - \bigl((\rho_h\, n_{c8}) \ggg 3\bigr)\Bigr) \ \mathrm{mod}\ 2^{32}
+
+where the product is formed at full width and :math:`f_c` and :math:`n_{c8}`
+come from the frequency pass. The coarse frequency is measured in the middle of
+the kept repetitions. Each lane starts at that frequency moved back by its
+rate, and only the right hypothesis leaves no residual phase ramp.
+
+At the end of each pass the lanes' metrics are compared in the order
+h = 0, 1, ..., 11, and the best is replaced only by a strictly greater metric,
+so a tie keeps the lower h. search_control keeps the best metric, its h and its
+four correlations after each pass, and a winner of an early pass survives the
+later ones. After the last pass, result_valid is raised and held until the east
+output takes the result with the tag.
+
+Frequency estimator
+~~~~~~~~~~~~~~~~~~~
+
+In the frequency pass lane 0 runs with phase, frequency and rate 0, where the
+derotation is :math:`x' = 4x` without rounding. It dumps the segment
+correlations of each repetition r, over preamble samples 32r to 32r+31:
+
+.. math::
+
+   s_{X,r} = \sum_{i=0}^{31} x'(32r+i)\,\overline{P_i}, \qquad
+   s_{Y,r} = \sum_{i=0}^{31} y'(32r+i)\,\overline{P_i}
+
+With the pair weights :math:`w_k = \kappa_k \wedge \kappa_{k-1}` from detect_kept_mask,
+k = 1 to 7, the lag-one sum is
+
+.. math::
+
+   Z = \sum_{k=1}^{7} w_k \left( s_{X,k}\,\overline{s_{X,k-1}} + s_{Y,k}\,\overline{s_{Y,k-1}} \right)
+
+It is normalized to 16 bits with :math:`m = \max(\lvert Z_r \rvert, \lvert Z_i
+\rvert)` and :math:`s = \max(0, \mathrm{bitlength}(m) - 15)`, giving
+:math:`a = Z_r \ggg s` and :math:`b = Z_i \ggg s`.
+
+A CORDIC in vectoring mode takes the angle of (a, b) in units of
+:math:`2^{-16}` turn, modulo :math:`2^{16}`. It starts with acc = 0, x = a,
+y = b, or when a < 0 with acc = :math:`2^{15}`, x = -a, y = -b. Then for
+i = 0 to 15:
+
+.. math::
+
+   y \ge 0:\quad (x, y) \leftarrow \bigl(x + (y \ggg i),\ y - (x \ggg i)\bigr),
+   \quad \mathit{acc} \leftarrow \mathit{acc} + T_i
+
+.. math::
+
+   y < 0:\quad (x, y) \leftarrow \bigl(x - (y \ggg i),\ y + (x \ggg i)\bigr),
+   \quad \mathit{acc} \leftarrow \mathit{acc} - T_i
+
+with :math:`T_i = \mathrm{round}\bigl(2^{16} \arctan(2^{-i}) / 2\pi\bigr)`,
+rounded half away from zero:
+
+==== ===== ===== ===== ===== ===== ===== ===== ===== ==== ==== ==== ==== ==== ==== ==== ====
+i    0     1     2     3     4     5     6     7     8    9    10   11   12   13   14   15
+T_i  8192  4836  2555  1297  651   326   163   81    41   20   10   5    3    1    1    0
+==== ===== ===== ===== ===== ===== ===== ===== ===== ==== ==== ==== ==== ==== ==== ==== ====
+
+The angle is acc read as a signed 16-bit value, the phase advance over one
+32-sample segment. The coarse frequency in units of :math:`2^{-32}` turn per
+sample is
+
+.. math::
+
+   f_c = \mathrm{sext}(\mathit{angle}) \ll 11
+
+which covers ±1/64 turn per sample.
+
+The centre of the kept pairs, in eighths of a sample, comes from
+:math:`S = \sum k\,w_k` and :math:`C = \sum w_k`:
+
+.. math::
+
+   n_{c8} = \bigl((256 S - 4 C)\,\mathit{RECIP}[C] + 32768\bigr) \gg 16,
+   \qquad n_{c8} = 1020 \text{ when } C = 0
+
+with RECIP = 65536, 32768, 21845, 16384, 13107, 10923, 9362 for C = 1 to 7. This
+is :math:`8(32S/C - 0.5)`, the mean of the pair midpoints 32k - 0.5, and the
+default 1020 is the preamble's middle, 127.5 samples. Over all kept patterns
+:math:`n_{c8}` lies between 252 and 1,788.
+
+Search lanes
+~~~~~~~~~~~~
+
+Each lane is a quadratic-phase NCO with a sine and cosine table, two complex
+derotators and four complex correlators. Over preamble samples n = 0 to 255 the
+phase accumulates the frequency and the frequency accumulates the rate, modulo
+:math:`2^{32}`:
+
+.. math::
+
+   \varphi_0 = 0,\quad f_0 = f_{0,h},\qquad
+   \varphi_{n+1} = \varphi_n + f_n,\quad f_{n+1} = f_n + \rho_h
+
+Sample n is derotated with the table entry at :math:`a_n = \varphi_n[31{:}24]`:
+
+.. math::
+
+   x'_r = (x_r C[a] + x_i S[a]) \ggg 6, \qquad x'_i = (x_i C[a] - x_r S[a]) \ggg 6
+
+and likewise for y, where :math:`C[a] = \mathrm{round}(256 \cos(2\pi a/256))`
+and :math:`S[a] = \mathrm{round}(256 \sin(2\pi a/256))`, rounded half away from
+zero. The correlations over the preamble, with i = n mod 32, are
+
+.. math::
+
+   X_P = \sum_{n=0}^{255} x'(n)\,\overline{P_i},\quad
+   X_Q = \sum_{n=0}^{255} x'(n)\,\overline{Q_i},\quad
+   Y_P = \sum_{n=0}^{255} y'(n)\,\overline{P_i},\quad
+   Y_Q = \sum_{n=0}^{255} y'(n)\,\overline{Q_i}
+
+The lane metric is the energy of the eight components after the estimate's
+scaling:
+
+.. math::
+
+   \mathit{metric} = \sum_{v} (v \ggg 5)^2, \qquad
+   v \in \{X_{P,r}, X_{P,i}, X_{Q,r}, X_{Q,i}, Y_{P,r}, Y_{P,i}, Y_{Q,r}, Y_{Q,i}\}
+
+In segment mode (the frequency pass) the lane also dumps :math:`s_{X,r}` and
+:math:`s_{Y,r}` at the end of each 32 samples.
+
+Polarization estimator
+~~~~~~~~~~~~~~~~~~~~~~
+
+Because P and Q are orthogonal with energy 64 per segment, the least-squares
+estimate of the channel matrix is the four correlations of the winning
+hypothesis divided by 8 x 64 = 512. The estimator keeps four more fractional
+bits, and each component of the estimate is :math:`v \ggg 5`, the correlation
+times :math:`2^{-9}` with four guard bits. X_P and Y_P estimate the X
+transmit polarization seen on the X and Y receivers, and X_Q and Y_Q the Y
+transmit polarization.
+
+Flywheel
+~~~~~~~~
+
+The flywheel has two states, ACQUIRE after reset and LOCKED. It is busy from an
+accepted detection, or from the miss decision of a coasted frame, until that
+frame's tagged sample has left the east port, and also while a search runs.
+
+- In ACQUIRE a detection while not busy is accepted. It freezes the capture,
+  starts the search, schedules the tag for sample n0 + 1 and moves to LOCKED
+  with the predicted peak :math:`n_\mathit{pred} = n_0 + F` and misses = 0.
+  A detection while busy is dropped.
+- In LOCKED a detection with :math:`\lvert n_0' - n_\mathit{pred} \rvert \le W`
+  is accepted in the same way, with :math:`n_\mathit{pred} \leftarrow n_0' + F`
+  and misses = 0. Any other detection is dropped.
+- If no detection is accepted by cycle :math:`n_\mathit{pred} + W + 40`, the
+  frame is coasted. A tag with detected = 0 is scheduled for sample
+  :math:`n_\mathit{pred} + 1`, misses is incremented and
+  :math:`n_\mathit{pred} \leftarrow n_\mathit{pred} + F`. When misses reaches
+  miss_limit, that frame is still tagged and the state returns to ACQUIRE.
+
+F, W and miss_limit are latched at each accepted detection and coast decision,
+which are the flywheel's predicted frame starts. The frame count counts tags
+from reset (the first tag carries 0) and wraps at :math:`2^{16}`. Because
+F is at least 4,096 and the latency is 2,056, at most one tag is pending at any
+time. A LOCKED window starts at least 4,096 - 255 = 3,841 samples after the
+previous accepted peak and cannot overlap the busy time of that frame.
+
+The tag belongs to the slot of sample n0 + 1 whether or not that slot carries a
+sample. For an empty slot the tag is not shown, but the frame count advances
+and the estimate leaves in that cycle.
+
+Delay line
+~~~~~~~~~~
+
+Four delay banks hold a 2,048-word ring with span D = DELAY_SPAN = 2,047. The
+read address is the write address plus 1, modulo 2,048, in each cycle. A word
+is therefore read 2,047 cycles after it was written, and a read cannot meet a
+write on one address. A 2,047-bit shift register beside the banks carries one valid
+bit per word of the span and is cleared by a core reset. An empty slot
+therefore comes out as m_axis_tvalid = 0 one latency later, whatever the
+pattern of gaps. The macros give read data after the falling edge, and the read
+data must go straight into a register at the bank's read-port edge.
+
+East output
+~~~~~~~~~~~
+
+The output registers present the delayed stream on m_axis, add the tag on the
+tagged sample, and send the three estimate beats on est_data, starting in the
+tagged sample's cycle. Data outputs are 0 whenever their valid is low, except
+during a clock stop, when they hold their last value. The two valid registers
+are the ones on the ungated clk_acq and load 0 at the last edge before a stop.
+
+Word widths
+-----------
+
+Widths are set by the method of the thesis "Single-chip programmable digital
+filter" (University of Calgary). Section 3.2 Overflow bounds the signal at each
+critical node by the input bound times the sum of absolute values of the
+node's response to a unit input, equation 3.12. A word that holds this bound
+never overflows. Sections 3.3 Signal Quantization and 4.4 A General Noise
+Bound treat truncation as a bounded error input, and equation 4.62 bounds the
+truncation noise at the output by the error bound times the sum of absolute
+values of the response from each truncation node. Guard bits are kept so that
+this noise stays under one LSB of the estimate.
+
+The input bound is 128 per component. Products with P and Q are
+sign changes, and the response of a correlation component to one input
+component has an absolute sum equal to the number of taps. The table gives the
+bound at each node and the bits that hold it.
+
+=========================== ============== =============================== ==================
+node                        parameter      bound                           bits
+=========================== ============== =============================== ==================
+input component             COMPONENT_W    128                             8 signed
+live correlation component  LIVE_CORR_W    32 x (128 + 128) = 8,192        15 signed
+energy E                                   4 x 8,192² = 2^28               29 unsigned
+stored energy E >> 9        ENERGY_W       2^19                            20 unsigned
+window power                POWER_W        32 x 4 x 128² = 2^21            22 unsigned
+metric M                    METRIC_W       8 x 2^19 = 2^22                 23 unsigned
+threshold times K                          (2^20 - 1) x 8 < 2^23           23 unsigned
+table C, S                  TABLE_W        256                             10 signed
+derotated component         DEROTATED_W    128 x (181 + 181) / 64 = 724    11 signed, 12 kept
+segment correlation         SEGMENT_CORR_W 32 x (512 + 512) = 32,768       17 signed
+lag-one sum                 LAG_SUM_W      7 x 2 x 2 x 32,768² = 7 x 2^32  36 signed
+CORDIC input a, b           CORDIC_IN_W    2^15                            16 signed
+CORDIC x, y                 CORDIC_W       2^16 x 4.768 = 312,497          20 signed
+angle                       ANGLE_W        one turn, modulo 2^16           16
+centre n_c8                 CENTRE_W       1,788                           11 unsigned
+phase, frequency, rate      PHASE_W        one turn, modulo 2^32           32
+lane correlation            LANE_CORR_W    256 x 2 x 724 = 370,688         20 signed
+estimate v >>> 5            ESTIMATE_W     370,688 / 32 = 11,584           15 signed, 16 kept
+lane metric                 LANE_METRIC_W  8 x 11,584² = 1,073,512,448     30 unsigned
+=========================== ============== =============================== ==================
+
+Notes on the table:
+
+- The live correlation bound 8,192 is reached (all components -128 against
+  -1 symbols), and 14 bits are not enough.
+- The derotation bound uses the largest :math:`\lvert C[a] \rvert + \lvert S[a]
+  \rvert` of the table, 181 + 181 = 362 at a = 32 and its neighbours. 724 fits
+  in 11 signed bits, and the package keeps 12, one more than the bound needs.
+- The segment correlation is formed only in the frequency pass, where
+  :math:`\lvert x'_r \rvert \le 512`. The bound :math:`2^{15}` is reached and needs 17
+  bits.
+- Each term of the lag-one sum is bounded by :math:`2 \times 32768^2 = 2^{31}`
+  per polarization.
+- After normalization :math:`-2^{15} \le a, b < 2^{15}`, and the half-turn
+  fold can make x = :math:`2^{15}`. Each CORDIC step raises
+  :math:`\lvert x \rvert + \lvert y \rvert` by at most the factor
+  :math:`1 + 2^{-i}`, and the product over 16 steps is 4.768. The true magnitude
+  bound, :math:`1.647 \times \sqrt{2} \times 2^{15} \approx 76{,}300`, would fit
+  18 bits. The package keeps the 20 bits of the absolute-sum bound.
+- Phase, frequency and rate are modulo one turn, where wrapping is the intended
+  arithmetic. The table address takes the top 8 bits of the phase.
+- The estimate needs 15 bits. It is kept at 16 so that four components fill one
+  64-bit beat.
+- The lane metric bound is :math:`2^{30} - 229{,}376` and fits 30 bits.
+
+Truncation noise at the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two truncations reach the estimate: the derotator's :math:`\ggg 6` on each
+component of each sample, and the estimate's final :math:`\ggg 5`. The table
+values and the 8-bit table address are coefficients of the derotator and take
+no part in the noise bound. The frequency pass is exact up to the lag-one sum,
+and its truncations only move :math:`f_c`, a parameter of the lanes.
+
+A floor error lies in :math:`[-63/64, 0]` for the derotator and in
+:math:`[-31/32, 0]` of an estimate LSB for the final shift. Each correlation
+component sums 256 derotated samples, each through two ±1 coefficients, and the
+absolute sum of the response is 512. Equation 4.62 then gives, in correlation
+units,
+
+.. math::
+
+   \lvert o \rvert \le \tfrac{63}{64} \times 512 + 31 = 535
+
+The estimate's LSB, in the sense of the least-squares scale, is
+:math:`2^9` correlation units, 16 LSBs of the 16-bit word, and the four low bits
+are guard bits. In this plain form the bound is 535/512 = 1.045 LSB, which
+misses the one-LSB goal by 4.5%.
+
+The bound tightens because all floor errors have the same sign. Terms whose
+coefficient is +1 move the sum down and terms whose coefficient is -1 move it
+up, so the derotator's contribution is at most :math:`\tfrac{63}{64}
+\max(n_+, n_-)`, where :math:`n_\pm` counts the coefficients of each sign over
+the 256 samples. In P and Q at most 36 of the 64 coefficients of any component
+have one sign. Then :math:`\max(n_+, n_-) = 288` and
+
+.. math::
+
+   \lvert o \rvert \le \tfrac{63}{64} \times 288 + 31 = 314.5
+
+which is 0.61 LSB of the estimate, or 9.8 LSBs of the 16-bit word. The detector
+path is compared in integers on the truncated values. The energy's
+:math:`\gg 9` sets the threshold's units and adds no decision error.
+
+Latency
+-------
+
+A sample accepted at edge t is loaded into the m_axis output register at edge
+t + L with L = LATENCY = 2,056, in both modes. Edges are counted on the core
+clock, and a clock stop adds no cycle to the count. The latency is the delay
+span D = 2,047 and nine register stages, split as the package sets them:
+
+=================================== ===================== =======
+stage                               parameter             cycles
+=================================== ===================== =======
+input stages                        DELAY_INPUT_STAGES    3
+write register, macro input         (fixed)               2
+delay span                          DELAY_SPAN            2,047
+read data register and bank select  DELAY_READ_STAGES     2
+delay line output register          DELAY_OUTPUT_STAGES   1
+east output register                EAST_OUTPUT_STAGES    1
+total                               LATENCY               2,056
+=================================== ===================== =======
+
+DELAY_INPUT_STAGES is derived from the others, so the total holds when a stage
+moves. The split cannot be seen at the ports, and the valid bits follow the
+same stages. A span longer than 2,047 would put the read and the write on one
+address in one cycle.
+
+Acquisition timeline
+--------------------
+
+The search must deliver its result before the tagged sample reaches the east
+port. For a peak at n0 the detect pulse comes at n0 + 40 (peak hold 32 and the
+detector pipeline 8), and the tagged sample n0 + 1 leaves at edge
+n0 + 2,057. The search has 2,017 cycles less the estimator and output
+stages, about L - 40 cycles.
+
+The capture sets no tighter bound. After an accepted detection the flywheel is
+LOCKED, and the next accepted detection comes at least 4,096 - 255 = 3,841
+samples later (F - W at its smallest), so the capture has been released and refilled long before the next
+preamble arrives.
+
+The budget per step is:
+
+===================================== ==================================
+step                                  cycles
+===================================== ==================================
+peak hold and detector pipeline       40
+frequency pass and CORDIC             about 300
+one hypothesis pass                   256 + lane pipeline, about 273
+selection and scaling                 about 20
+===================================== ==================================
+
+======= ======== =========================== ===========================
+LANES   PASSES   result ready, from n0       margin to n0 + 2,057
+======= ======== =========================== ===========================
+3       4        1,452                       605
+4       3        1,179                       878
+5       3        1,179                       878
+6       2        906                         1,151
+======= ======== =========================== ===========================
+
+A stop of clk_acq pauses the search and the stream alike and does not change
+these figures.
+
+Resets
+------
+
+Core reset
+~~~~~~~~~~
+
+rst_n is synchronized in clk_acq and acts through a synchronous reset. A core
+reset alone leaves clk_acq running and has these effects:
+
+- the delay line is emptied (valid bits cleared), so m_axis_tvalid and
+  est_valid stay low until new samples have passed the full latency
+- the flywheel returns to ACQUIRE with frame count 0
+- the configuration returns to the reset values and an open packet is discarded
+- a search in progress is aborted and the capture is released
+- the peak detector drops its candidate and takes none whose windows reach
+  back before the reset
+
+rst_n must be low for at least 4 clk_acq cycles while clk_acq runs. Time while
+clk_acq is stopped does not count, because the synchronizer runs on clk_acq. The
+edges at both ends of the pulse may resolve either way. Four cycles give the
+synchronizer at least 3 clean low samples and the core at least 2 reset edges,
+where 1 is enough for a synchronous reset.
+
+After rst_n falls, the reset takes effect at the third clk_acq rising edge, or
+the fourth if rst_n fell within the setup window of the first. Samples accepted
+before that edge are discarded with the rest of the delay line. After rst_n
+rises, the first edge that accepts a transfer is the third clk_acq rising edge,
+or the fourth if rst_n rose within the setup window of the first. All edges
+from the fourth on accept.
+
+Mux reset
+~~~~~~~~~
+
+clk_rst_n acts on the mux only through its request synchronizers, one in each
+pin clock domain, and never directly on a gate latch. While it is low both
+sides are requested closed. The open side closes through the normal
+handshake, with stop_warning, and clk_acq stops. The core keeps its state.
+After release the side that rate_low selects opens through the normal
+handshake, within 8 clk_lr cycles. Both pin clocks must run while clk_rst_n is
+low.
+
+clk_rst_n must be low for at least 4 clk_lr cycles. That gives the slower
+domain's synchronizer 3 clean samples and the clk_hr domain more than 7, and
+both sides see the request.
+
+After a mux reset the first accepting edge is the first clk_acq rising edge
+after the restart. The core sees clock_resumed at that edge and discards an
+open configuration packet.
+
+Both resets
+~~~~~~~~~~~
+
+The resets are independent, but a core reset needs clk_acq. When both are low,
+the core reset takes effect only once clk_acq runs again, and rst_n must stay
+low for 4 clk_acq cycles after the restart. At power-up both are asserted,
+clk_rst_n is released first, and rst_n is held low for at least 4 clk_acq
+cycles after clk_acq starts. Outputs are undefined until the first core reset
+has taken effect. In test mode core_rst_n follows rst_n without the
+synchronizer.
+
+Clock switching and stops
+-------------------------
+
+A switch is a four-phase handshake between the closing and the opening side:
+
+1. The closing side, which drives clk_acq, samples the new rate_low through its
+   synchronizer.
+2. It raises stop_warning for one clk_acq cycle and then clears its enable. The
+   gate latch passes the cleared enable while the pin clock is low, so the last
+   high phase is whole.
+3. Its acknowledge reaches the opening side through that side's synchronizer,
+   and the opening side sets its enable. The latch passes it while the opening
+   clock is low, so the first high phase is whole.
+4. The opening side's acknowledge returns to the closing side, which ends the
+   switch. Only then is rate_low sampled again.
+
+clk_acq therefore does not pulse shorter than the faster clock's half period
+(6.0 ns), and a switch settles in about three cycles of each clock, within 8
+clk_lr cycles. A change of rate_low that lasts 10 clk_lr cycles (250 ns) is
+always taken, 8 cycles for a switch in progress to end and 2 for the sampling.
+A shorter change may be taken or missed, and once taken the switch always
+completes. A reversal that arrives during a switch is taken as a second switch
+after the first one ends.
+
+When clk_rst_n is asserted during a switch, whether the opening side opens
+before it closes again is free. In both cases each stop is preceded by
+stop_warning and no pulse is shorter than the half period.
+
+The last clk_acq edge before a stop is called E_last, and stop_warning is high
+at that edge only. The core clock gate blocks E_last, the output valids load 0
+at E_last and stay low while clk_acq is stopped, and the data outputs hold
+their value. At the first edge after the restart the core resumes where it
+paused and presents the beat it held, so no accepted sample is lost or shown
+twice to a neighbour that runs on its own copy of the pin clock. Samples and
+configuration beats presented at E_last or while clk_acq is stopped are not
+accepted.
+
+Configuration fields
+--------------------
+
+Each consumer keeps a working copy of its fields and loads it from the
+decoder at its boundary:
+
+================================================ ====================== =========================================================
+fields                                           consumer               boundary
+================================================ ====================== =========================================================
+rate_base, rate_step                             search_control         capture freeze (search start)
+frame_length, window, miss_limit                 flywheel               accepted detection or coast decision
+detect_threshold, fade_threshold, min_kept       peak_detector          every cycle in which it holds no candidate
+================================================ ====================== =========================================================
+
+A packet does not change a search, a flywheel interval or a held candidate that
+is already under way. All fields of one packet change together, and a consumer
+sees either all of them or none. The register map, reset values, clamps and the
+timing of a packet against a boundary are given in the interface
+specification.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core area at the first placement is the cell area plus the macro area at
+45% utilization, with the long side west to east at 1.5:1. Each macro is
+683.1 x 416.54 um, 284,538 um², the six take 1.707 mm², and the cells are
+about 0.46 mm².
+
+.. math::
+
+   A = \frac{0.46 + 1.707}{0.45}\ \mathrm{mm}^2 \approx 4.82\ \mathrm{mm}^2,
+   \qquad W = \sqrt{1.5 A} \approx 2{,}690\ \mu\mathrm{m},
+   \qquad H = W / 1.5 \approx 1{,}795\ \mu\mathrm{m}
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The macros stand in two rows of three. The control pins and seven write
+address bits of each macro are met3 pins on its west edge, the read chip select
+and five read address bits are met3 pins on its east edge, and the read address
+reaches three edges. A vertical channel of 60 um is therefore kept on both
+sides of each macro, including east of the east-most pair, to keep those pins
+reachable. Each row spans 3 x 683.1 + 4 x 60 = 2,289 um, which leaves a
+west zone of about 400 um.
+
+The north row is mirrored (FS) and the south row is not (N). In N orientation
+the macro's read data pins are on its north edge and its write data pins on its
+south edge. All read ports then face the central channel and all write ports
+face an edge channel. Vertically, the two rows take 833 um of the 1,795 um,
+and the rest is split into an edge channel of about 240 um on each side and a
+central channel of about 480 um, which holds the lanes beside the capture
+banks.
+
+================= ====== ======= ============ =================
+instance          row    column  orientation  lower-left x (um)
+================= ====== ======= ============ =================
+u_capture.u_bank0 north  1       FS           460
+u_delay.u_bank0   north  2       FS           1,203
+u_delay.u_bank1   north  3       FS           1,946
+u_capture.u_bank1 south  1       N            460
+u_delay.u_bank2   south  2       N            1,203
+u_delay.u_bank3   south  3       N            1,946
+================= ====== ======= ============ =================
+
+The south row sits on the edge channel at y of about 240 um, and the north row
+at about 1,137 um. The floorplan script snaps these positions to the placement
+grid.
+
+Zones
+~~~~~
+
+- The west zone holds the input registers, the configuration decoder, the
+  correlator, the combiner, the peak detector, the reset synchronizer, the rate
+  and scan muxes and the core clock gate.
+- The central channel holds the search lanes and search control beside the
+  capture banks, and the delay line's valid bits, the flywheel and the east
+  output in its east end.
+- The edge channels hold the write pipelines to the banks.
+- The 60 um channels between macros carry soft placement blockages to keep
+  them free for routing and for buffers.
+
+Pins
+~~~~
+
+====== ======================================= ==========================================
+edge   pins                                    placement
+====== ======================================= ==========================================
+west   clk_hr, clk_lr, rate_low, s_axis_*      within the central channel's height, met3
+east   m_axis_*, est_valid, est_data           within the central channel's height, met3
+south  rst_n, clk_rst_n, test_mode, scan_en,   within the west zone, met2, scan_clk
+       scan_clk, scan_in, scan_out             nearest the muxes
+====== ======================================= ==========================================
+
+The east edge carries 122 pins over about 480 um, a pitch of about 3.9 um.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the library's met1 rails with met4 and met5 straps, and a macro
+grid joins each macro's met4 supply pins to met5. Signals route on met1 to
+met4, and met5 carries power only. The block's supply pins are its met5
+straps. The static IR drop must stay within 3% per rail, with 6 mW per macro at
+83.33 MHz.
+
+Scan
+~~~~
+
+Scan is inserted in the flow with eight chains of balanced length, stitched by
+placement. The rate mux synchronizers stay out of the chains. In test mode
+all macro chip selects are held inactive, and the core clock gate is held
+open by test_mode.
+
+Clocking
+--------
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+clk_acq is created at ``u_rate_mux.u_scan_merge.u_cell/Y``. Its source is
+clk_hr, clk_lr or scan_clk depending on the mode, and the two rate versions are
+physically exclusive. clk_core leaves ``u_core_gate.u_cell/GCLK``. The mux
+synchronizers run on the pin clocks in small local trees in the west zone.
+
+The muxes stand beside the west clock pins, and the core clock gate stands
+next to them and is passed once on the way to all core sinks. The trunk runs east
+along the central channel on met3, the horizontal layer, because met4 carries
+the vertical straps. The farthest clock pins are pulled in from the east edge.
+Further clock gates are placed only where the trial tree shows room.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+Insertion from either rate pin through both muxes must be at most 3.5 ns at
+each corner and mode, and the skew over all register and macro clock pins at
+most 0.6 ns. The budget at ss is:
+
+===================================== =============
+stage                                 ns at ss
+===================================== =============
+pin buffer                            0.35
+four NAND stages of the two muxes     0.80
+core clock gate                       0.50
+met3 trunk, about 2.3 mm              0.74
+two leaf levels                       0.75
+total                                 3.14
+total with the 5% late derate         3.30
+===================================== =============
+
+The trial tree on the first placement must show 3.3 ns or less at ss with the
+derate. A miss sends the floorplan back for redesign before the RTL is frozen.
+The few sinks on the ungated clk_acq (the two output valid registers, the
+clock_resumed flag and the reset synchronizer) are balanced against the gated
+tree with delay buffers.
+
+Modes and constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+Case analysis does not pass the synchronizers and latches, so holding rate_low
+would leave the mux live. Each rate mode therefore holds the idle side's gate
+output at 1, its idle value, which makes the mux static and puts the core on
+that mode's pin clock. Cross-domain paths inside the mux are bounded by
+set_max_delay, at most the receiving clock's period, and never cut by clock
+groups.
+
+======= ======================= ============================================================ ===========================================
+mode    constraints             case analysis                                                what it times
+======= ======================= ============================================================ ===========================================
+hr      constraints/hr.sdc      ``u_rate_mux.u_gate_lr.u_cell/Y`` = 1, test_mode = 0         core and ports on clk_acq from clk_hr, 12.0 ns, and the power workload
+lr      constraints/lr.sdc      ``u_rate_mux.u_gate_hr.u_cell/Y`` = 1, test_mode = 0         core and ports on clk_acq from clk_lr, 25.0 ns
+shift   constraints/shift.sdc   test_mode = 1, scan_en = 1                                   scan chains on clk_acq from scan_clk, 40.0 ns
+======= ======================= ============================================================ ===========================================
+
+clk_hr and clk_lr are defined in all modes, because the mux synchronizers run
+on them. Setup is checked at ss (1.60 V, 100 C), and hold at ss and ff. The
+setup uncertainty is 3% of each period and the hold uncertainty 50 ps. Port
+budgets are in the interface specification.
+
+Size and lane count
+-------------------
+
+LANES is the sizing parameter, with the pass count following as
+PASSES = ceil(12 / LANES). Four lanes are planned and three to six are
+accepted. A lane moves the cell count by about 4,500 cells, and LANES is set to
+the value whose trial synthesis comes nearest 38,000 cells. The locked limit
+of 76,000 cells is twice the estimate, because synthesis settings alone move
+the count by half, and the sign-off size check allows 1.5 times that.
