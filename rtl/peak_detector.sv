@@ -1,0 +1,125 @@
+module peak_detector
+  import shaula_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [METRIC_W-1:0] metric,
+  input  logic [KEPT_W-1:0] kept_count,
+  input  logic [REPETITIONS-1:0] kept_mask,
+  input  logic config_apply,
+  input  logic [ENERGY_W-1:0] cfg_detect_threshold,
+  input  logic [POWER_W-1:0] cfg_fade_threshold,
+  input  logic [KEPT_W-1:0] cfg_min_kept,
+  output logic [POWER_W-1:0] fade_threshold,
+  output logic detect,
+  output logic [REPETITIONS-1:0] detect_kept_mask
+);
+
+  localparam int PRODUCT_W = ENERGY_W + KEPT_W;
+  localparam int AGE_W = $clog2(PEAK_HOLD);
+  localparam int WARMUP = PREAMBLE_LEN - 1 + CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY;
+  localparam int WARMUP_W = $clog2(WARMUP + 1);
+
+  logic holding;
+
+  // threshold working copies, taken only while no candidate is held
+  logic [ENERGY_W-1:0] detect_threshold;
+  logic [KEPT_W-1:0] min_kept;
+  logic update_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      detect_threshold <= RESET_DETECT_THRESHOLD;
+      fade_threshold <= RESET_FADE_THRESHOLD;
+      min_kept <= RESET_MIN_KEPT;
+      update_pending <= 1'b0;
+    end else if (!holding && (config_apply || update_pending)) begin
+      detect_threshold <= cfg_detect_threshold;
+      fade_threshold <= cfg_fade_threshold;
+      min_kept <= cfg_min_kept;
+      update_pending <= 1'b0;
+    end else if (config_apply) begin
+      update_pending <= 1'b1;
+    end
+  end
+
+  // the combiner compares a sample's power one cycle before its metric
+  // reaches the first stage here, so these copies lag fade_threshold by one
+  // cycle and every sample is judged against one set of thresholds
+  logic [ENERGY_W-1:0] sample_detect_threshold;
+  logic [KEPT_W-1:0] sample_min_kept;
+
+  always_ff @(posedge clk) begin
+    sample_detect_threshold <= detect_threshold;
+    sample_min_kept <= min_kept;
+  end
+
+  // no candidates until every stage holds samples taken after reset
+  logic [WARMUP_W-1:0] warmup_count;
+  logic settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      warmup_count <= '0;
+    else if (!settled)
+      warmup_count <= warmup_count + 1'b1;
+  end
+
+  assign settled = warmup_count == WARMUP_W'(WARMUP);
+
+  // threshold product
+  logic [PRODUCT_W-1:0] threshold_product;
+  logic enough_kept;
+  logic [METRIC_W-1:0] candidate_metric;
+  logic [REPETITIONS-1:0] candidate_mask;
+
+  always_ff @(posedge clk) begin
+    threshold_product <= PRODUCT_W'(sample_detect_threshold) * PRODUCT_W'(kept_count);
+    enough_kept <= kept_count >= sample_min_kept;
+    candidate_metric <= metric;
+    candidate_mask <= kept_mask;
+  end
+
+  // peak hold
+  // the peak is the greatest margin of the metric over the threshold, so a
+  // kept window with low correlation counts against its position and a faded
+  // first or last repetition cannot lose to the position 32 samples away
+  logic candidate;
+  logic replace;
+  logic confirm;
+  logic [PRODUCT_W-1:0] margin;
+  logic [PRODUCT_W-1:0] best_margin;
+  logic [REPETITIONS-1:0] best_mask;
+  logic [AGE_W-1:0] best_age;
+
+  assign margin = PRODUCT_W'(candidate_metric) - threshold_product;
+  assign candidate = settled && enough_kept && PRODUCT_W'(candidate_metric) >= threshold_product;
+  assign replace = candidate && (!holding || margin > best_margin);
+  assign confirm = holding && !replace && best_age == AGE_W'(PEAK_HOLD - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holding <= 1'b0;
+      detect <= 1'b0;
+    end else begin
+      holding <= replace || (holding && !confirm);
+      detect <= confirm;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replace) begin
+      best_margin <= margin;
+      best_mask <= candidate_mask;
+      best_age <= '0;
+    end else begin
+      best_age <= best_age + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (confirm)
+      detect_kept_mask <= best_mask;
+  end
+
+endmodule

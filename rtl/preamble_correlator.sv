@@ -1,0 +1,190 @@
+module preamble_correlator
+  import shaula_pkg::*;
+(
+  input  logic clk,
+  input  logic [SAMPLE_W-1:0] sample_data,
+  output logic [ENERGY_W-1:0] energy,
+  output logic [POWER_W-1:0] power
+);
+
+  localparam int PARTS = 4;
+  localparam int TERM_W = COMPONENT_W + 2;
+  localparam int GROUP_LEN = 4;
+  localparam int GROUPS = SEGMENT_LEN / GROUP_LEN;
+  localparam int GROUP_W = TERM_W + 2;
+  localparam int LOW_W = 7;
+  localparam int HIGH_W = LIVE_CORR_W - LOW_W;
+  localparam int SQUARE_W = 2 * LIVE_CORR_W - 3;
+  localparam int ENERGY_SUM_W = SQUARE_W + 2;
+  localparam int COMPONENT_SQUARE_W = 2 * COMPONENT_W - 1;
+  localparam int SAMPLE_POWER_W = COMPONENT_SQUARE_W + 2;
+  localparam int BLOCK_LEN = 4;
+  localparam int BLOCK4_W = SAMPLE_POWER_W + 2;
+  localparam int BLOCK16_W = BLOCK4_W + 2;
+
+  function automatic logic signed [COMPONENT_W-1:0] component_of(logic [SAMPLE_W-1:0] sample, int index);
+    return sample[SAMPLE_W - 1 - COMPONENT_W * index -: COMPONENT_W];
+  endfunction
+
+  function automatic logic signed [TERM_W-1:0] signed_term(logic signed [COMPONENT_W-1:0] component, logic negative);
+    return negative ? -TERM_W'(component) : TERM_W'(component);
+  endfunction
+
+  // sample window
+  // the newest sample of a window is read from the input register itself, so
+  // the window holds the 31 samples before it
+  logic [SAMPLE_W-1:0] window [SEGMENT_LEN-1];
+  logic [SAMPLE_W-1:0] tap_sample [SEGMENT_LEN];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SEGMENT_LEN - 2; i++)
+      window[i] <= window[i+1];
+    window[SEGMENT_LEN-2] <= sample_data;
+  end
+
+  always_comb begin
+    for (int i = 0; i < SEGMENT_LEN - 1; i++)
+      tap_sample[i] = window[i];
+    tap_sample[SEGMENT_LEN-1] = sample_data;
+  end
+
+  // tap products against conj(P)
+  // parts 0 to 3 are the real and imaginary correlations of x, then of y
+  logic signed [TERM_W-1:0] term [PARTS][SEGMENT_LEN];
+
+  always_comb begin
+    for (int tap = 0; tap < SEGMENT_LEN; tap++) begin
+      for (int polarization = 0; polarization < 2; polarization++) begin
+        term[2*polarization][tap] = signed_term(component_of(tap_sample[tap], 2 * polarization), P_RE_NEGATIVE[tap])
+                                  + signed_term(component_of(tap_sample[tap], 2 * polarization + 1), P_IM_NEGATIVE[tap]);
+        term[2*polarization+1][tap] = signed_term(component_of(tap_sample[tap], 2 * polarization + 1), P_RE_NEGATIVE[tap])
+                                    + signed_term(component_of(tap_sample[tap], 2 * polarization), !P_IM_NEGATIVE[tap]);
+      end
+    end
+  end
+
+  // adder trees, groups of four taps
+  logic signed [GROUP_W-1:0] group_sum [PARTS][GROUPS];
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_sum[part][group] <= GROUP_W'(term[part][GROUP_LEN*group])
+                                + GROUP_W'(term[part][GROUP_LEN*group+1])
+                                + GROUP_W'(term[part][GROUP_LEN*group+2])
+                                + GROUP_W'(term[part][GROUP_LEN*group+3]);
+      end
+    end
+  end
+
+  // adder trees, group totals
+  logic signed [GROUP_W:0] group_pair [PARTS][GROUPS/2];
+  logic signed [GROUP_W+1:0] group_quad [PARTS][GROUPS/4];
+  logic signed [LIVE_CORR_W-1:0] correlation [PARTS];
+
+  always_comb begin
+    for (int part = 0; part < PARTS; part++) begin
+      for (int pair = 0; pair < GROUPS / 2; pair++)
+        group_pair[part][pair] = (GROUP_W+1)'(group_sum[part][2*pair]) + (GROUP_W+1)'(group_sum[part][2*pair+1]);
+      for (int quad = 0; quad < GROUPS / 4; quad++)
+        group_quad[part][quad] = (GROUP_W+2)'(group_pair[part][2*quad]) + (GROUP_W+2)'(group_pair[part][2*quad+1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++)
+      correlation[part] <= LIVE_CORR_W'(group_quad[part][0]) + LIVE_CORR_W'(group_quad[part][1]);
+  end
+
+  // squares, split into 7-bit halves
+  // c^2 = high^2 * 2^14 + high * low * 2^8 + low^2, with high signed and low
+  // unsigned. The three small products each fit in one cycle.
+  logic signed [HIGH_W-1:0] high [PARTS];
+  logic signed [LOW_W:0] low [PARTS];
+  logic [2*HIGH_W-1:0] high_square [PARTS];
+  logic signed [HIGH_W+LOW_W-1:0] cross_product [PARTS];
+  logic [2*LOW_W-1:0] low_square [PARTS];
+
+  always_comb begin
+    for (int part = 0; part < PARTS; part++) begin
+      high[part] = correlation[part][LIVE_CORR_W-1:LOW_W];
+      low[part] = {1'b0, correlation[part][LOW_W-1:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++) begin
+      high_square[part] <= (2*HIGH_W)'(high[part] * high[part]);
+      cross_product[part] <= (HIGH_W+LOW_W)'(high[part] * low[part]);
+      low_square[part] <= (2*LOW_W)'(low[part] * low[part]);
+    end
+  end
+
+  // the sum is taken modulo 2^SQUARE_W, which holds every square because
+  // |c| <= 32 * 256 = 2^13
+  logic [SQUARE_W-1:0] square [PARTS];
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++) begin
+      square[part] <= (SQUARE_W'(high_square[part]) << (2 * LOW_W))
+                    + (SQUARE_W'(cross_product[part]) << (LOW_W + 1))
+                    + SQUARE_W'(low_square[part]);
+    end
+  end
+
+  // stored energy
+  logic [ENERGY_SUM_W-1:0] energy_sum;
+
+  assign energy_sum = ENERGY_SUM_W'(square[0]) + ENERGY_SUM_W'(square[1]) + ENERGY_SUM_W'(square[2]) + ENERGY_SUM_W'(square[3]);
+
+  always_ff @(posedge clk) begin
+    energy <= ENERGY_W'(energy_sum >> ENERGY_SHIFT);
+  end
+
+  // sample power
+  logic [COMPONENT_SQUARE_W-1:0] component_square [PARTS];
+  logic [SAMPLE_POWER_W-1:0] sample_power [BLOCK_LEN];
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++)
+      component_square[part] <= COMPONENT_SQUARE_W'(component_of(sample_data, part) * component_of(sample_data, part));
+  end
+
+  always_ff @(posedge clk) begin
+    sample_power[0] <= SAMPLE_POWER_W'(component_square[0])
+                     + SAMPLE_POWER_W'(component_square[1])
+                     + SAMPLE_POWER_W'(component_square[2])
+                     + SAMPLE_POWER_W'(component_square[3]);
+    for (int i = 1; i < BLOCK_LEN; i++)
+      sample_power[i] <= sample_power[i-1];
+  end
+
+  // window power from sliding sums over 4, 16 and 32 samples
+  // block sums are used instead of a running total, so the result needs no
+  // reset and is correct again 32 samples after any disturbance
+  logic [BLOCK4_W-1:0] block4 [3*BLOCK_LEN+1];
+  logic [BLOCK16_W-1:0] block16 [SEGMENT_LEN/2+1];
+
+  always_ff @(posedge clk) begin
+    block4[0] <= BLOCK4_W'(sample_power[0])
+               + BLOCK4_W'(sample_power[1])
+               + BLOCK4_W'(sample_power[2])
+               + BLOCK4_W'(sample_power[3]);
+    for (int i = 1; i <= 3 * BLOCK_LEN; i++)
+      block4[i] <= block4[i-1];
+  end
+
+  always_ff @(posedge clk) begin
+    block16[0] <= BLOCK16_W'(block4[0])
+                + BLOCK16_W'(block4[BLOCK_LEN])
+                + BLOCK16_W'(block4[2*BLOCK_LEN])
+                + BLOCK16_W'(block4[3*BLOCK_LEN]);
+    for (int i = 1; i <= SEGMENT_LEN / 2; i++)
+      block16[i] <= block16[i-1];
+  end
+
+  always_ff @(posedge clk) begin
+    power <= POWER_W'(block16[0]) + POWER_W'(block16[SEGMENT_LEN/2]);
+  end
+
+endmodule
