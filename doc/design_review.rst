@@ -59,12 +59,11 @@ R13  Holding rate_low by case analysis left the mux     medium   Each rate mode 
 R14  At LANES = 5 three passes give hypotheses 0 to 14, medium   Lanes with h of 12 or more are idle and left +test=doppler with a rate just
      and the selection could return a rate outside the           out of the selection.                        outside the sweep, built with
      sweep.                                                                                                   LANES = 5
-L1   With fades judged by correlation energy, a faded   high     Fade judged by received power. Still open,   +test=fades, faded first and
-     last repetition gave the same kept set and metric           because the window next to a faded first or  last repetition, threshold set
-     32 samples early, and the tie rule confirmed the            last repetition is kept and the position 32  inside that band
-     early position.                                             samples away scores 7P + e against 7P. It is
-                                                                 rejected only with detect_threshold between
-                                                                 (7P + e) / 8 and P.
+L1   With fades judged by correlation energy, a faded   high     Fade judged by received power, and the peak  +test=fades, faded first and
+     last repetition gave the same kept set and metric           ranked by its margin over the threshold      last repetition at the
+     32 samples early, and the tie rule confirmed the            (M - T K). The position 32 samples away then ordinary threshold
+     early position.                                             scores 7P + e - 8T against 7P - 7T, and
+                                                                 loses whenever T is above e.
 L2   At a clock stop the core advanced at the last edge high     A core clock gate holds all core state and   +test=rate_switch,
      while the output valids were forced low, and one            macro accesses at the last edge. Only the    +test=mux_reset
      beat was lost at each stop.                                 output valids clear, and the held beat is

@@ -223,14 +223,15 @@ Resets and clock stops
        registers return to their reset values and an open packet is discarded.
      - third clk_acq edge after rst_n rises (fourth if the rise is in the setup
        window of the first), and each edge after it
-   * - clk_rst_n low, at least 4 clk_lr cycles, both pin clocks running
-     - clk_acq stops after stop_warning and restarts within 8 clk_lr cycles of
+   * - clk_rst_n low, at least 5 clk_lr cycles, both pin clocks running
+     - clk_acq stops after stop_warning and restarts within 11 clk_lr cycles of
        the release, on the side that rate_low selects. The core keeps its
        state.
      - R1
    * - rate_low change
      - clk_acq stops after stop_warning and restarts on the other clock within
-       8 clk_lr cycles. A change held for 10 clk_lr cycles is always taken.
+       8 clk_lr cycles of the edge that takes the change (9 from the pin). A
+       change held for 8 clk_lr cycles is always taken.
      - R1
    * - any clock stop
      - The valids load 0 at E_last and stay 0 until R1, while the data outputs

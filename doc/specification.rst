@@ -188,12 +188,14 @@ with its low energy. With a decision on energy, a faded last repetition gave the
 same kept set and metric 32 samples early, and the tie rule took the early
 position.
 
-Note that the power rule leaves a related case open. The window next to a
-faded first or last repetition has normal power and is kept, so the position 32
-samples away has one more kept repetition and a metric of 7P + e, where P is
-the energy of one repetition and e that of the neighbouring window. That
-position is rejected only when detect_threshold lies between (7P + e) / 8 and
-P. Otherwise it wins and the tag lands 32 samples off.
+The power rule alone does not settle a faded first or last repetition. The
+window next to it has normal power and is kept, so the position 32 samples
+away has one more kept repetition and a metric of 7P + e, where P is the
+energy of one repetition and e that of the neighbouring window. The peak
+detector therefore ranks candidates by their margin over the threshold, which
+gives 7P - 7T at the true position against 7P + e - 8T there. The true position
+wins whenever the detect threshold T is above e, which is already required to
+keep payload from being detected.
 
 .. math::
 
@@ -219,12 +221,16 @@ Sample n is a candidate when
 
    K(n) \ge K_\mathit{min} \quad\text{and}\quad M(n) \ge T_\mathit{det}\,K(n)
 
-The detector keeps the best candidate so far and replaces it only with a
-strictly greater M, so the earlier of two equal candidates wins. When the best
+The margin of a candidate is :math:`M(n) - T_\mathit{det}\,K(n)`. The
+detector keeps the best candidate so far and replaces it only with a strictly
+greater margin, so the earlier of two equal candidates wins. A burst that
+follows silence has faded (silent) windows before its preamble, and the margin
+also ranks the true peak above the positions 32 and 64 samples early, which
+keep fewer repetitions. When the best
 candidate n0 is PEAK_HOLD = 32 samples old with no greater candidate in
 n0+1 to n0+32, the peak is confirmed, the detect pulse is given together with
 detect_kept_mask (the kept_mask of n0), and the best is cleared. A later
-candidate does not displace an unconfirmed best unless it is greater.
+candidate does not displace an unconfirmed best unless its margin is greater.
 
 The correlator, combiner and detector together take 8 cycles, and the detect
 pulse for a peak at n0 occurs in cycle n0 + DETECT_OFFSET = n0 + 40, where n0 is
@@ -659,12 +665,15 @@ pin clock domain, and never directly on a gate latch. While it is low both
 sides are requested closed. The open side closes through the normal
 handshake, with stop_warning, and clk_acq stops. The core keeps its state.
 After release the side that rate_low selects opens through the normal
-handshake, within 8 clk_lr cycles. Both pin clocks must run while clk_rst_n is
-low.
+handshake, within 11 clk_lr cycles of the release. Both pin clocks must run
+while clk_rst_n is low.
 
-clk_rst_n must be low for at least 4 clk_lr cycles. That gives the slower
-domain's synchronizer 3 clean samples and the clk_hr domain more than 7, and
-both sides see the request.
+clk_rst_n must be low for at least 5 clk_lr cycles (125 ns). That covers one
+cycle to the first sample, two for the synchronizer, one more to see the reset
+on two edges, and half a cycle for the latch to pass the closed enable. A side
+that has seen the reset on two edges clears its control flops, and the
+low-rate side then waits 5 edges before it requests again, so that a stale
+acknowledge has arrived. Shorter pulses are safe but need not stop clk_acq.
 
 After a mux reset the first accepting edge is the first clk_acq rising edge
 after the restart. The core sees clock_resumed at that edge and discards an
@@ -698,9 +707,11 @@ A switch is a four-phase handshake between the closing and the opening side:
    switch. Only then is rate_low sampled again.
 
 clk_acq therefore does not pulse shorter than the faster clock's half period
-(6.0 ns), and a switch settles in about three cycles of each clock, within 8
-clk_lr cycles. A change of rate_low that lasts 10 clk_lr cycles (250 ns) is
-always taken, 8 cycles for a switch in progress to end and 2 for the sampling.
+(6.0 ns). A switch settles within 8 clk_lr cycles of the edge at which the mux
+takes the new rate_low value. Counted from the rate_low pin, the two
+synchronizer crossings add up to about 2.6 clk_lr cycles more, so a switch to
+clk_lr can take up to 9 clk_lr cycles from the pin. A change of rate_low that
+lasts 8 clk_lr cycles (200 ns) is always taken.
 A shorter change may be taken or missed, and once taken the switch always
 completes. A reversal that arrives during a switch is taken as a second switch
 after the first one ends.

@@ -108,7 +108,7 @@ def rate_outside():
 
 # a faded first or last repetition leaves a neighbour 32 samples away with one more kept repetition and a
 # metric of 7P + e, so the threshold is set between (7P + e) / 8 and the per-repetition energy P (about 12,400)
-FADES_DETECT_THRESHOLD = 11800
+FADES_DETECT_THRESHOLD = 6000
 
 
 def fades():

@@ -209,13 +209,16 @@ def detect_peaks(energy, power, timeline, timing):
         metrics.append((metric, kept, mask))
         candidate = kept >= thresholds["min_kept"] and metric >= thresholds["detect_threshold"] * kept
 
-        if held is not None and candidate and metric > held[1]:
-            held = (n, metric, mask)
+        # the peak is the greatest margin over the threshold, so a kept window with
+        # low correlation counts against its position
+        score = metric - thresholds["detect_threshold"] * kept
+        if held is not None and candidate and score > held[1]:
+            held = (n, score, mask)
         elif held is not None and n - held[0] >= PEAK_HOLD:
             detects.append((held[0], held[2]))
-            held = (n, metric, mask) if candidate and timing.confirm_keeps_candidate else None
+            held = (n, score, mask) if candidate and timing.confirm_keeps_candidate else None
         elif held is None and candidate:
-            held = (n, metric, mask)
+            held = (n, score, mask)
     return detects, metrics
 
 
