@@ -81,4 +81,19 @@ package shaula_pkg;
   localparam logic [POWER_W-1:0] RESET_FADE_THRESHOLD = 22'd8192;
   localparam logic [KEPT_W-1:0] RESET_MIN_KEPT = 4'd6;
 
+  // delay line and east output pipeline
+  // the input stages pad the path to exactly LATENCY, and the constant 2 is
+  // the write register plus the macro's own input register
+  localparam int DELAY_READ_STAGES = 2;
+  localparam int DELAY_OUTPUT_STAGES = 1;
+  localparam int EAST_OUTPUT_STAGES = 1;
+  localparam int DELAY_INPUT_STAGES = LATENCY - DELAY_SPAN - 2 - DELAY_READ_STAGES - DELAY_OUTPUT_STAGES - EAST_OUTPUT_STAGES;
+
+  // live detection and capture pipelines, in cycles
+  // CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY + PEAK_HOLD = DETECT_OFFSET
+  localparam int CORRELATOR_LATENCY = 5;
+  localparam int COMBINER_LATENCY = 1;
+  localparam int PEAK_LATENCY = 2;
+  localparam int CAPTURE_READ_LATENCY = 4;
+
 endpackage
