@@ -1,7 +1,7 @@
 module shaula_acq
   import shaula_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic clk_hr,
   input  logic clk_lr,
