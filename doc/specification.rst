@@ -356,6 +356,15 @@ is :math:`8(32S/C - 0.5)`, the mean of the pair midpoints 32k - 0.5, and the
 default 1020 is the preamble's middle, 127.5 samples. Over all kept patterns
 :math:`n_{c8}` lies between 252 and 1,788.
 
+The lag-one sum assumes that the phase step between adjacent segments changes
+little across the preamble. A rate :math:`\rho` turns the step by
+:math:`1024\rho` turn from one pair to the next, so the seven pairs spread
+over :math:`7168\rho` turn and the sum loses its direction as that spread
+nears half a turn. The model's cases resolve rates up to 196,608 units
+(4.6e-5 turn per sample squared, a spread of 0.33 turn). With a rate step of
+65,536 units the hypothesis at 11 steps is not recovered, so the sweep's rates
+must be kept within that range.
+
 Search lanes
 ~~~~~~~~~~~~
 
