@@ -1,0 +1,39 @@
+export DESIGN_NAME = shaula_acq
+export PLATFORM = sky130hd
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export PDK_ROOT ?= /opt/pdk
+export BUILD_DIR ?= $(PROJECT_DIR)/build
+export VIEWS_DIR ?= $(BUILD_DIR)/$(DESIGN_NAME)/views
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/shaula_pkg.sv \
+                       $(filter-out %/shaula_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# sram views, run-time copies from scripts/prepare_views.py
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+
+# corners
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# synthesis
+# The stock adder map and the speed script give ripple adders that are too slow at ss for 12 ns.
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 12000
+# The combiner store and the delay line's valid bits are flops by design, and are larger than the stock memory limit.
+export SYNTH_MEMORY_MAX_BITS = 16384
+export NUM_CORES ?= 8
+
+# routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3

@@ -1,0 +1,36 @@
+set design shaula_acq
+set block_dir $::env(BLOCK_DIR)
+
+# libraries
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+# design, from the netlist or from the last stage's database
+if {[file extension $start] eq ".v"} {
+  read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+  read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $start
+  link_design $design
+} else {
+  read_db $start
+}
+
+# constraints and wire models
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Until the tree is built the clock nets are ideal and flops keep their size. The core clock alone
+# drives every flop, so a resized flop would send the resizer through a delay update of all of them.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_ideal_network [get_ports {clk_hr clk_lr scan_clk}]
+  set_ideal_network [get_pins u_core_gate.u_cell/GCLK]
+  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__*df*_2 */sky130_fd_sc_hd__*df*_4}]
+}
