@@ -11,8 +11,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # uncertainty
+# A generated clock reports no period before it is propagated, so clk_acq takes its master's.
+set rate_period [get_property [get_clocks $rate_clock] period]
 foreach clock [all_clocks] {
-  set_clock_uncertainty -setup [format %.3f [expr {0.03 * [get_property $clock period]}]] $clock
+  set period [get_property $clock period]
+  if {[get_property $clock name] eq "clk_acq"} {
+    set period $rate_period
+  }
+  set_clock_uncertainty -setup [format %.3f [expr {0.03 * $period}]] $clock
 }
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -34,12 +40,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw
 set_max_transition 0.5 [current_design]
 
 # rate mux crossings
-# rate_low and clk_rst_n are asynchronous pins that meet only the mux synchronizers. They are
-# timed from clk_hr with no outside delay, bounded to one high-rate period, and have no hold check.
 set_input_delay 0.0 -clock clk_hr [get_ports {rate_low clk_rst_n}]
+# rate_low and clk_rst_n are asynchronous pins that meet only the mux synchronizers. Their paths
+# are bounded to one high-rate period.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rate_low clk_rst_n}]
+# Asynchronous pins have no hold relation to clk_hr.
 set_false_path -hold -from [get_ports {rate_low clk_rst_n}]
 # The request and the acknowledge cross between the two pin clocks into the first stage of a
-# synchronizer, under the same bound and without a hold check.
+# synchronizer, and are bounded to one high-rate period.
 set_max_delay 12.0 -ignore_clock_latency -to [get_pins u_rate_mux.u_sync_*.first_stage*/D]
+# The two pin clocks are asynchronous, so these crossings have no hold check.
 set_false_path -hold -to [get_pins u_rate_mux.u_sync_*.first_stage*/D]
