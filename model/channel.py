@@ -75,10 +75,12 @@ class Stream:
         for _ in range(length):
             self._add(SAMPLE, gain=0.0, sigma=sigma)
 
-    def preamble(self, faded=(), fade_gain=0.02, gain=1.0, matrix=None, centre=True):
+    def preamble(self, faded=(), fade_gain=0.02, gain=1.0, matrix=None, centre=True, signs=None):
         start = len(self.kind)
+        signs = signs or [1] * REPETITIONS
         for n in range(PREAMBLE_LEN):
-            repetition_gain = fade_gain if n // SEGMENT_LEN in faded else gain
+            repetition = n // SEGMENT_LEN
+            repetition_gain = (fade_gain if repetition in faded else gain) * signs[repetition]
             self._add(SAMPLE, P_SYMBOLS[n % SEGMENT_LEN], Q_SYMBOLS[n % SEGMENT_LEN], repetition_gain, matrix=matrix)
         if centre:
             self.centres.append(start + (PREAMBLE_LEN - 1) / 2)

@@ -3,10 +3,12 @@ import os
 import sys
 from dataclasses import dataclass
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from shaula_params import *
-from shaula_model import Timing, run
+from shaula_model import Timing, correlate, decode, run
 from channel import Stream, polarization_matrix
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
@@ -98,6 +100,32 @@ def doppler_first():
 def doppler_last():
     return single_frame("doppler_last", 22, 11, 11,
                         f"One frame at Doppler rate {rate_of(11)}, so hypothesis 11 wins in the last pass.")
+
+
+# these seeds put some derotated samples of the winning hypothesis exactly on a rounding step
+def doppler_three():
+    return single_frame("doppler_three", 21, 3, 3,
+                        f"One frame at Doppler rate {rate_of(3)}, so hypothesis 3 wins.")
+
+
+def doppler_four():
+    return single_frame("doppler_four", 31, 4, 4,
+                        f"One frame at Doppler rate {rate_of(4)}, so hypothesis 4 wins.")
+
+
+def doppler_five():
+    return single_frame("doppler_five", 30, 5, 5,
+                        f"One frame at Doppler rate {rate_of(5)}, so hypothesis 5 wins.")
+
+
+def doppler_six():
+    return single_frame("doppler_six", 39, 6, 6,
+                        f"One frame at Doppler rate {rate_of(6)}, so hypothesis 6 wins.")
+
+
+def doppler_eight():
+    return single_frame("doppler_eight", 37, 8, 8,
+                        f"One frame at Doppler rate {rate_of(8)}, so hypothesis 8 wins.")
 
 
 def rate_outside():
@@ -225,7 +253,123 @@ def flywheel():
         Expected(fifth + 1, 0, 1, winner)])
 
 
-CASES = [workload, doppler_first, doppler_last, rate_outside, fades, noise, gaps, config, flywheel]
+# a threshold placed exactly at a frame's metric, so any change of the live energy moves the outcome. Both
+# polarizations carry P at 110 per component, which puts every stored energy above 2^17.
+MARGIN_MATRIX = np.array([[1j, 0], [1j, 0]])
+MARGIN_GAIN = 110 / AMPLITUDE
+
+
+def margins():
+    def build(first_threshold, second_threshold):
+        stream = Stream(seed=81, amplitude=AMPLITUDE, noise=1.0, frequency=0.0, rate=0,
+                        rotation=0.7, rotation_speed=1e-5, retardance=0.2)
+        stream.config(setup(detect_threshold=first_threshold))
+        stream.payload(LEAD_IN)
+        first = stream.preamble(gain=MARGIN_GAIN, matrix=MARGIN_MATRIX)
+        stream.payload(2000)
+        stream.config([(ADDR_DETECT_THRESHOLD, second_threshold)])
+        stream.payload(first + FRAME - PREAMBLE_LEN + 1 - len(stream))
+        second = stream.preamble(gain=MARGIN_GAIN, matrix=MARGIN_MATRIX)
+        stream.payload(600)
+        return stream, first, second
+
+    stream, first, second = build(6000, 6000)
+    metrics = run(stream.render()).metrics
+    first_metric, first_kept, _ = metrics[first]
+    second_metric, second_kept, _ = metrics[second]
+    first_threshold = first_metric // first_kept
+    second_threshold = second_metric // second_kept + 1
+    stream, first, second = build(first_threshold, second_threshold)
+    summary = (f"Two frames in which both polarizations carry P at 110 per component. The detect threshold of the "
+               f"first ({first_threshold:,}) leaves a margin of {first_metric - first_kept * first_threshold} at its "
+               f"peak, and that of the second ({second_threshold:,}) misses its peak by "
+               f"{second_kept * second_threshold - second_metric}, so the second frame is coasted.")
+    return Case("margins", summary, stream.render(), [Expected(first + 1, 0, 1, 5), Expected(second + 1, 1, 0)])
+
+
+# the fade threshold placed exactly at the received power of a weak first repetition, which is kept in the first
+# frame and faded by one unit in the second
+FADE_EDGE_GAIN = 0.25
+
+
+def fade_edges():
+    def build(first_threshold, second_threshold):
+        stream = Stream(seed=111, amplitude=AMPLITUDE, noise=1.0, frequency=0.002, rate=rate_of(2),
+                        rotation=0.4, rotation_speed=1e-5, retardance=0.5)
+        stream.config(setup(detect_threshold=6000, fade_threshold=first_threshold))
+        stream.payload(LEAD_IN)
+        first = stream.preamble(faded=(0,), fade_gain=FADE_EDGE_GAIN)
+        stream.payload(2000)
+        stream.config([(ADDR_FADE_THRESHOLD, second_threshold)])
+        stream.payload(first + FRAME - PREAMBLE_LEN + 1 - len(stream))
+        second = stream.preamble(faded=(0,), fade_gain=FADE_EDGE_GAIN)
+        stream.payload(600)
+        return stream, first, second
+
+    stream, first, second = build(50000, 50000)
+    _, power = correlate(decode(stream.render())[0])
+    first_power = power[first - SEGMENT_LEN * (REPETITIONS - 1)]
+    second_power = power[second - SEGMENT_LEN * (REPETITIONS - 1)]
+    stream, first, second = build(first_power, second_power + 1)
+    summary = (f"Two frames at Doppler rate {rate_of(2)} (hypothesis 2) whose first repetition arrives at a quarter "
+               f"of the amplitude. The fade threshold of the first frame equals the power of that repetition "
+               f"({first_power:,}), so it is kept, and that of the second is one above it ({second_power + 1:,}), "
+               "so it is faded.")
+    return Case("fade_edges", summary, stream.render(), [Expected(first + 1, 0, 1, 2), Expected(second + 1, 1, 1, 2)])
+
+
+# repetition signs whose kept pairs cancel (the last repetition is faded) or sum to one pair
+CANCELLING_SIGNS = [1, 1, -1, -1, 1, 1, -1, 1]
+ALTERNATING_SIGNS = [1, 1, -1, -1, 1, 1, -1, -1]
+
+
+def pairs():
+    stream = Stream(seed=91, amplitude=AMPLITUDE, noise=0.0, frequency=0.0, rate=0,
+                    rotation=0.0, rotation_speed=0.0, retardance=0.0)
+    stream.config(setup(detect_threshold=6000))
+    stream.payload(LEAD_IN)
+    first = stream.preamble(faded=(7,), signs=CANCELLING_SIGNS)
+    stream.payload(600)
+    stream.silence(400)
+    stream.config(setup(detect_threshold=4, fade_threshold=64))
+    stream.silence(first + FRAME - PREAMBLE_LEN + 1 - len(stream))
+    second = stream.preamble(gain=1 / AMPLITUDE, signs=ALTERNATING_SIGNS)
+    stream.silence(600)
+    summary = ("Two noise-free frames without frequency offset whose repetitions change sign. In the first the "
+               "last repetition is faded and the six kept pairs cancel, so the lag-one sum is zero. The second "
+               "has unit amplitude in silence, with thresholds to suit, and its pairs sum to one, so the lag-one "
+               "sum is exactly 2^16.")
+    return Case("pairs", summary, stream.render(),
+                [Expected(first + 1, 0, 1, None), Expected(second + 1, 1, 1, None)])
+
+
+# an odd frame length just above the clamp, so the coast decisions fall an odd number of cycles apart
+ODD_FRAME = FRAME + 1
+
+
+def limits():
+    winner = 3
+    stream = Stream(seed=101, amplitude=AMPLITUDE, noise=1.0, frequency=-0.0015, rate=rate_of(winner),
+                    rotation=0.8, rotation_speed=2e-5, retardance=-0.3)
+    stream.config(setup(detect_threshold=6000, frame_length=ODD_FRAME, miss_limit=3))
+    stream.payload(LEAD_IN)
+    first = stream.preamble()
+    stream.payload(3 * ODD_FRAME + 300)
+    stream.config([(ADDR_MISS_LIMIT, 2)])
+    stream.payload(2400)
+    second = stream.preamble()
+    stream.payload(3 * ODD_FRAME + 200)
+    summary = (f"Frame length {ODD_FRAME:,}. Lock with miss limit 3 and three coasted frames, then acquisition "
+               "again with miss limit 2, two coasted frames and payload past the place of a third.")
+    expected = [Expected(first + 1, 0, 1, winner)]
+    expected += [Expected(first + k * ODD_FRAME + 1, 1, 0) for k in (1, 2, 3)]
+    expected += [Expected(second + 1, 0, 1, winner)]
+    expected += [Expected(second + k * ODD_FRAME + 1, 1, 0) for k in (1, 2)]
+    return Case("limits", summary, stream.render(), expected)
+
+
+CASES = [workload, doppler_first, doppler_three, doppler_four, doppler_five, doppler_six, doppler_eight, doppler_last,
+         rate_outside, fades, fade_edges, margins, pairs, noise, gaps, config, limits, flywheel]
 
 
 # checks
@@ -250,6 +394,11 @@ def check_case(case):
     for tag, expected in zip(shown, case.expected):
         got = (tag.slot, tag.locked, tag.detected, tag.result.hypothesis if tag.result else None)
         want = (expected.slot, expected.locked, expected.detected, expected.hypothesis)
+
+        # a frame whose lag-one sum is fixed has no particular winner
+        if expected.detected and expected.hypothesis is None:
+            got = got[:3]
+            want = want[:3]
         if got != want:
             problems.append(f"tag {tag.count}: got {got}, expected {want}")
     if reference.estimates and reference.estimates[-1][0] >= horizon:

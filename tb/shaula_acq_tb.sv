@@ -6,6 +6,7 @@ module shaula_acq_tb;
   localparam int ESTIMATE_MAX = 1 << 12;
   localparam int HR = 0;
   localparam int LR = 1;
+  localparam int BOTH = 2;
   localparam real LR_PERIOD = 25.0;
   localparam real SCAN_PERIOD = 40.0;
   localparam real DRIVE_DELAY = 1.0;
@@ -22,6 +23,10 @@ module shaula_acq_tb;
   localparam int PROBE_RATE_STEP = 32768;
   localparam int PROBE_RATE_BASE = -5 * PROBE_RATE_STEP;
   localparam int MUX_RESET_LR_CYCLES = 5;
+  // a cut this far after a tag line takes effect about 35 cycles after the detect, while lane 2 is loaded
+  localparam int PREPARE_CUT = 67;
+  localparam int SCAN_BEATS = 9;
+  localparam int STORM_CHANGES = 48;
 
   // ports
   logic clk_hr = 0;
@@ -115,6 +120,7 @@ module shaula_acq_tb;
   // clocks and edge counts
   longint hr_edges = 0;
   longint lr_edges = 0;
+  longint scan_edges = 0;
   realtime hr_edge_time = -1.0;
   realtime lr_edge_time = -1.0;
 
@@ -139,6 +145,8 @@ module shaula_acq_tb;
   int window_old = HR;
   int window_new = HR;
   sample_t window_samples[$];
+  realtime change_times[$];
+  int change_clocks[$];
   int windows = 0;
 
   // figures
@@ -404,7 +412,7 @@ module shaula_acq_tb;
     s.e_valid = est_valid;
     s.e_data = est_data;
     if (in_window) begin
-      if (clock == window_old || clock == window_new) window_samples.push_back(s);
+      window_samples.push_back(s);
       return;
     end
     if (clock != monitor_clock) return;
@@ -412,70 +420,62 @@ module shaula_acq_tb;
     record(s, latency);
   endfunction
 
-  // a clock stop: the neighbor follows the old pin clock up to some instant and the new one after it. The split is
-  // searched over every sample in the window. Of the splits whose beats continue the expected streams, the one that
-  // takes the most beats wins, because a split that samples the old clock's beats on the new clock misses some of
-  // them without contradicting anything inside the window.
+  // a clock stop: the neighbor follows the old pin clock up to the stop and the new one after it. The outputs change
+  // only at edges of the clock that runs clk_acq and the valids fall at the last edge before a stop, so the port is
+  // idle from the last change on one clock to the first change on the next. Each clock is followed up to its own
+  // last change.
   function automatic void open_window(int old_clock, int new_clock);
     in_window = 1;
     window_old = old_clock;
     window_new = new_clock;
     window_samples.delete();
+    change_times.delete();
+    change_clocks.delete();
     epoch++;
     windows++;
   endfunction
 
+  function automatic void note_change();
+    bit on_hr;
+    bit on_lr;
+    on_hr = $realtime == hr_edge_time;
+    on_lr = $realtime == lr_edge_time;
+    change_times.push_back($realtime);
+    change_clocks.push_back(on_hr && on_lr ? BOTH : on_lr ? LR : HR);
+  endfunction
+
   function automatic void close_window();
-    checker_t trial;
-    checker_t chosen;
+    realtime run_ends[$];
+    int run_clocks[$];
+    int owner;
+    int run;
     string why;
-    string best_why;
-    int best_count;
-    int count;
-    int taken;
-    int most_taken;
     longint latency;
-    bit passed;
-    bit take;
-    realtime split;
-    best_count = -1;
-    best_why = "";
-    most_taken = -1;
-    for (int cut = -1; cut < window_samples.size(); cut++) begin
-      split = cut < 0 ? -1.0 : window_samples[cut].at;
-      if (cut >= 0 && window_samples[cut].clock != window_old) continue;
-      trial = state;
-      passed = 1;
-      count = 0;
-      foreach (window_samples[i]) begin
-        take = (window_samples[i].clock == window_old && window_samples[i].at <= split) ||
-               (window_samples[i].clock == window_new && window_samples[i].at > split);
-        if (!take) continue;
-        if (!check_sample(trial, window_samples[i], 1, why, latency)) begin
-          passed = 0;
-          if (count > best_count) begin
-            best_count = count;
-            best_why = $sformatf("%s, seen at %s", why, show_sample(window_samples[i]));
-          end
-          break;
-        end
-        count++;
-      end
-      taken = trial.m_next - state.m_next + trial.e_next - state.e_next;
-      if (passed && taken > most_taken) begin
-        most_taken = taken;
-        chosen = trial;
+
+    // runs of changes by one clock, an edge common to both clocks belonging to the run it falls in
+    owner = window_old;
+    foreach (change_times[i]) begin
+      if (change_clocks[i] != BOTH && change_clocks[i] != owner) begin
+        run_ends.push_back(i > 0 ? change_times[i - 1] : -1.0);
+        run_clocks.push_back(owner);
+        owner = change_clocks[i];
       end
     end
-    if (most_taken >= 0) begin
-      state = chosen;
-      in_window = 0;
-      monitor_clock = window_new;
-      return;
+    run_ends.push_back(1.0e30);
+    run_clocks.push_back(owner);
+
+    run = 0;
+    foreach (window_samples[i]) begin
+      while (window_samples[i].at > run_ends[run] + SAMPLE_DELAY) run++;
+      if (window_samples[i].clock != run_clocks[run]) continue;
+      if (!check_sample(state, window_samples[i], 1, why, latency)) begin
+        foreach (window_samples[j]) $display("  window %s", show_sample(window_samples[j]));
+        fail($sformatf("clock stop from %s to %s: %s, seen at %s", clock_name(window_old), clock_name(window_new), why,
+                       show_sample(window_samples[i])));
+      end
     end
-    foreach (window_samples[i]) $display("  window %s", show_sample(window_samples[i]));
-    fail($sformatf("no split of the clock stop from %s to %s keeps every beat exactly once: %s",
-                   clock_name(window_old), clock_name(window_new), best_why));
+    in_window = 0;
+    monitor_clock = window_new;
   endfunction
 
   // reset cut: beats due up to MANDATORY_EDGES after the edge that first sees the reset must appear, the next few
@@ -505,6 +505,7 @@ module shaula_acq_tb;
   always @(m_axis_tvalid or m_axis_tdata or m_axis_tuser or est_valid or est_data) begin
     if (checking && $realtime != hr_edge_time && $realtime != lr_edge_time)
       fail("an output changed away from every clock edge");
+    if (checking && in_window) note_change();
   end
 
   // clocks
@@ -539,6 +540,7 @@ module shaula_acq_tb;
   task automatic run_scan_clock(real phase);
     #(phase);
     forever begin
+      scan_edges++;
       scan_clk = 1;
       #(SCAN_PERIOD / 2.0);
       scan_clk = 0;
@@ -885,7 +887,7 @@ module shaula_acq_tb;
     beat2 = {16'(frame_count), 4'(best), 4'(REPETITIONS), 8'h00, coarse};
   endfunction
 
-  // the probe frame has no Doppler, so hypothesis 5 (rate 0, lane 1 of the first pass) wins outright
+  // the probe frame has no Doppler, so hypothesis 5 (rate 0) wins outright
   task automatic send_probe_rates();
     send_config(1, 0, ADDR_RATE_BASE, 24'(PROBE_RATE_BASE));
     send_config(0, 1, ADDR_RATE_STEP, 24'(PROBE_RATE_STEP));
@@ -1049,6 +1051,75 @@ module shaula_acq_tb;
     end
   endtask
 
+  // rate_low changes at random instants, most of them shorter than a switch, with clk_rst_n pulses of random
+  // length among them. The input stays idle while the port shows the traffic sent before, so each clock stop shows
+  // as a valid falling, and which changes were taken is read from the edges at which the outputs change.
+  task automatic switch_storm(int changes);
+    idle(2);
+    open_window(drive_clock, drive_clock);
+    for (int i = 0; i < changes; i++) begin
+      #(real'(2000 + random_below(240000)) / 1000.0);
+      if (random_below(6) == 0) begin
+        clk_rst_n = 0;
+        #(real'(1000 + random_below(8 * int'(LR_PERIOD) * 1000)) / 1000.0);
+        clk_rst_n = 1;
+      end else begin
+        rate_low = !rate_low;
+      end
+    end
+    window_new = rate_low ? LR : HR;
+    drive_clock = window_new;
+    accept_clock = drive_clock;
+    accept_from = 0;
+    wait_lr(2 * SETTLE_LR_CYCLES);
+    idle(2);
+    close_window();
+  endtask
+
+  // scan mode: core_rst_n follows rst_n without the synchronizer. The macros are deselected, so the data outputs
+  // are undefined while a valid is high, but the valid bits run the full latency.
+  task automatic scan_check(longint at_edge, bit m_expected);
+    if (m_axis_tvalid !== m_expected || est_valid !== 1'b0 || est_data !== '0 || m_axis_tuser !== '0 ||
+        (!m_expected && m_axis_tdata !== '0))
+      fail($sformatf("scan_clk edge %0d: m %b %06h %08h est %b %016h, expected m_axis_tvalid %b and the rest 0",
+                     at_edge, m_axis_tvalid, m_axis_tuser, m_axis_tdata, est_valid, est_data, m_expected));
+  endtask
+
+  task automatic scan_reset();
+    longint first;
+    checking = 0;
+    @(negedge scan_clk);
+    test_mode = 1;
+    repeat (4) @(posedge scan_clk);
+
+    // reset from the first edge after the fall
+    #(SCAN_PERIOD / 4.0);
+    rst_n = 0;
+    s_axis_tvalid = 0;
+    repeat (4) begin
+      @(posedge scan_clk);
+      #(SAMPLE_DELAY);
+      scan_check(scan_edges, 0);
+    end
+
+    // samples from the first edge after the release, and a reset while they leave
+    #(SCAN_PERIOD / 4.0);
+    rst_n = 1;
+    first = scan_edges + 1;
+    forever begin
+      s_axis_tvalid = scan_edges + 1 - first < LATENCY + 2 * SCAN_BEATS;
+      s_axis_tuser = 0;
+      s_axis_tdata = quiet_sample(sample_counter++);
+      @(posedge scan_clk);
+      #(SAMPLE_DELAY);
+      scan_check(scan_edges, scan_edges - first >= LATENCY && scan_edges - first < LATENCY + SCAN_BEATS);
+      if (scan_edges - first == LATENCY + SCAN_BEATS - 1) rst_n = 0;
+      if (scan_edges - first == LATENCY + 2 * SCAN_BEATS) break;
+      #(DRIVE_DELAY - SAMPLE_DELAY);
+    end
+    $display("scan mode: valids followed rst_n and the latency over %0d edges", LATENCY + 2 * SCAN_BEATS);
+  endtask
+
   // tests
   task automatic single_case(string name, bit low);
     startup(low);
@@ -1067,8 +1138,8 @@ module shaula_acq_tb;
     drain();
   endtask
 
-  task automatic test_doppler();
-    string names[3] = '{"doppler_first", "doppler_last", "rate_outside"};
+  // cases in a row, each from a core reset
+  task automatic case_series(string names[$]);
     startup(0);
     foreach (names[i]) begin
       if (i > 0) core_reset(6, 0);
@@ -1079,12 +1150,32 @@ module shaula_acq_tb;
     end
   endtask
 
+  task automatic test_doppler();
+    string names[$] = '{"doppler_first", "doppler_three", "doppler_four", "doppler_five", "doppler_six",
+                        "doppler_eight", "doppler_last", "rate_outside"};
+    case_series(names);
+  endtask
+
+  task automatic test_fades();
+    string names[$] = '{"fades", "fade_edges", "margins", "pairs"};
+    case_series(names);
+  endtask
+
+  task automatic test_config();
+    string names[$] = '{"config", "limits"};
+    case_series(names);
+  endtask
+
   task automatic test_rate_switch();
     startup(0);
     quiet_traffic(LATENCY + 900);
     for (int i = 0; i < 4; i++) begin
       switch_rate(i % 2 == 0, -1.0);
       quiet_traffic(LATENCY + 500);
+    end
+    for (int i = 0; i < 4; i++) begin
+      switch_storm(STORM_CHANGES);
+      quiet_traffic(LATENCY + 200);
     end
     quiet_traffic(200);
     drain();
@@ -1095,8 +1186,8 @@ module shaula_acq_tb;
     idle(FLUSH_SLOTS);
     load_case("workload");
 
-    // random state: part of the workload, then a packet cut by the reset
-    play_case(PREFIX, random_cut());
+    // a packet cut by a reset that takes effect while the second frame's search loads its lanes
+    play_case(PREFIX, tag_line(1) + PREPARE_CUT);
     send_config(1, 0, ADDR_DETECT_THRESHOLD, 24'h0fffff);
     quiet_traffic(3);
     core_reset(6, 1);
@@ -1117,6 +1208,7 @@ module shaula_acq_tb;
     send_probe_rates();
     probe(1, PROBE_RATE_BASE, PROBE_RATE_STEP, 0);
     drain();
+    scan_reset();
   endtask
 
   task automatic test_mux_reset();
@@ -1206,10 +1298,10 @@ module shaula_acq_tb;
       "workload": test_workload();
       "low_rate": single_case("workload", 1);
       "doppler": test_doppler();
-      "fades": single_case("fades", 0);
+      "fades": test_fades();
       "noise": single_case("noise", 0);
       "gaps": single_case("gaps", 0);
-      "config": single_case("config", 0);
+      "config": test_config();
       "flywheel": single_case("flywheel", 0);
       "rate_switch": test_rate_switch();
       "core_reset": test_core_reset();

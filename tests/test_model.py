@@ -136,6 +136,11 @@ def test_estimate_scale():
 @pytest.mark.parametrize("builder, winner", [
     (generate_cases.workload, 7),
     (generate_cases.doppler_first, 1),
+    (generate_cases.doppler_three, 3),
+    (generate_cases.doppler_four, 4),
+    (generate_cases.doppler_five, 5),
+    (generate_cases.doppler_six, 6),
+    (generate_cases.doppler_eight, 8),
     (generate_cases.doppler_last, 11),
     (generate_cases.rate_outside, 11),
 ])
@@ -164,6 +169,61 @@ def test_fades():
     masks = [tag.kept_mask for tag in outcome.tags if tag.detected]
     assert masks == [0x7F, 0xFE, 0xE1]
     assert len(outcome.estimates) == 9
+
+
+def test_margins():
+    case = generate_cases.margins()
+    outcome = run(case.stimulus)
+    assert tag_list(case, outcome) == expected_list(case)
+    samples, _, applies = decode(case.stimulus)
+    energy, _ = correlate(samples)
+    first, second = case.expected[0].slot - 1, case.expected[1].slot - 1
+    thresholds = [writes["detect_threshold"] for _, writes in applies]
+    first_metric, first_kept, _ = outcome.metrics[first]
+    second_metric, second_kept, _ = outcome.metrics[second]
+    assert 0 <= first_metric - thresholds[0] * first_kept < first_kept
+    assert 0 < thresholds[1] * second_kept - second_metric <= second_kept
+    for peak in (first, second):
+        assert all(energy[peak - SEGMENT_LEN * r] >> 17 == 1 for r in range(REPETITIONS))
+
+
+def test_fade_edges():
+    case = generate_cases.fade_edges()
+    outcome = run(case.stimulus)
+    assert tag_list(case, outcome) == expected_list(case)
+    samples, _, applies = decode(case.stimulus)
+    _, power = correlate(samples)
+    thresholds = [writes["fade_threshold"] for _, writes in applies]
+    first, second = [tag for tag in outcome.tags if tag.detected]
+    assert power[first.peak - SEGMENT_LEN * (REPETITIONS - 1)] == thresholds[0]
+    assert power[second.peak - SEGMENT_LEN * (REPETITIONS - 1)] == thresholds[1] - 1
+    assert (first.kept_mask, second.kept_mask) == (0xFF, 0xFE)
+
+
+def lag_sum_at(case, outcome, tag):
+    samples, _, _ = decode(case.stimulus)
+    window = [components(samples[n]) for n in range(tag.peak - PREAMBLE_LEN + 1, tag.peak + 1)]
+    return lag_sum(lane_pass(window, 0, 0, segment_mode=True), tag.kept_mask)
+
+
+def test_pairs():
+    case = generate_cases.pairs()
+    outcome = run(case.stimulus)
+    assert [tag[:3] for tag in tag_list(case, outcome)] == [tag[:3] for tag in expected_list(case)]
+    first, second = [tag for tag in outcome.tags if tag.detected]
+    assert first.kept_mask == 0x7F and second.kept_mask == 0xFF
+    assert lag_sum_at(case, outcome, first) == (0, 0)
+    assert lag_sum_at(case, outcome, second) == (1 << 16, 0)
+
+
+def test_limits():
+    case = generate_cases.limits()
+    outcome = run(case.stimulus)
+    assert tag_list(case, outcome) == expected_list(case)
+    first, second = [tag.slot for tag in outcome.tags if tag.detected]
+    coasted = [tag.slot for tag in outcome.tags if not tag.detected]
+    frame = generate_cases.ODD_FRAME
+    assert coasted == [first + k * frame for k in (1, 2, 3)] + [second + k * frame for k in (1, 2)]
 
 
 def test_noise_has_no_detection():
