@@ -18,7 +18,7 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 LOAD = flow/load.tcl $(CONSTRAINTS)
 
-.PHONY: all views synth floorplan place ci-flow check-floorplan report-place picture cts route final views-handoff signoff clean
+.PHONY: all views synth floorplan place ci-flow check-floorplan report-place picture trial-cts clock-insertion cts route final views-handoff signoff clean
 
 all: place
 
@@ -42,7 +42,7 @@ $(LOGS):
 # floorplan: macros, channels and pins, then taps and grid, then scan flops
 floorplan: $(BLOCK_DIR)/2_floorplan.odb
 
-$(BLOCK_DIR)/2_1_floorplan.odb: $(BLOCK_DIR)/synth.v flow/floorplan.tcl $(LOAD)
+$(BLOCK_DIR)/2_1_floorplan.odb: $(BLOCK_DIR)/synth.v flow/floorplan.tcl $(LOAD) | $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
 $(BLOCK_DIR)/2_2_power.odb: $(BLOCK_DIR)/2_1_floorplan.odb flow/power.tcl $(LOAD)
@@ -61,8 +61,8 @@ $(BLOCK_DIR)/3_place.odb: $(BLOCK_DIR)/3_1_global_place.odb flow/place.tcl $(LOA
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_2_place.log
 
 # continuous integration: through global placement, then the flow's own checks in every mode
-# Each check fails on an unconstrained endpoint, an illegal macro or an unconnected supply pin,
-# and the grep on a name in the constraints that matched nothing.
+# check.tcl fails on an unconstrained endpoint, an illegal macro or an unconnected supply pin, and
+# the grep fails on a constraint that matched nothing.
 CHECK_MODES = flow hr lr shift
 
 ci-flow: $(foreach mode,$(CHECK_MODES),$(LOGS)/check_$(mode).log)
@@ -81,6 +81,16 @@ report-place: $(BLOCK_DIR)/3_place.odb
 
 picture: $(BLOCK_DIR)/3_place.odb
 	PICTURE_DB=$< PICTURE=$(BLOCK_DIR)/3_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# trial clock tree with the stock builder, and its insertion delay and skew in hr and lr
+trial-cts: $(BLOCK_DIR)/4_trial_cts.odb
+
+$(BLOCK_DIR)/4_trial_cts.odb: $(BLOCK_DIR)/3_place.odb flow/trial_cts.tcl $(LOAD)
+	$(OPENROAD) flow/trial_cts.tcl 2>&1 | tee $(LOGS)/4_trial_cts.log
+
+clock-insertion: $(BLOCK_DIR)/4_trial_cts.odb
+	INSERTION_DB=$< FLOW_SDC=$(CURDIR)/constraints/hr.sdc $(OPENROAD) scripts/clock_insertion.tcl 2>&1 | tee $(LOGS)/clock_insertion_hr.log
+	INSERTION_DB=$< FLOW_SDC=$(CURDIR)/constraints/lr.sdc $(OPENROAD) scripts/clock_insertion.tcl 2>&1 | tee $(LOGS)/clock_insertion_lr.log
 
 # later stages
 cts route final views-handoff signoff:

@@ -21,12 +21,14 @@ set_output_delay {*}$outside -min -0.8 [get_ports {m_axis_* est_* scan_out[*]}]
 
 # core reset
 # rst_n meets clk_acq at its synchronizer as an asynchronous input, so that path is bounded to one
-# period and has no hold check.
+# period.
 set_max_delay 12.0 -ignore_clock_latency -to [get_pins u_reset.u_sync.first_stage*/D]
+# The synchronizer takes rst_n at any time, so it has no hold check.
 set_false_path -hold -to [get_pins u_reset.u_sync.first_stage*/D]
 
 # stop warning from the idle side
 # The low-rate side stays closed while clk_acq runs from clk_hr, so its stop warning is bounded
-# to one period and has no hold check.
+# to one period.
 set_max_delay 12.0 -ignore_clock_latency -from [get_pins u_rate_mux.warning_lr*/CLK] -to [get_clocks $core_clock]
+# The warning comes from clk_lr, which is asynchronous to clk_hr.
 set_false_path -hold -from [get_pins u_rate_mux.warning_lr*/CLK] -to [get_clocks $core_clock]

@@ -24,13 +24,14 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # synthesis
-# The stock adder map and the speed script give ripple adders that are too slow at ss for 12 ns.
+# No generic ABC pass, no adder map and the area script (which maps for delay here) gave the
+# best synthesized slack at the slow corner of the settings tried, for nearly twice the cells.
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12000
-# The combiner store and the delay line's valid bits are flops by design, and are larger than the stock memory limit.
-export SYNTH_MEMORY_MAX_BITS = 16384
+# Arrays that the RTL keeps in flops reach 5,120 bits, above the stock limit of 4,096.
+export SYNTH_MEMORY_MAX_BITS = 8192
 export NUM_CORES ?= 8
 
 # routing

@@ -27,10 +27,14 @@ if {[file extension $start] eq ".v"} {
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# cells kept out of repair: probes carry shapes on every layer, lpflow cells serve other domains
+set dont_use {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}
+
 # Until the tree is built the clock nets are ideal and flops keep their size. The core clock alone
 # drives every flop, so a resized flop would send the resizer through a delay update of all of them.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_ideal_network [get_ports {clk_hr clk_lr scan_clk}]
   set_ideal_network [get_pins u_core_gate.u_cell/GCLK]
-  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__*df*_2 */sky130_fd_sc_hd__*df*_4}]
+  lappend dont_use */sky130_fd_sc_hd__*df*_2 */sky130_fd_sc_hd__*df*_4
 }
+set_dont_use [get_lib_cells $dont_use]

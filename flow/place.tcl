@@ -1,6 +1,5 @@
 set start $::env(BLOCK_DIR)/3_1_global_place.odb
 source $::env(FLOW_DIR)/load.tcl
-set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # slew, capacitance and fanout

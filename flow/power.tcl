@@ -1,6 +1,5 @@
 set start $::env(BLOCK_DIR)/2_1_floorplan.odb
 source $::env(FLOW_DIR)/load.tcl
-set block [ord::get_db_block]
 
 # well taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1

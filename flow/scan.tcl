@@ -20,7 +20,6 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort $flops]
 set chains 8
-set length [expr {([llength $flops] + $chains - 1) / $chains}]
 
 # scan enable tree
 # One net from scan_en to every scan flop stalls the resizer's delay calculation, so scan_en
@@ -54,7 +53,9 @@ foreach buffer $branches {
 
 # chains from scan_in[i] to scan_out[i]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set first [expr {$chain * [llength $flops] / $chains}]
+  set last [expr {($chain + 1) * [llength $flops] / $chains - 1}]
+  set members [lrange $flops $first $last]
 
   # A chain must not end on a synchronizer's first stage, which may be metastable.
   if {[string match *first_stage* [lindex $members end]]} {

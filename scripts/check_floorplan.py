@@ -42,6 +42,35 @@ def overlap(first, second):
     return max(width, 0.0) * max(height, 0.0)
 
 
+def next_sinks(net):
+    """The scan data pins and output ports that a net reaches, through buffers."""
+    pins, ports, nets = [], [], [net]
+    while nets:
+        current = nets.pop()
+        ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in current.getITerms():
+            if iterm.getMTerm().getName() == "SCD":
+                pins.append(iterm)
+            elif iterm.isInputSignal() and "buf" in iterm.getInst().getMaster().getName():
+                outputs = [other for other in iterm.getInst().getITerms() if other.isOutputSignal()]
+                nets += [other.getNet() for other in outputs if other.getNet() is not None]
+    return pins, ports
+
+
+def walk_chain(net, scan_out, limit):
+    """The number of flops from a scan input to its scan output, or 0 if the chain is broken."""
+    length = 0
+    while net is not None and length <= limit:
+        pins, ports = next_sinks(net)
+        if scan_out in ports and not pins:
+            return length
+        if len(pins) != 1:
+            return 0
+        length += 1
+        net = pins[0].getInst().findITerm("Q").getNet()
+    return 0
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: openroad -python -exit scripts/check_floorplan.py DATABASE flow/config.mk")
@@ -198,14 +227,16 @@ def main():
     elif not stitched:
         notes.append(f"{len(scan_flops)} scan flops, none stitched yet: the chain count was not judged")
     else:
-        chains = 0
-        for bterm in block.getBTerms():
-            if not bterm.getName().startswith("scan_in") or bterm.getNet() is None:
-                continue
-            if any(iterm.getMTerm().getName() == "SCD" for iterm in bterm.getNet().getITerms()):
-                chains += 1
-        check(chains == SCAN_CHAINS, f"{chains} scan chains start at scan_in, {SCAN_CHAINS} expected")
-        check(len(stitched) == len(scan_flops), f"{len(stitched)} of {len(scan_flops)} scan flops stitched")
+        lengths = []
+        for chain in range(SCAN_CHAINS):
+            bterm = block.findBTerm(f"scan_in[{chain}]")
+            length = walk_chain(bterm.getNet() if bterm else None, f"scan_out[{chain}]", len(scan_flops))
+            if length:
+                lengths.append(length)
+        check(len(lengths) == SCAN_CHAINS, f"{len(lengths)} chains run from scan_in to scan_out, {SCAN_CHAINS} expected")
+        check(sum(lengths) == len(scan_flops), f"the chains hold {sum(lengths)} of {len(scan_flops)} scan flops")
+        if lengths:
+            check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)} are balanced")
 
     for note in notes:
         print("note  " + note)

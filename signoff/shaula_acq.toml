@@ -30,3 +30,24 @@ reason = "the scan chains are stitched after placement, so the RTL and the synth
 
 [power]
 workload = "test=workload"
+
+[[timing.macro_pin]]
+name = ["u_capture.u_bank*.u_macro/addr0[*]", "u_capture.u_bank*.u_macro/addr1[*]", "u_capture.u_bank*.u_macro/wmask0[*]",
+        "u_delay.u_bank*.u_macro/addr0[*]", "u_delay.u_bank*.u_macro/addr1[*]", "u_delay.u_bank*.u_macro/wmask0[*]"]
+reason = "the SRAM's Liberty limits slew on its address and mask pins to 0.04 ns, which no cell meets; the SDC holds them to the 0.5 ns that the SRAM sets on its other inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_low", "clk_rst_n"]
+reason = "asynchronous pins of the rate mux, taken by its request synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_mux.hr_request", "u_rate_mux.hr_acknowledge"]
+reason = "the four-phase handshake between the clk_hr and clk_lr sides of the rate mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["hr", "lr"]
+reason = "the core reset pin, asynchronous, taken by the reset synchronizer on clk_acq"
