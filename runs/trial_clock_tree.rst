@@ -1,0 +1,44 @@
+Trial clock tree
+================
+
+A trial tree was built with the stock tree builder on the LANES 3 placement
+(``flow/trial_cts.tcl``: clock wires estimated on met3, clkbuf_4, clkbuf_8 and
+clkbuf_16, sink clustering) and measured in mode hr with
+``scripts/clock_insertion.tcl``, which reads the latency of clk_acq from the
+clk_hr pin to every register and macro clock pin at each corner, with the 5%
+derate and placement parasitics.
+
+=======  ==================  =========  =====================
+corner   insertion (ns)      skew (ns)  limit
+=======  ==================  =========  =====================
+ss       6.283 to 11.097     4.814      3.5 ns, 0.6 ns: FAIL
+ff       3.675 to 7.761      4.086      3.5 ns, 0.6 ns: FAIL
+=======  ==================  =========  =====================
+
+The tree misses the insertion budget by a factor of three. The reports show
+three causes:
+
+- The scan mux's first NAND (u_rate_mux.u_scan_rate) drives 0.305 pF with a
+  slew of 1.28 ns and takes 0.93 ns, and u_scan_merge after it 1.20 ns, so
+  clk_acq leaves the mux 2.85 ns after the pin. The mux cells and their
+  output net need buffering beside the clock pins.
+- The builder balanced the five ungated clk_acq sinks (the output valids,
+  clock_resumed and the reset synchronizer) against the gated core tree by
+  chaining 18 clkbuf_16 delay buffers (about 0.21 ns each) in front of them::
+
+     2    0.084    0.590    1.204    2.846 ^ u_rate_mux.u_scan_merge.u_cell/Y (sky130_fd_sc_hd__nand2_4)
+     1    0.009    0.061    0.447    3.293 ^ delaybuf_7_clk_hr/X (sky130_fd_sc_hd__clkbuf_16)
+     ...
+     1    0.010    0.054    0.210    7.073 ^ clkbuf_regs_1_clk_hr/X (sky130_fd_sc_hd__clkbuf_16)
+
+- The gated tree of 13,896 flops and 12 macro clock pins spreads from 5.3 to
+  8.3 ns of network latency at ss across the 2.8 mm die, with no trunk.
+
+The plan's designed tree (a met3 trunk east along the central channel with
+large buffers, the mux beside the west clock pins, leaves in two levels) is
+not built yet, and the floorplan has not been revised against this result.
+Setup slack after this trial tree is 0.34 ns in clk_acq and -3.88 ns in the
+gated-clock group at ss.
+
+The measurement script is seen to fail on this tree. It has not yet been seen
+to pass, since no tree meets the budget.
