@@ -1,6 +1,16 @@
 set start $::env(BLOCK_DIR)/3_place.odb
 source $::env(FLOW_DIR)/load.tcl
 estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# mux and core clock gate held beside the clock pins
+# The tree builder otherwise moves the core clock gate and the scan mux's last NAND to the
+# centroid of their sinks, 1.7 mm east, and the mux then drives that distance unbuffered.
+foreach inst [$block getInsts] {
+  if {[string match u_rate_mux.u_*.u_cell [$inst getName]] || [$inst getName] eq "u_core_gate.u_cell"} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # trial tree with the stock builder
 set_wire_rc -clock -layer met3

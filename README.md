@@ -33,7 +33,7 @@ Figures come from the runs named beside them. "ss" is ss_100C_1v60.
 | placed setup, lr at ss | slack not below about -0.6 ns | +3.57 ns, TNS 0 (ideal clocks) | flow/report.tcl with constraints/lr.sdc, runs/placement_first.rst |
 | narrowest clk_acq pulse | 6.0 ns or more | 6.001 ns over 12 seeds of 200 switches | tests/clock_mux on RTL with kit cell models |
 | rate switch settle | within 8 clk_lr cycles | 6.41 clk_lr cycles from the edge that takes rate_low, 9.0 from the pin | tests/clock_mux on RTL |
-| clock insertion from clk_hr, skew (trial tree, hr) | 3.3 ns in the trial, 3.5 ns final; 0.6 ns | 6.28 to 11.10 ns, skew 4.81 ns at ss: missed | scripts/clock_insertion.tcl, runs/trial_clock_tree.rst |
+| clock insertion from clk_hr, skew (trial tree, hr) | 3.3 ns in the trial, 3.5 ns final; 0.6 ns | 5.75 to 8.26 ns, skew 2.52 ns at ss: missed | scripts/clock_insertion.tcl, runs/trial_clock_tree.rst |
 | setup and hold, all modes and corners | no negative slack | not run | |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
