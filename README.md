@@ -18,7 +18,10 @@ full `signoff` run are not done yet.
 
 ## Targets and measured results
 
-Figures come from the runs named beside them. "ss" is ss_100C_1v60.
+Figures come from the runs named beside them, on the RTL and flow of commit
+efd7760 (placement, first trial tree), b951d54 (bench, mutants, a clean CI run
+in 25 minutes) and 229f3d5 (second trial tree); the coverage figure is from an
+earlier run with LANES 4. "ss" is ss_100C_1v60.
 
 | target | limit | measured | run |
 |---|---|---|---|
