@@ -20,15 +20,14 @@ full `signoff` run are not done yet.
 
 Figures come from the runs named beside them, on the RTL and flow of commit
 efd7760 (placement, first trial tree), b951d54 (bench, mutants, a clean CI run
-in 25 minutes) and 229f3d5 (second trial tree); the coverage figure is from an
-earlier run with LANES 4. "ss" is ss_100C_1v60.
+in 25 minutes) and 229f3d5 (second trial tree, coverage). "ss" is ss_100C_1v60.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 1.0 sample per cycle or more | 1.0 | bench `+test=workload`, `signoff --only bench` |
 | sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in every run, spread 0 | bench, all twelve runs |
 | bench | every run passes | 12 of 12 | `signoff --only lock,design,bench` |
-| coverage | 90% of lines and branches | passed (3 of 3 items) | `signoff --only coverage`, LANES 4 RTL |
+| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `signoff --only mutants`, LANES 3 |
 | size | 38,000 cells planned (check allows 114,000) | 94,504 at LANES 3 | ORFS synthesis, runs/synthesis_lanes.rst |
 | outline | 1.5:1, 45% starting utilization | 2,833.6 x 1,898.6 um die (1.49:1), 45.0% at floorplan | flow floorplan |
