@@ -40,6 +40,11 @@ mux 0.35 to 1.05 ns after the pin, as the plan estimates, and the remaining
 insertion is the gated tree itself: 4.7 to 7.7 ns of network latency at ss
 from the gate at the west edge to sinks up to 2.8 mm away.
 
+A third trial with the same held cells, clkbuf_8 and clkbuf_16 only, sink
+clusters of 20 within 60 um and a buffer every 250 um gave 6.106 to 8.731 ns
+and 2.625 ns of skew at ss, no better, so the stock builder's settings are not
+the cause and were not swept further.
+
 The plan's designed tree (a met3 trunk east along the central channel with
 large buffers, the mux beside the west clock pins, leaves in two levels) is
 not built yet, and the floorplan has not been revised against this result.
