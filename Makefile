@@ -30,7 +30,9 @@ $(STAMPS)/%.sha: FORCE
 
 FORCE:
 
-CONSTRAINTS = $(wildcard constraints/*.sdc)
+# The stages read the flow's own SDC, which sources the common part. The mode SDCs serve sign-off,
+# the checks and the hand-off views.
+CONSTRAINTS = constraints/flow.sdc constraints/common.sdc
 LOAD = $(call stamp,flow/load.tcl flow/config.mk $(CONSTRAINTS))
 
 .PHONY: all views synth floorplan place ci-flow check-floorplan report-place picture clock-insertion \
@@ -47,7 +49,9 @@ $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) &: $(call stamp,scripts/prepare_views.py)
 # synthesis in ORFS
 synth: $(BLOCK_DIR)/synth.v
 
-$(BLOCK_DIR)/synth.v: $(call stamp,$(VERILOG_FILES) flow/config.mk constraints/flow.sdc) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) | $(LOGS)
+$(BLOCK_DIR)/synth.v: $(call stamp,$(VERILOG_FILES) flow/config.mk flow/synth_names.tcl constraints/flow.sdc) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) | $(LOGS)
+	# ORFS judges its results by date alone, so it starts from an empty folder
+	rm -rf $(ORFS_WORK)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(LOGS)/synth_stat.txt
@@ -92,7 +96,7 @@ $(BLOCK_DIR)/4_cts.odb: $(BLOCK_DIR)/4_2_setup.odb $(call stamp,flow/hold.tcl) $
 route: $(BLOCK_DIR)/5_2_route.odb
 
 $(BLOCK_DIR)/5_1_global_route.odb: $(BLOCK_DIR)/4_cts.odb $(call stamp,flow/global_route.tcl) $(LOAD)
-	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
+	LOAD_CORNERS=slow $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
 
 $(BLOCK_DIR)/5_2_route.odb: $(BLOCK_DIR)/5_1_global_route.odb $(call stamp,flow/detail_route.tcl) $(LOAD)
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
@@ -134,7 +138,7 @@ CHECK_MODES = flow hr lr shift
 
 ci-flow: $(foreach mode,$(CHECK_MODES),$(LOGS)/check_$(mode).log)
 
-$(LOGS)/check_%.log: $(BLOCK_DIR)/3_1_global_place.odb $(call stamp,flow/check.tcl) $(LOAD)
+$(LOGS)/check_%.log: $(BLOCK_DIR)/3_1_global_place.odb constraints/%.sdc $(call stamp,flow/check.tcl) $(LOAD)
 	CHECK_DB=$< FLOW_SDC=$(CURDIR)/constraints/$*.sdc $(OPENROAD) flow/check.tcl 2>&1 | tee $@.tmp
 	! grep -E "STA-[0-9]+\] .*(not found|no valid objects)" $@.tmp
 	mv $@.tmp $@
@@ -152,12 +156,13 @@ picture: $(BLOCK_DIR)/3_place.odb
 # insertion delay and skew of clk_acq from clk_hr in hr and from clk_lr in lr, at every corner
 INSERTION_DB ?= $(BLOCK_DIR)/4_cts.odb
 
-INSERTION_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+INSERTION_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+INSERTION_MODES ?= hr lr
 INSERTION_LOG ?= $(LOGS)/clock_insertion
 
 clock-insertion: $(INSERTION_DB)
 	status=0; \
-	for mode in hr lr; do \
+	for mode in $(INSERTION_MODES); do \
 	  for corner in $(INSERTION_CORNERS); do \
 	    INSERTION_DB=$< INSERTION_CORNER=$$corner FLOW_SDC=$(CURDIR)/constraints/$$mode.sdc $(OPENROAD) scripts/clock_insertion.tcl \
 	      > $(INSERTION_LOG)_$${mode}_$$corner.log 2>&1 || status=1; \

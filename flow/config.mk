@@ -32,6 +32,8 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12000
 # Arrays that the RTL keeps in flops reach 5,120 bits, above the stock limit of 4,096.
 export SYNTH_MEMORY_MAX_BITS = 8192
+# Arrays are mapped to flip-flops as soon as they are read, so that each flop keeps its element's name.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_names.tcl
 export NUM_CORES ?= 8
 
 # routing
