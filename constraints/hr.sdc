@@ -6,8 +6,9 @@ create_clock -name clk_lr -period 25.0 [get_ports clk_lr]
 # The idle low-rate gate is held rather than rate_low, because case analysis stops at the
 # synchronizers and latches, so a held rate_low would leave the mux live.
 set_case_analysis 1 [get_pins u_rate_mux.u_gate_lr.u_cell/Y]
-# Functional mode, so the scan mux passes the rate clock.
+# Functional mode, so the scan mux passes the rate clock and every scan flop takes its data input.
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 set rate_clock clk_hr
 source constraints/common.sdc
