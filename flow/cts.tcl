@@ -11,7 +11,12 @@ set schedule [expr {[info exists ::env(TREE_SCHEDULE)] ? $::env(TREE_SCHEDULE) :
 set spine_stages [expr {[info exists ::env(SPINE_STAGES)] ? $::env(SPINE_STAGES) : 2}]
 set columns [expr {[info exists ::env(TREE_COLUMNS)] ? $::env(TREE_COLUMNS) : 16}]
 set padding_cells [expr {[info exists ::env(PADDING_CELLS)] ? $::env(PADDING_CELLS) : 1}]
-set free_padding [expr {[info exists ::env(FREE_PADDING)] ? $::env(FREE_PADDING) : 1}]
+# The ungated loads' chain is padded to arrive among the core loads. One delay cell more was
+# 0.65 ns late at ss, so a buffer trims it.
+set free_padding [expr {[info exists ::env(FREE_PADDING)] ? $::env(FREE_PADDING) : "sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2"}]
+# Leaves that spread wider than this (x plus y) are split, because a leaf wire of 700 um gave
+# 290 ps of clock slew at tt.
+set max_leaf_span [expr {[info exists ::env(MAX_LEAF_SPAN)] ? $::env(MAX_LEAF_SPAN) : 250.0}]
 set wire_cap 0.000215
 set inverters {
   sky130_fd_sc_hd__clkinv_2 0.0052 0.02
@@ -87,12 +92,60 @@ proc split_in_two {items} {
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
+# A group whose loads lie far apart, such as on both sides of a macro, is cut at its widest gap.
+proc split_at_gap {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set cut 1
+  set widest -1.0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
+proc span {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc limit_span {groups} {
+  global max_leaf_span
+  set kept {}
+  while {[llength $groups] > 0} {
+    set group [lindex $groups 0]
+    set groups [lrange $groups 1 end]
+    if {[llength $group] > 1 && [span $group] > $max_leaf_span} {
+      lappend groups {*}[split_at_gap $group]
+    } else {
+      lappend kept $group
+    }
+  }
+  return $kept
+}
+
 proc split_in {items count} {
   set groups [list $items]
   while {[llength $groups] < $count} {
     set next {}
     foreach group $groups {
-      lappend next {*}[split_in_two $group]
+      if {[llength $group] < 2} {
+        lappend next $group
+      } else {
+        lappend next {*}[split_in_two $group]
+      }
+    }
+    if {[llength $next] == [llength $groups]} {
+      break
     }
     set groups $next
   }
@@ -142,8 +195,12 @@ proc build_tree {loads depth leaf_depth prefix} {
   if {$depth == $leaf_depth} {
     return [add_driver $loads $prefix]
   }
+  set groups [split_in $loads [lindex $schedule $depth]]
+  if {$depth == $leaf_depth - 1} {
+    set groups [limit_span $groups]
+  }
   set children {}
-  foreach group [split_in $loads [lindex $schedule $depth]] {
+  foreach group $groups {
     lappend children [build_tree $group [expr {$depth + 1}] $leaf_depth $prefix]
   }
   return [add_driver $children $prefix]
@@ -264,8 +321,10 @@ set free_net $acq_net
 foreach load $free_loads {
   [lindex $load 3] disconnect
 }
-for {set padding 0} {$padding < $free_padding} {incr padding} {
-  set free_net [add_inverter sky130_fd_sc_hd__clkdlybuf4s50_2 $start_x [expr {$start_y + 3.0 * $padding}] $free_net clock_free_delay]
+set padding 0
+foreach master $free_padding {
+  set free_net [add_inverter $master $start_x [expr {$start_y + 3.0 * $padding}] $free_net clock_free_delay]
+  incr padding
 }
 # A delay cell is slow to drive the chains, so a buffer takes them.
 set free_net [add_inverter sky130_fd_sc_hd__clkbuf_8 [expr {$start_x + 6.0}] $start_y $free_net clock_free_split]
@@ -290,6 +349,37 @@ foreach group $groups {
     set source [add_inverter sky130_fd_sc_hd__clkinv_16 $x $y $source clock_free]
   }
   [lindex $leaf 3] connect $source
+}
+
+# mux inputs
+# Each side's request, reset and warning flops sit with the core logic, some 450 um east of their
+# clock pin. An inverter at the pin feeds a second one beside the gate latch and merge gate, which
+# must see the same edge, and a leaf inverter among the flops.
+foreach port {clk_hr clk_lr} {
+  set port_net [[$block findBTerm $port] getNet]
+  set flops {}
+  set gate_pins {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $iterm
+    } else {
+      lappend gate_pins $iterm
+    }
+  }
+  set flop_loads [lmap iterm $flops {list {*}[lmap value [lrange [$iterm getAvgXY] 1 2] {ord::dbu_to_microns $value}] 0.0018 $iterm}]
+  set gate_loads [lmap iterm $gate_pins {list {*}[lmap value [lrange [$iterm getAvgXY] 1 2] {ord::dbu_to_microns $value}] 0.0045 $iterm}]
+  foreach iterm [concat $flops $gate_pins] {
+    $iterm disconnect
+  }
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {[ord::dbu_to_microns [$pin_box xMax]] + 6.0}]
+  set pin_y [ord::dbu_to_microns [$pin_box yMin]]
+  set source [add_inverter sky130_fd_sc_hd__clkinv_8 $pin_x $pin_y $port_net clock_${port}]
+  foreach {loads prefix} [list $gate_loads clock_${port}_gate $flop_loads clock_${port}_sync] {
+    set leaf [add_driver $loads $prefix]
+    [lindex $leaf 3] connect $source
+    puts "clock tree: [llength $loads] loads on $prefix, driven from [format %.0f,%.0f {*}[lrange $leaf 0 1]]"
+  }
 }
 
 foreach cell $tree_cells {
