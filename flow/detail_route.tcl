@@ -14,7 +14,7 @@ write_db $block_dir/5_2_1_first_route.odb
 check_antennas -report_file $block_dir/logs/5_2_antenna.rpt
 if {[ant::antenna_violation_count] > 0} {
   # A failed repair leaves the violations to sign-off's antenna check, and says so here.
-  if {[catch {repair_antennas -iterations 5 -ratio_margin 10} message]} {
+  if {[catch {repair_antennas -iterations 1 -ratio_margin 30} message]} {
     puts "detail_route: antenna repair stopped: $message"
   }
   detailed_route \

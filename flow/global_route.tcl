@@ -24,12 +24,23 @@ report_tns -max
 # Antennas are repaired after detailed routing. Repaired here, the diodes' incremental reroute
 # stopped twice on the few gcells that stay overflowed (GRT-0232).
 
+# slew, capacitance and setup on the routed estimate, at the slow corner alone
+# Long nets into the SRAMs and across the die only show their slew once the routes are known.
+set_dont_touch [get_nets -hierarchical clock_*]
+repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+unset_dont_touch [get_nets -hierarchical clock_*]
+
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $block_dir/logs/5_1_congestion_final.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $block_dir/logs/5_1_congestion_final.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
