@@ -36,7 +36,7 @@ CONSTRAINTS = constraints/flow.sdc constraints/common.sdc
 LOAD = $(call stamp,flow/load.tcl flow/config.mk $(CONSTRAINTS))
 
 .PHONY: all views synth floorplan place ci-flow check-floorplan report-place picture clock-insertion \
-  cts route final gds views-handoff signoff clean
+  cts route eco-check final gds views-handoff signoff clean
 
 all: final
 
@@ -101,12 +101,23 @@ $(BLOCK_DIR)/5_1_global_route.odb: $(BLOCK_DIR)/4_cts.odb $(call stamp,flow/glob
 $(BLOCK_DIR)/5_2_route.odb: $(BLOCK_DIR)/5_1_global_route.odb $(call stamp,flow/detail_route.tcl) $(LOAD)
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
-# last fixes on the routed database, then fill and the final database
-$(BLOCK_DIR)/5_2_route.spef: $(BLOCK_DIR)/5_2_route.odb $(call stamp,flow/extract.tcl) $(LOAD)
-	LOAD_CORNERS=fast $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_2_extract.log
+# last fixes on the routed database: slew, capacitance and setup at ss, then hold at ff
+# Each session loads one corner and reads wires extracted at that corner's end of the kit's rules.
+$(BLOCK_DIR)/%_slow.spef: $(BLOCK_DIR)/%.odb $(call stamp,flow/eco_extract.tcl) $(LOAD)
+	ECO_SOURCE=$* LOAD_CORNERS=slow $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/$*_extract_slow.log
 
-$(BLOCK_DIR)/5_3_eco.odb: $(BLOCK_DIR)/5_2_route.odb $(BLOCK_DIR)/5_2_route.spef $(call stamp,flow/eco.tcl) $(LOAD)
-	LOAD_CORNERS=fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+$(BLOCK_DIR)/%_fast.spef: $(BLOCK_DIR)/%.odb $(call stamp,flow/eco_extract.tcl) $(LOAD)
+	ECO_SOURCE=$* LOAD_CORNERS=fast $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/$*_extract_fast.log
+
+$(BLOCK_DIR)/5_3_1_setup.odb: $(BLOCK_DIR)/5_2_route.odb $(BLOCK_DIR)/5_2_route_slow.spef $(call stamp,flow/eco.tcl flow/eco_setup.tcl) $(LOAD)
+	LOAD_CORNERS=slow $(OPENROAD) flow/eco_setup.tcl 2>&1 | tee $(LOGS)/5_3_1_setup.log
+
+$(BLOCK_DIR)/5_3_eco.odb: $(BLOCK_DIR)/5_3_1_setup.odb $(BLOCK_DIR)/5_3_1_setup_fast.spef $(call stamp,flow/eco.tcl flow/eco_hold.tcl) $(LOAD)
+	LOAD_CORNERS=fast $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+
+eco-check: $(BLOCK_DIR)/5_3_eco_slow.spef $(BLOCK_DIR)/5_3_eco_fast.spef $(call stamp,flow/eco_check.tcl) $(LOAD)
+	ECO_SOURCE=5_3_eco LOAD_CORNERS=slow $(OPENROAD) flow/eco_check.tcl 2>&1 | tee $(LOGS)/5_3_eco_check_slow.log
+	ECO_SOURCE=5_3_eco LOAD_CORNERS=fast $(OPENROAD) flow/eco_check.tcl 2>&1 | tee $(LOGS)/5_3_eco_check_fast.log
 
 final: $(BLOCK_DIR)/final.gds
 
@@ -198,13 +209,15 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DB) $(call stamp,flow/views_sdc.t
 
 # sign-off: the command in every mode and corner, then the project's own checks on the final layout
 # Every check runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN_BUILD = $(BLOCK_DIR)/own_checks
 FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
 
 signoff: $(BLOCK_DIR)/final.gds views-handoff
 	mkdir -p $(OWN_BUILD)
 	status=0; \
-	signoff run signoff/shaula_acq.toml -j $(NUM_CORES) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/shaula_acq.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory clock-insertion INSERTION_DB=$(BLOCK_DIR)/final.odb INSERTION_LOG=$(LOGS)/final_insertion || status=1; \
 	python3 tests/clock_mux/run_switches.py --netlist $(FINAL_NETLIST) --sdf $(HANDOFF_DIR)/$(DESIGN_NAME)_ss_100C_1v60.sdf \
 	  --sdf-value max --build $(OWN_BUILD)/switches_ss 2>&1 | tee $(LOGS)/switches_ss.log || status=1; \

@@ -1,38 +1,90 @@
-set ::clock_tree_built 1
-set start $::env(BLOCK_DIR)/5_2_route.odb
-source $::env(FLOW_DIR)/load.tcl
-set block [ord::get_db_block]
-
-# parasitics of the routed wires, extracted in the stage before
-read_spef $block_dir/5_2_route.spef
-report_worst_slack -min
-report_worst_slack -max
-
-# last hold fixes at the fast corner, placed and routed incrementally
-# Cells that exist keep their places, so that only new buffers move.
-set violations [sta::endpoint_violation_count min]
-puts "eco: $violations hold endpoints violated"
-if {$violations > 0} {
-  set kept {}
+# Every net's pins, with their cells' masters and places, so that a net whose pins changed or
+# moved can lose its old wires before the incremental route.
+proc eco_snapshot {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [eco_net_pins $net]
+  }
+  set masters {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
-    }
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  global_route -start_incremental
-  set_dont_touch [get_nets -hierarchical clock_*]
-  repair_timing -hold -hold_margin 0.02
-  unset_dont_touch [get_nets -hierarchical clock_*]
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  foreach inst $kept {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental -allow_congestion
-  global_connect
-  detailed_route \
-    -output_drc $block_dir/logs/5_3_eco_drc.rpt -verbose 1
+  return [list $nets $masters]
 }
 
-write_db $block_dir/5_3_eco.odb
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+proc eco_changed_nets {block snapshot} {
+  set before [lindex $snapshot 0]
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [eco_net_pins $net]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+# legalization
+# Cells that kept their master are locked, so that only new and resized cells move.
+proc eco_legalize {block snapshot} {
+  set masters [lindex $snapshot 1]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# incremental route of the nets that changed
+proc eco_route {block snapshot drc_report} {
+  set changed [eco_changed_nets $block $snapshot]
+  foreach net $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] nets changed"
+  global_route -end_incremental -allow_congestion
+  global_connect
+  detailed_route -output_drc $drc_report -verbose 1
+  puts "eco: [drt::detailed_route_num_drvs] router violations"
+}
+
+# antennas, repaired and routed again up to three times
+# The wires come from the detailed router, so each repair takes one iteration.
+proc eco_antennas {block_dir stage} {
+  for {set round 1} {$round <= 3} {incr round} {
+    check_antennas
+    set count [ant::antenna_violation_count]
+    puts "eco: antenna round $round, $count nets"
+    if {$count == 0} break
+    repair_antennas -iterations 1 -ratio_margin 10
+    detailed_route -output_drc $block_dir/logs/${stage}_drc.rpt -verbose 1
+    puts "eco: [drt::detailed_route_num_drvs] router violations"
+  }
+  check_antennas -report_file $block_dir/logs/${stage}_antenna.rpt
+  puts "eco: [ant::antenna_violation_count] antenna nets"
+}
