@@ -36,7 +36,7 @@ CONSTRAINTS = constraints/flow.sdc constraints/common.sdc
 LOAD = $(call stamp,flow/load.tcl flow/config.mk $(CONSTRAINTS))
 
 .PHONY: all views synth floorplan place ci-flow check-floorplan report-place picture clock-insertion \
-  cts route eco-check final gds views-handoff signoff clean
+  cts route eco-check final gds layout-picture views-handoff signoff clean
 
 all: final
 
@@ -135,6 +135,10 @@ $(KLAYOUT_TECH): $(ADDITIONAL_LEFS)
 	  --reference-dir $(BLOCK_DIR) --map-files $(wildcard $(PLATFORM_DIR)/*map)
 
 gds: $(BLOCK_DIR)/final.gds
+
+# picture of the final GDS, copied to runs/layout.png for the README
+layout-picture: $(BLOCK_DIR)/final.gds $(call stamp,scripts/layout_picture.py)
+	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/$(PLATFORM).lyp -rd out=$(BLOCK_DIR)/layout.png -r scripts/layout_picture.py
 
 $(BLOCK_DIR)/final.gds: $(BLOCK_DIR)/final.def $(KLAYOUT_TECH)
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BLOCK_DIR)/final.def -rd in_files="$(GDS_FILES)" \
