@@ -1,6 +1,7 @@
 # insertion delay and skew of clk_acq from its pin clock, at one corner
 # usage: INSERTION_DB=... INSERTION_CORNER=ss_100C_1v60 FLOW_SDC=constraints/hr.sdc openroad -exit scripts/clock_insertion.tcl
-# A routed database is extracted with the platform's rules; a placed one uses placement estimates.
+# A routed database is extracted with the kit's rules at the corner's end (max at ss, min at ff);
+# a placed one uses placement estimates.
 # Only the corner's own libraries are loaded, so that no figure mixes corners.
 set ::clock_tree_built 1
 set corner $::env(INSERTION_CORNER)
@@ -20,9 +21,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  puts "clock_insertion: parasitics extracted from the routed database"
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  # The extracted wires reach the timer only through a SPEF file, so it is written and read back.
+  set spef [file join $::env(TMPDIR) clock_insertion_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  puts "clock_insertion: parasitics extracted from the routed database with the $rules rules"
 } else {
   estimate_parasitics -placement
   puts "clock_insertion: parasitics estimated from the placement"
