@@ -45,7 +45,7 @@ R9   In lock, a false detection ahead of the window     medium   In lock only a 
 R10  At ss the planned pin buffer, clock gate, OR2 and  high     Latch and NAND muxes, the core clock made    scripts/clock_insertion.tcl,
      mux2 took 1.2 to 2.2 ns and the correlator needed           in the mux with no gate cell, an inverter    runs/clock_tree.rst
      two leaf levels, so insertion came to 3.9 to 4.4            spine and columns built by the flow. Open:
-     ns against 3.5. met4 carries the vertical straps            3.85 ns at ss on the placed tree against
+     ns against 3.5. met4 carries the vertical straps            4.30 ns at ss on the routed tree against
      and cannot hold the trunk.                                  3.5 (3.3 for a trial), tt and ff meet it.
 R11  The plan called 76,000 cells a ceiling, while the  low      No change to the limit, which is twice the   synthesis size record in runs/
      size check allows 1.5 times the locked count.               estimate. LANES is still set for 38,000.

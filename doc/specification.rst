@@ -906,7 +906,10 @@ clk_hr, clk_lr or scan_clk depending on the mode, and the two rate versions are
 physically exclusive. clk_core leaves ``u_rate_mux.u_core_merge.u_cell/Y``,
 four NAND stages from either rate pin like clk_acq, and its latch is
 ``u_rate_mux.u_core_latch.u_cell``. The mux synchronizers run on the pin
-clocks in small local trees in the west zone.
+clocks. The placer puts them with the core logic about 450 um east of the
+pins, so each pin drives an inverter beside it, which feeds a second inverter
+beside the gate latch and merge gate and a leaf inverter among the
+synchronizer flops.
 
 The muxes stand beside the west clock pins, and clk_core leaves them for all
 core sinks without a further gate. The tree is built from inverters by the
@@ -917,15 +920,17 @@ flow's own clock stage:
   60 to 90 um wide and the eastern ones 200 to 340 um.
 - Each column has a tree of four inverter levels (fanout 2, 4 and 4, then
   leaves of about 27 pins), split at the median of its pins on the longer side
-  at each level. Each inverter (clkinv_2 to clkinv_16) is sized from its load
-  and an estimate of its wire.
+  at each level. A leaf wider than 250 um (x plus y), which happens where its
+  pins lie on both sides of an SRAM, is cut again at its widest gap. Each
+  inverter (clkinv_2 to clkinv_16) is sized from its load and an estimate of
+  its wire.
 - A spine of two clkinv_16 on the clock pins' track carries the clock east to
   the columns of the second half. The columns of the first half hang from an
   inverter of their own beside the mux, with a clkbuf_2 and an inverter in
   place of the spine stage that they skip, so every path has the same number
   of inversions and the near columns are delayed towards the far ones.
 - The five ungated clk_acq pins get chains of equal length from the scan mux's
-  output behind one delay cell (clkdlybuf4s50_2) and a clkbuf_8.
+  output behind one delay cell (clkdlybuf4s50_2), a clkbuf_2 and a clkbuf_8.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -949,19 +954,22 @@ total with the 5% late derate         2.77
 
 The tree as built takes six inverter stages after the mux, because each stage
 drives 0.2 to 0.5 pF of wire on the 2.8 mm die, and each costs 0.3 to 0.6 ns
-at ss. On the placed database it measured:
+at ss. On the final layout of the second full pass, with wires extracted by
+the kit's rules at each corner's end, scripts/clock_insertion.tcl measured:
 
 ======  ==============  ==========  ======
 mode    corner          insertion   skew
 ======  ==============  ==========  ======
-hr      ss_100C_1v60    3.847 ns    0.655 ns
-hr      tt_025C_1v80    2.273 ns    0.546 ns
-hr      ff_n40C_1v95    1.617 ns    0.444 ns
-lr      ss_100C_1v60    3.917 ns    0.655 ns
+hr      ss_100C_1v60    4.303 ns    0.887 ns
+hr      tt_025C_1v80    2.462 ns    0.548 ns
+hr      ff_n40C_1v95    1.664 ns    0.368 ns
+lr      ss_100C_1v60    4.344 ns    0.887 ns
+lr      tt_025C_1v80    2.486 ns    0.548 ns
+lr      ff_n40C_1v95    1.681 ns    0.368 ns
 ======  ==============  ==========  ======
 
 The 3.5 ns insertion and the 0.6 ns skew are missed at ss. runs/clock_tree.rst
-gives the shapes tried and the causes. The routed figures are in the README.
+and runs/clock_tree_leaves.rst give the shapes tried and the causes.
 
 Modes and constraints
 ~~~~~~~~~~~~~~~~~~~~~

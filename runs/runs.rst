@@ -18,6 +18,12 @@ global route 0.45/0.35/0.1/0.1  global route        n/a     n/a    n/a     13   
 global route 0.45/0.15/0/0      global route        -0.28   -0.35  n/a     0         n/a  5.22 m global wire
 detailed route                  detailed route      -0.244  n/a    -0.255  0         0    15 antenna nets left
 ECO for hold                    routed ECO          n/a     n/a    n/a     n/a       0    18 hold endpoints fixed at ff
+second pass, arrays named       synthesis           n/a     n/a    n/a     n/a       n/a  94,755 cells
+second pass, tree and repair    clock tree, repair  +0.16   0.00   0.00    n/a       n/a  2.70 mm2 (51%)
+second pass, repair at GRT      global route        -0.01   -0.01  n/a     11        n/a  178 buffers for slew
+second pass, detailed route     detailed route      +0.019  0.00   n/a     0         0    19 antenna nets
+second pass, two-session ECO    routed ECO          +0.059  0.00   +0.050  n/a       0    4 antenna nets
+second pass, sign-off           final               +0.481  0.00   -0.031  n/a       0    runs/reports/signoff_record_run.txt
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at
@@ -25,5 +31,12 @@ ff with fast libraries alone, with propagated clocks. The detailed-route row
 gives sign-off's figures on 5_2_route.odb (runs/reports/signoff_timing_route.txt);
 the global-route row mixes both corners and is not a sign-off figure.
 
+In the second pass the detailed-route and ECO rows are the flow's own
+sessions with wires extracted by the kit's OpenRCX rules (max at ss, min at
+ff), which gave sign-off's figures on the first layout. The global-route row
+loads the slow corner alone. The sign-off row is the full run that wrote
+runs/signoff.csv.
+
 Records: synthesis_lanes.rst, placement_first.rst, trial_clock_tree.rst,
-clock_tree.rst, routing_first.rst.
+clock_tree.rst, routing_first.rst, rtl_names.rst, clock_tree_leaves.rst,
+eco_routed.rst.
