@@ -37,3 +37,16 @@ cell count from 95,107 to 94,755.
 ORFS judges its synthesis results by date, so a change to the hook alone left
 its old netlist in place. The Makefile now empties ORFS's work folder before
 synthesis.
+
+Result on the second layout
+---------------------------
+
+The second full pass was built from the new netlist. Its rtl check paired all
+but 33 RTL and 47 netlist registers (against 2,663 and 2,723), and the
+correlator and combiner compare clean. 637 of 14,177 registers still differed,
+all in the search controller. The sign copies of rate_step (bits 23 to 31 of a
+sign-extended value) are merged into one flop by synthesis, so rate_step is
+listed under [[retimed]]; that took the count to 613 of 14,154, led by
+next_rate (32 bits) and lane_frequency (93 bits). The remaining cause is not
+diagnosed. equiv passes between the final and synthesized netlists, and the
+bench passes on both.

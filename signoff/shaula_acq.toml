@@ -30,6 +30,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, so the RTL and the synthesized netlist carry the scan ports unconnected"
 
+[[retimed]]
+registers = ["u_search.rate_step"]
+reason = "rate_step holds the sign-extended rate step, so its top bits are equal copies of one, and synthesis merges them into a single flop"
+
 [power]
 workload = "test=workload"
 

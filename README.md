@@ -12,78 +12,92 @@ layout.
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The whole back end has run once: the designed clock tree,
-routing on met1 to met4 with no router violation, an ECO for hold, GDS and the
-hand-off views. The full `signoff run` on the final layout ended SIGNOFF FAIL
-with 24 checks passed, DRC, LVS, routing, IR drop and gate simulation among
-them, and rtl, antenna, slack, clocks, electrical and record failed
-(runs/reports/signoff_full.txt). These misses are listed below; none is yet in
-signoff/pending.
+The design is **not signed off**. The whole back end has run twice. In the
+second pass the full `signoff run` on the final layout passed 25 checks, among
+them DRC, LVS, clocks, routing, IR drop, gate simulation and crossings, and
+found rtl, antenna, slack and electrical misses
+(runs/reports/signoff_record_run.txt, the run that wrote runs/signoff.csv).
+Every miss stands in signoff/pending with its figure. A second full run on the
+same layout, with the antenna, slack and electrical rows in place, passed 26
+checks (record among them), read those three as open, and ended SIGNOFF FAIL on
+rtl alone, whose row was added after it (runs/reports/signoff_pending_run.txt).
 
 ## Targets and measured results
 
-Figures come from the runs named beside them, on the RTL frozen at commit
-bb06eab and the flow of commit a5b2b94 and later (routing). "ss" is ss_100C_1v60, "tt"
-tt_025C_1v80 and "ff" ff_n40C_1v95.
+Figures come from the second full pass, on the RTL frozen at commit bb06eab
+and the flow of commit 40bf6f3, unless the row says otherwise. "ss" is
+ss_100C_1v60, "tt" tt_025C_1v80 and "ff" ff_n40C_1v95. "The record run" is the
+full `signoff run` with `--record` that `make signoff SIGNOFF_FLAGS=--record`
+started on the final layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 1.0 sample per cycle or more | 1.0 | bench `+test=workload`, `signoff --only bench` |
-| sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in hr and in lr, spread 0 | bench `+test=workload` and `+test=low_rate`, scripts/latency_figures.py |
-| bench | every run passes | 12 of 12 | `signoff --only lock,design,bench` |
-| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (survivors below) | `signoff --only mutants` |
-| size | 38,000 cells planned (check allows 114,000) | 93,130 logic cells at LANES 3 | `signoff` size figure logic_cells, runs/synthesis_lanes.rst |
-| outline | 1.5:1, 45% starting utilization | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um | flow floorplan |
-| narrowest clk_acq pulse | 6.0 ns or more | 6.015 ns high, 6.018 ns low at ss; 6.012 and 6.021 ns at ff | tests/clock_mux on the treed netlist with SDF |
-| rate switch settle | within 8 clk_lr cycles | 7.02 clk_lr cycles from the rate_low pin | tests/clock_mux, RTL seeds 1 to 12 and the treed netlist with SDF |
-| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.847 ns (hr), 3.917 ns (lr): missed; tt 2.273 ns, ff 1.617 ns (placed tree) | scripts/clock_insertion.tcl, runs/clock_tree.rst |
-| clock skew | 0.6 ns | ss 0.655 ns: missed; tt 0.546 ns, ff 0.444 ns (placed tree); sign-off reads port skew of 1.17 ns at ss on the routed tree | scripts/clock_insertion.tcl |
-| scan chains | eight, balanced, shift through | 1,737 or 1,738 flops each, all pass | tests/scan_flush on the treed netlist |
-| no control output unknown after reset | none | none in hr and lr | tests/reset_x on the treed netlist |
-| setup and hold, all modes and corners | no negative slack | final layout: setup -0.244 ns at ss (1 endpoint), hold -0.125 ns; before the ECO hold was -0.255 ns | full `signoff run`, runs/reports/signoff_full.txt |
-| routing | no router violation | 0 violations after detailed routing and after the ECO | flow/detail_route.tcl, flow/eco.tcl, runs/routing_first.rst | flow detailed routing |
-| static IR drop | 3% per rail | passes (static, 179.9 mW at tt with the workload's activity) | full `signoff run` |
-| DRC, LVS, antennas | clean | DRC and LVS pass; 15 nets over the antenna ratio | full `signoff run` |
+| throughput | 1.0 sample per cycle or more | 1.0 | bench `+test=workload`, the record run |
+| sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in hr and in lr, spread 0 | the record run, scripts/latency_figures.py |
+| bench | every run passes | 12 of 12 on RTL, 24 of 24 on the synthesized and final netlists | the record run |
+| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | the record run |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (survivors below) | the record run |
+| size | 38,000 cells planned (check allows 114,000) | 92,784 logic cells at LANES 3 | the record run, runs/synthesis_lanes.rst |
+| outline | 1.5:1, 45% starting utilization | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um, 51.4% utilization at the end | the record run |
+| narrowest clk_acq pulse | 6.0 ns or more | 6.030 ns high, 6.003 ns low at ss; 6.018 and 6.015 ns at ff | tests/clock_mux on the final netlist with SDF (`make signoff`) |
+| rate switch settle | within 8 clk_lr cycles | 7.04 clk_lr cycles from the rate_low pin at ss, 7.01 at ff | tests/clock_mux on the final netlist with SDF |
+| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 4.303 ns (hr), 4.344 ns (lr): missed; tt 2.462 and 2.486 ns, ff 1.664 and 1.681 ns | scripts/clock_insertion.tcl on final.odb, wires extracted with the kit's rules |
+| clock skew | 0.6 ns | ss 0.887 ns: missed; tt 0.548 ns, ff 0.368 ns | scripts/clock_insertion.tcl on final.odb |
+| sign-off clock checks | tree, clock-pin slew at tt 150 ps, port-register skew | pass: slew 115 ps at worst, port skew 0.648 ns within each mode's bound | the record run |
+| scan chains | eight, balanced, shift through | 8 chains and 13,885 scan flops, every chain passes | tests/scan_flush on the final netlist |
+| no control output unknown after reset | none | none in hr and lr | tests/reset_x on the final netlist |
+| setup and hold, all modes and corners | no negative slack | setup +0.481 ns at worst; hold -0.031 ns at ff in lr on one endpoint (pending) | the record run |
+| slew and capacitance | Liberty and SDC limits | 104 pins over 0.5 ns at ss (worst 0.683 ns), one SRAM output at 28.16 fF against 27.56 fF (pending) | the record run |
+| routing | no router violation | 0 after detailed routing and after the ECO | flow/detail_route.tcl, flow/eco_hold.tcl, runs/eco_routed.rst |
+| static IR drop | 3% per rail | 0.05% (static, 180.5 mW at tt with the workload's activity) | the record run |
+| DRC, LVS, antennas | clean | DRC and LVS pass; 4 nets into SRAM inputs over the antenna ratio (pending) | the record run |
+| register equivalence with the RTL | every register | 613 of 14,154 registers' next states differ, all in the search controller (pending) | the second full run, runs/rtl_names.rst |
 
-The size is 2.5 times the planned 38,000 cells at the smallest accepted lane
+The size is 2.4 times the planned 38,000 cells at the smallest accepted lane
 count. runs/synthesis_lanes.rst gives the sweep and the cause.
 
 ## Misses and weaknesses
 
-- Clock insertion at ss is 3.85 ns in hr and 3.92 ns in lr against 3.5 ns, and
-  the trial limit of 3.3 ns was missed too. The mux takes 1.2 ns and six
-  inverter stages carry 0.2 to 0.5 pF each across the 2.8 mm die
-  (runs/clock_tree.rst). The far sinks have not been pulled in from the east
-  edge. Skew at ss is 0.66 ns against 0.6 ns on the placed tree.
-- Sign-off on the routed database before the ECO: setup -0.24 ns at ss on one
-  path into u_search.u_frequency, hold misses of up to 0.25 ns on scan shift
-  paths, 1,513 pins over the 0.5 ns slew limit at ss (the SRAM data inputs and
-  antenna diodes worst), SRAM read-data pins over their capacitance limit,
-  clock-pin slew over 150 ps at tt on 89 pins, and port skew of 1.17 ns at ss.
-  No repair_design ran after routing.
-- The mux synchronizers on clk_hr and clk_lr have no clock tree between the
-  pin and their registers, which sign-off's tree check fails.
-- 15 nets remain over the antenna ratio after the repair that follows detailed
-  routing, one of them into an SRAM's csb0 (ratio 14,761 against 7,495).
-- Sign-off's rtl check finds 987 of 11,525 registers whose next state differs
-  from the RTL (u_correlator.window first), while equiv passes. Not yet
-  diagnosed.
-- runs/signoff.csv has not been written with --record, so the record check
-  fails.
-- clk_core's narrowest high pulse is 5.921 ns at ss and 5.950 ns at ff in the
-  200-switch simulation of the treed netlist with SDF, against 6.0 ns: the
-  NAND3 of the core clock falls slower than it rises, which narrows every high
-  phase by about 95 ps. clk_acq stays at 6.015 ns or more. The test fails and
-  stays in.
+- Clock insertion at ss is 4.30 ns in hr and 4.34 ns in lr against 3.5 ns, and
+  skew at ss is 0.89 ns against 0.6 ns (the trial limit of 3.3 ns was missed
+  too). The mux takes about 1.0 ns, and six inverter stages carry 0.2 to 0.5 pF
+  each across the 2.8 mm die (runs/clock_tree.rst, runs/clock_tree_leaves.rst).
+  The inverters that give the mux synchronizers a tree add 0.19 ns. The far
+  sinks have not been pulled in from the east edge. Before commit 40bf6f3 the
+  script read no wires on a routed database and under-read insertion by about
+  1.6 ns; its earlier routed figures are void.
+- Hold at ff in lr misses by 0.031 ns from u_rate_mux.warning_lr to
+  clock_resumed. The flow times the mux in hr only, where this path is bounded
+  by set_max_delay without a hold check, so no stage repairs it.
+- 104 pins are over the 0.5 ns slew limit at ss (SRAM data inputs, antenna
+  diodes on long nets and the inputs of 15 clock-tree inverters, which the
+  repair leaves alone), and u_delay.u_bank0 dout1[17] drives 28.16 fF against
+  27.56 fF.
+- Four nets into SRAM inputs (u_delay.u_bank0 csb0, u_capture.u_bank0
+  addr1[5], addr1[6] and addr1[8]) break the met4 side-area ratio (worst
+  17,481 against 9,755) after three rounds of diodes.
+- The rtl check pairs nearly every register with the RTL since arrays are
+  mapped to flops as they are read (runs/rtl_names.rst), but 637 registers of
+  the search controller still differ, downstream of rate_step, whose equal
+  sign bits synthesis merges into one flop. Listing rate_step as retimed took the
+  count from 637 to 613 of 14,154. The rest is not diagnosed; equiv (final
+  against synthesized netlist) and the bench on both netlists pass.
+- The tree's nets are held dont_touch by the pattern clock_*, which in the
+  setup and hold stages before routing also holds the register output
+  clock_resumed. The routed ECO matches clock_*_net_* and repairs it.
+- clk_core's narrowest high pulse is 5.945 ns at ss and 5.955 ns at ff in the
+  200-switch simulation of the final netlist with SDF, against 6.0 ns: the
+  NAND3 of the core clock falls slower than it rises. clk_acq stays at 6.003
+  ns or more. The test fails and stays in.
 - Mutant survivors: the constant in the high-rate reset hold (rate_clock_mux
   line 77), the low-rate reset synchronizer's first stage stuck at 1, one bit
-  of the frequency estimator's product step, and the search controller's idle
-  state stuck (search_control line 173).
+  of the frequency estimator's product step, the search controller's idle
+  state stuck (search_control line 173) and the high-rate request's
+  acknowledge term stuck (rate_clock_mux line 158).
 - tests/reset_x passes with resets shorter than the specification's lengths,
   because it models no metastability, and does not judge scan_out in function
   mode.
-- The design is 2.5 times its planned size.
+- The design is 2.4 times its planned size.
 
 ## Layout of the repository
 
@@ -95,8 +109,8 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
 | tests/ | model tests (pytest), generated bench cases, the rate-mux simulation, the scan flush and the four-state reset simulation |
 | constraints/ | SDC for the modes hr, lr and shift, and the flow's SDC |
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
-| scripts/ | SRAM view preparation, floorplan check, clock insertion, view check, latency figures, NCO table generator |
-| signoff/ | the sign-off configuration and the locked limits |
+| scripts/ | SRAM view preparation, floorplan check, clock insertion, view check, latency figures, layout picture, NCO table generator |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review |
 | runs/ | run records, the layout picture and report excerpts |
 
@@ -124,11 +138,13 @@ through global placement with its constraint checks in every mode, `signoff run
 | `make floorplan` | 2_1_floorplan.odb, 2_2_power.odb, 2_floorplan.odb (scan flops swapped) |
 | `make place` | 3_1_global_place.odb, 3_place.odb (chains stitched by placement) |
 | `make cts` | 4_1_tree.odb (designed tree), 4_2_setup.odb, 4_cts.odb (hold) |
-| `make route` | 5_1_global_route.odb, 5_2_route.odb |
-| `make final` | 5_3_eco.odb, final.odb, final.def, final.v, final.gds |
+| `make route` | 5_1_global_route.odb (repair on the global routes at ss), 5_2_route.odb |
+| `make final` | 5_3_1_setup.odb (slew and setup at ss), 5_3_eco.odb (hold at ff, antennas), final.odb, final.def, final.v, final.gds |
+| `make eco-check` | the ECO's own timing at ss and ff on 5_3_eco.odb |
+| `make layout-picture` | build/shaula_acq/layout.png, drawn from the final GDS and copied to runs/layout.png |
 | `make views-handoff` | build/shaula_acq/handoff: GDS, LEF, netlist, Liberty and SPEF for ss, tt and ff, SDF, and the SDC of hr, lr and shift |
 | `make clock-insertion INSERTION_DB=...` | insertion and skew in hr and lr at every corner |
-| `make signoff` | everything above, then `signoff run` and the project's own checks |
+| `make signoff` | everything above, then `signoff run` and the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `python3 model/generate_cases.py` | regenerates tests/cases |
 
 Each stage depends on content stamps of its sources, so a checkout that only
