@@ -21,6 +21,9 @@ Every miss stands in signoff/pending with its figure. A second full run on the
 same layout, with the antenna, slack and electrical rows in place, passed 26
 checks (record among them), read those three as open, and ended SIGNOFF FAIL on
 rtl alone, whose row was added after it (runs/reports/signoff_pending_run.txt).
+A third full run with every row in place ended SIGNOFF OPEN: 26 checks passed,
+and rtl, antenna, slack and electrical are open
+(runs/reports/signoff_open_run.txt).
 
 ## Targets and measured results
 
