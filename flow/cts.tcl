@@ -356,17 +356,39 @@ foreach group $groups {
 }
 
 # mux inputs
-# Each pin drives its gate NAND3s and latches directly, so that a pin reaches clk_core through two
-# gate stages. Its request, reset and warning flops sit with the core logic, some 450 um east of
-# the pin, on a leaf of their own behind an inverter at the pin. They clock after the latches,
-# so that the latch inputs they drive change only once the latches have shut.
+# Each pin drives its gate NAND3s directly, so that a pin reaches clk_core through two gate
+# stages. Its two gate latches hang from a clock buffer at the pin, because a register driven by
+# the pin with no tree cell between fails sign-off's tree check; the buffer is not on the
+# insertion path. It shuts the latches some 0.1 to 0.2 ns after the NAND3s see the rising edge,
+# while their inputs change only after the flops' clock and clock-to-output (the latch hold check
+# and the netlist switch simulation with delays hold this). Its request, reset and warning flops
+# sit with the core logic, some 450 um east of the pin, on a leaf of their own behind an inverter
+# at the pin. They clock after the latches, so that the latch inputs they drive change only once
+# the latches have shut.
 foreach port {clk_hr clk_lr} {
   set port_net [[$block findBTerm $port] getNet]
   set flops {}
+  set latches {}
   foreach iterm [$port_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
+    set pin_name [[$iterm getMTerm] getName]
+    if {$pin_name eq "CLK"} {
       lappend flops $iterm
+    } elseif {$pin_name eq "GATE_N"} {
+      lappend latches $iterm
     }
+  }
+  if {[llength $latches] != 2} {
+    error "clock tree: $port drives [llength $latches] gate latches, not 2"
+  }
+  set latch_boxes [lmap iterm $latches {lrange [$iterm getAvgXY] 1 2}]
+  set latch_x [ord::dbu_to_microns [expr {([lindex $latch_boxes 0 0] + [lindex $latch_boxes 1 0]) / 2}]]
+  set latch_y [ord::dbu_to_microns [expr {([lindex $latch_boxes 0 1] + [lindex $latch_boxes 1 1]) / 2}]]
+  foreach iterm $latches {
+    $iterm disconnect
+  }
+  set latch_net [add_inverter sky130_fd_sc_hd__clkbuf_2 $latch_x $latch_y $port_net clock_${port}_latch]
+  foreach iterm $latches {
+    $iterm connect $latch_net
   }
   set flop_loads [lmap iterm $flops {list {*}[lmap value [lrange [$iterm getAvgXY] 1 2] {ord::dbu_to_microns $value}] 0.0018 $iterm}]
   foreach iterm $flops {

@@ -51,16 +51,6 @@ puts "eco_hold: [expr {[llength [$block getInsts]] - $cells_before}] cells added
 # A mode with nothing to mend keeps the routed database as it is.
 if {[llength [eco_changed_nets $block $snapshot]] > 0} {
   eco_legalize $block $snapshot
-  # The tree's nets are routed again from their guides. Left in place after the setup session's
-  # route, 63 of them failed the router's connectivity check here (DRT-0206, pins not visited).
-  set tree_wires 0
-  foreach net [$block getNets] {
-    if {[string match clock_*_net_* [$net getName]] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr tree_wires
-    }
-  }
-  puts "eco_hold: $tree_wires tree nets to route again"
   eco_route $block $snapshot $block_dir/logs/$::env(ECO_TARGET)_drc.rpt
   eco_antennas $block_dir $::env(ECO_TARGET)
 } else {

@@ -23,7 +23,10 @@ global_route -start_incremental
 # The tree's nets are named clock_*_net_*, which leaves the register output clock_resumed free.
 set tree_nets [get_nets -hierarchical clock_*_net_*]
 set_dont_touch $tree_nets
-repair_design -slew_margin 10 -cap_margin 10
+# Sign-off's extraction read up to 24% more slew than this session's repair with a margin of 10
+# left, on nets whose wires the third pass laid only after it; 20 keeps a margin for the
+# diodes that later antenna rounds add.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 unset_dont_touch $tree_nets
 puts "eco_setup: [expr {[llength [$block getInsts]] - $cells_before}] cells added"

@@ -9,24 +9,19 @@ set block [ord::get_db_block]
 # or two vertical tracks; with 0.35 on met2 seven of them overflowed by one.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# clock nets at double width and spacing on met3 and met4
-# The tree's nets take a non-default rule, so that their routed capacitance and coupling stay
-# near the placed estimate the tree was balanced on.
-create_ndr -name clock_double -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
-set clock_nets [get_nets -hierarchical clock_*_net_*]
-foreach net [list u_rate_mux.clk_acq u_rate_mux.clk_core clk_acq clk_core] {
-  lappend clock_nets {*}[get_nets -quiet $net]
-}
-foreach net $clock_nets {
-  assign_ndr -ndr clock_double -net [get_full_name $net]
-}
-puts "global_route: [llength $clock_nets] clock nets on the double rule"
+# The tree's nets take the default rule. On the double-width, double-spacing rule of the third
+# pass, the antenna repair's incremental route stopped with GRT-0183 and left 765 nets without
+# wires, the hold ECO's route failed its connectivity check on 63 tree nets (DRT-0206), and 222
+# of the wide wires' short pieces broke the minimum area on met3 and met4. The tree keeps met3
+# and met4 through the clock layers above.
 
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
-global_route -congestion_iterations 100 -allow_congestion -verbose \
+# The third pass left 19 gcells overflowed on met2 and met3 after 100 extra iterations, 28 minutes
+# of the stage, and the detailed router cleared them; 40 iterations bound the time.
+global_route -congestion_iterations 40 -allow_congestion -verbose \
   -congestion_report_file $block_dir/logs/5_1_congestion.rpt
 
 estimate_parasitics -global_routing
