@@ -10,16 +10,28 @@ set db [ord::get_db]
 set schedule [expr {[info exists ::env(TREE_SCHEDULE)] ? $::env(TREE_SCHEDULE) : "2 4 4"}]
 set spine_stages [expr {[info exists ::env(SPINE_STAGES)] ? $::env(SPINE_STAGES) : 2}]
 set columns [expr {[info exists ::env(TREE_COLUMNS)] ? $::env(TREE_COLUMNS) : 16}]
-set padding_cells [expr {[info exists ::env(PADDING_CELLS)] ? $::env(PADDING_CELLS) : 1}]
-# The ungated loads' chain is padded to arrive among the core loads. One delay cell more was
-# 0.65 ns late at ss, so a buffer trims it.
-set free_padding [expr {[info exists ::env(FREE_PADDING)] ? $::env(FREE_PADDING) : "sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2"}]
+# The ungated loads' chain is padded to arrive among the core loads. With the faster spine of the
+# fourth pass, a clkdlybuf4s50_2 in it put the far group 0.23 ns after the latest core pin at ss,
+# and a clkdlybuf4s25_2 put it among them.
+set free_padding [expr {[info exists ::env(FREE_PADDING)] ? $::env(FREE_PADDING) : "sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2"}]
+# Each group's chain has the same inverters, so a near group arrives sooner by its shorter wires:
+# 0.41 ns at ss for 1.7 mm less. A near group takes a clkbuf_2 (about 0.4 ns into a clkinv_16)
+# for each this many um that it lies nearer than the farthest.
+set free_pad_um [expr {[info exists ::env(FREE_PAD_UM)] ? $::env(FREE_PAD_UM) : 1600.0}]
 # Leaves that spread wider than this (x plus y) are split, because a leaf wire of 700 um gave
 # 290 ps of clock slew at tt.
 set max_leaf_span [expr {[info exists ::env(MAX_LEAF_SPAN)] ? $::env(MAX_LEAF_SPAN) : 250.0}]
 # Groups of leaves wider than this are split too, because one that straddled a macro drove 0.6 pF.
 set max_parent_span [expr {[info exists ::env(MAX_PARENT_SPAN)] ? $::env(MAX_PARENT_SPAN) : 800.0}]
 set wire_cap 0.000215
+# The top two levels of each column cut where both parts carry the same estimated load (pins and
+# the wire of their outline) rather than the same count. Cut by count, where the loads are sparse,
+# as between the south macros, one half spanned up to 1,400 um, and on the third pass's placement
+# the halves over 900 um were the latest at ss (up to 3.26 ns) and the compact ones the earliest
+# (2.61 ns). Cut by load on the top two levels, the same placement read 0.489 ns of skew against
+# 0.648; on the top level alone 0.675, on all three 0.490.
+set balanced_levels [expr {[info exists ::env(BALANCED_LEVELS)] ? $::env(BALANCED_LEVELS) : 2}]
+set split_depth 0
 set inverters {
   sky130_fd_sc_hd__clkinv_2 0.0052 0.02
   sky130_fd_sc_hd__clkinv_4 0.0103 0.04
@@ -84,6 +96,7 @@ proc clock_loads {net} {
 }
 
 proc split_in_two {items} {
+  global balanced_levels split_depth
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -91,7 +104,58 @@ proc split_in_two {items} {
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $items]
   set half [expr {[llength $sorted] / 2}]
+  if {$split_depth < $balanced_levels && [llength $sorted] >= 8} {
+    set half [balanced_cut $sorted]
+  }
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# the cut of a sorted list at which both parts carry about the same estimated load (pins and the
+# wire of their outline), searched between a quarter and three quarters of the count
+proc balanced_cut {sorted} {
+  global wire_cap
+  set count [llength $sorted]
+  set prefix {}
+  set x0 1e9; set x1 -1e9; set y0 1e9; set y1 -1e9; set pins 0.0
+  foreach item $sorted {
+    lassign $item x y capacitance
+    set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+    set pins [expr {$pins + $capacitance}]
+    lappend prefix [list $x0 $x1 $y0 $y1 $pins]
+  }
+  set suffix {}
+  set x0 1e9; set x1 -1e9; set y0 1e9; set y1 -1e9; set pins 0.0
+  foreach item [lreverse $sorted] {
+    lassign $item x y capacitance
+    set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+    set pins [expr {$pins + $capacitance}]
+    lappend suffix [list $x0 $x1 $y0 $y1 $pins]
+  }
+  set suffix [lreverse $suffix]
+  set best [expr {$count / 2}]
+  set best_cost 1e9
+  for {set cut [expr {$count / 4}]} {$cut <= 3 * $count / 4} {incr cut} {
+    set left [group_load [lindex $prefix [expr {$cut - 1}]] $cut]
+    set right [group_load [lindex $suffix $cut] [expr {$count - $cut}]]
+    set cost [expr {abs($left - $right)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $cut
+    }
+  }
+  return $best
+}
+
+# a group's load from its outline, by the wire estimate of add_driver
+proc group_load {outline count} {
+  global wire_cap
+  lassign $outline x0 x1 y0 y1 pins
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
+  set wire [expr {max($width + $height, sqrt($count * ($width + 1.0) * ($height + 1.0)) + ($width + $height) / 2.0)}]
+  return [expr {$pins + $wire * $wire_cap}]
 }
 
 # A group whose loads lie far apart, such as on both sides of a macro, is cut at its widest gap.
@@ -196,6 +260,8 @@ proc build_tree {loads depth leaf_depth prefix} {
   if {$depth == $leaf_depth} {
     return [add_driver $loads $prefix]
   }
+  global split_depth
+  set split_depth $depth
   set groups [split_in $loads [lindex $schedule $depth]]
   if {$depth == $leaf_depth - 1} {
     set groups [limit_span $groups $max_leaf_span]
@@ -263,9 +329,31 @@ for {set stage 0} {$stage < $spine_stages} {incr stage} {
   lappend spine_nets $source
 }
 
-# The columns of the first segment hang from an inverter of their own, so that the spine drives
-# only its wire and the far columns.
-set west_net [add_inverter sky130_fd_sc_hd__clkinv_16 $spine_x [expr {$spine_y - 3.0}] $core_net clock_spine_west]
+# The columns of the first segment hang from a branch of their own beside the mux: a clkbuf_16,
+# which loads the merge NAND3 with a fifth of a clkinv_16's input, then a clkinv_16 that carries
+# the branch along the spine's first segment. With that clkinv_16 as the merge's second load, the
+# merge's falling output reached 0.52 ns of slew at ss. Each of those columns then takes an
+# inverter in place of the spine stage that it skips.
+set west_chain [expr {[info exists ::env(WEST_CHAIN)] ? $::env(WEST_CHAIN) : "sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16"}]
+set west_pad [expr {[info exists ::env(WEST_PAD)] ? $::env(WEST_PAD) : "sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkinv_16"}]
+# Columns beyond this share of the first segment hang from the spine's last stage, which stands
+# beside them, rather than from the far end of the west branch.
+set west_reach [expr {[info exists ::env(WEST_REACH)] ? $::env(WEST_REACH) : 0.75}]
+set west_net $core_net
+set cell 0
+foreach master $west_chain {
+  set west_net [add_inverter $master [expr {$spine_x + 6.0 * $cell}] [expr {$spine_y - 3.0}] $west_net clock_spine_west]
+  incr cell
+}
+if {$spine_stages != 2 || [llength [lsearch -all [concat $west_chain $west_pad] *clkinv*]] != 2} {
+  error "clock tree: the west columns' branch ($west_chain, then $west_pad) must invert twice, as the spine's $spine_stages stages"
+}
+# The far columns hang from a second inverter beside the spine's last stage, which then drives
+# only the columns up to 45% of the way east from it. With every east column root and 1.3 mm of
+# wire (0.51 pF) it gave 0.55 ns of slew at ss.
+set far_net [add_inverter sky130_fd_sc_hd__clkinv_16 [expr {$spine_x + ($spine_stages - 1) * $spine_length + 6.0}] \
+  $spine_y [lindex $spine_nets end-1] clock_spine_far]
+set far_x [expr {$spine_x + ($spine_stages - 1) * $spine_length + 0.45 * ($core_x1 - $spine_x - ($spine_stages - 1) * $spine_length)}]
 
 if {($spine_stages + $levels) % 2 != 0} {
   error "clock tree: $spine_stages spine stages and $levels levels give an odd number of inversions"
@@ -275,17 +363,19 @@ for {set column 0} {$column < $columns} {incr column} {
   set members [lrange $by_x [expr {$column * [llength $by_x] / $columns}] [expr {($column + 1) * [llength $by_x] / $columns - 1}]]
   set x [expr {([lindex $members 0 0] + [lindex $members end 0]) / 2.0}]
 
-  # the spine stage that passes this column, then an inverter and delay cells for each stage skipped
-  set stage [expr {min($spine_stages - 1, max(0, int(floor(($x - $spine_x) / $spine_length))))}]
+  # the spine stage that passes this column; the west columns' inverter and padding stand in for
+  # the stage that they skip
+  set stage [expr {$x < $spine_x + $west_reach * $spine_length ? 0 : $spine_stages - 1}]
   set source [lindex $spine_nets $stage]
   if {$stage == 0} {
     set source $west_net
-  }
-  for {set skipped $stage} {$skipped < $spine_stages - 1} {incr skipped} {
-    for {set cell 0} {$cell < $padding_cells} {incr cell} {
-      set source [add_inverter sky130_fd_sc_hd__clkbuf_2 $x [expr {$spine_y + 6.0 + 3.0 * $cell}] $source clock_pad]
+    set cell 0
+    foreach master $west_pad {
+      set source [add_inverter $master $x [expr {$spine_y + 3.0 + 3.0 * $cell}] $source clock_pad]
+      incr cell
     }
-    set source [add_inverter sky130_fd_sc_hd__clkinv_16 $x [expr {$spine_y + 3.0}] $source clock_pad]
+  } elseif {$x > $far_x} {
+    set source $far_net
   }
   set root [build_tree $members 0 [llength $schedule] clock_core]
   [lindex $root 3] connect $source
@@ -335,10 +425,13 @@ set free_net [add_inverter sky130_fd_sc_hd__clkbuf_8 [expr {$start_x + 6.0}] $st
 # Every chain gets as many inverters as the longest needs, so that the near groups are delayed
 # like the far ones.
 set stages 1
+set farthest 0.0
 foreach group $groups {
   set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
   set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-  set stages [expr {max($stages, int(ceil((abs($x - $start_x) + abs($y - $start_y)) / 700.0)))}]
+  set distance [expr {abs($x - $start_x) + abs($y - $start_y)}]
+  set farthest [expr {max($farthest, $distance)}]
+  set stages [expr {max($stages, int(ceil($distance / 700.0)))}]
 }
 if {$stages % 2 == 0} {
   incr stages
@@ -347,6 +440,12 @@ foreach group $groups {
   set leaf [add_driver $group clock_free_leaf]
   lassign [lrange $leaf 0 1] leaf_x leaf_y
   set source $free_net
+  set distance [expr {abs($leaf_x - $start_x) + abs($leaf_y - $start_y)}]
+  set extra [expr {int(round(($farthest - $distance) / $free_pad_um))}]
+  for {set cell 0} {$cell < $extra} {incr cell} {
+    set source [add_inverter sky130_fd_sc_hd__clkbuf_2 [expr {$start_x + 12.0}] [expr {$start_y + 3.0 * $cell}] $source clock_free_pad]
+  }
+  puts "clock tree: ungated group at [format %.0f,%.0f $leaf_x $leaf_y], [format %.0f $distance] um from the mux, $extra padding buffers"
   for {set stage 0} {$stage < $stages} {incr stage} {
     set x [expr {$start_x + $stage * ($leaf_x - $start_x) / $stages}]
     set y [expr {$start_y + $stage * ($leaf_y - $start_y) / $stages}]
