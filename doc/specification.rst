@@ -933,13 +933,17 @@ Clock structure
 clk_acq is created at ``u_rate_mux.u_acq_merge.u_cell/Y`` and the core clock
 at ``u_rate_mux.u_core_merge.u_cell/Y``. Their source is clk_hr, clk_lr or
 scan_clk depending on the mode, and the two rate versions are physically
-exclusive. Each rate pin drives its two gate NAND3s and its two gate latches
-directly, so that a pin reaches either merge output through two gate stages.
-The mux synchronizers run on the pin clocks. The placer puts them with the
-core logic about 450 um east of the pins, so each pin also drives an inverter
-beside it, which feeds a leaf inverter among the synchronizer flops. Those
-flops therefore clock two inverter delays after the latches close, and the
-latch inputs they drive change only while the latches are shut.
+exclusive. Each rate pin drives its two gate NAND3s directly, so that a pin
+reaches either merge output through two gate stages. Its two gate latches hang
+from a clkbuf_2 beside the pin, because a register fed by a clock pin with no
+tree cell between fails the sign-off tree check. That buffer shuts the latches
+0.1 to 0.2 ns after the NAND3s see the rising edge, and the latch inputs change
+only after the synchronizer flops' own clock and clock-to-output delay, which
+the latch hold check covers. The mux synchronizers run on the pin clocks. The
+placer puts them with the core logic about 450 um east of the pins, so each
+pin also drives an inverter beside it, which feeds a leaf inverter among the
+synchronizer flops. Those flops therefore clock two inverter delays after the
+latches close.
 
 The muxes stand beside the west clock pins, and clk_core leaves them for all
 core sinks without a further gate. The tree is built from inverters by the
@@ -947,47 +951,59 @@ flow's own clock stage:
 
 - The core clock pins are sorted west to east and cut into sixteen columns of
   equal count. Half of them lie in the west 550 um, so the western columns are
-  50 to 90 um wide and the eastern ones 150 to 380 um.
+  50 to 90 um wide and the eastern ones 150 to 400 um.
 - Each column has a tree of four inverter levels (fanout 2, 4 and 4, then
-  leaves of about 27 pins), split at the median of its pins on the longer side
-  at each level. A leaf wider than 250 um (x plus y), or a group of leaves
-  wider than 800 um, is cut again at its widest gap, which happens where its
-  pins lie on both sides of an SRAM. Each inverter (clkinv_2 to clkinv_16) is
-  sized from its load and an estimate of its wire.
-- A spine of two clkinv_16 on the clock pins' track carries the clock east to
-  the columns of the second half. The columns of the first half hang from an
-  inverter of their own beside the mux, with a clkbuf_2 and an inverter in
-  place of the spine stage that they skip, so every path has the same number
-  of inversions and the near columns are delayed towards the far ones.
+  leaves of about 27 pins). The top two levels cut a group on its longer side
+  where both parts carry the same estimated load (pin capacitance and the wire
+  of their outline), and the leaf level cuts at the median. A leaf wider than
+  250 um (x plus y), or a group of leaves wider than 800 um, is cut again at
+  its widest gap, which happens where its pins lie on both sides of an SRAM.
+  Each inverter (clkinv_2 to clkinv_16) is sized from its load and an
+  estimate of its wire.
+- A spine of two clkinv_16 on the clock pins' track carries the clock east.
+  Its second stage stands near the middle of the die beside a second
+  clkinv_16. The first drives the columns from 1,050 um to 2,050 um, the
+  second the three east columns.
+- The nine west columns hang from a branch of their own: a clkbuf_16 beside
+  the merge, which loads it with a fifth of a clkinv_16's input, and a
+  clkinv_16 that carries the branch along the first segment. Each of those
+  columns then takes a clkbuf_2 and a clkinv_16 in place of the spine stage
+  that it skips, so every path has the same number of inversions.
 - The five ungated clk_acq pins get chains of equal length from the clk_acq
-  merge behind one delay cell (clkdlybuf4s50_2), a clkbuf_2 and a clkbuf_8.
-- Every tree net is routed on met3 and met4 under a non-default rule of double
-  width and double spacing.
+  merge behind one delay cell (clkdlybuf4s25_2), a clkbuf_2 and a clkbuf_8.
+  A group nearer the mux than the farthest by 1.6 mm or more takes a clkbuf_2
+  more for each 1.6 mm.
+- Tree nets take the default routing rule on met3 and met4. A double-width,
+  double-spacing rule was tried on the third pass and broke the antenna
+  repair's incremental route (GRT-0183), the ECO's connectivity check
+  (DRT-0206) and the minimum area of short wide pieces on met3 and met4.
 
 The latest core clock pin's path from clk_hr at ss on the placed database
-(4_1_tree.odb of the tree above, placement parasitics, no derate) is:
+(4_1_tree.odb of the fourth pass, commit 6fdc0fc, placement parasitics, no
+derate) is:
 
 ============================================ ========= ======== ========
 stage                                        load, pF  slew, ns ns at ss
 ============================================ ========= ======== ========
-pin and its net                              0.044     0.140    0.105
-gate NAND3 (u_core_gate_hr)                  0.010     0.121    0.155
-merge NAND3 (u_core_merge)                   0.086     0.434    0.350
-spine, first clkinv_16                       0.325     0.367    0.453
-spine, second clkinv_16 (5 column roots)     0.500     0.499    0.554
-column root                                  0.199     0.272    0.430
-column level 2                               0.451     0.443    0.456
-column level 3                               0.280     0.321    0.455
-leaf (27 pins) and its wire                  0.092     0.134    0.238
-total                                                           3.196
+pin, gate NAND3 and merge NAND3              0.053     0.344    0.515
+west branch, clkbuf_16                       0.043     0.099    0.351
+west branch, clkinv_16 (nine pads)           0.215     0.238    0.232
+pad clkbuf_2                                 0.043     0.365    0.448
+pad clkinv_16                                0.078     0.128    0.200
+column root                                  0.213     0.225    0.237
+column level 2                               0.291     0.290    0.334
+column level 3                               0.252     0.259    0.341
+leaf (27 pins) and its wire                  0.085     0.117    0.204
+total                                                           2.862
 ============================================ ========= ======== ========
 
 With the 5% late derate on cell and net delays, scripts/clock_insertion.tcl
-reads 3.356 ns at the same pin.
-Two terms break the rule of about five times a clkinv_16's input (0.19 pF) and
-0.15 ns of slew a stage: the spine, whose two stages each drive 1.3 mm of wire,
-and the second column level, which drives four or five children across half a
-column. runs/clock_tree_closure.rst gives the tree shapes tried against them.
+reads 3.008 ns in hr and 3.048 ns in lr at ss on the same database, and a skew
+of 0.354 ns. The column levels and the spine drive 0.2 to 0.4 pF each, so the
+budget's rule of about five times a clkinv_16's input (0.19 pF) and 0.15 ns of
+slew holds only at the leaves and pads; the highest slew at a tree pin is
+0.49 ns at ss, at the three east column roots. runs/clock_tree_closure.rst
+gives the shapes tried.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~

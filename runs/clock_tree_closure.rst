@@ -113,3 +113,75 @@ Not done: a routed clock ECO that pads the west columns by their extracted
 delay. It moves the capture clock of the west registers by about 0.4 ns, so it
 needs a setup and hold pass of its own, and there was no time left in this run
 for one. The skew miss stands in the README with its figure.
+
+Fourth pass
+-----------
+
+The third pass's first detailed route (5_2_1_first_route.odb), taken before
+the antenna repair and with every tree net whole, reads 3.347 ns and 0.664 ns
+at ss in hr, against 3.411 ns and 0.648 ns placed. So the routed tree tracks
+the placed one within 0.02 ns of skew, and the west columns' early arrival in
+the final figures above came from the open nets, not from the padding. The
+fourth pass therefore works on the placed tree. Its stages were read column by
+column from the third pass's placement (per-column arrivals at ss without
+derate):
+
+- Each column's first cut halved its loads by count. Where loads are sparse,
+  as between the south macros, one half spanned up to 1,400 um. Every half
+  spanning over 900 um was among the latest (column 11's south half 2.89 to
+  3.26 ns) and every compact half among the earliest (2.61 to 2.70 ns).
+- The merge NAND3 drove two clkinv_16 (the spine and the west inverter) and
+  reached 0.52 ns of slew at ss, and the spine's second stage drove five
+  column roots and 1.3 mm of wire (0.51 pF, 0.55 ns).
+- The ungated groups have chains of equal length, so the near group
+  (clock_resumed, the reset synchronizer) arrived 0.41 ns before the far one
+  (the output valids).
+
+All on the third pass's placement, which the fourth pass's clean run rebuilt
+exactly (same HPWL), with scripts/clock_insertion.tcl at ss in hr:
+
+============================================================  =========  =====
+tree                                                          insertion  skew
+============================================================  =========  =====
+third pass tree with the latch buffer (commit 7f91396)        3.411      0.648
+the columns' halves cut again above 700, 800 or 900 um        3.662 to   1.027 to
+                                                              3.667      1.041
+cut by load at the top level                                  3.455      0.675
+cut by load at the top two levels                             3.266      0.489
+cut by load at all three levels                               3.268      0.490
+top two by load, west branch behind the spine's first stage,  4.051      1.449
+spine's last stage split
+the same, west branch a clkbuf_16 with clkinv_4, clkinv_2 or  3.238 to   0.681 to
+clkbuf_2 pads                                                 3.400      0.836
+west branch a clkbuf_16 and a clkinv_16, clkinv_16 pads       3.293      0.730
+the same, the two west columns nearest the spine's last       3.246      0.584
+stage moved to it
+the same, ungated chain with clkdlybuf4s25_2                  3.008      0.572
+the same, near ungated group padded by a clkbuf_2             3.008      0.354
+(committed, 6fdc0fc)
+============================================================  =========  =====
+
+Cutting the wide halves again only moved their wire up to the column root,
+which then drove up to 0.5 pF. Cutting by load puts the cut where both parts
+carry the same pins and wire, so the sparse half takes fewer loads. With the
+west branch behind the spine's first stage, its clkinv_16 drove nine pads
+over 1.3 mm after a loaded spine stage, and the west columns came 0.5 to
+1.0 ns late. A clkbuf_16 loads the merge with 0.0075 pF against a clkinv_16's
+0.038 pF, and its clkinv_16 then drives only the pads' clkbuf_2 inputs, as
+before.
+
+The committed tree on its own placement (4_1_tree.odb of the fourth pass) reads:
+
+======  ==============  ==========  ==========
+mode    corner          insertion   skew
+======  ==============  ==========  ==========
+hr      ss_100C_1v60    3.008 ns    0.354 ns
+hr      tt_025C_1v80    1.787 ns    0.214 ns
+hr      ff_n40C_1v95    1.289 ns    0.184 ns
+lr      ss_100C_1v60    3.048 ns    0.354 ns
+lr      ff_n40C_1v95    1.308 ns    0.185 ns
+======  ==============  ==========  ==========
+
+The latest pin is now in a west column (u_config, 2.865 ns without derate),
+and the highest slew at a tree pin is 0.49 ns, at the three east column roots.
+The routed figures are in runs/runs.rst.
