@@ -41,21 +41,20 @@ set inverters {
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 
 # macro outlines, which tree cells must stay clear of
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-  }
-}
-set core [$block getCoreArea]
-set core_box [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
-  [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+# A tree cell within 4 um of a macro sat in a gcell that the macro blocks on met3 and met4, the
+# tree's layers, and global routing reached it by a detour of up to 700 um.
+set tree_clearance [expr {[info exists ::env(TREE_CLEARANCE)] ? $::env(TREE_CLEARANCE) : 10.0}]
+# The channel under the south macros holds 1,114 clock pins. Each column takes its channel pins
+# as a branch of its own at its first split, so that only the column root's net goes round the
+# macro, and that branch starts on a clkinv_8, which slows its few pins towards the rest and
+# lightens the root. Inside the columns' halves, nets that crossed a macro were routed 0.45 ns
+# later than placed at ss.
+set band_split [expr {[info exists ::env(BAND_SPLIT)] ? $::env(BAND_SPLIT) : 1}]
+set under_driver [expr {[info exists ::env(UNDER_DRIVER)] ? $::env(UNDER_DRIVER) : "sky130_fd_sc_hd__clkinv_8"}]
 
 proc clear_of_macros {x y} {
-  global macro_boxes core_box
-  set clearance 4.0
+  global macro_boxes core_box tree_clearance
+  set clearance $tree_clearance
   foreach box $macro_boxes {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
@@ -255,14 +254,48 @@ proc add_driver {loads prefix} {
   return [list $x $y $input_cap [$inst findITerm A]]
 }
 
+# a load in the channel between a macro and the core's edge, which a wire from the core's middle
+# must go round
+proc under_macro {x y} {
+  global macro_boxes core_box
+  set middle [expr {([lindex $core_box 1] + [lindex $core_box 3]) / 2.0}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && (($y < $y0 && $y1 < $middle) || ($y > $y1 && $y0 > $middle))} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc build_tree {loads depth leaf_depth prefix} {
   global schedule max_leaf_span max_parent_span
   if {$depth == $leaf_depth} {
     return [add_driver $loads $prefix]
   }
-  global split_depth
+  global split_depth band_split under_driver
   set split_depth $depth
+  # channel pins as a branch of their own
+  set under {}
+  if {$depth == 0 && $band_split} {
+    set over {}
+    foreach load $loads {
+      if {[under_macro [lindex $load 0] [lindex $load 1]]} {
+        lappend under $load
+      } else {
+        lappend over $load
+      }
+    }
+    if {[llength $under] > 0 && [llength $over] > 0} {
+      set loads $over
+    } else {
+      set under {}
+    }
+  }
   set groups [split_in $loads [lindex $schedule $depth]]
+  if {[llength $under] > 0} {
+    lappend groups $under
+  }
   if {$depth == $leaf_depth - 1} {
     set groups [limit_span $groups $max_leaf_span]
   } elseif {$depth == $leaf_depth - 2} {
@@ -270,9 +303,21 @@ proc build_tree {loads depth leaf_depth prefix} {
   }
   set children {}
   foreach group $groups {
-    lappend children [build_tree $group [expr {$depth + 1}] $leaf_depth $prefix]
+    set child [build_tree $group [expr {$depth + 1}] $leaf_depth $prefix]
+    if {$group eq $under && $under_driver ne ""} {
+      set child [resize_driver $child $under_driver]
+    }
+    lappend children $child
   }
   return [add_driver $children $prefix]
+}
+
+proc resize_driver {child master} {
+  global db inverters
+  set inst [[lindex $child 3] getInst]
+  $inst swapMaster [$db findMaster $master]
+  set index [lsearch -exact $inverters $master]
+  return [lreplace $child 2 2 [lindex $inverters [expr {$index + 1}]]]
 }
 
 # core clock
