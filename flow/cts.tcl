@@ -51,6 +51,17 @@ set tree_clearance [expr {[info exists ::env(TREE_CLEARANCE)] ? $::env(TREE_CLEA
 # later than placed at ss.
 set band_split [expr {[info exists ::env(BAND_SPLIT)] ? $::env(BAND_SPLIT) : 1}]
 set under_driver [expr {[info exists ::env(UNDER_DRIVER)] ? $::env(UNDER_DRIVER) : "sky130_fd_sc_hd__clkinv_8"}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
+set core [$block getCoreArea]
+set core_box [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+  [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
 
 proc clear_of_macros {x y} {
   global macro_boxes core_box tree_clearance
