@@ -228,13 +228,16 @@ proc split_in {items count} {
 }
 
 # one driver for a group of loads, at their centroid, sized by the load and an estimate of its wire
-proc add_driver {loads prefix} {
+proc add_driver {loads prefix {anchor {}}} {
   global block db inverters wire_cap tree_cells
   set count [llength $loads]
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]
-  set x [expr {[::tcl::mathop::+ 0 {*}$xs] / $count}]
-  set y [expr {[::tcl::mathop::+ 0 {*}$ys] / $count}]
+  if {[llength $anchor] == 0} {
+    set anchor $loads
+  }
+  set x [expr {[::tcl::mathop::+ 0 {*}[lmap load $anchor {lindex $load 0}]] / [llength $anchor]}]
+  set y [expr {[::tcl::mathop::+ 0 {*}[lmap load $anchor {lindex $load 1}]] / [llength $anchor]}]
   lassign [clear_of_macros $x $y] x y
   set width [expr {max([tcl::mathfunc::max {*}$xs], $x) - min([tcl::mathfunc::min {*}$xs], $x)}]
   set height [expr {max([tcl::mathfunc::max {*}$ys], $y) - min([tcl::mathfunc::min {*}$ys], $y)}]
@@ -312,15 +315,22 @@ proc build_tree {loads depth leaf_depth prefix} {
   } elseif {$depth == $leaf_depth - 2} {
     set groups [limit_span $groups $max_parent_span]
   }
+  # A column root stands among its branches above the channel, so that the spine's wire to it
+  # stays short and only the root's own net goes round the macro.
   set children {}
+  set anchor {}
   foreach group $groups {
     set child [build_tree $group [expr {$depth + 1}] $leaf_depth $prefix]
-    if {$group eq $under && $under_driver ne ""} {
-      set child [resize_driver $child $under_driver]
+    if {$group eq $under} {
+      if {$under_driver ne ""} {
+        set child [resize_driver $child $under_driver]
+      }
+    } else {
+      lappend anchor $child
     }
     lappend children $child
   }
-  return [add_driver $children $prefix]
+  return [add_driver $children $prefix $anchor]
 }
 
 proc resize_driver {child master} {
