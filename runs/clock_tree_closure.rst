@@ -184,4 +184,49 @@ lr      ff_n40C_1v95    1.308 ns    0.185 ns
 
 The latest pin is now in a west column (u_config, 2.865 ns without derate),
 and the highest slew at a tree pin is 0.49 ns, at the three east column roots.
-The routed figures are in runs/runs.rst.
+
+Routed, this tree missed. The clean run's first detailed route (commit 6fdc0fc)
+read 3.416 ns and 0.769 ns at ss in hr, the latest pin u_delay.span_valid[1581]
+in the channel under the south macros. Global routing had shown it first
+(capacitance of the tree's nets, placement estimate against global route)::
+
+    clock_core_net_661  0.155 pF -> 0.324 pF
+    clock_core_net_394  0.141 pF -> 0.308 pF
+    clock_core_net_416  0.079 pF -> 0.230 pF
+    clock_core_net_383  0.134 pF -> 0.242 pF
+    clock_core_net_645  0.132 pF -> 0.235 pF
+
+Every one of them has a pin on a tree cell that clear_of_macros had put 4 um
+from a macro's edge (y 586 or 157, the south macros spanning 163.86 to
+580.4 um), and most join pins above and below those macros. The macros block
+met1 to met4, and the tree routes on met3 and met4 alone, so those wires went
+round the macros and into the gcells beside them from afar. 1,114 clock pins
+lie in the channel under the south macros, in columns 7 to 14.
+
+Fixes, judged at global route (10 extra iterations) on the same placement, ss,
+hr, with the flow SDC's derates for insertion:
+
+===========================================================  ===============  ===============
+tree                                                         placed           global route
+===========================================================  ===============  ===============
+6fdc0fc (cells 4 um from macros)                             3.025 / 0.353    3.305 / 0.628
+cells 15 um clear                                            3.024 / 0.355    3.173 / 0.505
+cells 25 um clear                                            3.092 / 0.421    3.476 / 0.794
+cells 10 um clear                                            3.025 / 0.355    3.150 / 0.483
+10 um, channel pins a branch of their own in each column     3.228 / 0.557    3.240 / 0.578
+the same, that branch started on a clkinv_8                  3.204 / 0.476    3.240 / 0.520
+the same on a clkinv_4, a clkinv_2                           3.393 / 0.620,   3.492 / 0.730,
+                                                             3.969 / 1.168    4.077 / 1.288
+the same with clkinv_8, column roots placed among the        3.091 / 0.460    3.131 / 0.490
+branches above the channel (committed, e6ff768)
+===========================================================  ===============  ===============
+
+Clearance alone left the latest pin in the channel at global route, where
+the detours that remain are the ones detailed routing had lengthened most.
+The channel branch keeps global route within 0.03 ns of placement, so that
+the latest pin is an ordinary one. Its pins are few, and a clkinv_8 in front
+of them pads them towards the rest. Placed at the centroid of all its
+branches, a column root was drawn 300 um south by the channel branch, and the
+spine's far inverter then reached 0.56 ns of slew driving the three east
+roots; among the other branches it reads 0.44 ns, and no tree pin is above
+0.45 ns placed. The routed figures are in runs/runs.rst.
