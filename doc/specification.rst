@@ -960,6 +960,12 @@ flow's own clock stage:
   its widest gap, which happens where its pins lie on both sides of an SRAM.
   Each inverter (clkinv_2 to clkinv_16) is sized from its load and an
   estimate of its wire.
+- The channel between the south macros and the core's south edge holds 1,114
+  clock pins. In each column that has pins there, they form a branch of their
+  own at the first split, which starts on a clkinv_8, so that only the column
+  root's net goes round a macro, and the root stands among the other
+  branches. Tree cells stand at least 10 um from every macro, outside the
+  gcells that a macro blocks on met3 and met4.
 - A spine of two clkinv_16 on the clock pins' track carries the clock east.
   Its second stage stands near the middle of the die beside a second
   clkinv_16. The first drives the columns from 1,050 um to 2,050 um, the
@@ -979,31 +985,29 @@ flow's own clock stage:
   (DRT-0206) and the minimum area of short wide pieces on met3 and met4.
 
 The latest core clock pin's path from clk_hr at ss on the placed database
-(4_1_tree.odb of the fourth pass, commit 6fdc0fc, placement parasitics, no
-derate) is:
+(4_1_tree.odb of the fourth pass, commit e6ff768, placement parasitics, no
+derate) ends on an SRAM clock pin in a column on the spine's last stage:
 
 ============================================ ========= ======== ========
 stage                                        load, pF  slew, ns ns at ss
 ============================================ ========= ======== ========
 pin, gate NAND3 and merge NAND3              0.053     0.344    0.515
-west branch, clkbuf_16                       0.043     0.099    0.351
-west branch, clkinv_16 (nine pads)           0.215     0.238    0.232
-pad clkbuf_2                                 0.043     0.365    0.448
-pad clkinv_16                                0.078     0.128    0.200
-column root                                  0.213     0.225    0.237
-column level 2                               0.291     0.290    0.334
-column level 3                               0.252     0.259    0.341
-leaf (27 pins) and its wire                  0.085     0.117    0.204
-total                                                           2.862
+spine, first clkinv_16                       0.372     0.393    0.408
+spine, last stage (four column roots)        0.377     0.394    0.518
+column root                                  0.349     0.373    0.457
+column level 2                               0.363     0.377    0.459
+column level 3                               0.216     0.258    0.359
+leaf and its wire                            0.028     0.119    0.211
+total                                                           2.927
 ============================================ ========= ======== ========
 
 With the 5% late derate on cell and net delays, scripts/clock_insertion.tcl
-reads 3.008 ns in hr and 3.048 ns in lr at ss on the same database, and a skew
-of 0.354 ns. The column levels and the spine drive 0.2 to 0.4 pF each, so the
-budget's rule of about five times a clkinv_16's input (0.19 pF) and 0.15 ns of
-slew holds only at the leaves and pads; the highest slew at a tree pin is
-0.49 ns at ss, at the three east column roots. runs/clock_tree_closure.rst
-gives the shapes tried.
+reads 3.074 ns in hr and 3.113 ns in lr at ss on the same database, and a skew of 0.460 ns. The
+column levels and the spine drive 0.2 to 0.4 pF each, so the budget's rule of
+about five times a clkinv_16's input (0.19 pF) and 0.15 ns of slew holds only
+at the leaves and pads. The highest slew at a tree pin is 0.45 ns at ss, at
+the three east column roots. runs/clock_tree_closure.rst gives the shapes
+tried.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
