@@ -2,8 +2,9 @@ Shaula-ACQ design review
 ========================
 
 Each row is a fault shown by a worked case against the plan (R1 to R14) or
-against a later architecture change (L1 to L5, and C1 to C9 for the two-stage
-rate mux and its clock tree), with the fix now in the
+against a later architecture change (L1 to L5, C1 to C9 for the two-stage
+rate mux and its clock tree, and D1 to D12 for the fourth pass's latch buffer
+and rebuilt tree), with the fix now in the
 specification and the test or run that covers it. Bench runs are named by
 their ``+test`` argument.
 
@@ -112,4 +113,38 @@ C8   The derivation's crossing bound was read as the    low      The request and
 C9   The core latch input was named "enable and not     low      Defined as the clk_acq latch's input and     tests/clock_mux (core_clock,
      warning", which read as the enable flop and would           not the side's warning, as built.            clk_core at the first edge
      lose the first core edge after a restart.                                                                after each restart)
+D1   The 6.0 ns phases hold only if both edges take   high     None in the structure (as C5). The netlist   tests/clock_mux on the routed
+     the same time through the two NAND3 stages, and             run with SDF at ss and ff measures both      netlist with SDF at ss and ff
+     the RTL runs with the kit's models carry no                 phases of clk_acq and of clk_core.           (make signoff)
+     Liberty delays.
+D2   The rebuilt tree's insertion and skew rested on    high     Routed and measured at ss, tt and ff in hr   scripts/clock_insertion.tcl on
+     placement parasitics alone, and its channel                 and lr on the fourth pass's final layout.    the final database
+     roots' nets go round the macros.
+D3   A reversal settles 8.5 to 11.5 clk_lr cycles       medium   None: as C4, a change during a switch is     tests/clock_mux (reversals)
+     after its own pin edge.                                     taken after the first switch ends, and the
+                                                                 settle is counted from the change taken.
+D4   The 12.0 ns bounds on the request and acknowledge  medium   None in the constraints. The netlist run     tests/clock_mux on the routed
+     crossings allow 24 ns together, which would push            with SDF measures the settle on the routed   netlist with SDF at ss and ff
+     the settle past eight cycles; the RTL run has no            wires.
+     wire delays.
+D5   A clk_rst_n pulse seen on one edge raises a        medium   The warning state has no way out but the     tests/clock_mux (mux resets at
+     warning without the second sighting; the text did           stop at the next edge; now stated.           random phases)
+     not say that the stop follows.
+D6   The channel branches' depth and polarity were not  medium   Every branch has four levels whatever its    sign-off clocks (built tree),
+     stated, and a shallow one would clock on the                size (the builder adds a driver at each      scripts/clock_insertion.tcl
+     falling edge.                                               level); now stated.                          (rising arrivals at every pin)
+D7   The gate latch's input was described two ways.     low      Both latch inputs given as a table.          tests/clock_mux
+D8   The column widths in the text did not fit the      low      Widths corrected from the fourth pass's      flow/cts.tcl log
+     west branch's reach.                                        tree log.
+D9   No arrival or slew was given for the ungated       low      None in the text. They are among the pins    scripts/clock_insertion.tcl
+     chains, which could break the skew.                         that the insertion script measures.
+D10  At power-up both enables can start at 1 and after  low      Not changed. The pulse limit is measured     not covered (listed)
+     scan exit the core holds scan data; the text does           from the end of the first mux reset in
+     not say from when the pulse limit applies.                  tests/clock_mux; the specification does not
+                                                                 state it.
+D11  clock_resumed discards an open configuration       low      Not changed in the interface document.       not covered (listed)
+     packet after every stop, which the text states
+     only for a mux reset.
+D12  scan_en has no value in hr and lr.                 low      None needed: hr.sdc and lr.sdc hold scan_en  sign-off sdc
+                                                                 at 0 by case analysis.
 ==== ================================================== ======== ============================================ ==============================

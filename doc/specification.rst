@@ -756,7 +756,19 @@ falls two edges later. The high-rate side drops its acknowledge within 3 of
 its own cycles (36 ns, less than two clk_lr cycles), so the acknowledge
 synchronizer has it by the third clk_lr edge after the request fell. Each gate
 latch takes the opening decision in the low phase before the enable flop sets,
-so the first full clk_lr pulse comes at the next edge. The acknowledge falls
+so the first full clk_lr pulse comes at the next edge. The latch inputs of a
+side are:
+
+============== ================================================================
+latch          input
+============== ================================================================
+clk_acq gate   enable, or the opening decision (high-rate side: unless it warned at the last edge)
+core gate      the clk_acq gate's input and not the side's own warning
+============== ================================================================
+
+A raised warning always ends in the stop at the next edge of its side: the
+warning state has no way out but clearing the enable, whatever the reset or
+the request does meanwhile. The acknowledge falls
 with the stop warning, a high-rate cycle and a half before the closing gate
 has shut. This is safe because the opening gate cannot open sooner than a
 low-rate cycle and a half after it.
@@ -950,8 +962,8 @@ core sinks without a further gate. The tree is built from inverters by the
 flow's own clock stage:
 
 - The core clock pins are sorted west to east and cut into sixteen columns of
-  equal count. Half of them lie in the west 550 um, so the western columns are
-  50 to 90 um wide and the eastern ones 150 to 400 um.
+  equal count. Half of them lie in the west 550 um, so the six western columns
+  are 60 to 100 um wide and the others 150 to 410 um.
 - Each column has a tree of four inverter levels (fanout 2, 4 and 4, then
   leaves of about 27 pins). The top two levels cut a group on its longer side
   where both parts carry the same estimated load (pin capacitance and the wire
@@ -962,7 +974,8 @@ flow's own clock stage:
   estimate of its wire.
 - The channel between the south macros and the core's south edge holds 1,114
   clock pins. In each column that has pins there, they form a branch of their
-  own at the first split, which starts on a clkinv_8, so that only the column
+  own at the first split, which starts on a clkinv_8 and has the same four
+  levels as every other branch, so that only the column
   root's net goes round a macro, and the root stands among the other
   branches. Tree cells stand at least 10 um from every macro, outside the
   gcells that a macro blocks on met3 and met4.
