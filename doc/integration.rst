@@ -9,9 +9,9 @@ the Shaula-ACQ interface, and its design in the Shaula-ACQ specification.
 
 The layout figures below come from the second-pass layout (commit 249a4b8),
 read from its final DEF, its LEF and the project's scripts on its final
-database, except the clock insertion, which comes from the third pass. The
-pin and strap placement scripts have not changed since. Each table names its source, so that it can be replaced when the
-layout is rebuilt.
+database, except the clock insertion, which comes from the fourth pass (commit
+e6ff768). The pin and strap placement scripts have not changed since. Each
+table names its source, so that it can be replaced when the layout is rebuilt.
 
 Outline
 -------
@@ -99,25 +99,22 @@ Insertion is the arrival of the rising edge at the clock pins of clk_acq,
 pin, in the mode that selects that pin. The latest arrival is the insertion
 script's figure, with the 5% late derate of the mode SDCs. The earliest is
 that figure without the derate, less the script's skew. Both come from
-scripts/clock_insertion.tcl on the final database of the third pass (commit
-1c8abf5, before the stage that routes unwired nets, which touches no clock
-net), with wires extracted by the kit's rules.
+scripts/clock_insertion.tcl on the final database of the fourth pass (commit
+e6ff768), with wires extracted by the kit's rules.
 
 ===== ======= ============= ============== ============ =====================
 mode  pin     corner        earliest (ns)  latest (ns)  skew (ns)
 ===== ======= ============= ============== ============ =====================
-hr    clk_hr  ss_100C_1v60  2.193          3.308        0.957
-hr    clk_hr  tt_025C_1v80  1.236          1.913        0.586
-hr    clk_hr  ff_n40C_1v95  0.847          1.313        0.403
-lr    clk_lr  ss_100C_1v60  2.266          3.384        0.957
-lr    clk_lr  tt_025C_1v80  1.279          1.958        0.586
-lr    clk_lr  ff_n40C_1v95  0.877          1.344        0.403
+hr    clk_hr  ss_100C_1v60  2.416          3.116        0.552
+hr    clk_hr  tt_025C_1v80  1.410          1.755        0.261
+hr    clk_hr  ff_n40C_1v95  0.953          1.195        0.185
+lr    clk_lr  ss_100C_1v60  2.453          3.155        0.552
+lr    clk_lr  tt_025C_1v80  1.435          1.781        0.261
+lr    clk_lr  ff_n40C_1v95  0.972          1.214        0.184
 ===== ======= ============= ============== ============ =====================
 
-The insertion limit of 3.5 ns reads as met in every mode and corner and the
-skew limit of 0.6 ns is missed at ss_100C_1v60, but sign-off found 96 tree
-nets open on that layout, so the figures rest on partial wires. Insertion from scan_clk in
-shift is not measured.
+The insertion limit of 3.5 ns and the skew limit of 0.6 ns are met in every
+mode and corner. Insertion from scan_clk in shift is not measured.
 
 The Liberty models carry the insertion as the clock pins' rising
 ``min_clock_tree_path`` and ``max_clock_tree_path``. Their maximum is the

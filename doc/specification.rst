@@ -1044,24 +1044,24 @@ total with the 5% late derate         2.77
 
 The plan's pin buffer and four NAND stages are gone from the built mux, and
 the tree takes six inverter stages after it, because each stage drives 0.1 to
-0.5 pF of wire on the 2.8 mm die. On the final layout of the third pass, with
-wires extracted by the kit's rules at each corner's end,
+0.5 pF of wire on the 2.8 mm die. On the final layout of the fourth pass
+(commit e6ff768), with wires extracted by the kit's rules at each corner's end,
 scripts/clock_insertion.tcl measured:
 
 ======  ==============  ==========  ========
 mode    corner          insertion   skew
 ======  ==============  ==========  ========
-hr      ss_100C_1v60    3.308 ns    0.957 ns
-hr      tt_025C_1v80    1.913 ns    0.586 ns
-hr      ff_n40C_1v95    1.313 ns    0.403 ns
-lr      ss_100C_1v60    3.384 ns    0.957 ns
-lr      tt_025C_1v80    1.958 ns    0.586 ns
-lr      ff_n40C_1v95    1.344 ns    0.403 ns
+hr      ss_100C_1v60    3.116 ns    0.552 ns
+hr      tt_025C_1v80    1.755 ns    0.261 ns
+hr      ff_n40C_1v95    1.195 ns    0.185 ns
+lr      ss_100C_1v60    3.155 ns    0.552 ns
+lr      tt_025C_1v80    1.781 ns    0.261 ns
+lr      ff_n40C_1v95    1.214 ns    0.184 ns
 ======  ==============  ==========  ========
 
-The 3.5 ns insertion reads as met everywhere and the 0.6 ns skew is missed at
-ss, but sign-off found 96 tree nets open on that layout, so the figures rest on
-partial wires.
+Both limits are met in every mode and corner. The latest pin at ss sits in
+the west column whose root's net goes round a south macro to its channel
+branch (runs/reports/clock_latest_pin_pass4.txt).
 runs/clock_tree.rst, runs/clock_tree_leaves.rst and
 runs/clock_tree_closure.rst give the shapes tried and the causes.
 
