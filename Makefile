@@ -135,8 +135,12 @@ final: $(BLOCK_DIR)/final.gds
 $(BLOCK_DIR)/5_3_4_opens.odb: $(BLOCK_DIR)/5_3_eco.odb $(call stamp,flow/eco.tcl flow/eco_opens.tcl) $(LOAD)
 	LOAD_CORNERS=slow $(OPENROAD) flow/eco_opens.tcl 2>&1 | tee $(LOGS)/5_3_4_opens.log
 
-$(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.def $(BLOCK_DIR)/final.v &: $(BLOCK_DIR)/5_3_4_opens.odb $(call stamp,flow/final.tcl) $(LOAD)
-	FINAL_SOURCE=5_3_4_opens.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+# slew and capacitance once more at ss, after the last antenna diodes
+$(BLOCK_DIR)/5_3_5_slew.odb: $(BLOCK_DIR)/5_3_4_opens.odb $(BLOCK_DIR)/5_3_4_opens_slow.spef $(call stamp,flow/eco.tcl flow/eco_slew.tcl) $(LOAD)
+	LOAD_CORNERS=slow $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(LOGS)/5_3_5_slew.log
+
+$(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.def $(BLOCK_DIR)/final.v &: $(BLOCK_DIR)/5_3_5_slew.odb $(call stamp,flow/final.tcl) $(LOAD)
+	FINAL_SOURCE=5_3_5_slew.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS streamed by KLayout from the final DEF, with the cells' and the SRAM's layouts
 GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds

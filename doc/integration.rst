@@ -117,12 +117,15 @@ The insertion limit of 3.5 ns and the skew limit of 0.6 ns are met in every
 mode and corner. Insertion from scan_clk in shift is not measured.
 
 The Liberty models carry the insertion as the clock pins' rising
-``min_clock_tree_path`` and ``max_clock_tree_path``. Their maximum is the
-latest arrival without the derate, with the pin clock traced straight through
-the mux. The script times clk_acq as a clock generated at the mux output,
-which reads about 2.6% later at every corner, so the model's maximum is 0.974
-of the script's figure over 1.05. Their minimum is the earliest register of the pin clock, a
-synchronizer flop of the rate mux, which is not part of clk_acq.
+``min_clock_tree_path`` and ``max_clock_tree_path``, with the pin clock traced
+straight through the mux. On the second and third passes their maximum was
+0.974 of the insertion script's figure without the derate. On the fourth pass
+it is 0.947 to 0.949 (2.814 ns against 2.968 ns for clk_hr at ss), below the
+0.95 that scripts/check_views.py accepts, so the view check fails on the ss
+and tt models and on the ff model's clk_lr. The cause is not settled. Until it
+is, balance against the table above, not against the models' maximum. Their
+minimum is the earliest register of the pin clock, a synchronizer flop of the
+rate mux, which is not part of clk_acq.
 
 Port budgets
 ------------
