@@ -10,7 +10,7 @@ the Shaula-ACQ interface, and its design in the Shaula-ACQ specification.
 The layout figures below come from the second-pass layout (commit 249a4b8),
 read from its final DEF, its LEF and the project's scripts on its final
 database, except the clock insertion, which comes from the fourth pass (commit
-e6ff768). The pin and strap placement scripts have not changed since. Each
+5d5a251, the layout of commit e6ff768 with the slew ECO). The pin and strap placement scripts have not changed since. Each
 table names its source, so that it can be replaced when the layout is rebuilt.
 
 Outline
@@ -100,17 +100,17 @@ pin, in the mode that selects that pin. The latest arrival is the insertion
 script's figure, with the 5% late derate of the mode SDCs. The earliest is
 that figure without the derate, less the script's skew. Both come from
 scripts/clock_insertion.tcl on the final database of the fourth pass (commit
-e6ff768), with wires extracted by the kit's rules.
+5d5a251), with wires extracted by the kit's rules.
 
 ===== ======= ============= ============== ============ =====================
 mode  pin     corner        earliest (ns)  latest (ns)  skew (ns)
 ===== ======= ============= ============== ============ =====================
-hr    clk_hr  ss_100C_1v60  2.416          3.116        0.552
-hr    clk_hr  tt_025C_1v80  1.410          1.755        0.261
-hr    clk_hr  ff_n40C_1v95  0.953          1.195        0.185
-lr    clk_lr  ss_100C_1v60  2.453          3.155        0.552
+hr    clk_hr  ss_100C_1v60  2.416          3.115        0.551
+hr    clk_hr  tt_025C_1v80  1.409          1.754        0.261
+hr    clk_hr  ff_n40C_1v95  0.954          1.195        0.184
+lr    clk_lr  ss_100C_1v60  2.453          3.154        0.551
 lr    clk_lr  tt_025C_1v80  1.435          1.781        0.261
-lr    clk_lr  ff_n40C_1v95  0.972          1.214        0.184
+lr    clk_lr  ff_n40C_1v95  0.971          1.213        0.184
 ===== ======= ============= ============== ============ =====================
 
 The insertion limit of 3.5 ns and the skew limit of 0.6 ns are met in every
@@ -120,9 +120,9 @@ The Liberty models carry the insertion as the clock pins' rising
 ``min_clock_tree_path`` and ``max_clock_tree_path``, with the pin clock traced
 straight through the mux. On the second and third passes their maximum was
 0.974 of the insertion script's figure without the derate. On the fourth pass
-it is 0.947 to 0.949 (2.814 ns against 2.968 ns for clk_hr at ss), below the
-0.95 that scripts/check_views.py accepts, so the view check fails on the ss
-and tt models and on the ff model's clk_lr. The cause is not settled. Until it
+it is 0.947 to 0.950 (2.813 ns against 2.967 ns for clk_hr at ss, on the
+layout with the slew ECO), below the 0.95 that scripts/check_views.py accepts,
+so the view check fails on both rate clocks of every model. The cause is not settled. Until it
 is, balance against the table above, not against the models' maximum. Their
 minimum is the earliest register of the pin clock, a synchronizer flop of the
 rate mux, which is not part of clk_acq.

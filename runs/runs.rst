@@ -36,6 +36,7 @@ fourth pass, repair at GRT      global route        +0.05   0.00   +0.32   3    
 fourth pass, detailed route     detailed route      n/a     n/a    n/a     0         0    insertion 3.080 ns, skew 0.509 ns
 fourth pass, ECO hr and lr      routed ECO          +0.086  0.00   +0.051  n/a       0    0 antenna nets, 54 slew pins
 fourth pass, unwired nets       routed ECO          n/a     n/a    n/a     n/a       0    0 nets without wires
+fourth pass, slew ECO           routed ECO          n/a     n/a    n/a     n/a       0    26 cells, slew pins 127 -> 87 at ss
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at
@@ -77,7 +78,13 @@ scripts/clock_insertion.tcl on 5_2_1_first_route.odb at ss in hr. make
 stopped at views-handoff, whose view check failed on the models' clock
 insertion (runs/reports/signoff_pass4.txt gives the lines), so the sign-off
 run and the project's own checks were started by hand with the commands of
-the signoff target.
+the signoff target. That run ended SIGNOFF FAIL on rtl and slew
+(runs/reports/signoff_pass4.txt). flow/eco_slew.tcl was then written and run
+on the clean run's 5_3_4_opens.odb outside make, at 4 threads, and its
+result copied into the build folder; make built final, GDS and views from it
+(commit 5d5a251), the view check stopped make again, and the second sign-off
+run and own checks were started by hand as before
+(runs/reports/signoff_pass4_eco.txt).
 
 Records: synthesis_lanes.rst, placement_first.rst, trial_clock_tree.rst,
 clock_tree.rst, routing_first.rst, rtl_names.rst, clock_tree_leaves.rst,

@@ -17,18 +17,26 @@ signoff SIGNOFF_FLAGS=--record` from a clean checkout into an empty build
 folder (runs/runs.rst gives its restarts), on the layout of commit e6ff768.
 make stopped at `views-handoff`, whose view check failed on the models' clock
 insertion, so `signoff run --record` and the project's own checks were
-started by hand with the signoff target's commands. Sign-off ended
-SIGNOFF FAIL, with 26 checks passed and rtl (its random runs) and electrical (slew) failed (runs/reports/signoff_pass4.txt, runs/signoff.csv). The lock
-check reads N/A there, because the clean clone has no locked copy beside it;
-CI compares the lock on every stop. The clock targets are met on the routed
+started by hand with the signoff target's commands. That run ended SIGNOFF
+FAIL, with 26 checks passed and rtl (its random runs) and electrical (slew)
+failed (runs/reports/signoff_pass4.txt). A slew ECO stage after the last
+antenna diodes (flow/eco_slew.tcl, commit 39accd5) was then run on the same
+routed database, outside make at 4 threads and copied into the build folder,
+and make built the final layout, GDS and views from it. The second full
+`signoff run --record` on that layout (commit 5d5a251) ended SIGNOFF OPEN, with 26 checks passed and rtl and electrical open on the pending list
+(runs/reports/signoff_pass4_eco.txt, runs/signoff.csv). The lock check reads
+N/A in both, because the clean clone has no locked copy beside it; CI
+compares the lock on every stop. The clock targets are met on the routed
 layout, and the netlist switch simulation with SDF misses the 6.0 ns pulse
 width at ss by 18 ps. No release has been made.
 
 ## Targets and measured results
 
 "ss" is ss_100C_1v60, "tt" tt_025C_1v80 and "ff" ff_n40C_1v95. "Pass 4" is
-the fourth pass: the sign-off run with `--record` and the project's own
-checks on its final layout, commit e6ff768 (RTL unchanged since ad4715f).
+the fourth pass's final layout with the slew ECO (commit 5d5a251, RTL
+unchanged since ad4715f): its sign-off run with `--record` and the project's
+own checks. Figures marked "before the ECO" come from the first sign-off run
+on the layout of commit e6ff768.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,30 +47,32 @@ checks on its final layout, commit e6ff768 (RTL unchanged since ad4715f).
 | mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 control; survivors below | pass 4 |
 | size | 38,000 cells planned | 95,021 cells at LANES 3 | pass 4 synthesis, runs/synthesis_lanes.rst |
 | outline | frozen die 5,382,400 um2 at most | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um | scripts/check_floorplan.py; sign-off size |
-| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.116 ns (hr), 3.155 ns (lr); tt 1.755, 1.781 ns; ff 1.195, 1.214 ns | scripts/clock_insertion.tcl on pass 4's final.odb, wires extracted with the kit's rules |
-| clock skew | 0.6 ns | ss 0.552 ns, tt 0.261 ns, ff 0.185 ns (hr and lr alike) | the same |
+| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.115 ns (hr), 3.154 ns (lr); tt 1.754, 1.781 ns; ff 1.195, 1.213 ns | scripts/clock_insertion.tcl on pass 4's final.odb, wires extracted with the kit's rules |
+| clock skew | 0.6 ns | ss 0.551 ns, tt 0.261 ns, ff 0.184 ns (hr and lr alike) | the same |
 | narrowest clk_acq and clk_core pulse | 6.0 ns or more | ff: 6.009 ns high, 6.024 ns low (clk_acq), 6.001 and 6.032 ns (clk_core); ss: 5.982 ns high (clk_acq) and 5.991 ns low (clk_core), missed | tests/clock_mux on pass 4's routed netlist with SDF |
-| rate switch settle | within 8 clk_lr cycles | met at ss and ff (0 over 8) | the same |
-| setup and hold, all modes | no negative slack | setup +0.076 ns at ss, hold +0.054 ns at ff, in hr, lr and shift | sign-off slack, pass 4 (runs/reports/worst_paths_pass4.txt) |
+| rate switch settle | within 8 clk_lr cycles | 7.01 clk_lr cycles at ss, 7.00 at ff, from the rate_low pin | the same (runs/netlist_results.rst) |
+| setup and hold, all modes | no negative slack | setup +0.078 ns at ss, hold +0.054 ns at ff, in hr, lr and shift (before the ECO +0.076 and +0.054 ns) | sign-off slack, pass 4 (runs/reports/worst_paths_pass4.txt, before the ECO) |
 | routing, antennas, parasitics | clean, every net | routing 6 of 6, antenna and parasitics pass | pass 4 |
-| slew and capacitance | Liberty and SDC limits | capacitance met; slew missed: 127 pins at ss (worst 0.838 ns), 5 at tt | pass 4 |
+| slew and capacitance | Liberty and SDC limits | capacitance met; slew missed at ss: 87 pins (worst 0.626 ns, antenna diodes); tt and ff met. Before the ECO 127 pins at ss (worst 0.838 ns) and 5 at tt | pass 4 |
 | clocks | built tree, sharp edges, port registers near the mean | 15 of 15 | pass 4 |
 | static IR drop, DRC, LVS | 3% per rail, clean | IR passes; DRC and LVS pass | pass 4 |
 | register equivalence with the RTL | every register | ports, outputs, clocks, resets, macros and the next states of 13,334 of 14,171 registers proved; the random runs find 306 differences, all at cycle 0 (listed) | pass 4 |
 | scan chains, reset_x | pass | 8 chains flush; no unknown control output in hr and lr | tests/scan_flush, tests/reset_x on pass 4's final netlist |
-| hand-off views | every view matches the layout | 5 failures: the models' maximum clock tree path is 0.947 to 0.949 of the insertion script's figure, below the 0.95 the check accepts | scripts/check_views.py, pass 4 |
+| hand-off views | every view matches the layout | 6 failures: the models' maximum clock tree path is 0.947 to 0.950 of the insertion script's figure, below the 0.95 the check accepts | scripts/check_views.py, pass 4 |
 
 The size is 2.5 times the planned 38,000 cells at the smallest accepted lane
 count. runs/synthesis_lanes.rst gives the sweep and the cause.
 
 ## Misses and weaknesses
 
-- Slew: sign-off finds 127 pins over the 0.5 ns limit at ss and 5 at tt. Most
-  are antenna diodes that the hold ECO's antenna rounds put on long nets into
-  the SRAM pin buffers after the setup session's repair, and the worst are a
-  gate on the test_mode fanout that repair had cloned three times (0.838 ns).
-  flow/eco_slew.tcl repairs slew once more after the last diodes; it was
-  written after the fourth pass's final stage and was not yet through sign-off when this record was written.
+- Slew at ss: 87 pins over the 0.5 ns limit, worst 0.626 ns, all on long
+  nets that the hold ECO's antenna rounds loaded with diodes after the last
+  repair, most of them the 11 diodes of the net into sram_pin_buffer_110.
+  flow/eco_slew.tcl repaired 40 of the first run's 127 pins (the worst a
+  gate on the test_mode fanout that repair had cloned three times, 0.838 ns)
+  and all five at tt; the repair leaves the diode nets alone, and the SRAM pin
+  buffers' short nets are dont_touch. A diode's load on those nets, or the
+  pin buffers' placement, is the next thing to change.
 - rtl: every register's next state, clock and reset is proved or matched
   except 837 compare points, which rest on 64 random runs, and those runs
   find 306 differences, all in cycle 0 and in the search lanes' correlation
