@@ -11,3 +11,10 @@ yosys opt_clean
 yosys memory_collect
 yosys memory_map
 yosys opt_clean
+
+# Lookups into constant tables (the preamble signs P and Q) are mapped to multiplexers here too.
+# Left as $bmux cells, the memory passes turn them into ROMs and merge the flop of the index
+# (term_count) into the read port, which comes out as a new unnamed flop after the table. The
+# rtl check then found the lookups' next states differing from the RTL in every search lane.
+yosys bmuxmap
+yosys opt_clean

@@ -30,11 +30,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, so the RTL and the synthesized netlist carry the scan ports unconnected"
 
-[[retimed]]
-registers = ["u_search.u_lane[*].u_search_lane.p_re_negative_4", "u_search.u_lane[*].u_search_lane.p_same_4",
-             "u_search.u_lane[*].u_search_lane.q_re_negative_4", "u_search.u_lane[*].u_search_lane.q_same_4"]
-reason = "registered lookups into the constant preamble tables P and Q, which synthesis maps to ROM read ports whose output flops lose their RTL names"
-
 [power]
 workload = "test=workload"
 
