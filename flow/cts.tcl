@@ -346,6 +346,15 @@ proc resize_driver {child master} {
 # balances, and a trunk of inverters carries the clock there.
 set merge [$block findInst u_rate_mux.u_acq_merge.u_cell]
 set acq_net [[$merge findITerm Y] getNet]
+
+# mux cell sizes
+# With every mux cell a nand3_4, the routed fourth pass narrowed the high phase of clk_acq by
+# 34 ps at ss and the low phase of clk_core by 26 ps, because the gate stage's series pull-down
+# lags its pull-up by more than the merge stage's does. A nand3_1 merge on the light clk_acq net
+# and nand3_2 core gates left at most 14 ps either way at ss and ff on the same wires.
+foreach {name master} {u_acq_merge nand3_1 u_core_gate_hr nand3_2 u_core_gate_lr nand3_2} {
+  [$block findInst u_rate_mux.$name.u_cell] swapMaster [$db findMaster sky130_fd_sc_hd__$master]
+}
 set core_driver [$block findInst u_rate_mux.u_core_merge.u_cell]
 set gate [$block findInst u_core_gate.u_cell]
 if {$core_driver ne "NULL"} {
