@@ -192,14 +192,20 @@ INSERTION_DB ?= $(BLOCK_DIR)/4_cts.odb
 INSERTION_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 INSERTION_MODES ?= hr lr
 INSERTION_LOG ?= $(LOGS)/clock_insertion
+INSERTION_IDEAL_PIN ?= 0
 
+# the corners of a mode side by side
 clock-insertion: $(INSERTION_DB)
 	status=0; \
 	for mode in $(INSERTION_MODES); do \
+	  pids=""; \
 	  for corner in $(INSERTION_CORNERS); do \
-	    INSERTION_DB=$< INSERTION_CORNER=$$corner FLOW_SDC=$(CURDIR)/constraints/$$mode.sdc $(OPENROAD) scripts/clock_insertion.tcl \
-	      > $(INSERTION_LOG)_$${mode}_$$corner.log 2>&1 || status=1; \
-	    echo "$$mode: $$(grep '^clock_insertion: ' $(INSERTION_LOG)_$${mode}_$$corner.log | tail -1)"; \
+	    INSERTION_DB=$< INSERTION_CORNER=$$corner INSERTION_IDEAL_PIN=$(INSERTION_IDEAL_PIN) FLOW_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	      $(OPENROAD) scripts/clock_insertion.tcl > $(INSERTION_LOG)_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for corner in $(INSERTION_CORNERS); do \
+	    echo "$$mode: $$(grep '^clock_insertion: ' $(INSERTION_LOG)_$${mode}_$$corner.log | tail -2 | head -1)"; \
 	  done; \
 	done; \
 	exit $$status
@@ -214,8 +220,10 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
 # The check holds every view to the final DEF and GDS, and each model's clock insertion to the
-# insertion script's figures on the final database.
-INSERTION_REPORTS = $(foreach mode,hr lr,$(foreach corner,$(HANDOFF_CORNERS),$(LOGS)/final_insertion_$(mode)_$(corner).log))
+# insertion script's figures on the final database, read from an ideal edge at the pins as the
+# models are.
+INSERTION_REPORTS = $(foreach kind,final_insertion final_insertion_pin,\
+  $(foreach mode,hr lr,$(foreach corner,$(HANDOFF_CORNERS),$(LOGS)/$(kind)_$(mode)_$(corner).log)))
 
 views-handoff: $(HANDOFF_VIEWS) $(BLOCK_DIR)/final.gds $(INSERTION_REPORTS) $(call stamp,scripts/check_views.py)
 	cp $(BLOCK_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
@@ -228,6 +236,7 @@ views-handoff: $(HANDOFF_VIEWS) $(BLOCK_DIR)/final.gds $(INSERTION_REPORTS) $(ca
 $(INSERTION_REPORTS) &: $(HANDOFF_DB) $(call stamp,scripts/clock_insertion.tcl constraints/hr.sdc constraints/lr.sdc constraints/common.sdc) \
     $(ADDITIONAL_LIBS) | $(LOGS)
 	-$(MAKE) --no-print-directory -o $< clock-insertion INSERTION_DB=$< INSERTION_LOG=$(LOGS)/final_insertion
+	-$(MAKE) --no-print-directory -o $< clock-insertion INSERTION_DB=$< INSERTION_LOG=$(LOGS)/final_insertion_pin INSERTION_IDEAL_PIN=1
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v &: $(HANDOFF_DB) $(call stamp,flow/views_layout.tcl) | $(LOGS)
 	VIEWS_DB=$< VIEWS_OUT=$(HANDOFF_DIR) $(OPENROAD) flow/views_layout.tcl 2>&1 | tee $(LOGS)/views_layout.log

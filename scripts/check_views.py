@@ -40,11 +40,12 @@ OBSTRUCTION_LAYERS = {"met1", "met2", "met3", "met4"}
 TIED_OUTPUTS = {f"m_axis_tuser[{bit}]" for bit in range(19, 24)}
 PHYSICAL_ONLY = re.compile(r"^sky130_(fd|ef)_sc_hd__(tap\w*|decap_\w+|fill_\w+|lpflow_decapkapwr_\w+)$")
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
-# The insertion script reads its figure with the SDC's 5% late derate and times clk_acq as a clock
-# generated at the mux output, which reads about 2.6% later than the pin clock traced through the
-# mux, as the model has it. So the model must lie between 95% and 100.5% of the figure over 1.05.
+# The models are written without the SDC's driving cells, so they are held to the insertion
+# script's run from an ideal edge at the pins. That figure carries the SDC's 5% late derate, which
+# the models leave to the chip. With the clkbuf_8 in front, the fourth pass's models read 0.947 to
+# 0.950 of the figure; from an ideal edge they matched it to the picosecond at ss.
 LATE_DERATE = 1.05
-INSERTION_BAND = (0.95, 1.005)
+INSERTION_BAND = (0.99, 1.01)
 
 
 def unescape(name):
@@ -259,13 +260,17 @@ def describe(shapes):
 
 
 def read_insertion(folder, mode, corner, failures):
-    path = folder / f"final_insertion_{mode}_{corner}.log"
+    path = folder / f"final_insertion_pin_{mode}_{corner}.log"
     if not path.is_file():
         failures.append(f"{path.name}: missing, so the model's insertion has no figure to meet")
         return None
-    found = re.findall(rf"^clock_insertion: {corner}: \d+ clock pins, insertion ([0-9.]+) ns", path.read_text(), re.M)
+    text = path.read_text()
+    found = re.findall(rf"^clock_insertion: {corner}: \d+ clock pins, insertion ([0-9.]+) ns", text, re.M)
     if not found:
         failures.append(f"{path.name}: no insertion figure")
+        return None
+    if not re.search(r"^clock_insertion: pins driven by an ideal edge$", text, re.M):
+        failures.append(f"{path.name}: not read from an ideal edge at the pins")
         return None
     return float(found[-1])
 

@@ -10,7 +10,19 @@ foreach lib $::env(ADDITIONAL_LIBS) {
   read_liberty $lib
 }
 read_db $::env(INSERTION_DB)
+
+# With INSERTION_IDEAL_PIN=1 the pins take an ideal edge in place of the SDC's driving cells, as
+# in the hand-off models, which leave the outside buffer to the chip.
+set ideal_pin [expr {[info exists ::env(INSERTION_IDEAL_PIN)] && $::env(INSERTION_IDEAL_PIN)}]
+if {$ideal_pin} {
+  rename set_driving_cell insertion_set_driving_cell
+  proc set_driving_cell {args} {}
+}
 read_sdc $::env(FLOW_SDC)
+if {$ideal_pin} {
+  rename set_driving_cell ""
+  rename insertion_set_driving_cell set_driving_cell
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set routed 0
@@ -70,8 +82,10 @@ lassign [lindex $spread 0] early earliest
 lassign [lindex $spread end] late -
 set skew [expr {$late - $early}]
 set verdict [expr {$insertion <= $insertion_limit && $skew <= $skew_limit ? "pass" : "FAIL"}]
+set edge [expr {$ideal_pin ? "an ideal edge" : "the SDC's driving cell"}]
 puts [format "clock_insertion: %s: %d clock pins, insertion %.3f ns at %s (limit %.1f), skew %.3f ns from %s (limit %.1f): %s" \
   $corner [llength $sinks] $insertion $latest $insertion_limit $skew $earliest $skew_limit $verdict]
+puts "clock_insertion: pins driven by $edge"
 if {$verdict eq "FAIL"} {
   exit 1
 }
