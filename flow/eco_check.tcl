@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 set stage $::env(ECO_SOURCE)
 set start $::env(BLOCK_DIR)/$stage.odb
 source $::env(FLOW_DIR)/load.tcl
-read_spef $block_dir/${stage}_$corners.spef
+read_wires read_spef $block_dir/${stage}_$corners.spef
 
 # one corner a session, as the repair stages judge it
 if {$corners eq "slow"} {

@@ -8,7 +8,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # parasitics of the wires after the setup repair
-read_spef $block_dir/$::env(ECO_SOURCE)_fast.spef
+read_wires read_spef $block_dir/$::env(ECO_SOURCE)_fast.spef
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 puts "eco_hold: [sta::endpoint_violation_count min] hold endpoints violated"

@@ -11,7 +11,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Placement estimates come first, so that a net that repair changes gets an estimate of its new
 # wire. Left with the extracted file alone, the repeaters on long nets were sized as if unloaded.
 estimate_parasitics -placement
-read_spef $block_dir/5_2_route_slow.spef
+read_wires read_spef $block_dir/5_2_route_slow.spef
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 puts "eco_setup: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"

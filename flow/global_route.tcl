@@ -24,7 +24,7 @@ set_global_routing_layer_adjustment met4 0.0
 global_route -congestion_iterations 40 -allow_congestion -verbose \
   -congestion_report_file $block_dir/logs/5_1_congestion.rpt
 
-estimate_parasitics -global_routing
+read_wires estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 set start $::env(BLOCK_DIR)/$::env(HOLD_SOURCE).odb
 source $::env(FLOW_DIR)/load.tcl
 set block [ord::get_db_block]
-estimate_parasitics -placement
+read_wires estimate_parasitics -placement
 report_worst_slack -min
 
 # hold at the fast corner, with a margin for the routed parasitics

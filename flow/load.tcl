@@ -40,3 +40,14 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   lappend dont_use */sky130_fd_sc_hd__*df*_2 */sky130_fd_sc_hd__*df*_4
 }
 set_dont_use [get_lib_cells $dont_use]
+
+# wires, then the constraints again
+# The SDC's port budgets count from a reference pin that at_mean_arrival picks from the arrivals
+# as the SDC is read. Read before any wires, it picked a pin 0.6 ns late at global route on the
+# fourth pass. So a stage after the tree reads the SDC again once its wires are in, and the wires
+# once more, because a load set after them is timed wrongly.
+proc read_wires {args} {
+  uplevel #0 $args
+  read_sdc $::env(FLOW_SDC)
+  uplevel #0 $args
+}
