@@ -12,12 +12,63 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # sign-off found 127 pins over the slew limit at ss on the fourth pass, most of them those diodes
 # and the nets into the SRAM pin buffers.
 estimate_parasitics -placement
-read_spef $block_dir/5_3_4_opens_slow.spef
+read_wires read_spef $block_dir/5_3_4_opens_slow.spef
 puts "eco_slew: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
 set snapshot [eco_snapshot $block]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+
+# repeaters into the SRAM pin buffers
+# On the fourth pass the nets that stayed over the limit after this repair ran from a buf_12 up to
+# a millimetre round the macros to an input pin buffer, with up to twelve antenna diodes, and read
+# 0.63 ns at the buffer. Repair rebuffers a net on its placement estimate, which reads such a net
+# short, and with a larger slew margin it crashed. So each net that reaches a pin buffer above 80%
+# of the limit gets a buf_8 halfway between its driver and the buffer, ahead of the repair. A
+# halfway point inside a macro moves out beside its nearer side edge, where the route runs round.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set repeaters 0
+foreach pin [get_pins sram_pin_buffer_*/A] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= 0.4} {
+    continue
+  }
+  set iterm [$block findITerm [get_full_name $pin]]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [lrange [$driver getAvgXY] 1 2] x0 y0
+  lassign [lrange [$iterm getAvgXY] 1 2] x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  foreach box $macro_boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set west [expr {[$box xMin] - [ord::microns_to_dbu 6.0]}]
+      set east [expr {[$box xMax] + [ord::microns_to_dbu 6.0]}]
+      set x [expr {$x - $west < $east - $x ? $west : $east}]
+    }
+  }
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] -load_pins $pin -location [list $x $y] \
+    -buffer_name sram_pin_repeater_$repeaters -net_name sram_pin_repeater_net_$repeaters
+  puts [format "eco_slew: %s at %.3f ns, repeater at (%.1f, %.1f)" [get_full_name $pin] $slew $x $y]
+  incr repeaters
+}
+puts "eco_slew: $repeaters repeaters into SRAM pin buffers"
+
 set tree_nets [get_nets -hierarchical clock_*_net_*]
 set_dont_touch $tree_nets
 repair_design -slew_margin 20 -cap_margin 20
