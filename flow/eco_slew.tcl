@@ -21,11 +21,14 @@ global_route -start_incremental
 
 # repeaters into the SRAM pin buffers
 # On the fourth pass the nets that stayed over the limit after this repair ran from a buf_12 up to
-# a millimetre round the macros to an input pin buffer, with up to twelve antenna diodes, and read
+# a millimetre round a macro to an input pin buffer, with up to twelve antenna diodes, and read
 # 0.63 ns at the buffer. Repair rebuffers a net on its placement estimate, which reads such a net
-# short, and with a larger slew margin it crashed. So each net that reaches a pin buffer above 80%
-# of the limit gets a buf_8 halfway between its driver and the buffer, ahead of the repair. A
-# halfway point inside a macro moves out beside its nearer side edge, where the route runs round.
+# short, and with a larger slew margin it crashed. So each net over the limit at a pin buffer gets
+# a buf_8 halfway between its driver and the buffer, ahead of the repair. A halfway point inside a
+# macro moves to the corner of the macro's pin edge and its nearer side edge, where the route
+# turns. The same step at 80% of the limit gave 37 repeaters, and the antenna round's detailed
+# route then stopped on congested guides (DRT-0352), as it did with the repeaters beside the side
+# edges' middle.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -35,7 +38,7 @@ foreach inst [$block getInsts] {
 set repeaters 0
 foreach pin [get_pins sram_pin_buffer_*/A] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew <= 0.4} {
+  if {$slew <= 0.5} {
     continue
   }
   set iterm [$block findITerm [get_full_name $pin]]
@@ -58,6 +61,7 @@ foreach pin [get_pins sram_pin_buffer_*/A] {
       set west [expr {[$box xMin] - [ord::microns_to_dbu 6.0]}]
       set east [expr {[$box xMax] + [ord::microns_to_dbu 6.0]}]
       set x [expr {$x - $west < $east - $x ? $west : $east}]
+      set y $y1
     }
   }
   set x [ord::dbu_to_microns $x]
