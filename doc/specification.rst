@@ -119,6 +119,19 @@ parallel pull-up of the merge NAND, and a falling edge the reverse, so the slow
 and fast transitions of the two stages add to nearly the same delay for both
 edges and neither phase of the pin clock is shortened.
 
+The balance holds only where both stages lag by the same amount on their
+falling output, and that lag grows with a stage's load. The RTL instantiates
+every NAND3 as ``nand3_4``, and the tree stage (flow/cts.tcl) sizes three of
+them for their routed loads. The clk_acq merge drives one cell of the ungated
+chain and becomes a ``nand3_1``, and the two core gates, which drive only the
+core merge, become ``nand3_2``, while the core merge keeps its ``nand3_4`` for
+the spine. With all seven cells at ``nand3_4``, the fourth pass's routed
+netlist simulation at ss shortened the high phase of clk_acq by 34 ps and the
+low phase of clk_core by 26 ps. The same wires timed with the sized cells
+leave 5 ps (clk_acq) and 11 ps (clk_core) at ss, and 11 ps and 14 ps at ff.
+A 12.0 ns pin clock at 50% has no margin below 6.0 ns, so the rate-switch
+simulation's pin clocks run at 12.000 to 12.040 ns.
+
 Reset control
 ~~~~~~~~~~~~~
 

@@ -84,3 +84,48 @@ the ROM lookups are listed under [[retimed]] and rate_step is not. A
 check of search_control alone with those entries passed (64 random runs of
 20,000 cycles); the rtl check has not yet run on a whole netlist synthesized
 this way.
+
+Constant-table lookups
+----------------------
+
+On the fourth pass's final netlist the rtl check proved every register's next
+state except through the [[retimed]] lookups, and its random runs found 306
+differences, all in cycle 0, in the search lanes' correlation sums:
+
+.. code-block:: text
+
+   fail random: 306 differences from the RTL in 64 random runs of 20000 cycles:
+        u_search.u_lane[0].u_search_lane.xp_im[10] in cycle 0, ...
+
+The lookups themselves kept their names (``p_re_negative_4$_DFF_P_`` in
+every lane), but each one's D input came from a second flop with no name
+(``_161921_`` in lane 1), so the netlist held two flops in series where the
+RTL holds one. With the [[retimed]] entry dropped, the check said so directly
+(one run of ``signoff run --only rtl`` on the same layout):
+
+.. code-block:: text
+
+   fail registers: 12 of 14180 registers' next states differ from the RTL:
+        u_search.u_lane[0].u_search_lane.p_re_negative_4, ...
+   note: 12 registers of the final netlist have no partner: _161917_, ...
+
+A Yosys run of search_lane alone with the project's hook showed the cause.
+``P_RE_NEGATIVE[symbol]`` and the three other sign tables reach synthesis as
+``$bmux`` cells with constant data. MEMORY_BMUX2ROM turns them into ROMs, and
+MEMORY_DFF then merges the index flop (term_count, whose low bits are the
+symbol) into each read port ("merged address FF to cell"). memory_map later
+builds the read port with a flop on its data side, which is the unnamed flop.
+So synthesis moved term_count's flop across the table for these four reads,
+and listing the lookups could not pair the start states.
+
+The naming hook (flow/synth_names.tcl) now runs ``bmuxmap`` after the memory
+mapping, so the lookups become multiplexers before the ROM pass can see them.
+The fifth pass's synthesis has no unnamed flop (12 on the fourth pass) and
+94,796 cells, and the [[retimed]] entry is gone.
+Run on that synthesized netlist in place of a layout (its floorplan database,
+before scan), ``signoff run --only rtl`` passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 666 s
+           note: not a full proof: 259 of 42924 compare points rest on 20000 random cycles
