@@ -37,6 +37,11 @@ fourth pass, detailed route     detailed route      n/a     n/a    n/a     0    
 fourth pass, ECO hr and lr      routed ECO          +0.086  0.00   +0.051  n/a       0    0 antenna nets, 54 slew pins
 fourth pass, unwired nets       routed ECO          n/a     n/a    n/a     n/a       0    0 nets without wires
 fourth pass, slew ECO           routed ECO          n/a     n/a    n/a     n/a       0    26 cells, slew pins 127 -> 87 at ss
+fifth pass, bmuxmap             synthesis           n/a     n/a    n/a     n/a       n/a  94,796 cells, no unnamed flop
+fifth pass, tree and repair     clock tree, repair  +0.11   0.00   +0.10   n/a       n/a  insertion 3.161 ns placed, skew 0.490
+fifth pass, repair at GRT       global route        +0.02   0.00   +0.51   14        n/a  insertion 3.151 ns, skew 0.450 on GRT
+fifth pass, detailed route      detailed route      +0.113  0.00   -0.220  0         0    insertion 3.130 ns, skew 0.468 ns
+fifth pass, ECO hr and lr       routed ECO          +0.164  0.00   +0.078  n/a       0    0 antenna nets, 29 hold endpoints fixed
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at
@@ -85,6 +90,20 @@ result copied into the build folder; make built final, GDS and views from it
 (commit 5d5a251), the view check stopped make again, and the second sign-off
 run and own checks were started by hand as before
 (runs/reports/signoff_pass4_eco.txt).
+
+The fifth pass ran from a clean checkout into an empty build folder with 12
+threads, as `make views-handoff` and then `make signoff
+SIGNOFF_FLAGS=--record`, from commit dda0945. Its slew ECO stage was changed
+(commit a8c73d3) while the run was in detailed routing, after two trials of
+the earlier version on the fourth pass's database had stopped in the antenna
+round (DRT-0352); only flow/eco_slew.tcl differs, and the run picked the new
+version up when it reached that stage, since make stamps a stage's sources as
+it reaches them. The global-route row gives the overflow of the first global
+route. The tree and detailed-route insertion figures are
+scripts/clock_insertion.tcl at ss in hr (placement estimates on 4_cts.odb,
+extracted wires on 5_2_1_first_route.odb); the global-route one reads the same
+arrivals in a diagnostic session on 5_1_global_route.odb with global-route
+parasitics.
 
 Records: synthesis_lanes.rst, placement_first.rst, trial_clock_tree.rst,
 clock_tree.rst, routing_first.rst, rtl_names.rst, clock_tree_leaves.rst,
