@@ -139,8 +139,14 @@ $(BLOCK_DIR)/5_3_4_opens.odb: $(BLOCK_DIR)/5_3_eco.odb $(call stamp,flow/eco.tcl
 $(BLOCK_DIR)/5_3_5_slew.odb: $(BLOCK_DIR)/5_3_4_opens.odb $(BLOCK_DIR)/5_3_4_opens_slow.spef $(call stamp,flow/eco.tcl flow/eco_slew.tcl) $(LOAD)
 	LOAD_CORNERS=slow $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(LOGS)/5_3_5_slew.log
 
-$(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.def $(BLOCK_DIR)/final.v &: $(BLOCK_DIR)/5_3_5_slew.odb $(call stamp,flow/final.tcl) $(LOAD)
-	FINAL_SOURCE=5_3_5_slew.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+# hold at ff once more, since the slew repair at ss may resize a hold ECO's delay cell
+# On the fifth pass it made hold49940 a buf_2, and m_axis_tdata[1] then missed its external
+# hold by 0.08 ns at ff in every mode.
+$(BLOCK_DIR)/5_3_6_hold.odb: $(BLOCK_DIR)/5_3_5_slew.odb $(BLOCK_DIR)/5_3_5_slew_fast.spef $(call stamp,flow/eco.tcl flow/eco_hold.tcl) $(LOAD)
+	ECO_SOURCE=5_3_5_slew ECO_TARGET=5_3_6_hold LOAD_CORNERS=fast $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_3_6_hold.log
+
+$(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.def $(BLOCK_DIR)/final.v &: $(BLOCK_DIR)/5_3_6_hold.odb $(call stamp,flow/final.tcl) $(LOAD)
+	FINAL_SOURCE=5_3_6_hold.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS streamed by KLayout from the final DEF, with the cells' and the SRAM's layouts
 GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
