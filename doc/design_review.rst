@@ -113,10 +113,10 @@ C8   The derivation's crossing bound was read as the    low      The request and
 C9   The core latch input was named "enable and not     low      Defined as the clk_acq latch's input and     tests/clock_mux (core_clock,
      warning", which read as the enable flop and would           not the side's warning, as built.            clk_core at the first edge
      lose the first core edge after a restart.                                                                after each restart)
-D1   The 6.0 ns phases hold only if both edges take   high     None in the structure (as C5). The netlist   tests/clock_mux on the routed
-     the same time through the two NAND3 stages, and             run with SDF at ss and ff measures both      netlist with SDF at ss and ff
-     the RTL runs with the kit's models carry no                 phases of clk_acq and of clk_core.           (make signoff)
-     Liberty delays.
+D1   The 6.0 ns phases hold only if both edges take     high     The tree stage sizes the clk_acq merge and   tests/clock_mux on the routed
+     the same time through the two NAND3 stages, and             the core gates for their loads. The netlist  netlist with SDF at ss and ff
+     the RTL runs with the kit's models carry no                 run with SDF at ss and ff measures both      (make signoff); 1 ps to spare
+     Liberty delays.                                             phases of clk_acq and of clk_core.           on the fifth pass
 D2   The rebuilt tree's insertion and skew rested on    high     Routed and measured at ss, tt and ff in hr   scripts/clock_insertion.tcl on
      placement parasitics alone, and its channel                 and lr on the fourth pass's final layout.    the final database
      roots' nets go round the macros.

@@ -9,8 +9,9 @@ the Shaula-ACQ interface, and its design in the Shaula-ACQ specification.
 
 The layout figures below come from the second-pass layout (commit 249a4b8),
 read from its final DEF, its LEF and the project's scripts on its final
-database, except the clock insertion, which comes from the fourth pass (commit
-5d5a251, the layout of commit e6ff768 with the slew ECO). The pin and strap placement scripts have not changed since. Each
+database, except the clock insertion, which comes from the fifth pass (the
+clean run of commit dda0945 with the slew ECO of a8c73d3). The pin and strap
+placement scripts have not changed since. Each
 table names its source, so that it can be replaced when the layout is rebuilt.
 
 Outline
@@ -95,22 +96,23 @@ shift. The chip must balance the clock of each neighbour with the insertion
 below, so that the port budgets hold.
 
 Insertion is the arrival of the rising edge at the clock pins of clk_acq,
-13,887 register and macro clock pins, from the pin clock's edge at the block
-pin, in the mode that selects that pin. The latest arrival is the insertion
-script's figure, with the 5% late derate of the mode SDCs. The earliest is
-that figure without the derate, less the script's skew. Both come from
-scripts/clock_insertion.tcl on the final database of the fourth pass (commit
-5d5a251), with wires extracted by the kit's rules.
+13,875 register and macro clock pins, from the pin clock's edge at the block
+pin, in the mode that selects that pin, with the pin driven by the SDCs'
+``sky130_fd_sc_hd__clkbuf_8``. The latest arrival is the insertion script's
+figure, with the 5% late derate of the mode SDCs. The earliest is that figure
+without the derate, less the script's skew. Both come from
+scripts/clock_insertion.tcl on the final database of the fifth pass, with
+wires extracted by the kit's rules.
 
 ===== ======= ============= ============== ============ =====================
 mode  pin     corner        earliest (ns)  latest (ns)  skew (ns)
 ===== ======= ============= ============== ============ =====================
-hr    clk_hr  ss_100C_1v60  2.416          3.115        0.551
-hr    clk_hr  tt_025C_1v80  1.409          1.754        0.261
-hr    clk_hr  ff_n40C_1v95  0.954          1.195        0.184
-lr    clk_lr  ss_100C_1v60  2.453          3.154        0.551
-lr    clk_lr  tt_025C_1v80  1.435          1.781        0.261
-lr    clk_lr  ff_n40C_1v95  0.971          1.213        0.184
+hr    clk_hr  ss_100C_1v60  2.509          3.125        0.467
+hr    clk_hr  tt_025C_1v80  1.425          1.778        0.268
+hr    clk_hr  ff_n40C_1v95  0.951          1.199        0.191
+lr    clk_lr  ss_100C_1v60  2.609          3.230        0.467
+lr    clk_lr  tt_025C_1v80  1.471          1.829        0.271
+lr    clk_lr  ff_n40C_1v95  0.981          1.231        0.191
 ===== ======= ============= ============== ============ =====================
 
 The insertion limit of 3.5 ns and the skew limit of 0.6 ns are met in every
@@ -118,14 +120,15 @@ mode and corner. Insertion from scan_clk in shift is not measured.
 
 The Liberty models carry the insertion as the clock pins' rising
 ``min_clock_tree_path`` and ``max_clock_tree_path``, with the pin clock traced
-straight through the mux. On the second and third passes their maximum was
-0.974 of the insertion script's figure without the derate. On the fourth pass
-it is 0.947 to 0.950 (2.813 ns against 2.967 ns for clk_hr at ss, on the
-layout with the slew ECO), below the 0.95 that scripts/check_views.py accepts,
-so the view check fails on both rate clocks of every model. The cause is not settled. Until it
-is, balance against the table above, not against the models' maximum. Their
-minimum is the earliest register of the pin clock, a synchronizer flop of the
-rate mux, which is not part of clk_acq.
+straight through the mux. They are written from an ideal edge at the pins and
+without derate, so that the chip's own clock driver and variation come on
+top. Their maximum equals the insertion script's latest arrival read the same
+way (INSERTION_IDEAL_PIN=1) to the picosecond at every corner on the fifth
+pass, for example 2.826 ns (clk_hr) and 2.927 ns (clk_lr) at ss, which
+scripts/check_views.py holds within 1%. The table above is higher by the
+clkbuf_8's delay and slew at the pin and by the derate. The models' minimum is
+the earliest register of the pin clock, a synchronizer flop of the rate mux,
+which is not part of clk_acq.
 
 Port budgets
 ------------

@@ -1057,24 +1057,26 @@ total with the 5% late derate         2.77
 
 The plan's pin buffer and four NAND stages are gone from the built mux, and
 the tree takes six inverter stages after it, because each stage drives 0.1 to
-0.5 pF of wire on the 2.8 mm die. On the final layout of the fourth pass
-(commit e6ff768), with wires extracted by the kit's rules at each corner's end,
-scripts/clock_insertion.tcl measured:
+0.5 pF of wire on the 2.8 mm die. On the final layout of the fifth pass
+(clean run of commit dda0945), with wires extracted by the kit's rules at each
+corner's end, scripts/clock_insertion.tcl measured:
 
 ======  ==============  ==========  ========
 mode    corner          insertion   skew
 ======  ==============  ==========  ========
-hr      ss_100C_1v60    3.116 ns    0.552 ns
-hr      tt_025C_1v80    1.755 ns    0.261 ns
-hr      ff_n40C_1v95    1.195 ns    0.185 ns
-lr      ss_100C_1v60    3.155 ns    0.552 ns
-lr      tt_025C_1v80    1.781 ns    0.261 ns
-lr      ff_n40C_1v95    1.214 ns    0.184 ns
+hr      ss_100C_1v60    3.125 ns    0.467 ns
+hr      tt_025C_1v80    1.778 ns    0.268 ns
+hr      ff_n40C_1v95    1.199 ns    0.191 ns
+lr      ss_100C_1v60    3.230 ns    0.467 ns
+lr      tt_025C_1v80    1.829 ns    0.271 ns
+lr      ff_n40C_1v95    1.231 ns    0.191 ns
 ======  ==============  ==========  ========
 
-Both limits are met in every mode and corner. The latest pin at ss sits in
-the west column whose root's net goes round a south macro to its channel
-branch (runs/reports/clock_latest_pin_pass4.txt).
+Both limits are met in every mode and corner. The latest pin at ss is a
+search-lane register (u_search.u_lane[0].u_search_lane.y_im_cosine_high_2[9])
+and the earliest a delay-line flag (u_delay.span_valid[3]). On the fourth
+pass the latest pin sat in the west column whose root's net goes round a south
+macro to its channel branch (runs/reports/clock_latest_pin_pass4.txt).
 runs/clock_tree.rst, runs/clock_tree_leaves.rst and
 runs/clock_tree_closure.rst give the shapes tried and the causes.
 

@@ -230,3 +230,32 @@ branches, a column root was drawn 300 um south by the channel branch, and the
 spine's far inverter then reached 0.56 ns of slew driving the three east
 roots; among the other branches it reads 0.44 ns, and no tree pin is above
 0.45 ns placed. The routed figures are in runs/runs.rst.
+
+Fifth pass
+----------
+
+The fifth pass keeps the fourth pass's tree and adds one change in the tree
+stage: the rate mux's clk_acq merge becomes a nand3_1 and its two core gates
+nand3_2 (specification, Rate mux), which puts 56 ps on the core side and none
+on the ungated chain. It was built from an empty folder on a clean checkout
+(runs/runs.rst). scripts/clock_insertion.tcl on its final.odb, wires extracted
+with the kit's rules at each corner's end, pins behind the SDC's clkbuf_8:
+
+======  ==============  ==========  ==========  ===========
+mode    corner          insertion   skew        fourth pass
+======  ==============  ==========  ==========  ===========
+hr      ss_100C_1v60    3.125 ns    0.467 ns    3.115 / 0.551
+hr      tt_025C_1v80    1.778 ns    0.268 ns    1.754 / 0.261
+hr      ff_n40C_1v95    1.199 ns    0.191 ns    1.195 / 0.184
+lr      ss_100C_1v60    3.230 ns    0.467 ns    3.154 / 0.551
+lr      tt_025C_1v80    1.829 ns    0.271 ns    1.781 / 0.261
+lr      ff_n40C_1v95    1.231 ns    0.191 ns    1.213 / 0.184
+======  ==============  ==========  ==========  ===========
+
+Insertion and skew are met in every mode and corner. The latest pin at ss is
+u_search.u_lane[0].u_search_lane.y_im_cosine_high_2[9] and the earliest
+u_delay.span_valid[3]. The same placement read 3.161 ns and 0.490 ns placed
+and 3.130 ns and 0.468 ns on the first detailed route, so routing moved the
+tree by less than 0.04 ns this time. From an ideal edge at the pins, as the
+hand-off models have it, the latest pin reads 2.826 ns (hr) and 2.927 ns (lr)
+at ss without derate.

@@ -36,8 +36,8 @@ scripts/check_views.py              views with the tt SPEF deleted, a LEF pin   
                                     removed, a Liberty pin removed, the hr SDC
                                     as lr, the ff model written with both
                                     corners loaded
-scripts/check_views.py              the fourth pass's views with the insertion   ``not read from an ideal edge at the
---insertion                         runs behind the SDC's driving cells in       pins``, six times, exit 1
+scripts/check_views.py              the fourth pass's views with the insertion   "not read from an ideal edge at the
+--insertion                         runs behind the SDC's driving cells in       pins", six times, exit 1
                                     place of the ideal-edge runs
 scripts/check_views.py              the same runs marked as ideal-edge runs      ``ratio 0.948: FAIL`` at ss in hr, six
 --insertion                                                                      failures, exit 1

@@ -7,22 +7,27 @@ flow's own count (diag session: extraction with the kit's max rules,
 ``report_check_types -max_slew``), which agreed with sign-off's within two
 pins on both passes where both were read.
 
-==========================================================  =========================  ==========  =============
-attempt                                                     database                   pins over   worst (ns)
-==========================================================  =========================  ==========  =============
-none (hold ECO's antenna diodes last)                       fourth pass, 5_3_4_opens   127         0.838
-repair_design, margins 20 (flow/eco_slew.tcl, pass 4)       fourth pass, final         87          0.626
-the same, slew margin 40                                    fourth pass                crashed (signal 11), twice
-buf_8 halfway into every SRAM pin buffer over 0.4 ns,       fourth pass                stopped: antenna round's
-beside the macro's side edge (37 nets)                                                 route, DRT-0352
-the same, legalized from the halfway point (37 nets)        fourth pass                stopped: DRT-0352
-only the 8 nets over 0.5 ns, repeater at the pin edge's     fourth pass                31          0.56
-corner (committed, a8c73d3)
-the committed stage on the fifth pass's own database        fifth pass, first final    58 (60 by   0.575
-(14 nets)                                                                              sign-off)
-every signal net over 0.5 ns, not only the pin buffers',    fifth pass, 5_3_4_opens    47          0.69
-repeater beside the side edge (17 nets)
-==========================================================  =========================  ==========  =============
+================================================  ==========  ===========
+attempt                                           pins over   worst (ns)
+================================================  ==========  ===========
+pass 4, before the slew ECO (5_3_4_opens)         127         0.838
+pass 4, repair_design with margins of 20          87          0.626
+pass 4, slew margin 40                            crashed     crashed
+pass 4, 37 repeaters beside the side edges        stopped     stopped
+pass 4, 37 repeaters legalized from halfway       stopped     stopped
+pass 4, 8 repeaters at the pin edges' corners     31          0.56
+pass 5, the committed stage (14 repeaters)        58          0.575
+pass 5, 17 repeaters, every net over 0.5 ns       47          0.69
+================================================  ==========  ===========
+
+The margin of 40 crashed repair_design twice (signal 11). Both trials with 37
+repeaters (every SRAM pin buffer input over 0.4 ns) stopped in the antenna
+round's detailed route on congested guides (DRT-0352). The committed stage
+(a8c73d3) takes only the nets over 0.5 ns, with each repeater at the corner
+where the route turns onto the macro's pin edge. On the fifth pass sign-off
+counted 60 pins where the flow counted 58. The last row moved the repeaters
+beside the side edges and took every signal net over the limit, and was not
+committed.
 
 Every pin left over the limit is on a net of 0.5 mm or more that the antenna
 repair loaded with diodes: the inputs of SRAM pin buffers, of placement
