@@ -42,6 +42,10 @@ fifth pass, tree and repair     clock tree, repair  +0.11   0.00   +0.10   n/a  
 fifth pass, repair at GRT       global route        +0.02   0.00   +0.51   14        n/a  insertion 3.151 ns, skew 0.450 on GRT
 fifth pass, detailed route      detailed route      +0.113  0.00   -0.220  0         0    insertion 3.130 ns, skew 0.468 ns
 fifth pass, ECO hr and lr       routed ECO          +0.164  0.00   +0.078  n/a       0    0 antenna nets, 29 hold endpoints fixed
+fifth pass, slew ECO            routed ECO          n/a     n/a    n/a     n/a       0    14 repeaters, slew pins 86 -> 60 at ss
+fifth pass, first sign-off      final               +0.155  0.00   -0.085  n/a       0    runs/reports/signoff_pass5.txt
+fifth pass, hold after slew     routed ECO          n/a     n/a    +0.080  n/a       0    1 cell, m_axis_tdata[1] repaired
+fifth pass, sign-off            final               +0.155  0.00   +0.078  n/a       0    runs/reports/signoff_pass5_final.txt
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at
@@ -98,7 +102,14 @@ SIGNOFF_FLAGS=--record`, from commit dda0945. Its slew ECO stage was changed
 the earlier version on the fourth pass's database had stopped in the antenna
 round (DRT-0352); only flow/eco_slew.tcl differs, and the run picked the new
 version up when it reached that stage, since make stamps a stage's sources as
-it reaches them. The global-route row gives the overflow of the first global
+it reaches them. make views-handoff took 2 hours 1 minute and its view check
+passed. The first sign-off run ended SIGNOFF FAIL on output hold at ff: the
+slew ECO, which loads ss alone, had made the hold ECO's delay cell hold49940 a
+buf_2. A hold stage after the slew ECO was added (commit 4e29409), and make
+signoff in the same folder rebuilt from 5_3_5_slew.odb onward, since the
+earlier stages' sources had not changed; that run ended SIGNOFF OPEN. The
+slew ECO row gives sign-off's count (the stage's input read 86 by the flow's
+own count). The global-route row gives the overflow of the first global
 route. The tree and detailed-route insertion figures are
 scripts/clock_insertion.tcl at ss in hr (placement estimates on 4_cts.odb,
 extracted wires on 5_2_1_first_route.odb); the global-route one reads the same
@@ -107,4 +118,4 @@ parasitics.
 
 Records: synthesis_lanes.rst, placement_first.rst, trial_clock_tree.rst,
 clock_tree.rst, routing_first.rst, rtl_names.rst, clock_tree_leaves.rst,
-eco_routed.rst, clock_tree_closure.rst.
+eco_routed.rst, clock_tree_closure.rst, slew_closure.rst.
