@@ -10,8 +10,8 @@ the Shaula-ACQ interface, and its design in the Shaula-ACQ specification.
 The layout figures below come from the second-pass layout (commit 249a4b8),
 read from its final DEF, its LEF and the project's scripts on its final
 database, except the clock insertion, which comes from the fifth pass (the
-clean run of commit dda0945 with the slew ECO of a8c73d3). The pin and strap
-placement scripts have not changed since. Each
+clean run of commit dda0945, with the slew ECO of a8c73d3 and the hold stage
+of 4e29409). The pin and strap placement scripts have not changed since. Each
 table names its source, so that it can be replaced when the layout is rebuilt.
 
 Outline

@@ -1058,8 +1058,9 @@ total with the 5% late derate         2.77
 The plan's pin buffer and four NAND stages are gone from the built mux, and
 the tree takes six inverter stages after it, because each stage drives 0.1 to
 0.5 pF of wire on the 2.8 mm die. On the final layout of the fifth pass
-(clean run of commit dda0945), with wires extracted by the kit's rules at each
-corner's end, scripts/clock_insertion.tcl measured:
+(clean run of commit dda0945 with the stages of a8c73d3 and 4e29409), with
+wires extracted by the kit's rules at each corner's end,
+scripts/clock_insertion.tcl measured:
 
 ======  ==============  ==========  ========
 mode    corner          insertion   skew

@@ -238,7 +238,8 @@ The fifth pass keeps the fourth pass's tree and adds one change in the tree
 stage: the rate mux's clk_acq merge becomes a nand3_1 and its two core gates
 nand3_2 (specification, Rate mux), which puts 56 ps on the core side and none
 on the ungated chain. It was built from an empty folder on a clean checkout
-(runs/runs.rst). scripts/clock_insertion.tcl on its final.odb, wires extracted
+(runs/runs.rst); the slew ECO and the hold stage after it touch no clock net.
+scripts/clock_insertion.tcl on its final.odb, wires extracted
 with the kit's rules at each corner's end, pins behind the SDC's clkbuf_8:
 
 ======  ==============  ==========  ==========  ===========

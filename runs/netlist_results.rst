@@ -3,7 +3,8 @@ Netlist results
 
 Both results come from the fifth pass's final routed netlist
 (handoff/shaula_acq.v of the clean run at commit dda0945, slew ECO from
-a8c73d3), run by the signoff target of `make signoff SIGNOFF_FLAGS=--record`.
+a8c73d3, hold stage after it from 4e29409), run by the signoff target of
+`make signoff SIGNOFF_FLAGS=--record`.
 
 Rate switches with SDF
 ----------------------
