@@ -1115,8 +1115,8 @@ accepted, and LANES is set to the value whose trial synthesis comes nearest
 38,000 cells. The plan took a lane at about 4,500 cells. Measured, a lane is
 about 12,500 cells and the block without lanes near 57,000
 (runs/synthesis_lanes.rst), so every accepted count is far above the plan.
-LANES is 3, with four passes. The synthesized netlist of the third pass has
-95,021 cells, 2.5 times the planned 38,000. The locked limit of 76,000 cells
+LANES is 3, with four passes. The synthesized netlist of the fifth pass has
+94,790 cells by sign-off's count, 2.5 times the planned 38,000. The locked limit of 76,000 cells
 is twice the estimate, and the sign-off size check allows 1.5 times that.
 
 RTL freeze
