@@ -121,7 +121,7 @@ and listing the lookups could not pair the start states.
 The naming hook (flow/synth_names.tcl) now runs ``bmuxmap`` after the memory
 mapping, so the lookups become multiplexers before the ROM pass can see them.
 The fifth pass's synthesis has no unnamed flop (12 on the fourth pass) and
-94,796 cells, and the [[retimed]] entry is gone.
+94,796 cells by the synthesis report, and the [[retimed]] entry is gone.
 Run on that synthesized netlist in place of a layout (its floorplan database,
 before scan), ``signoff run --only rtl`` passed:
 
