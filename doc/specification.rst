@@ -634,33 +634,62 @@ Acquisition timeline
 The search must deliver its result before the tagged sample reaches the east
 port. For a peak at n0 the detect pulse comes at n0 + 40 (peak hold 32 and the
 detector pipeline 8), and the tagged sample n0 + 1 leaves at edge
-n0 + 2,057. The search has 2,017 cycles less the estimator and output
-stages, about L - 40 cycles.
+n0 + 2,057.
 
-The capture sets no tighter bound. After an accepted detection the flywheel is
-LOCKED, and the next accepted detection comes at least 4,096 - 255 = 3,841
-samples later (F - W at its smallest), so the capture has been released and refilled long before the next
-preamble arrives.
+The figures below were measured on the RTL in the bench's workload case
+(``+test=workload``) by a probe bound into ``shaula_acq``
+(tests/write_copies/timeline_probe.sv, run by ``run_write_copies.py
+--timeline``). The probe counts core clock edges from n0, the accept edge of
+the preamble's last sample, which is the case line before each tagged sample,
+and gives each signal at the edge that loads it. The case has four frames, the
+first detected in acquisition and the others in lock, and all four give the
+same figures. At LANES = 3 they are:
 
-The budget per step is:
+===================================== ===================== ======================
+event                                 edge                  signal
+===================================== ===================== ======================
+detection                             n0 + 40               ``detect``
+search start and capture freeze       n0 + 40               ``accept``
+hypothesis passes start               n0 + 360, 649, 938,   ``u_search.pass_start``
+                                      1,227
+capture release                       n0 + 1,493            ``capture_release``
+result ready                          n0 + 1,515            ``result_valid``
+tag on m_axis                         n0 + 2,057            ``m_axis_tuser[16]``
+estimate beats                        n0 + 2,057 to 2,059   ``est_valid``
+===================================== ===================== ======================
 
-===================================== ==================================
-step                                  cycles
-===================================== ==================================
-peak hold and detector pipeline       40
-frequency pass and CORDIC             about 300
-one hypothesis pass                   256 + lane pipeline, about 273
-selection and scaling                 about 20
-===================================== ==================================
+The result is ready 542 cycles before the tagged sample leaves. The steps
+between the events are:
+
+============================================== ==================================
+step                                           cycles
+============================================== ==================================
+peak hold and detector pipeline                40
+frequency pass, CORDIC and the first pass's    317 + LANES
+start values
+one hypothesis pass, from start to start       286 + LANES (256 reads, the lane
+                                               pipeline and the selection over
+                                               the lanes)
+last pass, from its start to the result        285 + LANES
+============================================== ==================================
+
+The other lane counts were measured in the same way, with LANES changed in a
+copy of the RTL (``--lanes``):
 
 ======= ======== =========================== ===========================
 LANES   PASSES   result ready, from n0       margin to n0 + 2,057
 ======= ======== =========================== ===========================
-3       4        1,452                       605
-4       3        1,179                       878
-5       3        1,179                       878
-6       2        906                         1,151
+3       4        1,515                       542
+4       3        1,230                       827
+5       3        1,234                       823
+6       2        946                         1,111
 ======= ======== =========================== ===========================
+
+The capture sets no tighter bound. It is released at n0 + 1,493 and has been
+written over in full 1,024 cycles later. After an accepted detection the
+flywheel is LOCKED, and the next accepted detection comes at least
+4,096 - 255 = 3,841 samples later (F - W at its smallest), long after the
+capture has refilled.
 
 A stop of clk_acq pauses the search and the stream alike and does not change
 these figures.
@@ -963,8 +992,10 @@ shortens a pulse, so a stop or a rate switch in the middle of a burst writes
 each word exactly once, as with one shared register. Hold at the port-0 pins,
 a few tens of microns from their registers, is repaired at ff by the flow like
 every other endpoint. test_mode must change only while rst_n is asserted. The
-first functional edge after scan exit can write one word of scan data into a
-bank, and the valid bits, which the core reset clears, keep it from the output.
+functional edges after scan exit, until the core reset takes effect, can write
+scan data into the banks (ten words in the scan-exit run on release 1.0's
+final netlist), and the valid bits, which the core reset clears, keep it from
+the output.
 
 The scan chains are stitched in three bands, the south edge channel from west
 to east, the middle from east to west and the north edge channel from west to
