@@ -4,11 +4,21 @@ Shaula-ACQ design review
 Each row is a fault shown by a worked case against the plan (R1 to R14) or
 against a later architecture change (L1 to L5, C1 to C9 for the two-stage
 rate mux and its clock tree, D1 to D12 for the fourth pass's latch buffer
-and rebuilt tree, and W1 to W7 for the banks' write pipelines of the sixth
-pass), with the fix now in the specification and the test or run that covers
+and rebuilt tree, W1 to W7 for the banks' write pipelines of the sixth
+pass, and F1 to F10 for the faded bit of release 1.1), with the fix now in the
+specification, the interface or the ECO plan and the test or run that covers
 it. Bench runs are named by their ``+test`` argument. The W cases were worked
 from the requirements and the specification's write-pipeline and floorplan
-text alone.
+text alone, and the F cases from the requirements, the interface change and
+the ECO plan (Shaula-ACQ ECO faded) alone. Cases worked without a fault for
+the F review: the netlist logic against the RTL text, kept_count = 8 against
+the mask, a coast after a faded detection, decision against accept as the
+enable, one faded register for every pending tag, a detection at the window's
+last sample, the first tag after each reset, a clock stop between detection
+and tag, an empty tagged slot, two detections in acquisition, the min_kept and
+fade_threshold extremes, scan shift through the enable flop, hold into and out
+of the new registers (reasoned, then measured), setup across the core, and
+bit 16's data net as the strobe.
 
 ==== ================================================== ======== ============================================ ==============================
 id   failing case                                       severity fix or reason for none                       covered by
@@ -161,10 +171,15 @@ W2   A mux reset that shortened a pulse could clock a   medium   None needed: cl
      copy and miss its macro, losing a word.                     request synchronizers, so no pulse is        random phases, every phase
                                                                  shortened (Clocking). Now referenced in the  checked against 6.0 ns)
                                                                  write-pipeline text.
-W3   At scan exit an enable copy holding a scan 1       medium   test_mode changes only while rst_n is        not covered by a scan-exit run
-     writes scan data on the first functional edge, and          asserted. The word written is kept from the  of the core (listed)
-     test_mode falls asynchronously to clk0.                     output by the valid bits that rst_n clears.
-                                                                 Now stated.
+W3   At scan exit an enable copy holding a scan 1       medium   test_mode changes only while rst_n is        tests/scan_flush/run_scan_exit.py
+     writes scan data on the first functional edge, and          asserted. The word written is kept from the  on release 1.0's final
+     test_mode falls asynchronously to clk0.                     output by the valid bits that rst_n clears.  netlist: the exit writes the
+                                                                 Now stated.                                  six scan words of the first
+                                                                                                              edge and four more from the
+                                                                                                              scan-loaded pipeline, none is
+                                                                                                              read, and the port is 0 from
+                                                                                                              the reset edge on but for the
+                                                                                                              sample
 W4   Hold at ff on the short register-to-pin nets could high     Hold at the port-0 pins is repaired at ff    sign-off slack (hold at ff in
      fail by the tree's skew between a bank's copies             like every other endpoint, and the per-bank  every mode), pipelines report
      and its clk0.                                               arrivals and hold slack are reported.        on the final layout
@@ -177,4 +192,44 @@ W6   Routed through the west zone and an edge channel,  low      The read port's
      long, against 1.2 mm down the side channel.                 the side channel east of the macro.          layout (slew at ss)
 W7   web0 and wmask0 were not listed, and the west-edge low      Text corrected: web0 tied low, wmask0 high,  specification
      pins lie 40 to 185 um up the macro side.                    west-edge pins 40 to 185 um up the side.
+F1   The plan did not say how bit 19's output register  medium   Bits 15 to 19 are plain scan flops on the    equiv and rtl on the ECO
+     holds with bits 15 to 18 through a clock stop, or           core clock, which stops, and the tag strobe  configuration;
+     where the core reset acts. An enable or a hold              carries the core reset. The script fails     +test=rate_switch (a faded tag
+     term in bit 16's data logic would have split bit            unless bits 16 and 17 are plain scan flops   pending across a stop),
+     19 from the others.                                         and tag_detected's register an enable flop.  +test=core_reset
+                                                                 Now stated in the ECO plan.
+F2   The dropped-result rule, a detected tag shown      medium   The detected row names the exception and the every bench run of the ECO;
+     without its estimate, contradicted 'an estimate             interface points to the timeline's margin    the dropped-result branch is
+     follows' in the detected row.                               (542 cycles at LANES 3). The bench fails a   not reached (coverage)
+                                                                 detected tag without its estimate.
+F3   The plan did not tie the kept mask to the accepted medium   The detect pulse and the mask load at the    faded_tags and fades cases
+     detection's cycle, so a mask register loaded one            same edge, and the flywheel decides from     (bit 19 against beat 2 on
+     cycle late would give the previous detection's              both outputs in the next cycle. Now stated   every detected tag)
+     faded bit.                                                  in the ECO plan.
+F4   faded equals kept_count < 8 only if the search     medium   The search copies the mask when it starts,   the same cases
+     takes the mask in the accept cycle, before a                in the accept cycle. Now stated in the ECO
+     dropped detection can reload it.                            plan.
+F5   The interface did not say what a scan exit leaves  low      A scan exit takes place while rst_n is       tests/scan_flush/run_scan_exit
+     in tag_faded, which could show a faded 1 on a               asserted and acts on the tag as a core       .py on the ECO's netlist
+     coasted tag.                                                reset. Now stated in the interface.
+F6   The stitching was not pinned down. Moving a        medium   The new flop joins the followed flop's Q net tests/scan_flush on the ECO's
+     successor's scan input could drop a released                and the successor moves to the new Q. The    netlist; hold in shift at
+     link's hold delay cell, and a followed flop could           script fails unless the successor's scan     sign-off
+     end a chain at scan_out.                                    input is on that Q net with no delay cell.
+                                                                 The flush reads chains from the netlist.
+F7   The ECO check judged hold at ff alone, in no named medium   The stage fails only on paths and slews      flow/eco_faded_check.tcl logs;
+     mode, and its whole-block verdict repeated sign-            through the touched nets, in the flow's      sign-off slack and electrical
+     off's checks.                                               constraints with scan_en free, and prints    on the ECO
+                                                                 the block's figures. Sign-off judges every
+                                                                 mode and corner.
+F8   Each cell's target, the outcome when no filler run low      A target table; the script fails when no run the ECO log (distances,
+     fits, the tie cell's other output and antennas on           fits and when the tie cell drives more than  antenna rounds); sign-off
+     the long legs were not given.                               bit 19; antenna violations get diodes, and   antenna, drc, lvs
+                                                                 the legs to the east end on repeaters every
+                                                                 300 um at most.
+F9   Reading accept and the decision off tag_detected's low      The script checks each register's cell       equiv on the ECO configuration
+     pins holds only for an enable flop with Q in use.           before reading its pins.
+F10  'faded gives the kept count' overstated the bit,   low      Text corrected: faded says whether           interface
+     and the free cases were listed by field rather              kept_count is below 8, and both are free
+     than by the kept mask.                                      together where the mask is free.
 ==== ================================================== ======== ============================================ ==============================

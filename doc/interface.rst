@@ -170,13 +170,41 @@ carry m_axis_tuser = 0.
 ======== ============ ================================================================
 bits     field        meaning
 ======== ============ ================================================================
-23:19    zero
+23:20    zero
+19       faded        1 when the preamble was detected with fewer than all eight
+                      repetitions kept (kept_count below 8), 0 otherwise and on
+                      coasted frames
 18       locked       0 for the detection that leaves acquisition, 1 for window
                       detections and coasted frames
-17       detected     1 when the preamble was detected and an estimate follows
+17       detected     1 when the preamble was detected, and its estimate follows
+                      unless the search result comes after the tag
 16       tag          1
 15:0     frame_count  tags since reset, the first tag carrying 0, wrapping at 2^16
 ======== ============ ================================================================
+
+The faded bit is part of release 1.1, which adds it to release 1.0 as an ECO.
+Release 1.0 reads zero in bit 19.
+
+faded tells the demodulator with the tag whether kept_count is below 8, two
+cycles before beat 2 of the estimate carries the count. It is taken from the
+detection's kept mask at the accept decision that schedules the tag, the
+same mask that the search takes for kept_count, so the two always agree.
+faded is shown only with detected = 1, and it belongs to the tag as the other
+fields do:
+
+- The search result is due several hundred cycles before its tag (Shaula-ACQ
+  specification, Acquisition timeline). Should it come after the tag, the
+  tag still shows detected = 1 with its faded bit, and the estimate is not
+  sent.
+- A tag on an empty slot is not shown, faded included.
+- A clock stop with a tag pending delays nothing in core cycles. The tag and
+  its faded bit leave after the restart, in the slot that the tag belongs to.
+- A core reset with a tag pending removes the tag. The next tag belongs to a
+  decision taken after the reset and carries that decision's faded bit. A
+  scan exit, which takes place while rst_n is asserted, is such a reset.
+- faded and kept_count come from one kept mask, so where the specification
+  leaves the mask or the detection free (a threshold packet closer than 320
+  samples before a preamble), both are free together.
 
 For a peak detected at sample n0, which is the preamble's last sample when the
 detection is aligned, the tagged sample is n0 + 1 and leaves at edge

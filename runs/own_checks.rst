@@ -162,3 +162,210 @@ The damaged copies were made outside the repository and are not kept. The
 check does not read the GDS beyond comparing it with the one streamed from the
 final DEF, and it does not time the shift mode from the models, which have no
 scan_clk arcs.
+
+Faded tag bit
+-------------
+
+The model and bench changes of the faded ECO are the patches
+eco/faded/model.patch and eco/faded/bench.patch, which scripts/eco_source.py
+applies with the RTL patch to a copy of the released files. The bench then
+reads the cases that the patched model writes into that copy. On the patched
+RTL all twelve runs pass, with lines at 98.9% (1,526 of 1,543) and branches
+at 99.0% (897 of 906). The cases that carry the bit are fades (first, last
+and repetitions 1 to 4 faded, then a coasted frame), fade_edges, pairs and
+faded_tags (both end repetitions faded, all eight kept, repetition 3 faded,
+and repetition 4 faded with the tagged slot idle). The probes of rate_switch
+and core_reset have repetition 3 faded (with its tag in the delay line
+across a rate switch) and both end repetitions faded (after a core reset
+that removed an unfaded tag).
+
+The RTL patch was left as it is. Each RTL fault below was put in by a
+wrapper around the patched top that changes m_axis_tuser[19] on its way to
+the port, and the same wrapper with no fault passed all twelve runs.
+
+==================================  ===========================================  ==========================================
+check                               bad input                                    what it printed
+==================================  ===========================================  ==========================================
+tb/shaula_acq_tb.sv, every run      bit 19 inverted on detected tags             11 runs failed (not noise), ``beat 570
+                                                                                 mismatch: expected tuser 030000 ...,
+                                                                                 got tuser 0b0000``
+tb/shaula_acq_tb.sv, every run      bit 19 held at 0, as in release 1.0          fades, rate_switch and core_reset
+                                                                                 failed, ``expected tuser 0b0000 ...,
+                                                                                 got tuser 030000``
+tb/shaula_acq_tb.sv, tag format     a coasted tag showing the faded bit of the   fades failed, ``faded set on a coasted
+                                    detection before it                          tag in tuser 0d0003``
+tb/shaula_acq_tb.sv, every run      each detected tag showing the faded bit of   fades, rate_switch and core_reset
+                                    the detection before it                      failed (core_reset at beat 4234, the
+                                                                                 probe after the reset)
+tb/shaula_acq_tb.sv, beat 2 check   bit 19 inverted, in a bench copy that        11 runs failed, ``tag 0 shows faded 1,
+                                    leaves bit 19 out of its beat compare        but beat 2 of its estimate
+                                                                                 (0000780000c31000) has frame count 0
+                                                                                 and kept 8``
+tb/shaula_acq_tb.sv, case files     the fades case with bit 19 cleared on its    ``case fades: tag 030000 on line 578
+                                    first tag                                    against beat 2 0000770000720000 of its
+                                                                                 estimate``
+tb/shaula_acq_tb.sv, case files     the same tag with bit 20 set                 ``case fades: expected beat 570:
+                                                                                 reserved tag bits 23:20 set``
+tb/shaula_acq_tb.sv +test=fades     a bench copy whose fades run plays margins   ``1 detected tags seen, 0 of them
+                                    alone                                        faded, so the faded bit was not seen
+                                                                                 both ways``
+tb/shaula_acq_tb.sv, coast bound    a bench copy that sends 8,192 samples after  ``bench fault: a sample that may meet a
+                                    the stop in rate_switch                      coast moved by a clock stop``
+tests/test_model.py, generator      a model that sets faded below seven kept     12 of 54 tests failed, and the generator
+                                    repetitions                                  stopped with ``fades: tag 0: got (578,
+                                                                                 0, 1, 0, 7), expected (578, 0, 1, 1,
+                                                                                 7)``
+==================================  ===========================================  ==========================================
+
+The faulty copies were made outside the repository and are not kept. The
+bench ran with seed 1 only. Mutants and the gate-level runs were not run on
+the ECO's source.
+
+Write enable copies
+-------------------
+
+tests/write_copies/run_write_copies.py binds a checker into every delay_line
+and capture_buffer of the RTL and drives the design with tb/shaula_acq_tb.sv.
+The checker computes the shared write enable that the copies replace from the
+module's own inputs, as the unit works without copies, and compares each
+bank's enable copy with it at every core clock edge from the first reset edge
+on. The runner builds the RTL and a copy of it for each patch in
+tests/write_copies/faults, runs six bench tests of each on three threads, and
+fails when a run of the RTL differs or fails its bench, when a planted fault is
+caught by no run, when the runs of the RTL miss a case that the enables depend
+on, or when a patch, build or run does not complete. It is not part of the
+sign-off bench, which also runs on the netlist.
+
+It was run on release 1.0's RTL with Verilator 5.046 and took 125 s on three
+threads:
+
+======================  ============================  =======  =====================  ===============
+build                   tests                         bench    enable mismatches      verdict
+======================  ============================  =======  =====================  ===============
+rtl/                    workload, gaps, core_reset,   6 PASS   0 in 136,008 cycles    pass
+                        mux_reset, rate_switch,
+                        reset_lengths
+capture_enable_reset    the same                      6 PASS   43 to 85 in each run   caught 6 times
+delay_enable_valid      the same                      6 PASS   512 to 1,362 in each   caught 6 times
+                                                               run
+======================  ============================  =======  =====================  ===============
+
+The runs of the RTL reached 356 reset edges, 22,292 empty slots, 16 capture
+freezes and 15 releases (one search was cut by a core reset), 2,083 edges in
+test mode and 66 clock stops. The faulty copies still passed every bench run,
+and the checker printed::
+
+   capture_enable_reset   workload  PASS  19281  19282  43  caught
+       MISMATCH u_capture bank 0 enable copy 1, shared enable 0, core cycle 1 at 371.5 ns
+   delay_enable_valid     gaps      PASS  12136  12137  1362  caught
+       MISMATCH u_delay bank 3 enable copy 1, shared enable 0, core cycle 1580 at 19319.5 ns
+   write_copies: pass, 2 planted faults, 0 failures
+
+The runner failed on these inputs:
+
+==================================  ==============================================  =====
+bad input                           what it printed                                 exit
+==================================  ==============================================  =====
+a fault patch whose context no      ``FAIL stale_context.patch did not apply:``     1
+longer matches delay_line.sv        ``... Hunk #1 FAILED at 80``
+``--test workload`` alone           ``not reached by the clean runs: test mode``    1
+                                    ``edges, clock stops: FAIL``
+==================================  ==============================================  =====
+
+The checker was not run on the netlist, where the modules do not exist, nor
+at LANES other than 3.
+
+Scan exit
+---------
+
+tests/scan_flush/run_scan_exit.py traces the scan chains of a netlist and
+loads them with chosen values: 1 in all six bank enable copies, a marked word
+and address in each bank's data and address copies, 1 in both reset
+synchronizer flops and in the delay line's input valid bits, and seeded random
+bits elsewhere. The synchronizer and valid bits at 1 are the worst case, in
+which the core runs two edges on scan data before the reset. With rst_n and
+clk_rst_n low and scan_clk low, scan_en and then test_mode fall, clk_rst_n is
+released, rst_n rises after the sixth clk_acq edge, and one sample is
+presented for the third edge after that, the first that accepts a transfer.
+Delay bank 0's address copy holds address 4, where that sample is written, so
+the sample replaces the bank's scan word. The bench records every port-0
+access of the six banks, the east port at every edge, and the banks' contents
+at the end.
+
+The outcome expected from the specification is that the port is undefined
+until the core reset takes effect at the third clk_acq edge after the
+restart, and 0 from that edge on except for the sample, 2,056 edges after its
+accept edge. Scan data can be written into a capture bank up to the reset edge
+and into a delay bank one edge later, since a delay copy follows the input
+valid bits that the reset clears. No such word is read, because its valid bit
+is 0, and the capture banks write every word again within 1,024 cycles of the
+reset.
+
+It was run on the hand-off netlist of the sixth pass (116,795 cells, 14,100
+scan flops in eight chains of 1,762 and 1,763), which is release 1.0's design,
+in Icarus with the kit's functional cell models, in 127 s. Every verdict
+passed, with seeds 1 and 2 for the other flops:
+
+=========================================== ==========================================================
+item                                        result (seed 1)
+=========================================== ==========================================================
+port before the reset edge (undefined)      m_axis_tvalid 1 after the exit and at edge 1, est_valid 1
+                                            at edges 1 and 2, with scan data on the data ports
+port from the reset edge (edge 3) to 2,073  0 except the sample 5a3cc3a5 at edge 2,065 (accepted at
+                                            edge 9)
+scan data written                           the six marked words at edge 1, then delay bank 0 at
+                                            edges 2, 3 and 4 (addresses 1e6 to 1e8) and capture bank
+                                            0 at edge 3
+delay banks after edge 4                    one write, the sample, at edge 14 to bank 0 address 004
+capture banks after edge 3                  2,064 writes of 0 or the sample, no scan word left
+words kept at the end                       the sample at delay bank 0 address 004, the scan words at
+                                            delay bank 0 addresses 1e6 to 1e8 and the marked words of
+                                            delay banks 1 to 3, never read
+=========================================== ==========================================================
+
+With seed 2 the three later delay words went to bank 2 (addresses 0f7 to
+0f9), and the rest was the same. The specification's write-pipeline text
+names only the one word of the first functional edge. The run lines were::
+
+   port from the reset edge on: pass
+       edges 3 to 2073, 1 valid beat(s), sample 5a3cc3a5 accepted at edge 9 and due at edge 2065
+   delay banks after the scan writes: pass
+       1 write(s): u_delay.u_bank0 edge 14 address 004 5a3cc3a5
+   sample written over delay bank 0's scan word: pass
+   capture banks keep no scan word: pass
+   scan_exit: pass, 0 failed
+
+With ``--early-release``, which releases rst_n with clk_rst_n before clk_acq
+runs, against the rule that rst_n stays low for four clk_acq cycles once
+clk_acq runs (specification, Both resets), the core was never reset and the
+run failed::
+
+   port from the reset edge on: FAIL
+       edges 3 to 2073, 1045 valid beat(s), sample 5a3cc3a5 accepted at edge 9 and due at edge 2065; 1044 edges differ, the first edge 3: 1 000000 35536218 0 0000000000000000
+   sample written over delay bank 0's scan word: FAIL
+   scan_exit: FAIL, 2 failed
+
+Timing was not simulated, and the exit was run with clk_hr as the core clock
+only.
+
+Acquisition timeline
+--------------------
+
+``run_write_copies.py --timeline`` builds the RTL with a probe
+(tests/write_copies/timeline_probe.sv) bound into shaula_acq, runs
+``+test=workload`` and prints each frame's events from n0, which it takes from
+the case files as the line before each detected tag. It fails when the tag is
+not at n0 + 2,057 or the three estimate beats do not start with it. On release
+1.0's RTL it gave the figures in the specification (Acquisition timeline) in
+39 s, the same in all four frames::
+
+       n0 detect  start                   passes release result   tag   estimate margin
+     1019     40     40         360,649,938,1227    1493   1515  2057  2057-2059    542  pass
+   timeline: pass, 4 frames
+
+With ``--lanes`` 4, 5 and 6 the results were ready at n0 + 1,230, 1,234 and
+946. With ``--lanes 2`` (outside the accepted range, six passes) the bench
+itself failed, ``detected tag tuser 030000 tdata db21dbcd without the first
+estimate beat beside it``. A copy of the runner that expects the tag at
+n0 + 2,056 failed every frame with ``timeline: FAIL, 4 frames``. The copy was
+made outside the repository and is not kept.

@@ -91,17 +91,36 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   every later freeze finds its 294 words written after the release. The bench
   with the mutant put in by hand gave output logs identical to the RTL's in
   all twelve runs.
-- Design review finding W3 (a scan exit writes one word of scan data into a
-  bank before the core reset) is stated but not covered by a scan-exit run of
-  the core.
-- The RTL assertions check each bank's data and address copies against the
-  shared register they replace, but the enable copies only for one-hot. A
-  delay enable copy blind to the valid bit, or a capture enable copy not
-  cleared by rst_n, passed every bench run (runs/own_checks.rst).
+- A scan exit writes scan data into the banks before the core reset takes
+  effect (design review W3). tests/scan_flush/run_scan_exit.py ran it on
+  release 1.0's final netlist with every bank enable copy, the reset
+  synchronizer and the delay line's input valid bits loaded with 1. The first
+  functional edge wrote a marked word into each of the six banks, and the next
+  three edges wrote four more from the scan-loaded pipeline (three into the
+  delay bank at the loaded pointer, one into a capture bank). None of them was
+  read. From the reset edge, the third clk_acq edge, the port was 0 except for
+  the sample accepted in the first cycle after the reset, which left 2,056
+  edges later from the address that had held delay bank 0's scan word. Before
+  the reset edge, m_axis_tvalid and est_valid showed the east registers' own
+  scan contents, which the specification leaves undefined.
+- The RTL assertions check each bank's enable copy only for one-hot. The
+  enable copies are compared in every cycle with the shared enable that they
+  replace by a checker bound into delay_line and capture_buffer
+  (tests/write_copies), on six bench runs of the RTL. It stays outside the
+  sign-off bench, which also runs on the netlist, where those modules do not
+  exist. A delay enable copy blind to the valid bit and a capture enable copy
+  not cleared by rst_n, which had passed every bench run, both fail it
+  (runs/own_checks.rst).
 - The clock tree stage builds one branch for a column's channel pins under
   both macro rows, whose head in the central channel drives a net round both
   rows. The slew ECO splits each such net by channel with a copy of its
-  driver (runs/write_pipelines.rst); the tree stage itself is unchanged.
+  driver (runs/write_pipelines.rst); the tree stage itself is unchanged. The
+  split belongs in the tree stage, at the next rebuild of the base.
+- The worst setup path at ss in hr (+0.123 ns, runs/reports/worst_paths_pass6.txt)
+  is the tail of scan chain 0: a lane register in the central channel drives
+  scan_out[0] in the south-west corner through 25 wire buffers, about 5 ns of
+  wire. Each chain should end on a flop beside its scan_out pin. This needs a
+  rebuild of the base, and release 1.1 leaves it as release 1.0 has it.
 - tests/reset_x models each synchronizer as taking a change one edge early or
   late, which stands in for metastability pessimistically.
 - The design is 2.5 times its planned size.
@@ -136,7 +155,7 @@ miss.
 The project needs the `signoff` command installed on the machine, which is the
 project's sign-off, together with OpenROAD, ORFS (at `$FLOW_HOME`), Yosys with
 `read_slang`, KLayout, Verilator, Icarus Verilog, the sky130A PDK at
-`$PDK_ROOT` and Python 3 with numpy and pytest. Only SIGNOFF PASS from a full
+`$PDK_ROOT`, GNU patch and Python 3 with numpy and pytest. Only SIGNOFF PASS from a full
 `signoff run` signs the design off.
 
 The design is one flat level, so no script for flat timing across levels is
@@ -145,9 +164,12 @@ needed: `signoff` times the whole block in one netlist.
 ## Running
 
 The test command is `bash .ci/run`. It runs the model tests, `signoff run
-signoff/shaula_acq.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement with its constraint checks in every mode, `signoff run
---early` on the placed database, and the floorplan and scan check.
+signoff/shaula_acq.toml --only lock,design,bench,coverage,mutants`, the write
+enable copy check (tests/write_copies), the faded ECO's model tests and
+`signoff run signoff/shaula_acq_faded.toml --only lock,design,bench` on its
+patched source, the flow through global placement with its constraint checks
+in every mode, `signoff run --early` on the placed database, and the floorplan
+and scan check.
 
 | command | result |
 |---|---|
@@ -162,7 +184,10 @@ through global placement with its constraint checks in every mode, `signoff run
 | `make layout-picture` | build/shaula_acq/layout.png, drawn from the final GDS and copied to runs/layout.png |
 | `make views-handoff` | build/shaula_acq/handoff: GDS, LEF, netlist, Liberty and SPEF for ss, tt and ff, SDF, and the SDC of hr, lr and shift, then scripts/check_views.py |
 | `make clock-insertion INSERTION_DB=...` | insertion and skew in hr and lr at every corner (`INSERTION_IDEAL_PIN=1` from an ideal edge at the pins) |
-| `make signoff` | everything above, then `signoff run` and the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make eco-source` | build/shaula_acq/eco_faded/src: rtl/, tb/, model/ and design.json with the patches of eco/faded applied, and the bench cases that the patched model writes |
+| `make eco` | the faded ECO on final.odb: the patched RTL synthesized for equivalence (eco_faded/synth.v), 5_eco_faded.odb (flow/eco_faded.tcl), final.odb, final.gds and the hand-off views in build/shaula_acq/eco_faded, then flow/eco_faded_check.tcl at ss and ff |
+| `make eco-picture` | build/shaula_acq/eco_faded/layout.png, the ECO's GDS with its new cells marked, copied to runs/layout.png |
+| `make signoff` | everything above, then `signoff run` and the project's own checks on release 1.0, the write enable copy check and the timeline probe, then the ECO, `signoff run` of its configuration and the same own checks on its netlist; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `python3 model/generate_cases.py` | regenerates tests/cases |
 
 Each stage depends on content stamps of its sources, so a checkout that only
