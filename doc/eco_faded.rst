@@ -48,7 +48,7 @@ cell                         type              function
 ============================ ================= ================================================
 eco_faded_low                nand4_1           kept mask bits 0 to 3 all set, inverted
 eco_faded_high               nand4_1           kept mask bits 4 to 7 all set, inverted
-eco_faded_any                or2_2             some repetition faded
+eco_faded_any                or2_4             some repetition faded, 280 um to the flywheel
 eco_faded_next               and2_1            accept and some repetition faded
 u_flywheel.tag_faded         sedfxbp_1         tag_faded, enabled by the decision
 eco_faded_repeater_0 to _7   buf_4             tag_faded across the core to the east output

@@ -161,7 +161,8 @@ set cell_low [add_cell $block sky130_fd_sc_hd__nand4_1 eco_faded_low \
   [list A [lindex $mask_nets 0] B [lindex $mask_nets 1] C [lindex $mask_nets 2] D [lindex $mask_nets 3] Y $faded_low]]
 set cell_high [add_cell $block sky130_fd_sc_hd__nand4_1 eco_faded_high \
   [list A [lindex $mask_nets 4] B [lindex $mask_nets 5] C [lindex $mask_nets 6] D [lindex $mask_nets 7] Y $faded_high]]
-set cell_any [add_cell $block sky130_fd_sc_hd__or2_2 eco_faded_any [list A $faded_low B $faded_high X $faded_any]]
+# The or2 drives 280 um to the flywheel. An or2_2 there read 0.50 ns of slew at ss, on the limit.
+set cell_any [add_cell $block sky130_fd_sc_hd__or2_4 eco_faded_any [list A $faded_low B $faded_high X $faded_any]]
 
 # the flywheel's faded register, loaded with tag_detected at each decision, and next in its chain
 set faded_next [add_net $block faded_next]
