@@ -347,10 +347,14 @@ signoff: $(BLOCK_DIR)/final.gds views-handoff
 	exit $$status
 
 # the project's own checks on the final layout in BLOCK_DIR, after its sign-off run
+# make passes no -o to an inner make, so the insertion run is told again not to remake the final
+# database. Without it, the run in the ECO's folder started the whole flow there from the ECO's
+# synthesis.
 own-checks: $(BLOCK_DIR)/final.gds views-handoff
 	mkdir -p $(OWN_BUILD)
 	status=0; \
-	$(MAKE) --no-print-directory clock-insertion INSERTION_DB=$(BLOCK_DIR)/final.odb INSERTION_LOG=$(LOGS)/final_insertion || status=1; \
+	$(MAKE) --no-print-directory -o $(BLOCK_DIR)/final.odb clock-insertion INSERTION_DB=$(BLOCK_DIR)/final.odb \
+	  INSERTION_LOG=$(LOGS)/final_insertion || status=1; \
 	python3 tests/clock_mux/run_switches.py --netlist $(FINAL_NETLIST) --sdf $(HANDOFF_DIR)/$(DESIGN_NAME)_ss_100C_1v60.sdf \
 	  --sdf-value max --build $(OWN_BUILD)/switches_ss 2>&1 | tee $(LOGS)/switches_ss.log || status=1; \
 	python3 tests/clock_mux/run_switches.py --netlist $(FINAL_NETLIST) --sdf $(HANDOFF_DIR)/$(DESIGN_NAME)_ff_n40C_1v95.sdf \

@@ -1,7 +1,7 @@
 # PNG of the final GDS, drawn by KLayout with the platform's layer colours
 # usage: klayout -zz -rd gds=GDS -rd lyp=LYP -rd out=PNG [-rd marks=FILE] -r scripts/layout_picture.py
-# A marks file gives one cell a line (x1 y1 x2 y2 in um, then its name). Each cell gets a box 40 um
-# across around it, since the cells themselves are a few pixels wide at this scale.
+# A marks file gives one cell a line (x1 y1 x2 y2 in um, then its name). Each cell gets a red box
+# 60 um across around it, since the cells themselves are a few pixels wide at this scale.
 import pya
 
 view = pya.LayoutView()
@@ -12,6 +12,8 @@ view.zoom_fit()
 
 marks = globals().get("marks", "")
 if marks:
+    view.set_config("ruler-color", "#ff2020")
+    view.set_config("ruler-halo", "true")
     count = 0
     for line in open(marks):
         fields = line.split()
@@ -20,8 +22,8 @@ if marks:
         x1, y1, x2, y2 = (float(value) for value in fields[:4])
         x, y = (x1 + x2) / 2, (y1 + y2) / 2
         mark = pya.Annotation()
-        mark.p1 = pya.DPoint(x - 20, y - 20)
-        mark.p2 = pya.DPoint(x + 20, y + 20)
+        mark.p1 = pya.DPoint(x - 30, y - 30)
+        mark.p2 = pya.DPoint(x + 30, y + 30)
         mark.outline = pya.Annotation.OutlineBox
         mark.style = pya.Annotation.StyleLine
         mark.fmt = ""
