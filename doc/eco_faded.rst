@@ -86,7 +86,8 @@ new flop's Q. The script fails unless the successor's scan input sits on the
 followed flop's Q net with no delay cell between them, so that no released
 link loses a hold repair. The chains that hold the two flops grow by one each
 and no chain is stitched again; the scan flush reads the chains from the
-ECO's netlist. Scan enable comes from the neighbour's scan enable buffer.
+ECO's netlist. In release 1.1, m_axis_tuser[19] is flop 179 of chain 0 and
+tag_faded flop 1,586 of chain 2, and both chains have 1,763 flops. Scan enable comes from the neighbour's scan enable buffer.
 Each register joins the clock tree on the leaf net of the register it
 follows, so the tree's cells stay as they are.
 

@@ -369,3 +369,26 @@ itself failed, ``detected tag tuser 030000 tdata db21dbcd without the first
 estimate beat beside it``. A copy of the runner that expects the tag at
 n0 + 2,056 failed every frame with ``timeline: FAIL, 4 frames``. The copy was
 made outside the repository and is not kept.
+
+Release 1.1
+-----------
+
+The recorded run of release 1.1 (runs/release_1_1.rst) ran every own check
+on release 1.0's netlist and on the ECO's, with the same results on both:
+
+==========================================  ===========================================================
+check                                       release 1.0 and release 1.1 netlists
+==========================================  ===========================================================
+tests/clock_mux, 12.033 ns, ss and ff       27 of 27 each; narrowest phase 6.002 ns (clk_core, ff)
+tests/clock_mux --exact-periods, ss and ff  21 of 27 each: the 6.0 ns phase missed (5.986 ns at ff)
+tests/scan_flush                            9 of 9; the ECO's chains 0 and 2 have 1,763 flops
+tests/scan_flush/run_scan_exit.py           pass
+tests/reset_x, hr and lr                    no unknown control output after reset
+scripts/latency_figures.py                  2,056 cycles in hr and lr, spread 0
+flow/report_final_pipelines.tcl             every bank's copies beside its clk0, port-0 hold slack
+                                            0.137 ns at worst
+scripts/clock_insertion.tcl                 3.080 and 3.164 ns at ss, skew 0.446 ns (the ECO's from
+                                            the view step, see runs/release_1_1.rst)
+tests/write_copies, timeline probe (RTL)    pass, both planted faults caught; 4 frames as the
+                                            specification's table
+==========================================  ===========================================================

@@ -58,6 +58,12 @@ sixth pass, first slew ECO      routed ECO          n/a     n/a    n/a     n/a  
 sixth pass, tree nets split     routed ECO          n/a     n/a    n/a     n/a       0    5 tree nets, 1 port: 0 slew pins at ss
 sixth pass, port keeps its net  routed ECO          n/a     n/a    n/a     n/a       0    0 slew pins at ss, no loop
 sixth pass, sign-off            final               +0.123  0.00   +0.054  n/a       0    runs/reports/signoff_pass6.txt
+faded ECO, two 0.85 mm legs     functional ECO      n/a     n/a    n/a     n/a       0    1 antenna pin, 11 diodes not placed
+faded ECO, one port delay       final               +0.123  0.00   -0.239  n/a       0    bit 19 output hold at ff missed
+faded ECO, or2_2 at 8 threads   functional ECO      +0.123  0.00   n/a     n/a       0    0.50 ns slew on faded_any at ss
+release 1.1, base rebuilt       final               +0.123  0.00   +0.054  n/a       0    release 1.0's figures, from 709fdf3
+release 1.1, faded ECO          functional ECO      +0.123  0.00   +0.055  n/a       0    17 cells, 34 nets, 339 s
+release 1.1, sign-off           final               +0.123  0.00   +0.054  n/a       0    runs/reports/signoff_release_1_1.txt
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at
@@ -151,6 +157,18 @@ make rebuilt from 5_3_5_slew.odb again, and the recorded run of
 No stage was edited while make ran. The detailed-route row reads
 scripts/clock_insertion.tcl on 5_2_1_first_route.odb at ss in hr.
 
+The faded ECO was developed on the sixth pass's final database
+(runs/eco_faded.rst). Its first layout left one antenna pin on a 0.85 mm leg
+that the router's diodes could not be placed for, and its first sign-off
+run missed output hold at ff on m_axis_tuser[19] by 0.239 ns with one delay
+cell; a build at 8 threads then read 0.50 ns of slew on the or2_2's net. The
+ECO rows give the block's worst setup and hold from flow/eco_faded_check.tcl
+and sign-off. Release 1.1 was then recorded from a clean clone
+(runs/release_1_1.rst): release 1.0 rebuilt from 709fdf3 with the sixth
+pass's figures, the ECO at 12 threads, and `make signoff
+SIGNOFF_FLAGS=--record` at 1ab5431.
+
 Records: synthesis_lanes.rst, placement_first.rst, trial_clock_tree.rst,
 clock_tree.rst, routing_first.rst, rtl_names.rst, clock_tree_leaves.rst,
-eco_routed.rst, clock_tree_closure.rst, slew_closure.rst, write_pipelines.rst.
+eco_routed.rst, clock_tree_closure.rst, slew_closure.rst, write_pipelines.rst,
+eco_faded.rst, release_1_1.rst.

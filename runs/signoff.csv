@@ -15,3 +15,19 @@ shaula_acq,setup_slack_ns,0.123397
 shaula_acq,synth_cells,94699
 shaula_acq,timed_endpoints,91240
 shaula_acq,wire_length_um,3.76741e+06
+shaula_acq-faded,bench_latency_cycles,2056
+shaula_acq-faded,bench_samples_per_cycle,1
+shaula_acq-faded,cell_area_um2,973466
+shaula_acq-faded,core_area_um2,5.2827e+06
+shaula_acq-faded,die_area_um2,5.38238e+06
+shaula_acq-faded,excepted_endpoints,82
+shaula_acq-faded,exceptions,22
+shaula_acq-faded,hold_slack_ns,0.054273
+shaula_acq-faded,latency_spread_cycles,0
+shaula_acq-faded,max_delays_ns,12
+shaula_acq-faded,period_ns,12
+shaula_acq-faded,power_mw,183.669
+shaula_acq-faded,setup_slack_ns,0.123081
+shaula_acq-faded,synth_cells,94518
+shaula_acq-faded,timed_endpoints,91258
+shaula_acq-faded,wire_length_um,3.76992e+06

@@ -14,7 +14,7 @@ gds = "build/shaula_acq/eco_faded/final.gds"
 start = "build/shaula_acq/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_flywheel.tag_faded$_DFFE_PP_", "u_east.m_axis_tuser\\[19\\]$_SDFF_PN0_", "_160811__1"]
-reason = "the two new registers join the clock tree's leaves as sinks, and the tie cell that held m_axis_tuser[19] at 0 is removed. The 33 filler cells removed to make room for the 17 new cells are not named: the check does not count filler cells, and names that match no change fail it (runs/eco_faded.rst lists them)"
+reason = "the two new registers join the clock tree's leaves as sinks, and the tie cell that held m_axis_tuser[19] at 0 is removed. The 34 filler cells removed to make room for the 17 new cells are not named: the check does not count filler cells, and names that match no change fail it (runs/eco_faded.rst lists them)"
 
 # the ECO's own targets
 # The 17 new cells of the plan and the tie cell removed (the check counts no filler cells), no

@@ -12,50 +12,58 @@ layout.
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. Release 1.0 is the sixth pass, built from
-a clean clone of commit d21308c into an empty build folder with the locked
-limits beside it (`make views-handoff`, then `make signoff
-SIGNOFF_FLAGS=--record`), with its slew stage rebuilt at 03c953d and f0e378c
-(runs/runs.rst gives its course). The sign-off command's recorded run on that
-layout ended **SIGNOFF PASS**, 29 checks passed and none open
-(runs/reports/signoff_pass6.txt, runs/signoff.csv). One target that the
-command does not measure is missed: the 200-switch netlist simulation with
-the pin clocks at exactly 12.000 ns and 25.000 ns gives a narrowest clk_acq
-phase of 5.987 ns and clk_core phase of 5.986 ns, against 6.0 ns. It passes
-with clk_hr at 12.033 ns. The miss stands in signoff/pending under the
-project's own key pulse_width_exact_12ns, and `signoff run --release` was not
-run. Every other project check passes.
+The design is **not signed off**. Release 1.1 is release 1.0 with the faded
+ECO, which adds bit 19 of the frame tag (faded, Shaula-ACQ interface, Sample
+output) to release 1.0's routed database (Shaula-ACQ ECO faded). It was
+recorded from one run of `make signoff SIGNOFF_FLAGS=--record` at commit
+1ab5431 in a clean clone with the locked limits beside it, which rebuilt
+release 1.0 in an empty build folder, applied the ECO and ran the sign-off
+command on both configurations (runs/release_1_1.rst). Both runs ended
+**SIGNOFF PASS**: release 1.0's configuration with 29 checks passed, the
+ECO's (signoff/shaula_acq_faded.toml, with a [frozen] table against release
+1.0) with 30 (runs/reports/signoff_release_1_1.txt, runs/signoff.csv). One
+target that the command does not measure is missed on both netlists: the
+200-switch netlist simulation with the pin clocks at exactly 12.000 ns and
+25.000 ns gives a narrowest clk_acq phase of 5.987 ns and clk_core phase of
+5.986 ns, against 6.0 ns. It passes with clk_hr at 12.033 ns. The miss stands
+in signoff/pending under the project's own key pulse_width_exact_12ns, and
+`signoff run --release` was not run. Every other project check passes.
 
 ## Targets and measured results
 
-"ss" is ss_100C_1v60, "tt" tt_025C_1v80 and "ff" ff_n40C_1v95. "Pass 6" is
-the sixth pass: the clean run of commit d21308c with its slew stage from
-f0e378c, its sign-off run with `--record` and the project's own checks by
-`make signoff` (runs/runs.rst).
+"ss" is ss_100C_1v60, "tt" tt_025C_1v80 and "ff" ff_n40C_1v95. "R1.1" is the
+recorded run of release 1.1 at commit 1ab5431: release 1.0 rebuilt from
+commit 709fdf3, the ECO applied to it, both sign-off runs and the project's
+own checks on both netlists (runs/release_1_1.rst). The figures are those of
+release 1.1's layout. The last row is release 1.0, the base, whose figures
+in the same run equal the sixth pass's (runs/release_1_0.rst) but where the
+table says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 1.0 sample per cycle or more | 1.0 | bench `+test=workload`, pass 6 |
-| sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in hr and in lr, spread 0, on the RTL; 2,056 in all 48 gate-level runs on the final netlist (no delays) | pass 6, scripts/latency_figures.py and sign-off gatesim |
-| bench | every run passes | 17 of 17 | pass 6 |
-| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | pass 6 |
-| mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 control (2 proved equivalent); survivors below | pass 6 |
-| size | 38,000 cells planned | 94,699 cells at LANES 3 | pass 6 synthesis, runs/synthesis_lanes.rst |
-| outline | frozen die 5,382,400 um2 at most | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um | scripts/check_floorplan.py; sign-off size, pass 6 |
-| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.080 ns (hr), 3.164 ns (lr); tt 1.714, 1.758 ns; ff 1.166, 1.194 ns | scripts/clock_insertion.tcl on pass 6's final.odb, wires extracted with the kit's rules |
+| throughput | 1.0 sample per cycle or more | 1.0 | bench `+test=workload`, R1.1 |
+| sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in hr and in lr, spread 0, on the patched RTL; every gate-level bench run passes on the ECO's netlist (24 of 24, no delays) | scripts/latency_figures.py and sign-off gatesim, R1.1 |
+| bench | every run passes | 17 of 17, with bit 19 checked against the model and against beat 2 in every run that sends tags | R1.1 |
+| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | R1.1 |
+| mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 control; survivors below | R1.1 |
+| size | 38,000 cells planned | 94,518 cells synthesized from the patched RTL at LANES 3 (release 1.0: 94,699); 116,805 cells placed | R1.1, runs/synthesis_lanes.rst |
+| outline | frozen die 5,382,400 um2 at most | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um, unchanged by the ECO | sign-off size and frozen, R1.1 |
+| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.080 ns (hr), 3.164 ns (lr); tt 1.714, 1.758 ns; ff 1.166, 1.194 ns | scripts/clock_insertion.tcl on the ECO's final.odb, R1.1 |
 | clock skew | 0.6 ns | ss 0.446 ns, tt 0.227 ns, ff 0.168 ns | the same |
-| narrowest clk_acq and clk_core phase, clk_hr at 12.000 ns | 6.0 ns or more | **missed**: ss 6.002 and 5.998 ns (clk_acq high, low), 5.993 and 6.007 ns (clk_core); ff 5.987 and 6.013 ns, 5.986 and 6.014 ns | tests/clock_mux `--exact-periods` on pass 6's routed netlist with SDF (runs/netlist_results.rst) |
-| the same, clk_hr at 12.033 ns | 6.0 ns or more | ss 6.018 and 6.015 ns, 6.009 and 6.024 ns; ff 6.003 and 6.030 ns, 6.002 and 6.031 ns | tests/clock_mux, seed 1, pass 6 |
-| rate switch settle | within 8 clk_lr cycles | 7.03 clk_lr cycles at ss, 7.02 at ff (6.69 and 6.68 at 12.000 ns) | the same |
-| setup and hold, all modes | no negative slack | setup +0.123 ns at ss (hr), hold +0.054 ns at ff, in hr, lr and shift | sign-off slack, pass 6 |
-| routing, antennas, parasitics | clean, every net | routing 6 of 6, antenna and parasitics pass | pass 6 |
-| slew and capacitance | Liberty and SDC limits | met at every corner, 28 of 28 (fifth pass: 60 pins over at ss, worst 0.575 ns) | sign-off electrical, pass 6 |
-| slew on the write pipelines and SRAM pins at global route | 0.45 ns at ss (90% of the limit) | worst 0.444 ns, 0 of 2,647 pins over | flow/report_pipelines.tcl in the global route stage, pass 6 |
-| clocks | built tree, sharp edges, port registers near the mean | 15 of 15 | pass 6 |
-| static IR drop, DRC, LVS | 3% per rail, clean | IR 0.05%; DRC and LVS pass | pass 6 |
-| register equivalence with the RTL | every register | rtl passes 7 of 7: ports, outputs, clocks, resets, macros and next states proved, 263 of 43,635 compare points resting on the random runs, which find no difference | pass 6 |
-| scan chains, reset_x | pass | 8 chains flush (9 of 9 checks); no unknown control output after reset in hr and lr | tests/scan_flush, tests/reset_x on pass 6's final netlist |
-| hand-off views | every view matches the layout | 12 of 12 views pass; the models' clock insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | scripts/check_views.py, pass 6 |
+| narrowest clk_acq and clk_core phase, clk_hr at 12.000 ns | 6.0 ns or more | **missed**: ss 6.002 and 5.998 ns (clk_acq high, low), 5.993 and 6.007 ns (clk_core); ff 5.987 and 6.013 ns, 5.986 and 6.014 ns | tests/clock_mux `--exact-periods` on the ECO's routed netlist with SDF, R1.1 |
+| the same, clk_hr at 12.033 ns | 6.0 ns or more | ss 6.018 and 6.015 ns, 6.009 and 6.024 ns; ff 6.003 and 6.030 ns, 6.002 and 6.031 ns | tests/clock_mux, seed 1, R1.1 |
+| rate switch settle | within 8 clk_lr cycles | 7.01 clk_lr cycles at ss, 7.00 at ff (6.37 and 6.36 at 12.000 ns) | the same |
+| setup and hold, all modes | no negative slack | setup +0.123 ns at ss (hr), hold +0.054 ns at ff, in hr, lr and shift | sign-off slack, R1.1 |
+| the ECO's goals | 17 cells added, 1 removed, none moved or resized, 45 nets routed again at most, setup and hold no worse than release 1.0 less 20 ps | 17, 1, 0, 0, 41 nets; setup +0.123081 ns (release 1.0 +0.123397), hold +0.054273 ns (+0.054272) | sign-off goals and frozen (7 of 7), R1.1; runs/eco_faded.rst |
+| routing, antennas, parasitics | clean, every net | routing 6 of 6, antenna and parasitics pass | R1.1 |
+| slew and capacitance | Liberty and SDC limits | met at every corner, 28 of 28 | sign-off electrical, R1.1 |
+| slew on the write pipelines and SRAM pins at global route | 0.45 ns at ss (90% of the limit) | worst 0.444 ns, 0 of 2,647 pins over (release 1.0's global route; the ECO routes none of these nets) | flow/report_pipelines.tcl, R1.1 |
+| clocks | built tree, sharp edges, port registers near the mean | 15 of 15 | R1.1 |
+| static IR drop, DRC, LVS | 3% per rail, clean | IR 0.05%; DRC and LVS pass | R1.1 |
+| register equivalence | every register | equiv 6 of 6 with the patched RTL's synthesis; rtl 7 of 7, 262 of 43,640 compare points resting on the random runs, which find no difference | R1.1 |
+| scan chains, reset_x, scan exit | pass | 8 chains flush (9 of 9 checks), the new registers in chains 0 and 2; no unknown control output after reset in hr and lr; scan exit passes | tests/scan_flush, tests/reset_x on the ECO's final netlist, R1.1 |
+| hand-off views | every view matches the layout | 12 of 12 views pass; the models' clock insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | scripts/check_views.py, R1.1 |
+| release 1.0, the base | as above | SIGNOFF PASS, 29 passed, with the sixth pass's figures (setup +0.123397 ns, hold +0.054272 ns, 94,699 cells); own checks as above | release 1.0's configuration and own checks in R1.1; runs/release_1_0.rst |
 
 The size is 2.5 times the planned 38,000 cells at the smallest accepted lane
 count. runs/synthesis_lanes.rst gives the sweep and the cause.
@@ -90,7 +98,21 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   flywheel alike (specification, Capture buffer, Flywheel, Core reset), so
   every later freeze finds its 294 words written after the release. The bench
   with the mutant put in by hand gave output logs identical to the RTL's in
-  all twelve runs.
+  all twelve runs. These four are release 1.0's draw. The ECO
+  configuration's draw, on the patched RTL, keeps the first three and 104 and
+  has search_control line 280's state term stuck at 1 in next_rate's update
+  (survivor 96) in place of 111. next_rate then steps whenever prepare_bit is
+  0, but prepare_bit counts down only in PREPARE_MULTIPLY and is set to
+  CENTRE_W - 1 in every other state, so from the second cycle after reset it
+  is 0 only in PREPARE_MULTIPLY, and the mutant steps exactly when the RTL
+  does. No test can tell them apart.
+- The ECO's draw placed no mutant in the new logic (tag_faded and bit 19).
+  The faults put on bit 19 by hand (inverted, held at 0, a coast showing the
+  previous bit, each tag showing the previous detection's bit) each fail the
+  bench (runs/own_checks.rst, Faded tag bit).
+- The ECO script reads accept, the decision and the tag strobe off released
+  registers' pins, and fails unless those registers are of the kinds that the
+  reading assumes. That guard was not run on a netlist that breaks it.
 - A scan exit writes scan data into the banks before the core reset takes
   effect (design review W3). tests/scan_flush/run_scan_exit.py ran it on
   release 1.0's final netlist with every bank enable copy, the reset
@@ -125,6 +147,23 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   late, which stands in for metastability pessimistically.
 - The design is 2.5 times its planned size.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with the faded ECO, recorded from the run of
+`make signoff SIGNOFF_FLAGS=--record` at commit 1ab5431 (runs/release_1_1.rst).
+The ECO adds two scan registers and 15 cells in filler space beside the
+cells that they connect to, removes the tie cell that held bit 19 at 0,
+routes 34 nets again (41 counting the neighbours that the router moved) and
+leaves every other cell where it was (runs/eco_faded.rst, the layout picture
+above with the new cells in red boxes). Its sign-off configuration passed
+with the same locked limits and its [frozen] table against release 1.0.
+Both sign-off runs ended SIGNOFF PASS, but the project's own rate-switch
+simulation at exactly 12.000 ns misses the 6.0 ns phase on release 1.1's
+netlist as on release 1.0's, so the design is not signed off and `signoff
+run --release` was not run. In the same run, the own checks' insertion run
+in the ECO's folder started a rebuild there and was stopped; commit 30b7be6
+mends the Makefile, and the figures come from the view step of that run.
+
 ## Release 1.0
 
 Release 1.0 is the sixth pass at commit f0e378c, the commit that its last
@@ -139,15 +178,16 @@ miss.
 
 | path | contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file, with the package `shaula_pkg` |
+| rtl/ | SystemVerilog, one module per file, with the package `shaula_pkg` (release 1.0) |
+| eco/faded/ | the faded ECO's RTL, model and bench patches, applied to a copy by scripts/eco_source.py |
 | tb/ | the self-checking top-level bench and a quiet SRAM model |
 | model/ | the bit-exact reference model and the generator of tests/cases |
-| tests/ | model tests (pytest), generated bench cases, the rate-mux simulation, the scan flush and the four-state reset simulation |
+| tests/ | model tests (pytest), generated bench cases, the rate-mux simulation, the scan flush and scan exit, the four-state reset simulation, and the write enable copy check with the timeline probe |
 | constraints/ | SDC for the modes hr, lr and shift, and the flow's SDC |
-| flow/ | ORFS synthesis settings and the project's OpenROAD stages |
-| scripts/ | SRAM view preparation, floorplan check, clock insertion, view check, latency figures, layout picture, NCO table generator |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
-| doc/ | specification, interface, design review, integration notes |
+| flow/ | ORFS synthesis settings and the project's OpenROAD stages, the faded ECO and its check |
+| scripts/ | SRAM view preparation, floorplan check, clock insertion, view check, latency figures, layout picture, NCO table generator, the ECO's source copy |
+| signoff/ | the sign-off configurations of release 1.0 and of the faded ECO, the locked limits and the pending list |
+| doc/ | specification, interface, design review, integration notes, the faded ECO's plan |
 | runs/ | run records, the layout picture and report excerpts |
 
 ## Tools
