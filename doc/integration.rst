@@ -224,7 +224,11 @@ Views
 -----
 
 ``make views-handoff`` writes the views from the final database into the build
-folder's handoff/ and runs scripts/check_views.py on them. The check holds the
+folder's handoff/ and runs scripts/check_views.py on them. Release 1.1's views
+are those of the faded ECO's layout, which ``make eco`` writes in the same way
+into build/shaula_acq/eco_faded/handoff/ and checks with the same script. Its
+pins, outline and LEF are release 1.0's, and m_axis_tuser[19] is now driven
+by a register instead of a tie cell. The check holds the
 LEF's pins, obstructions and straps and the netlist's instances and nets to
 the final DEF, the GDS to the one streamed from it, each SPEF to the DEF's
 nets, each SDC to its mode's clocks, holds and port budgets, and each model's
