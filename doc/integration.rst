@@ -214,10 +214,12 @@ by placement. The rate mux's synchronizers are not in any chain.
 ======== ======= ====== ====== ====== ====== ====== ====== ====== ============================
 chain    0       1      2      3      4      5      6      7      source
 ======== ======= ====== ====== ====== ====== ====== ====== ====== ============================
-flops    1,735   1,736  1,735  1,736  1,736  1,735  1,736  1,736  placement log, commit 249a4b8
+flops    1,763   1,763  1,763  1,763  1,762  1,763  1,762  1,763  release 1.1's netlist,
+                                                                  tests/scan_flush, run R1.1
 ======== ======= ====== ====== ====== ====== ====== ====== ====== ============================
 
-The 13,885 scan flops shift through in tests/scan_flush on the final netlist.
+The 14,102 scan flops shift through in tests/scan_flush on release 1.1's final
+netlist (release 1.0: 14,100, with chains 0 and 2 at 1,762).
 scan_out is 0 in the RTL before scan is inserted.
 
 Views
