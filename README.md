@@ -27,7 +27,9 @@ target that the command does not measure is missed on both netlists: the
 25.000 ns gives a narrowest clk_acq phase of 5.987 ns and clk_core phase of
 5.986 ns, against 6.0 ns. It passes with clk_hr at 12.033 ns. The miss stands
 in signoff/pending under the project's own key pulse_width_exact_12ns, and
-`signoff run --release` was not run. Every other project check passes.
+`signoff run --release` was not run. Every other project check passes; the
+ECO's insertion figures come from the same run's view step, since the own
+checks' insertion run in the ECO's folder was stopped (runs/release_1_1.rst).
 
 ## Targets and measured results
 
