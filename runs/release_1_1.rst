@@ -113,3 +113,15 @@ Open, as listed in the README:
   the state term stuck at 1), argued equivalent in the README, in place of
   111.
 - The size, 2.5 times the planned cell count at LANES 3.
+
+Continuous integration
+----------------------
+
+`bash .ci/run` from a clean clone of commit 30b7be6 with an empty HOME, and
+without the locked limits beside it (so lock was not applicable), passed in
+984 s. The ECO's patched source, model tests (54 passed) and `signoff run
+signoff/shaula_acq_faded.toml --only lock,design,bench` ran in the bench
+branch, which ended six minutes before the flow through global placement.
+Later commits change only records and documents. A rehearsal at 2bef4fd,
+while the recorded run and a development build shared the machine, passed
+in 1,278 s.
