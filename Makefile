@@ -266,67 +266,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DB) $(call stamp,flow/views_sdc.t
 	VIEWS_DB=$< VIEWS_OUT=$(HANDOFF_DIR) VIEWS_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_$*.log
 	! grep -E "STA-[0-9]+\] .*(not found|no valid objects)" $(LOGS)/views_$*.log
 
-# ECO faded (release 1.1) on release 1.0's routed database
-# The ECO's RTL, model and bench changes are patches that eco_source.py applies to a copy, so that
-# rtl/ still builds release 1.0. Its synthesis serves the equivalence check alone.
-ECO_DIR = $(BLOCK_DIR)/eco_faded
-ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/faded/*.patch))
-ECO_VERILOG = $(patsubst $(PROJECT_DIR)/rtl/%,$(ECO_SRC)/rtl/%,$(VERILOG_FILES))
-ECO_ORFS = $(ECO_DIR)/orfs
-
-.PHONY: eco-source eco-synth eco eco-faded-check eco-picture own-checks
-
-eco-source: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(call stamp,design.json $(wildcard rtl/*.sv) $(wildcard tb/*) $(wildcard model/*.py) tests/test_model.py \
-    $(ECO_PATCHES) scripts/eco_source.py)
-	python3 scripts/eco_source.py --patches eco/faded --out $(ECO_SRC)
-
-eco-synth: $(ECO_DIR)/synth.v
-
-$(ECO_DIR)/synth.v: $(ECO_SRC)/design.json $(call stamp,flow/config.mk flow/synth_names.tcl flow/write_copy_map.v constraints/flow.sdc) \
-    $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) | $(LOGS)
-	rm -rf $(ECO_ORFS)
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_ORFS) VERILOG_FILES="$(ECO_VERILOG)" synth
-	cp $(ECO_ORFS)/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v $@
-	cp $(ECO_ORFS)/reports/$(PLATFORM)/$(DESIGN_NAME)/base/synth_stat.txt $(LOGS)/eco_faded_synth_stat.txt
-
-# the ECO on release 1.0's final database, then its final step, GDS, views and checks
-# The inner make works in the ECO's folder, where the final database comes from the ECO and not
-# from the flow's stages, so it is told not to remake it. Its products are removed first when the
-# ECO's database is newer than they are.
-ECO_PRODUCTS = $(ECO_DIR)/handoff $(ECO_DIR)/final.gds $(ECO_DIR)/final_slow.spef $(ECO_DIR)/final_fast.spef \
-  $(ECO_DIR)/logs/final_insertion*.log
-
-$(ECO_DIR)/5_eco_faded.odb: $(BLOCK_DIR)/final.odb $(call stamp,flow/eco_faded.tcl flow/eco.tcl) $(LOAD)
-	mkdir -p $(ECO_DIR)/logs
-	BLOCK_DIR=$(ECO_DIR) ECO_BASE=$(BLOCK_DIR)/final.odb LOAD_CORNERS=slow $(OPENROAD) flow/eco_faded.tcl 2>&1 \
-	  | tee $(ECO_DIR)/logs/5_eco_faded.log
-
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_DIR)/5_eco_faded.odb $(call stamp,flow/final.tcl) $(LOAD)
-	BLOCK_DIR=$(ECO_DIR) FINAL_SOURCE=5_eco_faded.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_DIR)/logs/6_final.log
-
-eco: $(ECO_DIR)/synth.v $(ECO_DIR)/final.odb
-	if [ -e $(ECO_DIR)/handoff/$(DESIGN_NAME).v ] && [ $(ECO_DIR)/final.odb -nt $(ECO_DIR)/handoff/$(DESIGN_NAME).v ]; then \
-	  rm -rf $(ECO_PRODUCTS); fi
-	$(MAKE) --no-print-directory BLOCK_DIR=$(ECO_DIR) -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.def -o $(ECO_DIR)/final.v \
-	  views-handoff eco-faded-check
-
-# picture of the ECO's GDS with its new cells marked, copied to runs/layout.png for the README
-eco-picture: $(call stamp,scripts/layout_picture.py)
-	klayout -zz -rd gds=$(ECO_DIR)/final.gds -rd lyp=$(PLATFORM_DIR)/$(PLATFORM).lyp -rd out=$(ECO_DIR)/layout.png \
-	  -rd marks=$(ECO_DIR)/eco_faded_cells.txt -r scripts/layout_picture.py
-
-# hold at ff and slew at ss on the nets that the ECO touched, and slack over the whole block
-eco-faded-check: $(BLOCK_DIR)/final_slow.spef $(BLOCK_DIR)/final_fast.spef $(call stamp,flow/eco_faded_check.tcl) $(LOAD)
-	status=0; \
-	LOAD_CORNERS=slow $(OPENROAD) flow/eco_faded_check.tcl 2>&1 | tee $(LOGS)/eco_faded_check_slow.log || status=1; \
-	LOAD_CORNERS=fast $(OPENROAD) flow/eco_faded_check.tcl 2>&1 | tee $(LOGS)/eco_faded_check_fast.log || status=1; \
-	exit $$status
-
-# sign-off: the command in every mode and corner, then the project's own checks on the final layout,
-# for release 1.0 and then for the ECO on it
+# sign-off: the command in every mode and corner, then the project's own checks on the final layout
 # Every check runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -340,16 +280,12 @@ signoff: $(BLOCK_DIR)/final.gds views-handoff
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	python3 tests/write_copies/run_write_copies.py --jobs 3 --build $(OWN_BUILD)/write_copies 2>&1 | tee $(LOGS)/write_copies.log || status=1; \
 	python3 tests/write_copies/run_write_copies.py --timeline --jobs 3 --build $(OWN_BUILD)/write_copies 2>&1 | tee $(LOGS)/timeline.log || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	signoff run signoff/shaula_acq_faded.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff_faded.log || status=1; \
-	$(MAKE) --no-print-directory BLOCK_DIR=$(ECO_DIR) SIGNOFF_NAME=$(DESIGN_NAME)-faded -o $(ECO_DIR)/final.odb \
-	  -o $(ECO_DIR)/final.def -o $(ECO_DIR)/final.v own-checks || status=1; \
 	exit $$status
 
 # the project's own checks on the final layout in BLOCK_DIR, after its sign-off run
 # make passes no -o to an inner make, so the insertion run is told again not to remake the final
-# database. Without it, the run in the ECO's folder started the whole flow there from the ECO's
-# synthesis.
+# database.
+.PHONY: own-checks
 own-checks: $(BLOCK_DIR)/final.gds views-handoff
 	mkdir -p $(OWN_BUILD)
 	status=0; \

@@ -53,6 +53,7 @@ class Expected:
     locked: int
     detected: int
     hypothesis: int = None
+    faded: int = 0
 
 
 @dataclass
@@ -149,8 +150,8 @@ def fades():
     for faded in [(7,), (0,), (1, 2, 3, 4), (0, 1, 2, 3, 4)]:
         peaks.append(stream.preamble(faded=faded))
         stream.payload(FRAME - PREAMBLE_LEN if len(peaks) < 4 else 300)
-    expected = [Expected(peaks[0] + 1, 0, 1, winner), Expected(peaks[1] + 1, 1, 1, winner),
-                Expected(peaks[2] + 1, 1, 1, winner), Expected(peaks[3] + 1, 1, 0)]
+    expected = [Expected(peaks[0] + 1, 0, 1, winner, faded=1), Expected(peaks[1] + 1, 1, 1, winner, faded=1),
+                Expected(peaks[2] + 1, 1, 1, winner, faded=1), Expected(peaks[3] + 1, 1, 0)]
     summary = ("Four frames at Doppler rate "
                f"{rate_of(winner)} (hypothesis {winner}) with minimum kept count 4: the last repetition faded, the "
                "first repetition faded, repetitions 1 to 4 faded, and repetitions 0 to 4 faded (three kept, so the "
@@ -253,6 +254,31 @@ def flywheel():
         Expected(fifth + 1, 0, 1, winner)])
 
 
+# both end repetitions faded, none, one in the middle, and one in the middle again with the tagged slot idle, so
+# the faded bit changes between every pair of visible tags and is held off an empty slot
+def faded_tags():
+    winner = 9
+    stream = Stream(seed=121, amplitude=AMPLITUDE, noise=1.0, frequency=-0.0025, rate=rate_of(winner),
+                    rotation=0.7, rotation_speed=1e-5, retardance=-0.4)
+    stream.config(setup(detect_threshold=FADES_DETECT_THRESHOLD))
+    stream.payload(LEAD_IN)
+    both_ends = stream.preamble(faded=(0, 7))
+    stream.payload(FRAME - PREAMBLE_LEN)
+    all_kept = stream.preamble()
+    stream.payload(FRAME - PREAMBLE_LEN)
+    middle = stream.preamble(faded=(3,))
+    stream.payload(FRAME - PREAMBLE_LEN)
+    hidden = stream.preamble(faded=(4,))
+    stream.idle(1)
+    stream.payload(600)
+    summary = (f"Four frames at Doppler rate {rate_of(winner)} (hypothesis {winner}) with minimum kept count 6: the "
+               "first and the last repetition faded, all eight kept, repetition 3 faded, and repetition 4 faded with "
+               "the tagged slot idle, so that faded tag is not shown while its estimate still leaves.")
+    return Case("faded_tags", summary, stream.render(), [
+        Expected(both_ends + 1, 0, 1, winner, faded=1), Expected(all_kept + 1, 1, 1, winner),
+        Expected(middle + 1, 1, 1, winner, faded=1), Expected(hidden + 1, 1, 1, winner, faded=1)])
+
+
 # a threshold placed exactly at a frame's metric, so any change of the live energy moves the outcome. Both
 # polarizations carry P at 110 per component, which puts every stored energy above 2^17.
 MARGIN_MATRIX = np.array([[1j, 0], [1j, 0]])
@@ -315,7 +341,8 @@ def fade_edges():
                f"of the amplitude. The fade threshold of the first frame equals the power of that repetition "
                f"({first_power:,}), so it is kept, and that of the second is one above it ({second_power + 1:,}), "
                "so it is faded.")
-    return Case("fade_edges", summary, stream.render(), [Expected(first + 1, 0, 1, 2), Expected(second + 1, 1, 1, 2)])
+    return Case("fade_edges", summary, stream.render(),
+                [Expected(first + 1, 0, 1, 2), Expected(second + 1, 1, 1, 2, faded=1)])
 
 
 # repetition signs whose kept pairs cancel (the last repetition is faded) or sum to one pair
@@ -340,7 +367,7 @@ def pairs():
                "has unit amplitude in silence, with thresholds to suit, and its pairs sum to one, so the lag-one "
                "sum is exactly 2^16.")
     return Case("pairs", summary, stream.render(),
-                [Expected(first + 1, 0, 1, None), Expected(second + 1, 1, 1, None)])
+                [Expected(first + 1, 0, 1, None, faded=1), Expected(second + 1, 1, 1, None)])
 
 
 # an odd frame length just above the clamp, so the coast decisions fall an odd number of cycles apart
@@ -369,7 +396,7 @@ def limits():
 
 
 CASES = [workload, doppler_first, doppler_three, doppler_four, doppler_five, doppler_six, doppler_eight, doppler_last,
-         rate_outside, fades, fade_edges, margins, pairs, noise, gaps, config, limits, flywheel]
+         rate_outside, fades, fade_edges, faded_tags, margins, pairs, noise, gaps, config, limits, flywheel]
 
 
 # checks
@@ -392,13 +419,13 @@ def check_case(case):
     if len(shown) != len(case.expected):
         problems.append(f"{len(shown)} tags, expected {len(case.expected)}")
     for tag, expected in zip(shown, case.expected):
-        got = (tag.slot, tag.locked, tag.detected, tag.result.hypothesis if tag.result else None)
-        want = (expected.slot, expected.locked, expected.detected, expected.hypothesis)
+        got = (tag.slot, tag.locked, tag.detected, tag.faded, tag.result.hypothesis if tag.result else None)
+        want = (expected.slot, expected.locked, expected.detected, expected.faded, expected.hypothesis)
 
         # a frame whose lag-one sum is fixed has no particular winner
         if expected.detected and expected.hypothesis is None:
-            got = got[:3]
-            want = want[:3]
+            got = got[:4]
+            want = want[:4]
         if got != want:
             problems.append(f"tag {tag.count}: got {got}, expected {want}")
     if reference.estimates and reference.estimates[-1][0] >= horizon:
@@ -455,12 +482,15 @@ def readme(rows):
         "start from reset with no configuration applied, and the model takes the correlator history before",
         "line 0 as idle slots.",
         "",
+        "Bit 19 of the tag (faded) is 1 on a detected tag whose detection kept fewer than eight repetitions, so it",
+        "equals kept_count < 8 in beat 2 of the estimate that follows. It is 0 on coasted tags, and bits 23:20 are 0.",
+        "",
         "Every case gives identical outputs at LANES from 3 to 6. The generator also checks that the outputs do",
         "not depend on the configuration apply latency, on the detector pipeline depth, on whether a candidate",
         "in the confirming cycle of a peak is held, or on whether a detection in the cycle that the last tag",
         "leaves is dropped.",
         "",
-        "  case            cycles  samples  est  tags (slot:locked,detected,hypothesis)",
+        "  case            cycles  samples  est  tags (slot:locked,detected,faded,hypothesis)",
     ]
     for name, cycles, samples, estimates, tags, _ in rows:
         lines.append(f"  {name:<14} {cycles:>7} {samples:>8} {estimates:>4}  {tags}")
@@ -485,8 +515,8 @@ def main():
         outcome = check_case(case)
         files = case_files(case, outcome)
         shown = visible_tags(case, outcome)
-        tags = " ".join(f"{tag.slot}:{tag.locked},{tag.detected},{tag.result.hypothesis if tag.result else '-'}"
-                        for tag in shown) or "none"
+        tags = " ".join(f"{tag.slot}:{tag.locked},{tag.detected},{tag.faded},"
+                        f"{tag.result.hypothesis if tag.result else '-'}" for tag in shown) or "none"
         rows.append((case.name, len(case.stimulus), len(outcome.samples), len(outcome.estimates), tags, case.summary))
         print(f"{case.name}: {len(case.stimulus)} cycles, {len(outcome.samples)} samples, "
               f"{len(outcome.estimates)} estimate beats, tags {tags}")

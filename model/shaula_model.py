@@ -375,8 +375,12 @@ class Tag:
     result: SearchResult = None
 
     @property
+    def faded(self):
+        return int(bool(self.detected) and bin(self.kept_mask).count("1") < REPETITIONS)
+
+    @property
     def word(self):
-        return self.locked << 18 | self.detected << 17 | 1 << 16 | (self.count & 0xFFFF)
+        return self.faded << 19 | self.locked << 18 | self.detected << 17 | 1 << 16 | (self.count & 0xFFFF)
 
 
 def track(detects, timeline, timing, horizon, start_search):

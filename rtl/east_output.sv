@@ -10,6 +10,7 @@ module east_output
   input  logic tag,
   input  logic tag_detected,
   input  logic tag_locked,
+  input  logic tag_faded,
   input  logic [FRAME_COUNT_W-1:0] frame_count,
   input  logic result_valid,
   input  logic [4*ESTIMATE_W-1:0] x_estimate,
@@ -30,7 +31,7 @@ module east_output
   logic [23:0] tag_word;
 
   assign sample_next_valid = rst_n & delayed_valid;
-  assign tag_word = {5'b0, tag_locked, tag_detected, 1'b1, frame_count};
+  assign tag_word = {4'b0, tag_faded, tag_locked, tag_detected, 1'b1, frame_count};
 
   // estimate beats
   // beats 1 and 2 are copied at the tag, so the result is released at once

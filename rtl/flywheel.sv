@@ -8,10 +8,12 @@ module flywheel
   input  logic [WINDOW_W-1:0] cfg_window,
   input  logic [MISS_LIMIT_W-1:0] cfg_miss_limit,
   input  logic search_busy,
+  input  logic [REPETITIONS-1:0] kept_mask,
   output logic accept,
   output logic tag,
   output logic tag_detected,
   output logic tag_locked,
+  output logic tag_faded,
   output logic [FRAME_COUNT_W-1:0] frame_count
 );
 
@@ -93,6 +95,8 @@ module flywheel
     if (decision) begin
       tag_detected <= accept;
       tag_locked <= locked;
+      // a detection that kept fewer than all repetitions; 0 for a coasted frame
+      tag_faded <= accept & ~&kept_mask;
     end
   end
 

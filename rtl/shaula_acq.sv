@@ -192,6 +192,7 @@ module shaula_acq
   logic tag;
   logic tag_detected;
   logic tag_locked;
+  logic tag_faded;
   logic [FRAME_COUNT_W-1:0] frame_count;
 
   flywheel u_flywheel (
@@ -202,10 +203,12 @@ module shaula_acq
     .cfg_window(cfg_window),
     .cfg_miss_limit(cfg_miss_limit),
     .search_busy(search_busy),
+    .kept_mask(detect_kept_mask),
     .accept(accept),
     .tag(tag),
     .tag_detected(tag_detected),
     .tag_locked(tag_locked),
+    .tag_faded(tag_faded),
     .frame_count(frame_count)
   );
 
@@ -233,6 +236,7 @@ module shaula_acq
     .tag(tag),
     .tag_detected(tag_detected),
     .tag_locked(tag_locked),
+    .tag_faded(tag_faded),
     .frame_count(frame_count),
     .result_valid(result_valid),
     .x_estimate(x_estimate),

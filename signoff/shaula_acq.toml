@@ -73,5 +73,5 @@ reason = "the rate mux's gate latches, open while their clock is low, so that ea
 
 [[allow]]
 what = "constant_output"
-names = ["m_axis_tuser[19]", "m_axis_tuser[20]", "m_axis_tuser[21]", "m_axis_tuser[22]", "m_axis_tuser[23]"]
-reason = "bits 23 to 19 of the frame tag are reserved and read zero (interface, sample output)"
+names = ["m_axis_tuser[20]", "m_axis_tuser[21]", "m_axis_tuser[22]", "m_axis_tuser[23]"]
+reason = "bits 23 to 20 of the frame tag are reserved and read zero (interface, sample output)"

@@ -1,3 +1,4 @@
+import functools
 import os
 import re
 import subprocess
@@ -31,12 +32,17 @@ def outputs(outcome):
 
 
 def tag_list(case, outcome):
-    return [(tag.slot, tag.locked, tag.detected, tag.result.hypothesis if tag.result else None)
+    return [(tag.slot, tag.locked, tag.detected, tag.result.hypothesis if tag.result else None, tag.faded)
             for tag in generate_cases.visible_tags(case, outcome)]
 
 
 def expected_list(case):
-    return [(e.slot, e.locked, e.detected, e.hypothesis) for e in case.expected]
+    return [(e.slot, e.locked, e.detected, e.hypothesis, e.faded) for e in case.expected]
+
+
+@functools.cache
+def outcome_of(builder):
+    return run(builder().stimulus)
 
 
 # constants and tables
@@ -169,6 +175,7 @@ def test_fades():
     masks = [tag.kept_mask for tag in outcome.tags if tag.detected]
     assert masks == [0x7F, 0xFE, 0xE1]
     assert len(outcome.estimates) == 9
+    assert [tag.faded for tag in outcome.tags] == [1, 1, 1, 0]
 
 
 def test_margins():
@@ -198,6 +205,7 @@ def test_fade_edges():
     assert power[first.peak - SEGMENT_LEN * (REPETITIONS - 1)] == thresholds[0]
     assert power[second.peak - SEGMENT_LEN * (REPETITIONS - 1)] == thresholds[1] - 1
     assert (first.kept_mask, second.kept_mask) == (0xFF, 0xFE)
+    assert (first.faded, second.faded) == (0, 1)
 
 
 def lag_sum_at(case, outcome, tag):
@@ -212,8 +220,66 @@ def test_pairs():
     assert [tag[:3] for tag in tag_list(case, outcome)] == [tag[:3] for tag in expected_list(case)]
     first, second = [tag for tag in outcome.tags if tag.detected]
     assert first.kept_mask == 0x7F and second.kept_mask == 0xFF
+    assert (first.faded, second.faded) == (1, 0)
     assert lag_sum_at(case, outcome, first) == (0, 0)
     assert lag_sum_at(case, outcome, second) == (1 << 16, 0)
+
+
+# faded tag bit
+
+@pytest.mark.parametrize("detected, mask, faded", [
+    (1, 0xFF, 0), (1, 0x7F, 1), (1, 0xFE, 1), (1, 0x7E, 1), (1, 0xF7, 1), (1, 0x01, 1), (0, None, 0),
+])
+def test_faded_word(detected, mask, faded):
+    for locked in (0, 1):
+        tag = Tag(600, 0xFFFF, locked, detected, 640, 599 if detected else None, mask)
+        assert tag.faded == faded
+        assert tag.word == faded << 19 | locked << 18 | detected << 17 | 1 << 16 | 0xFFFF
+        assert tag.word >> 20 == 0
+
+
+def test_faded_tags():
+    case = generate_cases.faded_tags()
+    outcome = run(case.stimulus)
+    assert tag_list(case, outcome) == expected_list(case)
+    tags = [tag for tag in outcome.tags if tag.detected]
+    assert [tag.kept_mask for tag in tags] == [0x7E, 0xFF, 0xF7, 0xEF]
+    assert [tag.faded for tag in tags] == [1, 0, 1, 1]
+    assert [beat >> 40 & 0xF for _, beat in outcome.estimates[2::3]] == [6, 8, 7, 7]
+
+    # the last tag's slot is idle, so its faded bit never reaches the port while its estimate does
+    shown = {cycle - LATENCY: tuser for cycle, tuser, _ in outcome.samples if tuser}
+    assert sorted(shown) == [tag.slot for tag in tags[:3]]
+    assert [shown[tag.slot] >> 19 & 1 for tag in tags[:3]] == [1, 0, 1]
+    assert tags[3].slot + LATENCY in [cycle for cycle, _ in outcome.estimates]
+
+
+def test_faded_situations_present():
+    cases = {}
+    for builder in generate_cases.CASES:
+        for tag in outcome_of(builder).tags:
+            if tag.detected:
+                cases.setdefault(tag.kept_mask, set()).add(builder.__name__)
+    assert {"faded_tags"} <= cases[0x7E] & cases[0xF7] & cases[0xFF]
+    assert "fades" in cases[0x7F] & cases[0xFE] & cases[0xE1]
+
+
+@pytest.mark.parametrize("builder", generate_cases.CASES, ids=lambda builder: builder.__name__)
+def test_faded_bit_in_outputs(builder):
+    outcome = outcome_of(builder)
+    estimates = dict(outcome.estimates)
+    tagged = {tag.slot + LATENCY: tag for tag in outcome.tags}
+    for cycle, tuser, _ in outcome.samples:
+        tag = tagged.get(cycle)
+        if tag is None:
+            assert tuser == 0
+            continue
+        assert tuser >> 20 == 0
+        assert tuser >> 19 & 1 == tag.faded
+        if tag.detected:
+            assert tuser >> 19 & 1 == int(estimates[cycle + 2] >> 40 & 0xF < REPETITIONS)
+        else:
+            assert tuser >> 19 & 1 == 0
 
 
 def test_limits():

@@ -176,20 +176,31 @@ design is not signed off and `signoff run --release` was not run.
 runs/release_1_0.rst records the run, each target against its figure and the
 miss.
 
+## Rebuilding earlier releases
+
+The RTL, model and generated cases hold the faded bit since release 1.1, so
+make builds from the source what release 1.1 built as an ECO. The faded ECO's
+patches, scripts and configuration stay in the history. Release 1.0 is built
+by `make signoff` at commit f0e378c, and release 1.1 (release 1.0 rebuilt,
+then the ECO on it) at commit 1ab5431, each in a clean clone with the locked
+limits beside it. The lock check of such a rebuild compares the commit's
+bench with today's locked bench, which holds the faded bit and reads its
+cases from tests/cases/. It therefore fails there, although that bench and
+its cases are the ones that the release was signed with.
+
 ## Layout of the repository
 
 | path | contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file, with the package `shaula_pkg` (release 1.0) |
-| eco/faded/ | the faded ECO's RTL, model and bench patches, applied to a copy by scripts/eco_source.py |
+| rtl/ | SystemVerilog, one module per file, with the package `shaula_pkg` |
 | tb/ | the self-checking top-level bench and a quiet SRAM model |
 | model/ | the bit-exact reference model and the generator of tests/cases |
 | tests/ | model tests (pytest), generated bench cases, the rate-mux simulation, the scan flush and scan exit, the four-state reset simulation, and the write enable copy check with the timeline probe |
 | constraints/ | SDC for the modes hr, lr and shift, and the flow's SDC |
-| flow/ | ORFS synthesis settings and the project's OpenROAD stages, the faded ECO and its check |
-| scripts/ | SRAM view preparation, floorplan check, clock insertion, view check, latency figures, layout picture, NCO table generator, the ECO's source copy |
-| signoff/ | the sign-off configurations of release 1.0 and of the faded ECO, the locked limits and the pending list |
-| doc/ | specification, interface, design review, integration notes, the faded ECO's plan |
+| flow/ | ORFS synthesis settings and the project's OpenROAD stages |
+| scripts/ | SRAM view preparation, floorplan check, clock insertion, view check, latency figures, layout picture, NCO table generator |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| doc/ | specification, interface, design review, integration notes, the plan of release 1.1's ECO |
 | runs/ | run records, the layout picture and report excerpts |
 
 ## Tools
@@ -197,7 +208,7 @@ miss.
 The project needs the `signoff` command installed on the machine, which is the
 project's sign-off, together with OpenROAD, ORFS (at `$FLOW_HOME`), Yosys with
 `read_slang`, KLayout, Verilator, Icarus Verilog, the sky130A PDK at
-`$PDK_ROOT`, GNU patch and Python 3 with numpy and pytest. Only SIGNOFF PASS from a full
+`$PDK_ROOT` and Python 3 with numpy and pytest. Only SIGNOFF PASS from a full
 `signoff run` signs the design off.
 
 The design is one flat level, so no script for flat timing across levels is
@@ -207,9 +218,7 @@ needed: `signoff` times the whole block in one netlist.
 
 The test command is `bash .ci/run`. It runs the model tests, `signoff run
 signoff/shaula_acq.toml --only lock,design,bench,coverage,mutants`, the write
-enable copy check (tests/write_copies), the faded ECO's model tests and
-`signoff run signoff/shaula_acq_faded.toml --only lock,design,bench` on its
-patched source, the flow through global placement with its constraint checks
+enable copy check (tests/write_copies), the flow through global placement with its constraint checks
 in every mode, `signoff run --early` on the placed database, and the floorplan
 and scan check.
 
@@ -226,10 +235,7 @@ and scan check.
 | `make layout-picture` | build/shaula_acq/layout.png, drawn from the final GDS and copied to runs/layout.png |
 | `make views-handoff` | build/shaula_acq/handoff: GDS, LEF, netlist, Liberty and SPEF for ss, tt and ff, SDF, and the SDC of hr, lr and shift, then scripts/check_views.py |
 | `make clock-insertion INSERTION_DB=...` | insertion and skew in hr and lr at every corner (`INSERTION_IDEAL_PIN=1` from an ideal edge at the pins) |
-| `make eco-source` | build/shaula_acq/eco_faded/src: rtl/, tb/, model/ and design.json with the patches of eco/faded applied, and the bench cases that the patched model writes |
-| `make eco` | the faded ECO on final.odb: the patched RTL synthesized for equivalence (eco_faded/synth.v), 5_eco_faded.odb (flow/eco_faded.tcl), final.odb, final.gds and the hand-off views in build/shaula_acq/eco_faded, then flow/eco_faded_check.tcl at ss and ff |
-| `make eco-picture` | build/shaula_acq/eco_faded/layout.png, the ECO's GDS with its new cells marked, copied to runs/layout.png |
-| `make signoff` | everything above, then `signoff run` and the project's own checks on release 1.0, the write enable copy check and the timeline probe, then the ECO, `signoff run` of its configuration and the same own checks on its netlist; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | everything above, then `signoff run`, the project's own checks on the final layout, the write enable copy check and the timeline probe; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `python3 model/generate_cases.py` | regenerates tests/cases |
 
 Each stage depends on content stamps of its sources, so a checkout that only
