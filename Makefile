@@ -86,7 +86,7 @@ cts: $(BLOCK_DIR)/4_cts.odb
 $(BLOCK_DIR)/4_1_tree.odb: $(BLOCK_DIR)/3_place.odb $(call stamp,flow/cts.tcl) $(LOAD)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_tree.log
 
-$(BLOCK_DIR)/4_2_setup.odb: $(BLOCK_DIR)/4_1_tree.odb $(call stamp,flow/cts_repair.tcl) $(LOAD)
+$(BLOCK_DIR)/4_2_setup.odb: $(BLOCK_DIR)/4_1_tree.odb $(call stamp,flow/cts_repair.tcl flow/cts_trim.tcl) $(LOAD)
 	LOAD_CORNERS=slow $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_2_setup.log
 
 # hold in hr with scan free (the flow SDC), then in lr

@@ -38,3 +38,8 @@ set_false_path -hold -from [get_pins u_rate_mux.warning_lr*/CLK] -to [get_clocks
 # clocks are stopped, and sign-off's modes hold it by case analysis. Its clock-gating checks at
 # the mux's gate NANDs are therefore left out of the flow.
 set_false_path -from [get_ports test_mode] -to [get_pins {u_rate_mux.u_gate_*.u_cell/C u_rate_mux.u_core_gate_*.u_cell/C u_rate_mux.u_scan_gate.u_cell/B}]
+
+# test_mode at the clock gates
+# The same holds for the test enable of every clock gate and its copies in the tree.
+set_false_path -from [get_ports test_mode] \
+  -to [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *] -filter "lib_pin_name == SCE"]

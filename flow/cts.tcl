@@ -285,15 +285,18 @@ proc under_macro {x y} {
 }
 
 proc build_tree {loads depth leaf_depth prefix} {
-  global schedule max_leaf_span max_parent_span
+  global schedule max_leaf_span max_parent_span leaf_gate
   if {$depth == $leaf_depth} {
+    if {$leaf_gate ne ""} {
+      return [add_gate $loads $leaf_gate]
+    }
     return [add_driver $loads $prefix]
   }
   global split_depth band_split under_driver
   set split_depth $depth
   # channel pins as a branch of their own
   set under {}
-  if {$depth == 0 && $band_split} {
+  if {$depth == 0 && $band_split && $leaf_gate eq ""} {
     set over {}
     foreach load $loads {
       if {[under_macro [lindex $load 0] [lindex $load 1]]} {
@@ -335,6 +338,70 @@ proc build_tree {loads depth leaf_depth prefix} {
   return [add_driver $children $prefix $anchor]
 }
 
+# A gated leaf is a copy of its unit's clock gate, on the same enable and test enable, at the
+# centroid of its registers. The first leaf takes the RTL's own gate.
+set gate_sizes {
+  sky130_fd_sc_hd__sdlclkp_2 0.0018 0.04
+  sky130_fd_sc_hd__sdlclkp_4 0.0018 10.0
+}
+# the RTL's gate for its first use, then copies on the same enable and test enable
+proc gate_copy {template master} {
+  global block db gate_copies
+  set template_name [$template getName]
+  if {![dict exists $gate_copies $template_name]} {
+    dict set gate_copies $template_name 1
+    $template swapMaster [$db findMaster $master]
+    [$template findITerm CLK] disconnect
+    set net [[$template findITerm GCLK] getNet]
+    $net rename clock_gated_net_[string map {. _} $template_name]
+    $net setSigType CLOCK
+    return [list $template $net]
+  }
+  set index [dict get $gate_copies $template_name]
+  dict set gate_copies $template_name [expr {$index + 1}]
+  set inst [odb::dbInst_create $block [$db findMaster $master] ${template_name}_$index]
+  foreach pin {GATE SCE} {
+    [$inst findITerm $pin] connect [[$template findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block clock_gated_net_[string map {. _} $template_name]_$index]
+  $net setSigType CLOCK
+  [$inst findITerm GCLK] connect $net
+  return [list $inst $net]
+}
+
+proc add_gate {loads template} {
+  global gate_sizes wire_cap tree_cells
+  set count [llength $loads]
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set x [expr {[::tcl::mathop::+ 0 {*}$xs] / $count}]
+  set y [expr {[::tcl::mathop::+ 0 {*}$ys] / $count}]
+  lassign [clear_of_macros $x $y] x y
+  set width [expr {max([tcl::mathfunc::max {*}$xs], $x) - min([tcl::mathfunc::min {*}$xs], $x)}]
+  set height [expr {max([tcl::mathfunc::max {*}$ys], $y) - min([tcl::mathfunc::min {*}$ys], $y)}]
+  set wire [expr {max($width + $height, sqrt($count * ($width + 1.0) * ($height + 1.0)) + ($width + $height) / 2.0)}]
+  set load_cap [expr {$wire * $wire_cap}]
+  foreach load $loads {
+    set load_cap [expr {$load_cap + [lindex $load 2]}]
+  }
+  foreach {name input_cap max_load} $gate_sizes {
+    if {$load_cap <= $max_load} {
+      break
+    }
+  }
+
+  lassign [gate_copy $template $name] inst net
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  foreach load $loads {
+    set iterm [lindex $load 3]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tree_cells [list [$inst getName] $name [format %.3f $load_cap] [format %.0f $wire] $count]
+  return [list $x $y $input_cap [$inst findITerm CLK]]
+}
+
 proc resize_driver {child master} {
   global db inverters
   set inst [[lindex $child 3] getInst]
@@ -374,6 +441,32 @@ foreach load $core_loads {
   [lindex $load 3] disconnect
 }
 set tree_cells {}
+
+# clock gates
+# Each gate's registers get columns of their own, since the columns are cut by position and not
+# by unit. The gate is copied to every leaf of those columns, where it stands in for the last two
+# inverters: it does not invert, and into a leaf's load it is as fast as any stage above.
+set domains {}
+set ungated_loads {}
+foreach load $core_loads {
+  set inst [[lindex $load 3] getInst]
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend domains [list $inst [clock_loads [[$inst findITerm GCLK] getNet]]]
+  } else {
+    lappend ungated_loads $load
+  }
+}
+set domains [linsert $domains 0 [list "" $ungated_loads]]
+set gate_copies {}
+set gated_schedule [expr {[info exists ::env(GATED_SCHEDULE)] ? $::env(GATED_SCHEDULE) : "4 16"}]
+# The ungated registers are spread over the die once the gated ones have columns of their own.
+# Cut in proportion to their count, into four columns on release 1.1's placement with stand-in
+# gates, the west column spanned 790 um and the east one 1,050 um.
+set free_columns [expr {[info exists ::env(FREE_COLUMNS)] ? $::env(FREE_COLUMNS) : 8}]
+set all_loads 0
+foreach domain $domains {
+  incr all_loads [llength [lindex $domain 1]]
+}
 
 proc add_inverter {master x y source prefix} {
   global block db tree_cells
@@ -437,29 +530,63 @@ set far_x [expr {$spine_x + ($spine_stages - 1) * $spine_length + 0.45 * ($core_
 if {($spine_stages + $levels) % 2 != 0} {
   error "clock tree: $spine_stages spine stages and $levels levels give an odd number of inversions"
 }
-set by_x [lsort -real -index 0 $core_loads]
-for {set column 0} {$column < $columns} {incr column} {
-  set members [lrange $by_x [expr {$column * [llength $by_x] / $columns}] [expr {($column + 1) * [llength $by_x] / $columns - 1}]]
+if {($spine_stages + [llength $gated_schedule]) % 2 != 0} {
+  error "clock tree: $spine_stages spine stages and [llength $gated_schedule] inverter levels above the gates give an odd number of inversions"
+}
+set full_schedule $schedule
+foreach domain $domains {
+  lassign $domain domain_gate domain_loads
+  set domain_columns [expr {max(1, int(round(double($columns) * [llength $domain_loads] / $all_loads)))}]
+  if {$domain_gate eq "" && [llength $domains] > 1} {
+    set domain_columns $free_columns
+  }
+  set by_x [lsort -real -index 0 $domain_loads]
+for {set column 0} {$column < $domain_columns} {incr column} {
+  set members [lrange $by_x [expr {$column * [llength $by_x] / $domain_columns}] [expr {($column + 1) * [llength $by_x] / $domain_columns - 1}]]
   set x [expr {([lindex $members 0 0] + [lindex $members end 0]) / 2.0}]
 
   # the spine stage that passes this column; the west columns' inverter and padding stand in for
   # the stage that they skip
+  # A gated column in the west takes its gate in place of the padding buffer, ahead of the whole
+  # column. One in the east has no such stage, so its gates stand at the leaves.
   set stage [expr {$x < $spine_x + $west_reach * $spine_length ? 0 : $spine_stages - 1}]
   set source [lindex $spine_nets $stage]
+  set column_gates [expr {[info exists ::env(COLUMN_GATES)] ? $::env(COLUMN_GATES) : 1}]
+  set column_gate [expr {$stage == 0 && $column_gates ? $domain_gate : ""}]
+  set leaf_gate [expr {$stage == 0 && $column_gates ? "" : $domain_gate}]
+  set schedule [expr {$leaf_gate eq "" ? $full_schedule : $gated_schedule}]
   if {$stage == 0} {
     set source $west_net
     set cell 0
     foreach master $west_pad {
-      set source [add_inverter $master $x [expr {$spine_y + 3.0 + 3.0 * $cell}] $source clock_pad]
+      set pad_y [expr {$spine_y + 3.0 + 3.0 * $cell}]
+      if {$column_gate ne "" && [string match *clkbuf* $master]} {
+        lassign [gate_copy $column_gate sky130_fd_sc_hd__sdlclkp_4] inst net
+        lassign [clear_of_macros $x $pad_y] gate_x gate_y
+        $inst setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $gate_y]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm CLK] connect $source
+        set source $net
+        lappend tree_cells [list [$inst getName] sky130_fd_sc_hd__sdlclkp_4 - - 1]
+        set column_gate ""
+      } else {
+        set source [add_inverter $master $x $pad_y $source clock_pad]
+      }
       incr cell
+    }
+    if {$column_gate ne ""} {
+      error "clock tree: the west padding ($west_pad) has no buffer for the gate of a gated column"
     }
   } elseif {$x > $far_x} {
     set source $far_net
   }
   set root [build_tree $members 0 [llength $schedule] clock_core]
   [lindex $root 3] connect $source
-  puts "clock tree: column $column at [format %.0f $x] um, [format %.0f [expr {[lindex $members end 0] - [lindex $members 0 0]}]] um wide, [llength $members] loads, root at [format %.0f,%.0f {*}[lrange $root 0 1]], spine stage $stage"
+  puts "clock tree: [expr {$domain_gate eq "" ? "free" : [$domain_gate getName]}] column $column at [format %.0f $x] um, [format %.0f [expr {[lindex $members end 0] - [lindex $members 0 0]}]] um wide, [llength $members] loads, root at [format %.0f,%.0f {*}[lrange $root 0 1]], spine stage $stage"
 }
+}
+set schedule $full_schedule
+set leaf_gate ""
 puts "clock tree: [llength $core_loads] core loads, [llength $tree_cells] cells"
 
 # ungated loads: the output valids, clock_resumed and the reset synchronizer
@@ -580,6 +707,59 @@ foreach port {clk_hr clk_lr} {
   [lindex $leaf 3] connect $source
   puts "clock tree: [llength $flop_loads] flops on clock_${port}_sync, driven from [format %.0f,%.0f {*}[lrange $leaf 0 1]]"
 }
+
+# tree nets into both edge channels
+# A column's channel branch takes the pins under the north and the south macro alike, so some of
+# its nets reach both rows. Each such net is split by channel here: a copy of its driver beside it
+# takes the south loads. Left to the slew ECO after routing, three of those nets read up to
+# 0.60 ns of slew at ss on the sixth pass.
+set row_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend row_edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+  }
+}
+lassign [lsort -integer -unique $row_edges] south_bottom south_top north_bottom north_top
+set split_nets 0
+foreach net [$block getNets] {
+  if {![string match clock_*_net_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set north {}
+  set south {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set y [lindex [$iterm getAvgXY] 2]
+    if {$y > $north_bottom} {
+      lappend north $iterm
+    } elseif {$y < $south_top} {
+      lappend south $iterm
+    }
+  }
+  if {$driver eq "" || [llength $north] == 0 || [llength $south] == 0} {
+    continue
+  }
+  set head [$driver getInst]
+  set copy [odb::dbInst_create $block [$head getMaster] clock_split_$split_nets]
+  lassign [$head getLocation] x y
+  $copy setLocation [expr {$x + [[$head getMaster] getWidth]}] $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$head findITerm A] getNet]
+  set south_net [odb::dbNet_create $block clock_split_net_$split_nets]
+  $south_net setSigType CLOCK
+  [$copy findITerm Y] connect $south_net
+  foreach iterm $south {
+    $iterm disconnect
+    $iterm connect $south_net
+  }
+  lappend tree_cells [list [$copy getName] [[$head getMaster] getName] - - [llength $south]]
+  incr split_nets
+}
+puts "clock tree: $split_nets nets split by channel"
 
 foreach cell $tree_cells {
   puts "clock tree cell: $cell"

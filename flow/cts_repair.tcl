@@ -3,6 +3,8 @@ set start $::env(BLOCK_DIR)/4_1_tree.odb
 source $::env(FLOW_DIR)/load.tcl
 set block [ord::get_db_block]
 read_wires estimate_parasitics -placement
+source $::env(FLOW_DIR)/cts_trim.tcl
+estimate_parasitics -placement
 
 # slew, capacitance and setup at the slow corner
 # The tree's own nets (clock_*_net_*) are left alone, since they were sized and balanced by hand.

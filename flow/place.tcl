@@ -152,15 +152,34 @@ while {$removed > 0} {
   }
 }
 
+# chain tails
+# Each chain ends on the flop nearest its scan_out buffer, taken out of the band order, and never
+# on a synchronizer's first stage, which may be metastable. Cut from the band order alone, chain
+# 0's last flop reached its port through 25 wire buffers, release 1.0's worst setup path.
+set tails {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lassign [lrange [[lindex $output_pins $chain] getAvgXY] 1 2] port_x port_y
+  set best ""
+  foreach inst $flops {
+    if {$inst in $tails || [string match *first_stage* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  lappend tails $best
+  puts "scan chain $chain: tail [$best getName], [format %.0f [ord::dbu_to_microns $best_distance]] um from its port buffer"
+}
+set flops [lmap inst $flops {expr {$inst in $tails ? [continue] : $inst}}]
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * [llength $flops] / $chains}]
   set last [expr {($chain + 1) * [llength $flops] / $chains - 1}]
-  set members [lrange $flops $first $last]
-
-  # A chain must not end on a synchronizer's first stage, which may be metastable.
-  if {[string match *first_stage* [[lindex $members end] getName]]} {
-    set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
-  }
+  set members [concat [lrange $flops $first $last] [list [lindex $tails $chain]]]
 
   set source [lindex $input_nets $chain]
   foreach inst $members {
