@@ -6,6 +6,7 @@
     "rtl/clock_nand2.sv",
     "rtl/clock_latch.sv",
     "rtl/clock_nand3.sv",
+    "rtl/clock_gate.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_control.sv",
     "rtl/config_decoder.sv",

@@ -4,6 +4,7 @@ module search_control
   parameter int LANES = 4
 ) (
   input  logic                             clk,
+  input  logic                             clk_search,
   input  logic                             rst_n,
   input  logic                             start,
   input  logic [REPETITIONS-1:0]           kept_mask,
@@ -188,7 +189,7 @@ module search_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_search) begin
     if (state == SELECT && !last_lane) begin
       select_index <= select_index + 1'b1;
     end else begin
@@ -196,7 +197,7 @@ module search_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_search) begin
     if (!rst_n) begin
       coarse_ready <= 1'b0;
     end else if (frequency_start) begin
@@ -207,7 +208,7 @@ module search_control
   end
 
   // the capture is written again once the last pass has consumed its last sample
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_search) begin
     if (!rst_n) begin
       capture_release <= 1'b0;
     end else begin
@@ -216,7 +217,7 @@ module search_control
   end
 
   // read data gets one register before it fans out to the lanes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_search) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
     end else begin
@@ -224,7 +225,7 @@ module search_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_search) begin
     sample_data <= capture_read_data;
   end
 
@@ -282,7 +283,7 @@ module search_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_search) begin
     if (prepare_state == PREPARE_MULTIPLY && prepare_bit != '0) begin
       offset_product <= offset_product_next;
       prepare_bit <= prepare_bit - 1'b1;
@@ -292,7 +293,7 @@ module search_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_search) begin
     if (prepare_state == PREPARE_MULTIPLY && prepare_bit == '0) begin
       prepare_lane <= prepare_last_lane ? '0 : prepare_lane + 1'b1;
     end else if (prepare_state == PREPARE_CONVERT && coarse_ready) begin
@@ -307,7 +308,7 @@ module search_control
 
   assign converted_frequency = coarse_frequency - lane_frequency[prepare_lane];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_search) begin
     for (int l = 0; l < LANES; l++) begin
       if (prepare_lane == LANE_INDEX_W'(l)) begin
         if (prepare_state == PREPARE_MULTIPLY && prepare_bit == '0) begin
@@ -342,7 +343,7 @@ module search_control
     search_lane #(
       .LANE(l)
     ) u_search_lane (
-      .clk          (clk),
+      .clk          (clk_search),
       .rst_n        (rst_n),
       .start        (start_lane),
       .segment_mode (frequency_pass),
@@ -370,7 +371,7 @@ module search_control
   end
 
   frequency_estimator u_frequency (
-    .clk             (clk),
+    .clk             (clk_search),
     .rst_n           (rst_n),
     .start           (frequency_start),
     .kept_mask       (kept),
@@ -401,7 +402,7 @@ module search_control
     && (select_hypothesis < HYPOTHESIS_W'(HYPOTHESES))
     && (select_hypothesis == '0 || lane_metric[select_index] > best_metric);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_search) begin
     if (take) begin
       best_metric <= lane_metric[select_index];
       best_hypothesis <= select_hypothesis;

@@ -164,10 +164,24 @@ module shaula_acq
     .read_valid(capture_read_valid)
   );
 
+  // the gate is also open in reset, so that the search registers take their reset values
+  logic search_clock_enable;
+  logic clk_search;
+
+  assign search_clock_enable = search_busy | ~core_rst_n;
+
+  clock_gate u_search_gate (
+    .clk(clk_core),
+    .enable(search_clock_enable),
+    .test_enable(test_mode),
+    .gated_clk(clk_search)
+  );
+
   search_control #(
     .LANES(LANES)
   ) u_search (
     .clk(clk_core),
+    .clk_search(clk_search),
     .rst_n(core_rst_n),
     .start(accept),
     .kept_mask(detect_kept_mask),
