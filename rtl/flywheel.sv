@@ -10,6 +10,7 @@ module flywheel
   input  logic search_busy,
   input  logic [REPETITIONS-1:0] kept_mask,
   output logic accept,
+  output logic live_enable,
   output logic tag,
   output logic tag_detected,
   output logic tag_locked,
@@ -110,6 +111,21 @@ module flywheel
       tag <= pending & (countdown == '0);
       tag_shown <= tag;
     end
+  end
+
+  // live detector clock
+  // In lock the correlator and combiner run from the restart before each window
+  // to the frame's decision. The span is counted on the latched window, as the
+  // window itself is.
+  logic live_span;
+
+  assign live_span = remaining <= FRAME_LENGTH_W'({window, 1'b0}) + FRAME_LENGTH_W'(RESTART_LEAD);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      live_enable <= 1'b1;
+    else
+      live_enable <= !locked | live_span;
   end
 
   always_ff @(posedge clk) begin

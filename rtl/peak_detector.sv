@@ -3,6 +3,7 @@ module peak_detector
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic live_enable,
   input  logic [METRIC_W-1:0] metric,
   input  logic [KEPT_W-1:0] kept_count,
   input  logic [REPETITIONS-1:0] kept_mask,
@@ -54,12 +55,13 @@ module peak_detector
     sample_min_kept <= min_kept;
   end
 
-  // no candidates until every stage holds samples taken after reset
+  // no candidates until every stage holds samples taken after reset, or after
+  // the correlator and combiner clock restarts
   logic [WARMUP_W-1:0] warmup_count;
   logic settled;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || !live_enable)
       warmup_count <= '0;
     else if (!settled)
       warmup_count <= warmup_count + 1'b1;

@@ -94,6 +94,16 @@ module shaula_acq
   );
 
   // live detection
+  logic live_enable;
+  logic clk_live;
+
+  clock_gate u_live_gate (
+    .clk(clk_core),
+    .enable(live_enable),
+    .test_enable(test_mode),
+    .gated_clk(clk_live)
+  );
+
   logic [ENERGY_W-1:0] energy;
   logic [POWER_W-1:0] power;
   logic [POWER_W-1:0] fade_threshold;
@@ -104,14 +114,14 @@ module shaula_acq
   logic [REPETITIONS-1:0] detect_kept_mask;
 
   preamble_correlator u_correlator (
-    .clk(clk_core),
+    .clk(clk_live),
     .sample_data(sample_data),
     .energy(energy),
     .power(power)
   );
 
   repetition_combiner u_combiner (
-    .clk(clk_core),
+    .clk(clk_live),
     .energy(energy),
     .power(power),
     .fade_threshold(fade_threshold),
@@ -123,6 +133,7 @@ module shaula_acq
   peak_detector u_peak (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .live_enable(live_enable),
     .metric(metric),
     .kept_count(kept_count),
     .kept_mask(kept_mask),
@@ -219,6 +230,7 @@ module shaula_acq
     .search_busy(search_busy),
     .kept_mask(detect_kept_mask),
     .accept(accept),
+    .live_enable(live_enable),
     .tag(tag),
     .tag_detected(tag_detected),
     .tag_locked(tag_locked),
