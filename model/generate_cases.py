@@ -62,6 +62,7 @@ class Case:
     summary: str
     stimulus: list
     expected: list
+    confirm_rule: bool = False
 
 
 # cases
@@ -225,6 +226,9 @@ def config():
         Expected(third + 1, 1, 1, later_winner)])
 
 
+EARLY_FRAME = 24
+
+
 def flywheel():
     winner = 5
     stream = Stream(seed=71, amplitude=AMPLITUDE, noise=1.0, frequency=0.0015, rate=rate_of(winner),
@@ -239,19 +243,25 @@ def flywheel():
     stream.payload(1000 - PREAMBLE_LEN)
     second = stream.preamble()
 
-    # two dropouts reach the miss limit, and a burst during the busy time is dropped
-    stream.payload(2 * FRAME + 1000 - PREAMBLE_LEN)
+    # third frame early, so it is coasted. Its peak is 16 samples before the window opens, and the candidate 32
+    # samples later, on the window's last position, is hidden only by the peak that the detector still holds.
+    stream.payload(FRAME - EARLY_FRAME - PREAMBLE_LEN)
+    stream.preamble()
+
+    # two misses reach the miss limit, and a burst during the busy time is dropped
+    stream.payload(FRAME + EARLY_FRAME + 1000 - PREAMBLE_LEN)
     stream.preamble(gain=0.9, matrix=polarization_matrix(-0.4, 0.3))
     stream.payload(FRAME - 1000 - PREAMBLE_LEN)
     fifth = stream.preamble()
     stream.payload(600)
-    summary = ("Lock on the first frame, a lone preamble burst 1,000 samples ahead of the second frame, two "
-               "frames without a preamble (coasted, reaching miss limit 2), a burst while the last coasted tag "
-               "is still in the delay line, then acquisition again on the fifth frame.")
+    summary = ("Lock on the first frame, a lone preamble burst 1,000 samples ahead of the second frame, a third "
+               f"frame {EARLY_FRAME} samples early at window 8 (coasted) and a fourth without a preamble "
+               "(coasted, reaching miss limit 2), a burst while the last coasted tag is still in the delay line, "
+               "then acquisition again on the fifth frame.")
     return Case("flywheel", summary, stream.render(), [
         Expected(first + 1, 0, 1, winner), Expected(second + 1, 1, 1, winner),
         Expected(second + FRAME + 1, 1, 0), Expected(second + 2 * FRAME + 1, 1, 0),
-        Expected(fifth + 1, 0, 1, winner)])
+        Expected(fifth + 1, 0, 1, winner)], confirm_rule=True)
 
 
 # both end repetitions faded, none, one in the middle, and one in the middle again with the tagged slot idle, so
@@ -437,7 +447,13 @@ def check_case(case):
         if outputs(run(case.stimulus, lanes=lanes, cache=cache)) != outputs(reference):
             problems.append(f"LANES = {lanes} differs")
     for timing in TIMING_VARIANTS[1:]:
-        if outputs(run(case.stimulus, timing=timing, cache=cache)) != outputs(reference):
+        differs = outputs(run(case.stimulus, timing=timing, cache=cache)) != outputs(reference)
+
+        # a case about the confirm rule must change when a candidate in the confirming cycle is held
+        if case.confirm_rule and timing.confirm_keeps_candidate:
+            if not differs:
+                problems.append(f"outputs do not depend on {timing}")
+        elif differs:
             problems.append(f"outputs depend on {timing}")
     if problems:
         raise RuntimeError(f"{case.name}: " + "; ".join(problems))
@@ -488,7 +504,8 @@ def readme(rows):
         "Every case gives identical outputs at LANES from 3 to 6. The generator also checks that the outputs do",
         "not depend on the configuration apply latency, on the detector pipeline depth, on whether a candidate",
         "in the confirming cycle of a peak is held, or on whether a detection in the cycle that the last tag",
-        "leaves is dropped.",
+        "leaves is dropped. The flywheel case is checked the other way round for the confirming cycle, since its",
+        "early third frame is coasted only because such a candidate is not held.",
         "",
         "  case            cycles  samples  est  tags (slot:locked,detected,faded,hypothesis)",
     ]

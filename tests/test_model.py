@@ -308,6 +308,13 @@ def test_flywheel():
     reasons = {reason for _, reason in outcome.dropped}
     assert reasons == {"window", "busy"}
 
+    # the early frame's peak falls outside the window, and the candidate 32 samples later would be taken
+    predicted = case.expected[2].slot - 1
+    early = predicted - generate_cases.EARLY_FRAME
+    assert (early, "window") in outcome.dropped
+    held = run(case.stimulus, timing=Timing(confirm_keeps_candidate=True))
+    assert [(tag.slot, tag.locked, tag.detected) for tag in held.tags][2] == (early + SEGMENT_LEN + 1, 1, 1)
+
 
 def test_config_timing():
     case = generate_cases.config()
