@@ -170,12 +170,7 @@ def run(variant, plusargs):
 
 
 def compared(outcome, kind):
-    if kind not in outcome["counts"]:
-        return None
-    counts = outcome["counts"][kind]
-    if kind in ("live candidates", "live detections"):
-        return counts[0]
-    return counts[0] if outcome["searches"] else 0
+    return outcome["counts"][kind][0] if kind in outcome["counts"] else None
 
 
 def mismatches(outcome, kinds):
