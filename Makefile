@@ -35,7 +35,7 @@ FORCE:
 CONSTRAINTS = constraints/flow.sdc constraints/common.sdc
 LOAD = $(call stamp,flow/load.tcl flow/config.mk $(CONSTRAINTS))
 
-.PHONY: all views synth floorplan place ci-flow check-floorplan report-place report-grt-antennas picture clock-insertion \
+.PHONY: all views synth floorplan place ci-flow check-floorplan report-place report-grt-antennas picture clock-insertion tree-trial \
   cts route eco-check final gds layout-picture views-handoff signoff clean
 
 all: final
@@ -220,6 +220,20 @@ clock-insertion: $(INSERTION_DB)
 	done; \
 	exit $$status
 
+# trial of the tree stage with stand-in clock gates, on a placement of the ungated RTL
+# TRIAL_PLACE names that placement (release 1.1's 3_place.odb); insertion and skew at ss in hr and lr
+TRIAL_DIR = $(BLOCK_DIR)/tree_trial
+
+tree-trial: $(call stamp,scripts/tree_trial_gates.tcl scripts/tree_trial_trim.tcl flow/cts.tcl flow/cts_trim.tcl) $(LOAD) | $(LOGS)
+	mkdir -p $(TRIAL_DIR)/logs
+	TRIAL_PLACE=$(TRIAL_PLACE) TRIAL_DIR=$(TRIAL_DIR) $(OPENROAD) scripts/tree_trial_gates.tcl 2>&1 | tee $(TRIAL_DIR)/logs/gates.log
+	BLOCK_DIR=$(TRIAL_DIR) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TRIAL_DIR)/logs/4_1_tree.log
+	BLOCK_DIR=$(TRIAL_DIR) LOAD_CORNERS=slow $(OPENROAD) scripts/tree_trial_trim.tcl 2>&1 | tee $(TRIAL_DIR)/logs/trim.log
+	$(MAKE) --no-print-directory clock-insertion INSERTION_DB=$(TRIAL_DIR)/4_1_tree.odb INSERTION_CORNERS=ss_100C_1v60 \
+	  INSERTION_LOG=$(TRIAL_DIR)/logs/insertion_tree
+	$(MAKE) --no-print-directory clock-insertion INSERTION_DB=$(TRIAL_DIR)/4_1_trim.odb INSERTION_CORNERS=ss_100C_1v60 \
+	  INSERTION_LOG=$(TRIAL_DIR)/logs/insertion_trim
+
 # hand-off views: abstract and netlist, a model, parasitics and delays at each corner, the constraints of each mode
 HANDOFF_DB ?= $(BLOCK_DIR)/final.odb
 HANDOFF_DIR = $(BLOCK_DIR)/handoff
@@ -280,6 +294,7 @@ signoff: $(BLOCK_DIR)/final.gds views-handoff
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	python3 tests/write_copies/run_write_copies.py --jobs 3 --build $(OWN_BUILD)/write_copies 2>&1 | tee $(LOGS)/write_copies.log || status=1; \
 	python3 tests/write_copies/run_write_copies.py --timeline --jobs 3 --build $(OWN_BUILD)/write_copies 2>&1 | tee $(LOGS)/timeline.log || status=1; \
+	python3 tests/clock_gating/run_clock_gating.py --faults --jobs 4 --build $(OWN_BUILD)/clock_gating 2>&1 | tee $(LOGS)/clock_gating.log || status=1; \
 	exit $$status
 
 # the project's own checks on the final layout in BLOCK_DIR, after its sign-off run

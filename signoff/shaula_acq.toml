@@ -33,6 +33,16 @@ reason = "the scan chains are stitched after placement, so the RTL and the synth
 [power]
 workload = "test=workload"
 
+# a live detector restart so late that its blanking ends at the window's opening
+[[fault]]
+patch = "tests/faults/live_blanking_at_window.patch"
+fails = "bench:run/test=flywheel"
+
+# release 1.2's power recovery: 20% below release 1.1's 183.67 mW on the same workload
+[[goal]]
+figure = "power_mw"
+max = 147.0
+
 [[timing.macro_pin]]
 name = ["u_capture.u_bank*.u_macro/addr0[*]", "u_capture.u_bank*.u_macro/addr1[*]", "u_capture.u_bank*.u_macro/wmask0[*]",
         "u_delay.u_bank*.u_macro/addr0[*]", "u_delay.u_bank*.u_macro/addr1[*]", "u_delay.u_bank*.u_macro/wmask0[*]"]
