@@ -54,6 +54,7 @@ proc arrival_range {pins} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+set db [ord::get_db]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 array unset sink_pin
