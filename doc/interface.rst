@@ -74,6 +74,19 @@ one latency later with m_axis_tvalid = 0. s_axis_tlast on a sample beat is
 ignored and the sample is accepted as usual. The input has no stall, and a
 sample presented at an edge that does not accept it is lost.
 
+Operating conditions
+--------------------
+
+The behaviour given here holds for input that keeps to the operating
+conditions of the Shaula-ACQ specification: one preamble in each frame, and
+payload whose combined metric stays below the detect threshold. Under them
+the ports show exactly what release 1.1 shows, in every cycle. In lock,
+release 1.2 stops the clock of the live correlator and combiner from each
+frame's decision to a restart before the next window, and the detector takes
+no candidate in that span before sample n_pred - W - 480 (Shaula-ACQ
+specification, Power). Outside the operating conditions, a detection that
+rests on a candidate in that span can differ from release 1.1's.
+
 Configuration
 -------------
 

@@ -92,9 +92,11 @@ u_search                search_control             frequency pass, hypothesis pa
 u_search.u_frequency    frequency_estimator        lag-one sum, CORDIC, centre of the kept pairs
 u_search.u_lane[l]      search_lane                NCO, derotation, four correlations, metric
 u_search.u_polarization polarization_estimator     scaling of the winning correlations
-u_flywheel              flywheel                   frame prediction, window, misses, tags
+u_flywheel              flywheel                   frame prediction, window, misses, tags, live detector clock enable
 u_delay                 delay_line                 2,047-word delay in four banks, valid bits
 u_east                  east_output                output registers, tag and estimate beats
+u_search_gate           clock_gate                 clock gate of the search (Power)
+u_live_gate             clock_gate                 clock gate of the correlator and combiner (Power)
 ======================= ========================== ==============================================
 
 Rate mux
@@ -161,8 +163,8 @@ because the other side opens only after the closing side's acknowledge has
 fallen, so each side's core latch needs only its own warning, and every latch
 input is launched on the latch's own pin clock.
 
-All core registers and SRAMs run on clk_core, and to the core a stop is a
-pause. Only four groups of flops stay on clk_acq: the m_axis_tvalid and
+All core registers and SRAMs run on clk_core or on one of its two gated
+copies, clk_search and clk_live (Power), and to the core a stop is a pause. Only four groups of flops stay on clk_acq: the m_axis_tvalid and
 est_valid registers, which load 0 at the last edge, the clock_resumed flag,
 which loads stop_warning at each clk_acq edge, and the reset synchronizer.
 
@@ -271,6 +273,8 @@ uses. After a core reset the detector takes no candidate until its windows hold
 only samples accepted after the reset. No n earlier than t0 + 255 is a
 candidate, where t0 is the first accept edge after the reset. The blanking is
 needed because the correlator window and the combiner store are not reset.
+The detector blanks in the same way while the correlator and combiner clock
+is stopped and after it restarts (Power).
 
 Capture buffer
 ~~~~~~~~~~~~~~
@@ -1031,7 +1035,8 @@ Scan
 Scan is inserted in the flow with eight chains of balanced length, stitched by
 placement. The rate mux synchronizers stay out of the chains. In test mode
 all macro chip selects are held inactive, and clk_core is scan_clk without a
-gate.
+gate. Both clock gates pass scan_clk through their test enables, so every
+register of the chains is clocked in shift and in capture (Power).
 
 Clocking
 --------
@@ -1055,7 +1060,8 @@ synchronizer flops. Those flops therefore clock two inverter delays after the
 latches close.
 
 The muxes stand beside the west clock pins, and clk_core leaves them for all
-core sinks without a further gate. The tree is built from inverters by the
+core sinks without a further gate, except the two clock gates of the Power
+section in front of their own sinks. The tree is built from inverters by the
 flow's own clock stage:
 
 - The core clock pins are sorted west to east and cut into sixteen columns of
@@ -1236,6 +1242,238 @@ clk_hr and clk_lr are defined in all modes, because the mux synchronizers run
 on them. Setup is checked at ss (1.60 V, 100 C), and hold at ss and ff. The
 setup uncertainty is 3% of each period and the hold uncertainty 50 ps. Port
 budgets are in the interface specification.
+
+Power
+-----
+
+Much of the core does no useful work for most of each frame. The search
+lanes, the frequency estimator and the search datapath work only from a
+detection to its result, and in LOCKED the flywheel drops every detection
+outside its window, so the live correlator and the combiner feed nothing
+between windows. Two integrated clock gates stop their clocks in those spans.
+Each is a ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp_4`` and
+takes clk_core:
+
+============== ========== ================================ ============ ===========================================
+instance       clock      enable (GATE)                    test enable  registers
+============== ========== ================================ ============ ===========================================
+u_search_gate  clk_search busy of u_search, or core reset  test_mode    u_search.u_lane[l], u_search.u_frequency
+                          (core_rst_n low)                              and the search datapath of u_search
+u_live_gate    clk_live   live_enable of u_flywheel        test_mode    u_correlator, u_combiner
+============== ========== ================================ ============ ===========================================
+
+The gate's latch is open while clk_core is low. An enable that a register
+raises at edge e therefore passes edge e + 1 first, and an enable that falls
+at edge e still passes edge e. Both enables come from registers on clk_core
+alone, so they settle in the high phase and reach the latch without a glitch.
+Below, cycle c is the time between edges c and c + 1, and a register loaded
+at edge c shows its new value in cycle c.
+
+Search gate
+~~~~~~~~~~~
+
+busy is set by the start edge n0 + 41, the edge that takes accept, and
+cleared by edge n0 + 2,057, at which the east output takes the result with
+the tag (result_taken), not at the result (n0 + 1,515). clk_search therefore
+passes edges n0 + 42 to n0 + 2,057, 2,016 edges for each detected frame. A
+register on clk_search sees neither the start edge nor any edge after
+n0 + 2,057, so search_control's state machine and every register that it
+loads at the start edge stay on clk_core. busy and result_valid are among
+them and fall at n0 + 2,057 on clk_core.
+
+============= ======================================================================================
+clock         registers of search_control
+============= ======================================================================================
+clk_core      state, capture_read_enable, frequency_start, pass_start, busy, result_valid,
+              capture_read_index, kept, frequency_pass, pass, select_hypothesis, prepare_state,
+              next_rate, rate_step
+clk_search    select_index, coarse_ready, capture_release, sample_valid, sample_data,
+              offset_product, prepare_bit, prepare_lane, lane_rate, lane_frequency, best_metric,
+              best_hypothesis and the eight best correlations
+============= ======================================================================================
+
+Every register of search_lane and frequency_estimator is on clk_search.
+nco_table and polarization_estimator have no registers. ORFS synthesis of the
+RTL at LANES = 3 puts 3,286 flops on clk_search (89 of search_control's own
+stay on clk_core), 7,286 on clk_live and 3,624 on clk_core.
+
+The first clk_search edge, n0 + 42, is the edge that takes frequency_start,
+and every clk_search register that the search reads is loaded in the search
+before it is read: the lane and estimator pipelines by their start and valid
+terms, select_index, prepare_bit, offset_product and prepare_lane at that
+first edge, and the best values by the first selection. At the last clk_search
+edge every valid bit and pulse of the search datapath is 0, and the pipelines
+are empty. Without the gate these registers would take the same values at
+every edge after it, or take data that no valid bit marks, so stopping them
+changes no value that is read. The values that the east output reads after
+n0 + 2,057 (beats 1 and 2 are copied at the tag, and the estimate outputs hold)
+are held both ways.
+
+The enable is also high while core_rst_n is low, so every clk_search register
+with a reset takes it at the same edges as on clk_core. Without that term a
+reset in mid-search would leave the lanes' valid bits set, and the next
+search would take stale segments at its first edge. A register without a
+reset is loaded before it is read, as above.
+
+Live detector gate
+~~~~~~~~~~~~~~~~~~
+
+In ACQUIRE the correlator and the combiner run at every edge. In LOCKED they
+run from a restart before each window until the frame's decision (the
+accepted detection, or the coast decision at :math:`n_\mathit{pred} + W +
+40`), and clk_live is stopped between those spans. The flywheel's register
+live_enable is
+
+.. math::
+
+   \mathit{live\_enable} \leftarrow \lnot\mathit{locked} \lor
+   \bigl(\mathit{remaining} \le 2W + \mathrm{RESTART\_LEAD}\bigr)
+
+with W the flywheel's latched window and RESTART_LEAD = 777, and it resets to
+1. While LOCKED, remaining in cycle c is :math:`n_\mathit{pred} + W + 40 - c`,
+so it is 2W in the detect cycle of the window's first sample
+:math:`n_\mathit{pred} - W` and 0 in the coast decision's cycle. The restart is
+counted from the flywheel's own remaining count and latched window, which
+change only at a decision. A packet that changes F or W therefore moves the
+restart exactly as it moves the window.
+
+The peak detector's warmup counter is held at 0 while live_enable is 0. The
+detector takes no candidate while clk_live is stopped, and after a restart it
+takes none until its windows are full again, exactly as after a core reset.
+
+======================================= =================================================
+event                                   edge or cycle
+======================================= =================================================
+decision (accept of n0', or coast)      cycle n0' + 40, or :math:`n_\mathit{pred} + W + 40`
+live_enable falls                       edge n0' + 42, or :math:`n_\mathit{pred} + W + 42`
+last clk_live edge                      the same edge
+remaining = 2W + 777                    cycle :math:`n_\mathit{pred} - W - 737`
+live_enable rises, warmup counter 0     edge :math:`n_\mathit{pred} - W - 736`
+first clk_live edge                     edge :math:`n_\mathit{pred} - W - 735`, which loads
+                                        sample :math:`n_\mathit{pred} - W - 736`
+first candidate                         sample :math:`n_\mathit{pred} - W - 480`, tested in
+                                        cycle :math:`n_\mathit{pred} - W - 473`
+======================================= =================================================
+
+Restart and blanking
+~~~~~~~~~~~~~~~~~~~~
+
+A preamble whose last sample is p gives candidates from p - 224, where its
+first repetition is the newest window of the combiner, to p + 224, where its
+last repetition is the oldest, 448 samples (2 x COMBINER_DEPTH). A held
+candidate is replaced only by a greater margin and is confirmed 32 samples
+after it was taken. The detector's state when it tests candidate n can
+therefore rest on candidates of one preamble back to n - 480
+(DETECT_LOOKBACK = 224 + 224 + 32), and blanking must end at least 480
+samples before the window's first sample. Blanking that ends later changes
+detections. A frame 24 samples early at W = 8 is coasted by the ungated
+detector, since its peak is held and confirmed outside the window and the
+seven-repetition position 32 samples later comes in the confirming cycle.
+With blanking that ends at the window's opening, the detector would miss the
+peak, take that later position and accept it 32 samples late.
+
+The lead follows from the latencies. Let remaining reach 2W + X in cycle
+:math:`c_r = n_\mathit{pred} - W + 40 - X`. live_enable rises at edge
+:math:`c_r + 1`, after which the warmup counter is 0, and the counter reaches
+WARMUP = 263 at edge :math:`c_r + 264`. A candidate for sample n is tested in
+cycle n + 7 (CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY - 1), so
+the first one is sample :math:`c_r + 257`. Because the latch takes the enable
+in the low phase after edge :math:`c_r + 1`, the first clk_live edge is
+:math:`c_r + 2`, and it loads sample :math:`c_r + 1` into the correlator's
+window, whose newest tap reads the input register on clk_core. Candidate n
+is therefore computed exactly from n = :math:`c_r + 256` on, one sample before
+the warmup ends. The first candidate :math:`c_r + 257 = n_\mathit{pred} - W +
+297 - X` is :math:`n_\mathit{pred} - W - 480` or earlier when
+
+.. math::
+
+   X \ge \mathrm{DETECT\_OFFSET} + 1 + \mathrm{PREAMBLE\_LEN} + \mathrm{DETECT\_LOOKBACK}
+   = 40 + 1 + 256 + 480 = 777
+
+The package sets RESTART_LEAD to exactly this figure. live_enable rises 743
+cycles before the cycle in which the window's first candidate is tested, and
+blanking ends exactly 480 samples before the window's first sample.
+
+At the decision, remaining is loaded with F + W' - 1 (accept) or
+F + W' - W - 1 (coast), where W' is the new window. Both exceed 2W' + 777
+whenever F > W + W' + 778, which is 1,288 at most, so they do for every F.
+Every frame in LOCKED therefore has a stopped span, and the restart always
+comes after the close of the previous frame's span. The 21-bit count
+holds F + 255 - 1 = 1,048,830 at the largest F.
+
+Detections kept
+~~~~~~~~~~~~~~~
+
+A detection accepted in LOCKED has its peak n0' between
+:math:`n_\mathit{pred} - W` and :math:`n_\mathit{pred} + W`. Its detect pulse
+rests on candidates from n0' - 480 to n0' + 32, the last of which is tested in
+the confirming cycle n0' + 39. All of them lie between
+:math:`n_\mathit{pred} - W - 480`, the first candidate after the restart, and
+:math:`n_\mathit{pred} + W + 35`, the last candidate tested before the warmup
+counter is cleared by the close at the coast decision. The detector's state
+is the same as without the gate in every cycle in which the flywheel can
+accept a detection, so no detection that the ungated design accepts is lost,
+and none is added. ACQUIRE begins at a core reset or at a coast decision
+inside the span, and in ACQUIRE the detector runs at every edge, so its state
+there is the ungated one's too. The figures do not depend on F, which sets
+only the length of the stopped span:
+
+========== ===== ===================== =================== ==========================
+F          W     first and last        running edges per   stopped edges per frame,
+                 candidate read        frame, coast        coast (accept at n_pred)
+========== ===== ===================== =================== ==========================
+4,096      0     n_pred - 480,         778                 3,318 (3,318)
+                 n_pred + 32
+4,096      255   n_pred - 735,         1,288               2,808 (3,063)
+                 n_pred + 287
+1,048,576  0     n_pred - 480,         778                 1,047,798 (1,047,798)
+                 n_pred + 32
+1,048,576  255   n_pred - 735,         1,288               1,047,288 (1,047,543)
+                 n_pred + 287
+========== ===== ===================== =================== ==========================
+
+W = 0 is the smallest window that the field allows. A coasted frame runs from
+edge :math:`n_\mathit{pred} - W - 735` to :math:`n_\mathit{pred} + W + 42`,
+2W + 778 edges. After an accept at n0' the span ends at edge n0' + 42.
+
+A coast that reaches miss_limit returns to ACQUIRE at edge
+:math:`n_\mathit{pred} + W + 41`, inside the span, so live_enable stays 1 and
+the detector goes on with full windows and no new blanking. A core reset
+returns the flywheel to ACQUIRE and sets live_enable, and the warmup restarts
+from the reset as before. The correlator and the combiner have no reset, and
+nothing reads their registers before the warmup has refilled them. A clock
+stop pauses the count, the gate and the detector alike.
+
+Operating conditions
+~~~~~~~~~~~~~~~~~~~~
+
+The ports show exactly what release 1.1, which has no clock gate, shows in
+every cycle, provided the input keeps to the specification's operating
+conditions: one preamble in each frame, and payload below the detect
+threshold (Repetition combiner). The live gate's equality rests on them.
+Outside them the ungated detector can hold a candidate that the gated one
+never tests, because it falls in a stopped or blanked span, either into the
+window (a chain of payload candidates with growing margins) or across a
+threshold update (a second preamble shortly before the restart), and the
+ports can then differ. The search gate's equality rests on no condition.
+
+Test mode
+~~~~~~~~~
+
+Both gates take test_mode on SCE. In shift (test_mode and scan_en held at 1)
+and in capture (test_mode at 1, scan_en at 0) every gated register is clocked
+by scan_clk through its gate's test enable, whatever busy and live_enable
+hold. test_mode changes only while rst_n is asserted. After a scan exit each
+gate follows the enable that scan loaded until the core reset takes effect,
+which opens the search gate, sets live_enable and restarts the warmup as after
+any core reset.
+
+Saving
+~~~~~~
+
+The power that each gate saves has not been measured yet. It is to be taken
+from the power breakdown by unit on the sign-off workload, beside release
+1.1's figures.
 
 Size and lane count
 -------------------

@@ -97,11 +97,8 @@ package shaula_pkg;
   localparam int CAPTURE_READ_LATENCY = 4;
 
   // live detector restart
-  // A candidate's outcome can rest on candidates of its preamble up to DETECT_LOOKBACK samples
-  // earlier. The detector restarts when the flywheel's remaining count falls to 2W + RESTART_LEAD.
-  // remaining is 2W in the detect cycle of n_pred - W, DETECT_OFFSET after that sample, and the
-  // first candidate after a restart is the sample PREAMBLE_LEN + 1 after the restart's cycle, so
-  // it is n_pred - W - DETECT_LOOKBACK.
+  // The correlator and combiner clock restarts when the flywheel's remaining count falls to
+  // 2W + RESTART_LEAD, so that the first candidate after the refill is n_pred - W - DETECT_LOOKBACK.
   localparam int DETECT_LOOKBACK = 2 * COMBINER_DEPTH + PEAK_HOLD;
   localparam int RESTART_LEAD = DETECT_OFFSET + 1 + PREAMBLE_LEN + DETECT_LOOKBACK;
 
