@@ -208,7 +208,7 @@ its cases are the ones that the release was signed with.
 The project needs the `signoff` command installed on the machine, which is the
 project's sign-off, together with OpenROAD, ORFS (at `$FLOW_HOME`), Yosys with
 `read_slang`, KLayout, Verilator, Icarus Verilog, the sky130A PDK at
-`$PDK_ROOT` and Python 3 with numpy and pytest. Only SIGNOFF PASS from a full
+`$PDK_ROOT`, GNU patch and Python 3 with numpy and pytest. Only SIGNOFF PASS from a full
 `signoff run` signs the design off.
 
 The design is one flat level, so no script for flat timing across levels is
