@@ -5,7 +5,8 @@ Each row is a fault shown by a worked case against the plan (R1 to R14) or
 against a later architecture change (L1 to L5, C1 to C9 for the two-stage
 rate mux and its clock tree, D1 to D12 for the fourth pass's latch buffer
 and rebuilt tree, W1 to W7 for the banks' write pipelines of the sixth
-pass, and F1 to F10 for the faded bit of release 1.1), with the fix now in the
+pass, F1 to F10 for the faded bit of release 1.1, and P1 to P3 for the
+power plan of release 1.2), with the fix now in the
 specification, the interface or the ECO plan and the test or run that covers
 it. Bench runs are named by their ``+test`` argument. The W cases were worked
 from the requirements and the specification's write-pipeline and floorplan
@@ -232,4 +233,23 @@ F9   Reading accept and the decision off tag_detected's low      The script chec
 F10  'faded gives the kept count' overstated the bit,   low      Text corrected: faded says whether           interface
      and the free cases were listed by field rather              kept_count is below 8, and both are free
      than by the kept mask.                                      together where the mask is free.
+P1   A search gate that closes at the result            high     The gate's enable is busy, set by the start  tests/clock_gating (search
+     (n0 + 1,515) would leave busy and result_valid at           edge n0 + 41 and cleared by result_taken at  lanes, estimator and datapath
+     1 if they were gated, so the next frame would carry         n0 + 2,057. The state machine, busy,         against an ungated copy; the
+     the previous estimate, and one that opens at n0 + 42        result_valid and every register loaded at    gate opening one edge late and
+     or later loses the start.                                   the start edge stay on clk_core              closing one edge before the
+                                                                 (specification, Power, Search gate).         last selection both fail it)
+P2   With blanking that ends at the window's opening, a  high     The restart is counted from the flywheel's   flywheel case (third frame 24
+     frame 24 samples early at W = 8, which the ungated          remaining count and latched window, 777      samples early, W = 8);
+     detector coasts, is accepted 32 samples late,               cycles ahead of the window's first detect    tests/clock_gating candidate
+     because the detector's state at the window's                cycle, so blanking ends 480 samples before   check over the 480-sample
+     opening rests on candidates up to 480 samples               n_pred - W (specification, Power, Restart    lookback; a restart 32 cycles
+     earlier.                                                    and blanking).                               late fails it, and the sign-off
+                                                                                                              fault (blanking ending at the
+                                                                                                              opening) fails the bench
+P3   The latest clock pin (3.164 ns in lr at ss)         high     Each gate stands in place of a stage already runs/tree_trial.rst (make
+     leaves 0.336 ns to the 3.5 ns limit, and a gate             on its path: the west padding buffer ahead   tree-trial on release 1.1's
+     costs 0.42 to over 1.3 ns at ss with its load, so           of a gated column's root, or the last two    placement with stand-in gates);
+     a gate added as a stage would break insertion.              inverters of an east column's leaves. The    scripts/clock_insertion.tcl on
+                                                                 gated registers get columns of their own.    the final layout
 ==== ================================================== ======== ============================================ ==============================
