@@ -340,10 +340,8 @@ proc build_tree {loads depth leaf_depth prefix} {
 
 # A gated leaf is a copy of its unit's clock gate, on the same enable and test enable, at the
 # centroid of its registers. The first leaf takes the RTL's own gate.
-set gate_sizes {
-  sky130_fd_sc_hd__sdlclkp_2 0.0018 0.04
-  sky130_fd_sc_hd__sdlclkp_4 0.0018 10.0
-}
+set gate_sizes [list sky130_fd_sc_hd__sdlclkp_2 0.0018 [expr {[info exists ::env(GATE_SMALL_MAX)] ? $::env(GATE_SMALL_MAX) : 0.04}] \
+  sky130_fd_sc_hd__sdlclkp_4 0.0018 10.0]
 # the RTL's gate for its first use, then copies on the same enable and test enable
 proc gate_copy {template master} {
   global block db gate_copies
@@ -501,13 +499,15 @@ for {set stage 0} {$stage < $spine_stages} {incr stage} {
   lappend spine_nets $source
 }
 
-# The columns of the first segment hang from a branch of their own beside the mux: a clkbuf_16,
-# which loads the merge NAND3 with a fifth of a clkinv_16's input, then a clkinv_16 that carries
-# the branch along the spine's first segment. With that clkinv_16 as the merge's second load, the
-# merge's falling output reached 0.52 ns of slew at ss. Each of those columns then takes an
-# inverter in place of the spine stage that it skips.
-set west_chain [expr {[info exists ::env(WEST_CHAIN)] ? $::env(WEST_CHAIN) : "sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16"}]
-set west_pad [expr {[info exists ::env(WEST_PAD)] ? $::env(WEST_PAD) : "sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkinv_16"}]
+# The columns of the first segment hang from a branch of their own beside the mux: a clkinv_4,
+# which loads the merge NAND3 with about a quarter of a clkinv_16's input, then a clkinv_16 that
+# carries the branch along the spine's first segment. With that clkinv_16 as the merge's second
+# load, the merge's falling output reached 0.52 ns of slew at ss. Each of those columns then takes
+# a buffer and a clkbuf_16 in place of the spine stages that it skips. The branch is in phase with
+# clk_core, so a gated column's gate can stand in place of the buffer: with a clkbuf_16 first and
+# an inverting pad, the only buffer on the path saw the clock in antiphase.
+set west_chain [expr {[info exists ::env(WEST_CHAIN)] ? $::env(WEST_CHAIN) : "sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16"}]
+set west_pad [expr {[info exists ::env(WEST_PAD)] ? $::env(WEST_PAD) : "sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_16"}]
 # Columns beyond this share of the first segment hang from the spine's last stage, which stands
 # beside them, rather than from the far end of the west branch.
 set west_reach [expr {[info exists ::env(WEST_REACH)] ? $::env(WEST_REACH) : 0.75}]
@@ -547,8 +547,11 @@ for {set column 0} {$column < $domain_columns} {incr column} {
 
   # the spine stage that passes this column; the west columns' inverter and padding stand in for
   # the stage that they skip
-  # A gated column in the west takes its gate in place of the padding buffer, ahead of the whole
-  # column. One in the east has no such stage, so its gates stand at the leaves.
+  # A gated column in the west takes its gate in place of the padding buffer, where the clock is in
+  # phase with clk_core. The gate's latch must be open while clk_core is low: in antiphase it was
+  # shut while a stopped clock was held low, and the gated registers missed the first scan_clk edge
+  # after test_mode rose with the enable at 0. A gated column in the east has no padding stage, so
+  # its gates stand at the leaves.
   set stage [expr {$x < $spine_x + $west_reach * $spine_length ? 0 : $spine_stages - 1}]
   set source [lindex $spine_nets $stage]
   set column_gates [expr {[info exists ::env(COLUMN_GATES)] ? $::env(COLUMN_GATES) : 1}]
@@ -557,25 +560,29 @@ for {set column 0} {$column < $domain_columns} {incr column} {
   set schedule [expr {$leaf_gate eq "" ? $full_schedule : $gated_schedule}]
   if {$stage == 0} {
     set source $west_net
+    set inversions [llength [lsearch -all $west_chain *clkinv*]]
     set cell 0
     foreach master $west_pad {
       set pad_y [expr {$spine_y + 3.0 + 3.0 * $cell}]
-      if {$column_gate ne "" && [string match *clkbuf* $master]} {
+      if {$column_gate ne "" && [string match *clkbuf* $master] && $inversions % 2 == 0} {
         lassign [gate_copy $column_gate sky130_fd_sc_hd__sdlclkp_4] inst net
         lassign [clear_of_macros $x $pad_y] gate_x gate_y
         $inst setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $gate_y]
         $inst setPlacementStatus PLACED
         [$inst findITerm CLK] connect $source
-        set source $net
         lappend tree_cells [list [$inst getName] sky130_fd_sc_hd__sdlclkp_4 - - 1]
+        set source $net
         set column_gate ""
       } else {
         set source [add_inverter $master $x $pad_y $source clock_pad]
       }
+      if {[string match *clkinv* $master]} {
+        incr inversions
+      }
       incr cell
     }
     if {$column_gate ne ""} {
-      error "clock tree: the west padding ($west_pad) has no buffer for the gate of a gated column"
+      error "clock tree: the west padding ($west_pad) has no buffer in phase with clk_core for a column's gate"
     }
   } elseif {$x > $far_x} {
     set source $far_net
@@ -764,6 +771,8 @@ puts "clock tree: $split_nets nets split by channel"
 foreach cell $tree_cells {
   puts "clock tree cell: $cell"
 }
+
+source $::env(FLOW_DIR)/gate_phase.tcl
 
 # legal places for the new cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

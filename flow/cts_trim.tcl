@@ -1,9 +1,9 @@
 # tree trim
-# The columns are balanced on estimates as they are built. Here every register's clock arrives on
-# placement parasitics at ss, and each west column's padding stage (its buffer, or its gate in a
-# gated column) and the ungated chain's delay cell take the size that puts their registers best
-# inside the spread of the rest. Sourced by the tree's repair stage, whose session has the slow
-# corner alone and the clocks propagated.
+# The columns are balanced on estimates as they are built. Here every register's clock arrival is
+# read on placement parasitics at ss, and the west columns' padding buffers and gates, the east
+# columns' roots, the channel branches' heads and the ungated chain's delay cell are resized one
+# at a time wherever that narrows the spread. Sourced by the tree's repair stage, whose session has
+# the slow corner alone and the clocks propagated.
 set trim_choices {
   clkbuf {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
@@ -13,7 +13,7 @@ set trim_choices {
   clkinv {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 }
 # a choice that leaves a slower edge than this on its own output is not taken
-set trim_slew 0.40
+set trim_slew [expr {[info exists ::env(TRIM_SLEW)] ? $::env(TRIM_SLEW) : 0.40}]
 
 proc tree_cell {inst} {
   set name [$inst getName]
@@ -70,10 +70,10 @@ foreach inst [$block getInsts] {
   if {[string match clock_pad_* $name] && [string match *clkbuf* $master]} {
     lappend stages [list $inst clkbuf]
   } elseif {[string match *sdlclkp* $master]} {
-    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match clock_spine_west* [[$iterm getInst] getName]]} {
-        lappend stages [list $inst sdlclkp]
-      }
+    # a column's gate, which drives one tree cell rather than registers
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] == 1 && [string match clock_* [[lindex $loads 0] getName]]} {
+      lappend stages [list $inst sdlclkp]
     }
   }
 }
@@ -127,16 +127,20 @@ puts [format "tree trim: %d stages over %d pins, the other %d pins arrive %.3f t
   [llength $trimmed] [llength $trimmed_pins] [llength $fixed] $fixed_min $fixed_max]
 
 # The stage that holds the earliest or the latest pin takes the size that narrows the spread
-# most, until none does. The wires are estimated again after each change, because a cell swap
-# drops the parasitics of its nets and their pins then read over 0.2 ns early.
-proc spread_of {pins} {
-  lassign [arrival_range $pins] low high
-  return [expr {$high - $low}]
+# most, or, where several stages share that extreme, the size that brings its own pins nearest
+# the middle without widening it. The wires are estimated again after each change, because a cell
+# swap drops the parasitics of its nets and their pins then read over 0.2 ns early.
+proc trim_cost {all_pins pins} {
+  lassign [arrival_range $all_pins] low high
+  lassign [arrival_range $pins] own_low own_high
+  return [list [expr {round(1000.0 * ($high - $low))}] [expr {abs(($own_low + $own_high) - ($low + $high)) / 2.0}]]
+}
+proc cheaper {a b} {
+  return [expr {[lindex $a 0] < [lindex $b 0] || ([lindex $a 0] == [lindex $b 0] && [lindex $a 1] < [lindex $b 1] - 0.005)}]
 }
 set all_pins [concat $fixed $trimmed_pins]
-set spread [spread_of $all_pins]
 set tried {}
-for {set step 0} {$step < 16} {incr step} {
+for {set step 0} {$step < 30} {incr step} {
   lassign [arrival_range $all_pins] low high
   set candidates {}
   foreach stage $trimmed {
@@ -149,13 +153,13 @@ for {set step 0} {$step < 16} {incr step} {
   if {[llength $candidates] == 0} {
     break
   }
-  # the stage with the fewest pins, nearest the extreme
+  # the stage with the fewest pins at the extreme
   set stage [lindex [lsort -integer -command {apply {{a b} {expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]}}}} $candidates] 0]
   lassign $stage inst kind pins
   lappend tried [$inst getName]
   set before [[$inst getMaster] getName]
   set best $before
-  set best_spread $spread
+  set best_cost [trim_cost $all_pins $pins]
   foreach master [dict get $trim_choices $kind] {
     if {$master eq $before} {
       continue
@@ -164,16 +168,18 @@ for {set step 0} {$step < 16} {incr step} {
     estimate_parasitics -placement
     set pin [get_pins -of_objects [get_cells -quiet [$inst getName]] -filter "direction == output"]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    set trial [spread_of $all_pins]
-    if {$slew <= $trim_slew && $trial < $best_spread - 0.002} {
+    set cost [trim_cost $all_pins $pins]
+    if {$slew <= $trim_slew && [cheaper $cost $best_cost]} {
       set best $master
-      set best_spread $trial
+      set best_cost $cost
     }
   }
   $inst swapMaster [$db findMaster $best]
   estimate_parasitics -placement
-  set spread [spread_of $all_pins]
-  puts [format "tree trim: %s %s -> %s, %d pins, spread %.3f ns" [$inst getName] $before $best [llength $pins] $spread]
+  if {$best ne $before} {
+    puts [format "tree trim: %s %s -> %s, %d pins, spread %.3f ns" [$inst getName] $before $best [llength $pins] \
+      [expr {[lindex $best_cost 0] / 1000.0}]]
+  }
 }
 lassign [arrival_range [concat $fixed $trimmed_pins]] low high
 puts [format "tree trim: all pins %.3f to %.3f ns at ss on placement parasitics, spread %.3f ns" $low $high [expr {$high - $low}]]
