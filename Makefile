@@ -83,7 +83,7 @@ $(BLOCK_DIR)/3_place.odb: $(BLOCK_DIR)/3_1_global_place.odb $(call stamp,flow/pl
 # clock tree: the designed tree, then repair with propagated clocks
 cts: $(BLOCK_DIR)/4_cts.odb
 
-$(BLOCK_DIR)/4_1_tree.odb: $(BLOCK_DIR)/3_place.odb $(call stamp,flow/cts.tcl) $(LOAD)
+$(BLOCK_DIR)/4_1_tree.odb: $(BLOCK_DIR)/3_place.odb $(call stamp,flow/cts.tcl flow/gate_phase.tcl) $(LOAD)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_tree.log
 
 $(BLOCK_DIR)/4_2_setup.odb: $(BLOCK_DIR)/4_1_tree.odb $(call stamp,flow/cts_repair.tcl flow/cts_trim.tcl) $(LOAD)
@@ -224,7 +224,7 @@ clock-insertion: $(INSERTION_DB)
 # TRIAL_PLACE names that placement (release 1.1's 3_place.odb); insertion and skew at ss in hr and lr
 TRIAL_DIR = $(BLOCK_DIR)/tree_trial
 
-tree-trial: $(call stamp,scripts/tree_trial_gates.tcl scripts/tree_trial_trim.tcl flow/cts.tcl flow/cts_trim.tcl) $(LOAD) | $(LOGS)
+tree-trial: $(call stamp,scripts/tree_trial_gates.tcl scripts/tree_trial_trim.tcl flow/cts.tcl flow/gate_phase.tcl flow/cts_trim.tcl) $(LOAD) | $(LOGS)
 	mkdir -p $(TRIAL_DIR)/logs
 	TRIAL_PLACE=$(TRIAL_PLACE) TRIAL_DIR=$(TRIAL_DIR) $(OPENROAD) scripts/tree_trial_gates.tcl 2>&1 | tee $(TRIAL_DIR)/logs/gates.log
 	BLOCK_DIR=$(TRIAL_DIR) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TRIAL_DIR)/logs/4_1_tree.log
