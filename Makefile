@@ -307,5 +307,19 @@ own-checks: $(BLOCK_DIR)/final.gds views-handoff
 	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/report_final_pipelines.tcl 2>&1 | tee $(LOGS)/pipelines_final.log || status=1; \
 	exit $$status
 
+# power on the bench's workload by unit and by kind, from a gate-level run of the final netlist
+# POWER_REFERENCE=<mW> fails the target when the total is more than POWER_TOLERANCE percent from it.
+POWER_DB ?= $(BLOCK_DIR)/final.odb
+POWER_SPEF ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_tt_025C_1v80.spef
+POWER_DIR ?= $(BLOCK_DIR)/power
+POWER_REFERENCE ?=
+POWER_TOLERANCE ?= 1.0
+
+.PHONY: power-breakdown
+power-breakdown: $(POWER_DB) $(POWER_SPEF) $(ADDITIONAL_LIBS) | $(LOGS)
+	python3 scripts/power_breakdown.py --odb $(POWER_DB) --spef $(POWER_SPEF) $(addprefix --lib ,$(ADDITIONAL_LIBS)) \
+	  --out $(POWER_DIR) --jobs $(NUM_CORES) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE) --tolerance $(POWER_TOLERANCE)) \
+	  2>&1 | tee $(LOGS)/power_breakdown.log
+
 clean:
 	rm -rf $(BLOCK_DIR)
