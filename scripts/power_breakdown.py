@@ -129,7 +129,8 @@ def simulate(args):
         "  power_probe probe (.clk(bench.clk_hr));\n"
         f"  initial begin\n    $dumpfile(\"{saif}\");\n    $dumpvars;\n  end\n"
         "endmodule\n")
-    # The bench's own variables stay out of the trace: Verilator fails on its tasks' forks.
+    # The bench's own variables stay out of the trace, because Verilator stops with an internal error
+    # on the forks in its tasks.
     (args.out / "trace.vlt").write_text(
         "`verilator_config\n"
         "tracing_off -scope \"*\"\n"
