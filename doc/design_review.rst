@@ -5,13 +5,15 @@ Each row is a fault shown by a worked case against the plan (R1 to R14) or
 against a later architecture change (L1 to L5, C1 to C9 for the two-stage
 rate mux and its clock tree, D1 to D12 for the fourth pass's latch buffer
 and rebuilt tree, W1 to W7 for the banks' write pipelines of the sixth
-pass, F1 to F10 for the faded bit of release 1.1, and P1 to P3 for the
-power plan of release 1.2), with the fix now in the
+pass, F1 to F10 for the faded bit of release 1.1, P1 to P3 for the
+power plan of release 1.2 and G1 to G5 for its specification), with the fix now in the
 specification, the interface or the ECO plan and the test or run that covers
 it. Bench runs are named by their ``+test`` argument. The W cases were worked
 from the requirements and the specification's write-pipeline and floorplan
-text alone, and the F cases from the requirements, the interface change and
-the ECO plan (Shaula-ACQ ECO faded) alone. Cases worked without a fault for
+text alone, the F cases from the requirements, the interface change and
+the ECO plan (Shaula-ACQ ECO faded) alone, and the G cases from the
+requirements, the specification with its Power section and the power plan
+alone. Cases worked without a fault for
 the F review: the netlist logic against the RTL text, kept_count = 8 against
 the mask, a coast after a faded detection, decision against accept as the
 enable, one faded register for every pending tag, a detection at the window's
@@ -252,4 +254,18 @@ P3   The latest clock pin (3.164 ns in lr at ss)         high     Each gate stan
      costs 0.42 to over 1.3 ns at ss with its load, so           of a gated column's root, or the last two    placement with stand-in gates);
      a gate added as a stage would break insertion.              inverters of an east column's leaves. The    scripts/clock_insertion.tcl on
                                                                  gated registers get columns of their own.    the final layout
+G1   The specification gave the gates no place in the  high     The tree stage gives the gated registers     runs/tree_trial.rst; the tree
+     tree. The latest pin left 0.336 ns to the limit,            columns of their own. In the west the gate   stage's log; scripts/clock_
+     both buffers on the correlator's path also fed              stands in place of each gated column's       insertion.tcl on the final
+     ungated registers, and the columns mixed gated and          padding buffer, in the east at the leaves    layout at ss, tt and ff
+     ungated pins.                                               in place of the last two inverters
+                                                                 (specification, Clocking).
+G2   The phase of the gate's clock was not fixed. A gate medium   The west branch now inverts twice before the flow/gate_phase.tcl in the tree
+     in antiphase is shut while a stopped clk_core is            padding, so each column gate sees clk_core   stage, which failed on the
+     held low, so after test_mode rises with the enable          in phase, and the tree stage fails on any    first gated run's tree
+     at 0 the 7,286 clk_live registers miss the first            gate behind an odd number of inverters. That ("u_live_gate.u_cell sees
+     scan_clk edge and every mixed chain slips one bit.          first tree had its column gates in           clk_core through 1
+                                                                 antiphase.                                   inverters"); the scan flush
+                                                                                                              starts with the enables as
+                                                                                                              reset leaves them, not at 0
 ==== ================================================== ======== ============================================ ==============================
