@@ -1064,9 +1064,13 @@ core sinks without a further gate, except the two clock gates of the Power
 section in front of their own sinks. The tree is built from inverters by the
 flow's own clock stage:
 
-- The core clock pins are sorted west to east and cut into sixteen columns of
-  equal count. Half of them lie in the west 550 um, so the six western columns
-  are 60 to 100 um wide and the others 150 to 410 um.
+- The core clock pins are split by clock first: the pins on clk_core itself,
+  and the registers behind each clock gate (Power). The clk_core pins are
+  sorted west to east and cut into eight columns of equal count. Each gate's
+  registers get their own columns, as many as their share of all pins gives
+  out of sixteen (eight for clk_live, four for clk_search), because the
+  columns are cut by position and a column of mixed pins could not be gated.
+  With only clk_core, the tree keeps release 1.1's sixteen columns.
 - Each column has a tree of four inverter levels (fanout 2, 4 and 4, then
   leaves of about 27 pins). The top two levels cut a group on its longer side
   where both parts carry the same estimated load (pin capacitance and the wire
@@ -1080,17 +1084,37 @@ flow's own clock stage:
   own at the first split, which starts on a clkinv_8 and has the same four
   levels as every other branch, so that only the column
   root's net goes round a macro, and the root stands among the other
-  branches. Tree cells stand at least 10 um from every macro, outside the
+  branches. A tree net whose pins lie in both edge channels is split by
+  channel in the tree stage: a copy of its driver beside it takes the south
+  pins. Tree cells stand at least 10 um from every macro, outside the
   gcells that a macro blocks on met3 and met4.
 - A spine of two clkinv_16 on the clock pins' track carries the clock east.
   Its second stage stands near the middle of the die beside a second
   clkinv_16. The first drives the columns from 1,050 um to 2,050 um, the
   second the three east columns.
-- The nine west columns hang from a branch of their own: a clkbuf_16 beside
-  the merge, which loads it with a fifth of a clkinv_16's input, and a
-  clkinv_16 that carries the branch along the first segment. Each of those
-  columns then takes a clkbuf_2 and a clkinv_16 in place of the spine stage
-  that it skips, so every path has the same number of inversions.
+- The west columns hang from a branch of their own: a clkinv_4 beside the
+  merge, which loads it with about a quarter of a clkinv_16's input, and a
+  clkinv_16 that carries the branch along the first segment, in phase with
+  clk_core. Each of those columns then takes a clkbuf_2 and a clkbuf_16 in
+  place of the spine stages that it skips, so every path has the same number
+  of inversions.
+- A gate must see clk_core in phase, so that its latch is open while clk_core
+  is low, and it must not add a stage to a path that is already the latest.
+  A gated column in the west therefore takes its gate (sdlclkp_4) in place of
+  the clkbuf_2, and its whole column is stopped. The search registers lie
+  east of that branch, where a column has no buffer on its path, so each
+  clk_search column has two inverter levels (fanout 4 and 16) and then leaf
+  gates in place of the last two inverters, each a copy of u_search_gate on
+  the same enable and test enable (sdlclkp_2 up to 0.04 pF of load, else
+  sdlclkp_4). The tree stage fails on a gate behind an odd number of
+  inverters. On the first gated run, the column gates stood in place of the
+  buffer of a pad that inverted after it, and so saw clk_core in antiphase.
+- The repair stage then reads every register's clock arrival at ss on
+  placement parasitics and resizes, one at a time, the stage that holds the
+  earliest or the latest pin (a west padding buffer or column gate, an east
+  column root, a channel branch head or the ungated chain's delay cell)
+  wherever that narrows the spread, with at most 0.40 ns of slew at its
+  output.
 - The five ungated clk_acq pins get chains of equal length from the clk_acq
   merge behind one delay cell (clkdlybuf4s25_2), a clkbuf_2 and a clkbuf_8.
   A group nearer the mux than the farthest by 1.6 mm or more takes a clkbuf_2
