@@ -15,9 +15,9 @@ set trim_choices {
 # a choice that leaves a slower edge than this on its own output is not taken
 set trim_slew [expr {[info exists ::env(TRIM_SLEW)] ? $::env(TRIM_SLEW) : 0.40}]
 
+# The tree's own cells, by master, since a register can also be named clock_* (clock_resumed).
 proc tree_cell {inst} {
-  set name [$inst getName]
-  return [expr {[string match clock_* $name] || [string match *sdlclkp* [[$inst getMaster] getName]]}]
+  return [regexp {^sky130_fd_sc_hd__(clkinv|clkbuf|clkdlybuf4s|sdlclkp)} [[$inst getMaster] getName]]
 }
 
 # register and macro clock pins below a tree cell

@@ -44,7 +44,12 @@ proc eco_legalize {block snapshot} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    # Tie cells stay free, so that the legalizer keeps their padding from the new cells. Locked,
+    # a tie cell on release 1.2's first gated run ended up against a new cell and failed the
+    # padding check.
+    if {$master eq "sky130_fd_sc_hd__conb_1"} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq $master} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
