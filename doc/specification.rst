@@ -1264,10 +1264,24 @@ u_live_gate    clk_live   live_enable of u_flywheel        test_mode    u_correl
 
 The gate's latch is open while clk_core is low. An enable that a register
 raises at edge e therefore passes edge e + 1 first, and an enable that falls
-at edge e still passes edge e. Both enables come from registers on clk_core
-alone, so they settle in the high phase and reach the latch without a glitch.
-Below, cycle c is the time between edges c and c + 1, and a register loaded
-at edge c shows its new value in cycle c.
+at edge e still passes edge e. Below, cycle c is the time between edges c
+and c + 1, and a register loaded at edge c shows its new value in cycle c.
+
+live_enable and busy are registers on clk_core. The search gate's enable also
+takes core_rst_n, which comes from the reset synchronizer on clk_acq (Core
+reset) and, in test mode, straight from the rst_n pin. clk_acq and clk_core
+carry the same pin edge through the mux, so in hr and lr every term of both
+enables changes just after a rising edge, settles in the high phase and
+reaches the latch without a glitch. The path from the synchronizer to the GATE
+pin of u_search_gate is a full-period path within clk_acq, timed in hr and lr
+like every other path from the synchronizer into the core. core_rst_n can also
+change at E_last, which has no core pulse. The latch then takes the new value
+while clk_core is held low, and the gate passes or stops R1 by it, the edge at
+which the core registers first see the new core_rst_n. The term is not
+registered on clk_core, because a register would delay the enable by one edge
+and the first reset edge would not pass. In shift, GATE is reached from the
+rst_n pin without a register. That path needs no timing, because test_mode on
+SCE holds the gate open whatever GATE holds.
 
 Search gate
 ~~~~~~~~~~~
@@ -1280,6 +1294,13 @@ register on clk_search sees neither the start edge nor any edge after
 n0 + 2,057, so search_control's state machine and every register that it
 loads at the start edge stay on clk_core. busy and result_valid are among
 them and fall at n0 + 2,057 on clk_core.
+
+The edges from the result to n0 + 2,057 are margin in this design. busy and
+result_valid are on clk_core, and every clk_search register holds its value
+from the result (n0 + 1,515 at LANES = 3) on, so a gate that closed at the
+result would change nothing that is read and would save 542 of the 2,016
+edges of each detected frame. The enable is left on busy, and that saving is
+not taken.
 
 ============= ======================================================================================
 clock         registers of search_control
