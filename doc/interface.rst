@@ -79,8 +79,11 @@ Operating conditions
 
 The behaviour given here holds for input that keeps to the operating
 conditions of the Shaula-ACQ specification: one preamble in each frame, and
-payload whose combined metric stays below the detect threshold. Under them
-the ports show exactly what release 1.1 shows, in every cycle. In lock,
+payload in which every 32-sample window that holds no preamble sample has a
+stored energy below detect_threshold. A bound on the combined metric alone is
+not enough. Under these conditions the ports show exactly what release 1.1
+shows, in every cycle, except after a threshold packet with a free outcome
+(Packet against a boundary). In lock,
 release 1.2 stops the clock of the live correlator and combiner from each
 frame's decision to a restart before the next window, and the detector takes
 no candidate in that span before sample n_pred - W - 480 (Shaula-ACQ
@@ -168,6 +171,14 @@ governs a preamble when its tlast is accepted at least 320 samples before the
 preamble's first sample and no candidate is held in between. Closer than that
 the outcome is free.
 
+In lock, the live correlator and combiner are stopped before each window, and
+a preamble that ends before sample n_pred - W - 225 has the start of its
+candidates cut off at the restart. Until cycle n_pred - W - 187 the detector
+can then hold other candidates than release 1.1 does, and take new thresholds
+at other edges. A threshold packet whose tlast is accepted from the previous frame's
+decision to edge n_pred - W - 188, in such a frame, has a free outcome for
+that frame's window (Shaula-ACQ specification, Power, Threshold packets).
+
 Sample output
 -------------
 
@@ -217,7 +228,8 @@ fields do:
   scan exit, which takes place while rst_n is asserted, is such a reset.
 - faded and kept_count come from one kept mask, so where the specification
   leaves the mask or the detection free (a threshold packet closer than 320
-  samples before a preamble), both are free together.
+  samples before a preamble, or one in lock before a cut preamble, as given
+  under Packet against a boundary), both are free together.
 
 For a peak detected at sample n0, which is the preamble's last sample when the
 detection is aligned, the tagged sample is n0 + 1 and leaves at edge
@@ -303,6 +315,10 @@ Meeting cases
    * - packet applied near a consumer boundary
      - as given under Packet against a boundary, not a mix of old and new
        fields
+   * - threshold packet in lock, from the previous decision to edge
+       n_pred - W - 188, in a frame whose preamble ends before
+       n_pred - W - 225
+     - free for that frame's window (Packet against a boundary)
    * - start beat while a packet is open
      - the open packet's pending writes are discarded and the new packet opens
    * - beat without start while no packet is open

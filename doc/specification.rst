@@ -1431,7 +1431,8 @@ rests on candidates from n0' - 480 to n0' + 32, the last of which is tested in
 the confirming cycle n0' + 39. All of them lie between
 :math:`n_\mathit{pred} - W - 480`, the first candidate after the restart, and
 :math:`n_\mathit{pred} + W + 35`, the last candidate tested before the warmup
-counter is cleared by the close at the coast decision. The detector's state
+counter is cleared by the close at the coast decision. Unless a threshold
+packet falls in the span given under Threshold packets, the detector's state
 is the same as without the gate in every cycle in which the flywheel can
 accept a detection, so no detection that the ungated design accepts is lost,
 and none is added. ACQUIRE begins at a core reset or at a coast decision
@@ -1465,18 +1466,60 @@ from the reset as before. The correlator and the combiner have no reset, and
 nothing reads their registers before the warmup has refilled them. A clock
 stop pauses the count, the gate and the detector alike.
 
+Threshold packets
+~~~~~~~~~~~~~~~~~
+
+The detector takes new thresholds only while it holds no candidate (Peak
+detector), so a threshold packet can take effect at another edge than in
+release 1.1 whenever the gated and the ungated detector hold different
+candidates. After each close, release 1.1 goes on with the tail of the
+accepted preamble, and the thresholds and fade decisions that differ there are
+used only by candidates long before the next restart. Before a window, the
+restart cuts a preamble that ends before :math:`n_\mathit{pred} - W - 225`,
+because its run begins before the first candidate after the restart.
+Release 1.1 can then hold candidates of it that the gated detector never
+tests, and the two hold different candidates until its peak is tested or,
+when the peak is cut as well, until its last candidate is confirmed, by cycle
+:math:`n_\mathit{pred} - W - 187` at the latest.
+
+A threshold packet (detect_threshold, fade_threshold or min_kept) whose tlast
+is accepted from the previous frame's decision to edge
+:math:`n_\mathit{pred} - W - 188`, in a frame whose preamble ends before
+:math:`n_\mathit{pred} - W - 225`, has a free outcome for that frame's window.
+Both the thresholds used by the window's candidates and the fade decisions
+stored for its first repetitions can differ from release 1.1's. For example,
+at F = 4,096, W = 0 and a preamble ending at :math:`n_\mathit{pred} - 481`,
+release 1.1 holds its last candidate until cycle :math:`n_\mathit{pred} - 250`
+and the gated detector until cycle :math:`n_\mathit{pred} - 218`. The window's
+first repetition ends at :math:`n_\mathit{pred} - 224`, and its fade decision is
+taken in cycle :math:`n_\mathit{pred} - 219`. A packet that lowers
+fade_threshold with its tlast at :math:`n_\mathit{pred} - 250` to
+:math:`n_\mathit{pred} - 221` is taken before that decision in release 1.1
+and at edge :math:`n_\mathit{pred} - 216` with the gate. A window power
+between the two thresholds is then kept in release 1.1 and faded with the gate.
+
 Operating conditions
 ~~~~~~~~~~~~~~~~~~~~
 
 The ports show exactly what release 1.1, which has no clock gate, shows in
 every cycle, provided the input keeps to the specification's operating
-conditions: one preamble in each frame, and payload below the detect
-threshold (Repetition combiner). The live gate's equality rests on them.
-Outside them the ungated detector can hold a candidate that the gated one
-never tests, because it falls in a stopped or blanked span, either into the
-window (a chain of payload candidates with growing margins) or across a
-threshold update (a second preamble shortly before the restart), and the
-ports can then differ. The search gate's equality rests on no condition.
+conditions. The one exception is a threshold packet in the span given under
+Threshold packets, whose outcome is free. The conditions are one preamble in
+each frame, and payload in which every 32-sample window that holds no
+preamble sample has a stored energy :math:`E_s` below detect_threshold. A set
+of kept payload windows can then never be a candidate, whatever the fade
+decisions, because its metric is below :math:`T_\mathit{det}\,K` for every K of
+at least 1. The condition is set on each window because the fade decisions
+can differ between the two designs. With a bound on the combined metric alone,
+seven payload windows at 1.1 T and an eighth that release 1.1 keeps and the
+gated detector fades would give a metric of 7.7 T, below 8 T in release 1.1
+but not below 7 T with the gate, and the gated design would accept a
+detection that release 1.1 coasts. The live gate's equality rests on these
+conditions. Outside them the ungated detector can hold a candidate that the
+gated one never tests, because it falls in a stopped or blanked span, either
+into the window (a chain of payload candidates with growing margins) or
+across a threshold update (a second preamble shortly before the restart), and
+the ports can then differ. The search gate's equality rests on no condition.
 
 Test mode
 ~~~~~~~~~
