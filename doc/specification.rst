@@ -1379,19 +1379,53 @@ first candidate                         sample :math:`n_\mathit{pred} - W - 480`
 Restart and blanking
 ~~~~~~~~~~~~~~~~~~~~
 
-A preamble whose last sample is p gives candidates from p - 224, where its
-first repetition is the newest window of the combiner, to p + 224, where its
-last repetition is the oldest, 448 samples (2 x COMBINER_DEPTH). A held
-candidate is replaced only by a greater margin and is confirmed 32 samples
-after it was taken. The detector's state when it tests candidate n can
-therefore rest on candidates of one preamble back to n - 480
-(DETECT_LOOKBACK = 224 + 224 + 32), and blanking must end at least 480
-samples before the window's first sample. Blanking that ends later changes
-detections. A frame 24 samples early at W = 8 is coasted by the ungated
-detector, since its peak is held and confirmed outside the window and the
-seven-repetition position 32 samples later comes in the confirming cycle.
-With blanking that ends at the window's opening, the detector would miss the
-peak, take that later position and accept it 32 samples late.
+A preamble whose last sample is p gives aligned candidates from p - 224, where
+its first repetition is the newest window of the combiner, to p + 224, where
+its last repetition is the oldest (2 x COMBINER_DEPTH apart). The windows that
+hold only part of its first or last repetition can be candidates too when the
+preamble is strong and the payload windows are close to the detect threshold,
+so the run spans p - 255 to p + 255. The largest of them comes from Q against
+P, where the window 9 samples off alignment holds 14% of an aligned
+repetition's energy. With 20 T per repetition and payload windows of 0.86 T,
+p - 233 and p + 233 are candidates.
+
+The peak p has the greatest margin of its run (Repetition combiner), so a
+detector that tests p takes it whatever it holds, and from then on its state
+does not depend on the candidates before p. Blanking must therefore end before
+the peak of every preamble whose run can reach the window, at least 255
+samples before the window's first sample. With DETECT_LOOKBACK =
+2 x COMBINER_DEPTH + PEAK_HOLD = 480 it ends 480 samples before, and the two
+kinds of preamble are handled as follows:
+
+- A preamble that ends from n_pred - W - 480 to n_pred + W has its peak
+  tested by both the gated detector and the ungated one, and the two hold the
+  same candidate from that test on.
+- A preamble that ends earlier has its last candidate at p + 255, at most
+  n_pred - W - 226, and that candidate is confirmed by cycle
+  n_pred - W - 187. All its detections come before the window, and neither
+  detector holds one of its candidates when the window's first candidate is
+  tested. In between, the gated detector sees only the tail of the run and can
+  take other candidates of it. At W = 0 and p = n_pred - 481, release 1.1
+  takes p, p + 64, p + 128 and p + 192, and the gated detector p + 32,
+  p + 96, p + 160 and p + 224. Every one of them is dropped.
+
+A bound over the whole run, without the peak's precedence, would need
+255 + 255 + 32 = 542. Simulations of this RTL against release 1.1's, with
+20 T and 56 T per repetition and misaligned end candidates at p - 233 and
+p + 233, showed the same ports in every run: 1,280 runs with preambles 481 to
+560 samples before n_pred - W at W = 0, 8, 100 and 255, alone in their frame
+or with a second preamble on time, and 684 runs with preambles 200 to 480 and
+561 to 800 samples before n_pred - W at W = 8 and 255, some of them accepted
+at a misaligned end candidate inside the window. With one preamble in the frame,
+the two detectors' held candidates differed no later than cycle
+n_pred - W - 209.
+
+Blanking that ends after the peak changes detections. A frame 24 samples
+early at W = 8 is coasted by the ungated detector, since its peak is held and
+confirmed outside the window and the seven-repetition position 32 samples
+later comes in the confirming cycle. With blanking that ends at the window's
+opening, the detector would miss the peak, take that later position and
+accept it 32 samples late.
 
 The lead follows from the latencies. Let remaining reach 2W + X in cycle
 :math:`c_r = n_\mathit{pred} - W + 40 - X`. live_enable rises at edge
@@ -1426,16 +1460,20 @@ Detections kept
 ~~~~~~~~~~~~~~~
 
 A detection accepted in LOCKED has its peak n0' between
-:math:`n_\mathit{pred} - W` and :math:`n_\mathit{pred} + W`. Its detect pulse
-rests on candidates from n0' - 480 to n0' + 32, the last of which is tested in
-the confirming cycle n0' + 39. All of them lie between
-:math:`n_\mathit{pred} - W - 480`, the first candidate after the restart, and
-:math:`n_\mathit{pred} + W + 35`, the last candidate tested before the warmup
-counter is cleared by the close at the coast decision. Unless a threshold
-packet falls in the span given under Threshold packets, the detector's state
-is the same as without the gate in every cycle in which the flywheel can
-accept a detection, so no detection that the ungated design accepts is lost,
-and none is added. ACQUIRE begins at a core reset or at a coast decision
+:math:`n_\mathit{pred} - W` and :math:`n_\mathit{pred} + W`. It is a candidate
+of a preamble whose run reaches the window, so that preamble ends at
+:math:`n_\mathit{pred} - W - 255` or later, and both detectors take its peak
+(Restart and blanking). The detect pulse rests on candidates from that peak to
+n0' + 32, the last of which is tested in the confirming cycle n0' + 39. All of
+them lie between :math:`n_\mathit{pred} - W - 480`, the first candidate after
+the restart, and :math:`n_\mathit{pred} + W + 35`, the last candidate tested
+before the warmup counter is cleared by the close at the coast decision. A
+preamble that ends before the first candidate has its last candidate confirmed
+by cycle :math:`n_\mathit{pred} - W - 187`. Unless a threshold packet falls in
+the span given under Threshold packets, the detector's state is the same as
+without the gate in every cycle in which the flywheel can accept a detection,
+so no detection that the ungated design accepts is lost, and none is added.
+ACQUIRE begins at a core reset or at a coast decision
 inside the span, and in ACQUIRE the detector runs at every edge, so its state
 there is the ungated one's too. The figures do not depend on F, which sets
 only the length of the stopped span:
