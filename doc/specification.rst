@@ -1288,10 +1288,24 @@ u_live_gate    clk_live   live_enable of u_flywheel        test_mode    u_correl
 
 The gate's latch is open while clk_core is low. An enable that a register
 raises at edge e therefore passes edge e + 1 first, and an enable that falls
-at edge e still passes edge e. Both enables come from registers on clk_core
-alone, so they settle in the high phase and reach the latch without a glitch.
-Below, cycle c is the time between edges c and c + 1, and a register loaded
-at edge c shows its new value in cycle c.
+at edge e still passes edge e. Below, cycle c is the time between edges c
+and c + 1, and a register loaded at edge c shows its new value in cycle c.
+
+live_enable and busy are registers on clk_core. The search gate's enable also
+takes core_rst_n, which comes from the reset synchronizer on clk_acq (Core
+reset) and, in test mode, straight from the rst_n pin. clk_acq and clk_core
+carry the same pin edge through the mux, so in hr and lr every term of both
+enables changes just after a rising edge, settles in the high phase and
+reaches the latch without a glitch. The path from the synchronizer to the GATE
+pin of u_search_gate is a full-period path within clk_acq, timed in hr and lr
+like every other path from the synchronizer into the core. core_rst_n can also
+change at E_last, which has no core pulse. The latch then takes the new value
+while clk_core is held low, and the gate passes or stops R1 by it, the edge at
+which the core registers first see the new core_rst_n. The term is not
+registered on clk_core, because a register would delay the enable by one edge
+and the first reset edge would not pass. In shift, GATE is reached from the
+rst_n pin without a register. That path needs no timing, because test_mode on
+SCE holds the gate open whatever GATE holds.
 
 Search gate
 ~~~~~~~~~~~
@@ -1304,6 +1318,13 @@ register on clk_search sees neither the start edge nor any edge after
 n0 + 2,057, so search_control's state machine and every register that it
 loads at the start edge stay on clk_core. busy and result_valid are among
 them and fall at n0 + 2,057 on clk_core.
+
+The edges from the result to n0 + 2,057 are margin in this design. busy and
+result_valid are on clk_core, and every clk_search register holds its value
+from the result (n0 + 1,515 at LANES = 3) on, so a gate that closed at the
+result would change nothing that is read and would save 542 of the 2,016
+edges of each detected frame. The enable is left on busy, and that saving is
+not taken.
 
 ============= ======================================================================================
 clock         registers of search_control
@@ -1382,19 +1403,53 @@ first candidate                         sample :math:`n_\mathit{pred} - W - 480`
 Restart and blanking
 ~~~~~~~~~~~~~~~~~~~~
 
-A preamble whose last sample is p gives candidates from p - 224, where its
-first repetition is the newest window of the combiner, to p + 224, where its
-last repetition is the oldest, 448 samples (2 x COMBINER_DEPTH). A held
-candidate is replaced only by a greater margin and is confirmed 32 samples
-after it was taken. The detector's state when it tests candidate n can
-therefore rest on candidates of one preamble back to n - 480
-(DETECT_LOOKBACK = 224 + 224 + 32), and blanking must end at least 480
-samples before the window's first sample. Blanking that ends later changes
-detections. A frame 24 samples early at W = 8 is coasted by the ungated
-detector, since its peak is held and confirmed outside the window and the
-seven-repetition position 32 samples later comes in the confirming cycle.
-With blanking that ends at the window's opening, the detector would miss the
-peak, take that later position and accept it 32 samples late.
+A preamble whose last sample is p gives aligned candidates from p - 224, where
+its first repetition is the newest window of the combiner, to p + 224, where
+its last repetition is the oldest (2 x COMBINER_DEPTH apart). The windows that
+hold only part of its first or last repetition can be candidates too when the
+preamble is strong and the payload windows are close to the detect threshold,
+so the run spans p - 255 to p + 255. The largest of them comes from Q against
+P, where the window 9 samples off alignment holds 14% of an aligned
+repetition's energy. With 20 T per repetition and payload windows of 0.86 T,
+p - 233 and p + 233 are candidates.
+
+The peak p has the greatest margin of its run (Repetition combiner), so a
+detector that tests p takes it whatever it holds, and from then on its state
+does not depend on the candidates before p. Blanking must therefore end before
+the peak of every preamble whose run can reach the window, at least 255
+samples before the window's first sample. With DETECT_LOOKBACK =
+2 x COMBINER_DEPTH + PEAK_HOLD = 480 it ends 480 samples before, and the two
+kinds of preamble are handled as follows:
+
+- A preamble that ends from n_pred - W - 480 to n_pred + W has its peak
+  tested by both the gated detector and the ungated one, and the two hold the
+  same candidate from that test on.
+- A preamble that ends earlier has its last candidate at p + 255, at most
+  n_pred - W - 226, and that candidate is confirmed by cycle
+  n_pred - W - 187. All its detections come before the window, and neither
+  detector holds one of its candidates when the window's first candidate is
+  tested. In between, the gated detector sees only the tail of the run and can
+  take other candidates of it. At W = 0 and p = n_pred - 481, release 1.1
+  takes p, p + 64, p + 128 and p + 192, and the gated detector p + 32,
+  p + 96, p + 160 and p + 224. Every one of them is dropped.
+
+A bound over the whole run, without the peak's precedence, would need
+255 + 255 + 32 = 542. Simulations of this RTL against release 1.1's, with
+20 T and 56 T per repetition and misaligned end candidates at p - 233 and
+p + 233, showed the same ports in every run: 1,280 runs with preambles 481 to
+560 samples before n_pred - W at W = 0, 8, 100 and 255, alone in their frame
+or with a second preamble on time, and 684 runs with preambles 200 to 480 and
+561 to 800 samples before n_pred - W at W = 8 and 255, some of them accepted
+at a misaligned end candidate inside the window. With one preamble in the frame,
+the two detectors' held candidates differed no later than cycle
+n_pred - W - 209.
+
+Blanking that ends after the peak changes detections. A frame 24 samples
+early at W = 8 is coasted by the ungated detector, since its peak is held and
+confirmed outside the window and the seven-repetition position 32 samples
+later comes in the confirming cycle. With blanking that ends at the window's
+opening, the detector would miss the peak, take that later position and
+accept it 32 samples late.
 
 The lead follows from the latencies. Let remaining reach 2W + X in cycle
 :math:`c_r = n_\mathit{pred} - W + 40 - X`. live_enable rises at edge
@@ -1429,15 +1484,20 @@ Detections kept
 ~~~~~~~~~~~~~~~
 
 A detection accepted in LOCKED has its peak n0' between
-:math:`n_\mathit{pred} - W` and :math:`n_\mathit{pred} + W`. Its detect pulse
-rests on candidates from n0' - 480 to n0' + 32, the last of which is tested in
-the confirming cycle n0' + 39. All of them lie between
-:math:`n_\mathit{pred} - W - 480`, the first candidate after the restart, and
-:math:`n_\mathit{pred} + W + 35`, the last candidate tested before the warmup
-counter is cleared by the close at the coast decision. The detector's state
-is the same as without the gate in every cycle in which the flywheel can
-accept a detection, so no detection that the ungated design accepts is lost,
-and none is added. ACQUIRE begins at a core reset or at a coast decision
+:math:`n_\mathit{pred} - W` and :math:`n_\mathit{pred} + W`. It is a candidate
+of a preamble whose run reaches the window, so that preamble ends at
+:math:`n_\mathit{pred} - W - 255` or later, and both detectors take its peak
+(Restart and blanking). The detect pulse rests on candidates from that peak to
+n0' + 32, the last of which is tested in the confirming cycle n0' + 39. All of
+them lie between :math:`n_\mathit{pred} - W - 480`, the first candidate after
+the restart, and :math:`n_\mathit{pred} + W + 35`, the last candidate tested
+before the warmup counter is cleared by the close at the coast decision. A
+preamble that ends before the first candidate has its last candidate confirmed
+by cycle :math:`n_\mathit{pred} - W - 187`. Unless a threshold packet falls in
+the span given under Threshold packets, the detector's state is the same as
+without the gate in every cycle in which the flywheel can accept a detection,
+so no detection that the ungated design accepts is lost, and none is added.
+ACQUIRE begins at a core reset or at a coast decision
 inside the span, and in ACQUIRE the detector runs at every edge, so its state
 there is the ungated one's too. The figures do not depend on F, which sets
 only the length of the stopped span:
@@ -1468,18 +1528,60 @@ from the reset as before. The correlator and the combiner have no reset, and
 nothing reads their registers before the warmup has refilled them. A clock
 stop pauses the count, the gate and the detector alike.
 
+Threshold packets
+~~~~~~~~~~~~~~~~~
+
+The detector takes new thresholds only while it holds no candidate (Peak
+detector), so a threshold packet can take effect at another edge than in
+release 1.1 whenever the gated and the ungated detector hold different
+candidates. After each close, release 1.1 goes on with the tail of the
+accepted preamble, and the thresholds and fade decisions that differ there are
+used only by candidates long before the next restart. Before a window, the
+restart cuts a preamble that ends before :math:`n_\mathit{pred} - W - 225`,
+because its run begins before the first candidate after the restart.
+Release 1.1 can then hold candidates of it that the gated detector never
+tests, and the two hold different candidates until its peak is tested or,
+when the peak is cut as well, until its last candidate is confirmed, by cycle
+:math:`n_\mathit{pred} - W - 187` at the latest.
+
+A threshold packet (detect_threshold, fade_threshold or min_kept) whose tlast
+is accepted from the previous frame's decision to edge
+:math:`n_\mathit{pred} - W - 188`, in a frame whose preamble ends before
+:math:`n_\mathit{pred} - W - 225`, has a free outcome for that frame's window.
+Both the thresholds used by the window's candidates and the fade decisions
+stored for its first repetitions can differ from release 1.1's. For example,
+at F = 4,096, W = 0 and a preamble ending at :math:`n_\mathit{pred} - 481`,
+release 1.1 holds its last candidate until cycle :math:`n_\mathit{pred} - 250`
+and the gated detector until cycle :math:`n_\mathit{pred} - 218`. The window's
+first repetition ends at :math:`n_\mathit{pred} - 224`, and its fade decision is
+taken in cycle :math:`n_\mathit{pred} - 219`. A packet that lowers
+fade_threshold with its tlast at :math:`n_\mathit{pred} - 250` to
+:math:`n_\mathit{pred} - 221` is taken before that decision in release 1.1
+and at edge :math:`n_\mathit{pred} - 216` with the gate. A window power
+between the two thresholds is then kept in release 1.1 and faded with the gate.
+
 Operating conditions
 ~~~~~~~~~~~~~~~~~~~~
 
 The ports show exactly what release 1.1, which has no clock gate, shows in
 every cycle, provided the input keeps to the specification's operating
-conditions: one preamble in each frame, and payload below the detect
-threshold (Repetition combiner). The live gate's equality rests on them.
-Outside them the ungated detector can hold a candidate that the gated one
-never tests, because it falls in a stopped or blanked span, either into the
-window (a chain of payload candidates with growing margins) or across a
-threshold update (a second preamble shortly before the restart), and the
-ports can then differ. The search gate's equality rests on no condition.
+conditions. The one exception is a threshold packet in the span given under
+Threshold packets, whose outcome is free. The conditions are one preamble in
+each frame, and payload in which every 32-sample window that holds no
+preamble sample has a stored energy :math:`E_s` below detect_threshold. A set
+of kept payload windows can then never be a candidate, whatever the fade
+decisions, because its metric is below :math:`T_\mathit{det}\,K` for every K of
+at least 1. The condition is set on each window because the fade decisions
+can differ between the two designs. With a bound on the combined metric alone,
+seven payload windows at 1.1 T and an eighth that release 1.1 keeps and the
+gated detector fades would give a metric of 7.7 T, below 8 T in release 1.1
+but not below 7 T with the gate, and the gated design would accept a
+detection that release 1.1 coasts. The live gate's equality rests on these
+conditions. Outside them the ungated detector can hold a candidate that the
+gated one never tests, because it falls in a stopped or blanked span, either
+into the window (a chain of payload candidates with growing margins) or
+across a threshold update (a second preamble shortly before the restart), and
+the ports can then differ. The search gate's equality rests on no condition.
 
 Test mode
 ~~~~~~~~~
