@@ -122,9 +122,7 @@ foreach {iterm pin} [array get sink_pin] {
     lappend fixed $pin
   }
 }
-lassign [arrival_range $fixed] fixed_min fixed_max
-puts [format "tree trim: %d stages over %d pins, the other %d pins arrive %.3f to %.3f ns" \
-  [llength $trimmed] [llength $trimmed_pins] [llength $fixed] $fixed_min $fixed_max]
+puts "tree trim: [llength $trimmed] stages over [llength $trimmed_pins] pins, [llength $fixed] pins under none"
 
 # The stage that holds the earliest or the latest pin takes the size that narrows the spread
 # most, or, where several stages share that extreme, the size that brings its own pins nearest
