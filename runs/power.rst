@@ -287,3 +287,40 @@ which holds for a tree with a branch of its own for each gated unit. They
 were not checked on a gated netlist, and no gate was tried. The bench-failure
 check of the script was not planted. The SAIF duty values come from
 Verilator's SAIF writer and only weigh the Liberty's when conditions.
+
+First gated layout
+------------------
+
+The same script measured the first full run of the gated RTL (RTL of commit
+3b0852d, synthesized and placed at ba37d66, tree of f98f1fa, tree repair and
+routing at dd706c3, setup ECO at 58089f3) on its routed database after the
+setup ECO (5_3_1_setup.odb). That run's later stages were stopped, so the tt
+SPEF was extracted from that database with the kit's nominal rules in a
+session of its own, as the view step does. In that tree each west column's
+gate stood in antiphase (design review G2), which changes when a gate opens
+after a stopped clock but not the power of a running one. The later hold and
+slew ECOs add a few hundred cells, so the final figure will differ slightly.
+The report is runs/reports/power_gated_pass1.txt.
+
+======================== ============ ================
+unit                     release 1.1  first gated run
+======================== ============ ================
+u_correlator             32.02        8.52
+u_combiner               20.27        4.39
+search lanes (three)     14.48        9.73
+u_search.u_frequency     2.16         0.95
+u_search                 2.18         1.24
+clock tree               27.98        17.41
+u_delay                  56.24        56.68
+u_capture                23.78        23.53
+everything else          4.25         3.98
+total                    183.36       126.43
+======================== ============ ================
+
+The total is 31% below release 1.1's measured 183.36 mW, against the target
+of 147 mW on the sign-off figure. The correlator and combiner now change
+registers in 18.1% and 20.4% of cycles (86.7% and 88.9% before): their spans
+cover 3,176 of the 18,222 locked cycles and the 1,089 before the first lock. The search
+lanes still toggle their logic while busy, since the gate saves only the
+clock there. The delay line and the capture buffer, with their macros, are now
+63% of the total and are untouched by this release.
