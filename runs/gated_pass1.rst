@@ -1,0 +1,50 @@
+First gated pass
+================
+
+The first full runs of release 1.2's gated RTL, in a development build folder
+with 5 to 8 threads. Neither is a recorded run, and neither went through the
+sign-off command.
+
+Run A: the first tree
+---------------------
+
+Synthesis and placement at commit ba37d66 (the gated RTL of 3b0852d with the
+tree stage of f98f1fa), repair from the tree on at dd706c3. Synthesis gave
+94,581 cells. The chain tails ended 0 to 94 um from their scan_out buffers
+(chain 0's on u_combiner.stored_energy[182][18], 94 um away).
+
+The tree stage built eight clk_live columns, four clk_search columns and
+eight clk_core columns, with 264 gates. Each west column gate stood in place
+of the padding buffer behind an inverter, and so saw clk_core in antiphase;
+design review G2 found this from the specification, and the gate phase check
+(flow/gate_phase.tcl), written afterwards, fails on this run's tree with
+"u_live_gate.u_cell sees clk_core through 1 inverters". The trim left the
+placed arrivals between 2.582 and 3.107 ns at ss (0.525 ns of spread, no
+derate).
+
+============================= ==================================
+stage                         result
+============================= ==================================
+tree repair at ss             setup +0.07 ns
+hold at ff, hr then lr        -0.63 and -0.15 ns before repair, +0.10 ns after
+global route at ss            -0.41 ns before repair, +0.06 ns after; hold +0.46 ns
+detailed route                19 antenna nets repaired in the route stage
+setup ECO at ss               -0.003 ns and 431 slew violations before, +0.132 ns and 10 after, 188 cells
+============================= ==================================
+
+The setup ECO first stopped with DPL-0033: a tie cell (_160363__2) that the
+legalization had locked ended up against a new cell and failed its padding
+check. The legalization now leaves tie cells free (commit 58089f3), and the
+stage was run again from the routed database. The run was stopped after the
+setup ECO to free cores for run B. runs/power.rst (First gated layout)
+measures its power on that database: 126.43 mW on the workload.
+
+Run B: the tree in phase
+------------------------
+
+The same placed database (3_place.odb of run A), with the tree stage of
+af63871: the west branch inverts twice before the padding, so each column
+gate stands in phase in place of a clkbuf_2, and every gate passed the phase
+check. The trim's first two runs stopped on errors of its own (a register
+named clock_resumed taken for a tree cell, then an empty list of untrimmed
+pins), fixed at 58089f3 and aac5feb before this run's repair stage.

@@ -12,7 +12,13 @@ layout.
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. Release 1.1 is release 1.0 with the faded
+The design is **not signed off**. The last recorded release is release 1.1,
+whose figures the tables below give, and the layout picture above is its
+layout. The source now holds release 1.2's work in progress, which recovers
+power with two clock gates (specification, Power) and is not yet recorded
+(Release 1.2, below).
+
+Release 1.1 is release 1.0 with the faded
 ECO, which adds bit 19 of the frame tag (faded, Shaula-ACQ interface, Sample
 output) to release 1.0's routed database (Shaula-ACQ ECO faded). It was
 recorded from one run of `make signoff SIGNOFF_FLAGS=--record` at commit
@@ -148,6 +154,46 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
 - tests/reset_x models each synchronizer as taking a change one edge early or
   late, which stands in for metastability pessimistically.
 - The design is 2.5 times its planned size.
+
+## Release 1.2, in progress
+
+Release 1.2 recovers power without changing anything seen at the ports. It
+is not recorded yet: no run of `make signoff` has been made of a single
+commit of it, and the tables above remain release 1.1's. What is in the
+source:
+
+- The faded bit is in the RTL, model and generated cases, and the locked
+  bench (release 1.1's, reading tests/cases/) passes 17 of 17 on it. The
+  faded ECO's patches, scripts and configuration left make signoff.
+- scripts/power_breakdown.py (`make power-breakdown`) measures power by unit
+  and by kind on the bench's workload. On release 1.1's layout it reads
+  183.36 mW against the sign-off power check's 183.67 mW (runs/power.rst).
+- Two clock gates (rtl/clock_gate.sv around sdlclkp_4, test enable on
+  test_mode): the search lanes, the frequency estimator and the search
+  datapath run only while search_control's busy is set, and the correlator
+  and combiner run in ACQUIRE and, in LOCKED, from a restart 777 cycles
+  ahead of each window's first detect cycle to the frame's decision. The peak
+  detector is blanked after a restart as after a core reset (specification,
+  Power). Synthesis gives 94,581 cells (release 1.1's source: 94,524).
+- tests/clock_gating compares the gated units with ungated copies on every
+  bench run, and fails on three planted faults. The flywheel case now puts a
+  frame 24 samples early at W = 8, and a restart late enough that blanking
+  ends at the window's opening is a [[fault]] of the sign-off configuration,
+  which the bench fails. The power goal of 147 mW is in
+  signoff/shaula_acq.toml.
+- The tree stage gives the gated registers columns of their own, with each
+  gate in place of a stage already on its path and in phase with clk_core,
+  splits channel nets itself, and a trim in the repair stage resizes the
+  stages that hold the extreme pins. Scan chains end on the flop nearest
+  their scan_out buffer. A trial on release 1.1's placement with stand-in
+  gates read 3.218 ns of insertion and 0.463 ns of skew in lr at ss on
+  placement parasitics (runs/tree_trial.rst).
+- The plan's review findings P1 to P3 and the specification's review
+  findings G1 to G5 are in doc/design_review.rst.
+
+The first full run of the gated RTL (runs/gated_pass1.rst) measured
+126.43 mW on the workload on its routed database, 31% below release 1.1
+(runs/power.rst, First gated layout).
 
 ## Release 1.1
 
