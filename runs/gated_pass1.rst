@@ -48,3 +48,12 @@ gate stands in phase in place of a clkbuf_2, and every gate passed the phase
 check. The trim's first two runs stopped on errors of its own (a register
 named clock_resumed taken for a tree cell, then an empty list of untrimmed
 pins), fixed at 58089f3 and aac5feb before this run's repair stage.
+
+Run B's setup ECO stopped when the build disk filled (the stage's log ends in
+the router's guide read), and the stage was started again from the routed
+database with 14 threads. The same disk-full stopped the first CI rehearsal at
+global placement. A second rehearsal from a clean clone of commit 3797d61,
+with an empty HOME and eight cores beside run B, passed in 1,073 s (bench,
+coverage and mutants 5 of 5, write enable copies, the clock-gating check with
+its three faults, the flow through global placement and the early sign-off
+run).
