@@ -264,7 +264,7 @@ needed: `signoff` times the whole block in one netlist.
 
 The test command is `bash .ci/run`. It runs the model tests, `signoff run
 signoff/shaula_acq.toml --only lock,design,bench,coverage,mutants`, the write
-enable copy check (tests/write_copies), the flow through global placement with its constraint checks
+enable copy check (tests/write_copies), the clock-gating check against ungated copies with its planted faults (tests/clock_gating), the flow through global placement with its constraint checks
 in every mode, `signoff run --early` on the placed database, and the floorplan
 and scan check.
 
@@ -281,6 +281,7 @@ and scan check.
 | `make layout-picture` | build/shaula_acq/layout.png, drawn from the final GDS and copied to runs/layout.png |
 | `make views-handoff` | build/shaula_acq/handoff: GDS, LEF, netlist, Liberty and SPEF for ss, tt and ff, SDF, and the SDC of hr, lr and shift, then scripts/check_views.py |
 | `make clock-insertion INSERTION_DB=...` | insertion and skew in hr and lr at every corner (`INSERTION_IDEAL_PIN=1` from an ideal edge at the pins) |
+| `make tree-trial TRIAL_PLACE=...` | build/shaula_acq/tree_trial: stand-in clock gates on a placement of the ungated RTL, the tree stage and its trim, then insertion and skew at ss in hr and lr (runs/tree_trial.rst) |
 | `make power-breakdown` | build/shaula_acq/power: a gate-level run of the workload on the final netlist with its SAIF, then the power of every instance at tt_025C_1v80 by unit and by kind (scripts/power_breakdown.py; `POWER_DB`, `POWER_SPEF` and `POWER_DIR` measure another layout, `POWER_REFERENCE=<mW>` fails on a total more than 1% away) |
 | `make signoff` | everything above, then `signoff run`, the project's own checks on the final layout, the write enable copy check and the timeline probe; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `python3 model/generate_cases.py` | regenerates tests/cases |
