@@ -141,16 +141,35 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   exist. A delay enable copy blind to the valid bit and a capture enable copy
   not cleared by rst_n, which had passed every bench run, both fail it
   (runs/own_checks.rst).
-- The clock tree stage builds one branch for a column's channel pins under
-  both macro rows, whose head in the central channel drives a net round both
-  rows. The slew ECO splits each such net by channel with a copy of its
-  driver (runs/write_pipelines.rst); the tree stage itself is unchanged. The
-  split belongs in the tree stage, at the next rebuild of the base.
-- The worst setup path at ss in hr (+0.123 ns, runs/reports/worst_paths_pass6.txt)
-  is the tail of scan chain 0: a lane register in the central channel drives
-  scan_out[0] in the south-west corner through 25 wire buffers, about 5 ns of
-  wire. Each chain should end on a flop beside its scan_out pin. This needs a
-  rebuild of the base, and release 1.1 leaves it as release 1.0 has it.
+- In release 1.1 the clock tree stage builds one branch for a column's
+  channel pins under both macro rows, and the slew ECO splits each net that
+  reaches both rows (runs/write_pipelines.rst). The tree stage of the source
+  now splits them itself; release 1.1 keeps the split in its slew ECO.
+- Release 1.1's worst setup path at ss in hr (+0.123 ns,
+  runs/reports/worst_paths_pass6.txt) is the tail of scan chain 0: a lane
+  register in the central channel drives scan_out[0] in the south-west corner
+  through 25 wire buffers. The source now ends each chain on the flop nearest
+  its scan_out buffer (0 to 94 um on the first gated run); release 1.1 keeps
+  its chains.
+- Release 1.2 (work in progress): a search gate that closes one edge early
+  (at n0 + 2,056) changes nothing that the bench or the clock-gating check can
+  see, because busy and result_valid are on clk_core and nothing on
+  clk_search changes after the last selection. The planted fault therefore
+  closes the gate one edge before the last selection, which only the doppler
+  run sees. The span to n0 + 2,057 is margin in this RTL (specification,
+  Power).
+- Release 1.2: the G3 and G4 findings rest on comparisons of the gated RTL
+  with release 1.1's in a harness that is not committed (1,964 runs with
+  early preambles, and the threshold-packet case); no committed test covers a
+  threshold packet in the restart's span, whose outcome the specification
+  leaves free.
+- Release 1.2: the scan flush starts with the enables as reset leaves them,
+  not at 0, so it does not exercise a gate that opens late at scan entry. The
+  tree stage's phase check stands in for it.
+- Release 1.2: the tree trial's skew after the trim (0.463 ns on placement
+  parasitics) and the first gated runs' placed spread (0.515 to 0.525 ns, no
+  derate) leave little of the 0.6 ns limit once routing adds its share
+  (0.07 ns on release 1.1). No gated layout has been measured routed yet.
 - tests/reset_x models each synchronizer as taking a change one edge early or
   late, which stands in for metastability pessimistically.
 - The design is 2.5 times its planned size.
@@ -283,7 +302,7 @@ and scan check.
 | `make clock-insertion INSERTION_DB=...` | insertion and skew in hr and lr at every corner (`INSERTION_IDEAL_PIN=1` from an ideal edge at the pins) |
 | `make tree-trial TRIAL_PLACE=...` | build/shaula_acq/tree_trial: stand-in clock gates on a placement of the ungated RTL, the tree stage and its trim, then insertion and skew at ss in hr and lr (runs/tree_trial.rst) |
 | `make power-breakdown` | build/shaula_acq/power: a gate-level run of the workload on the final netlist with its SAIF, then the power of every instance at tt_025C_1v80 by unit and by kind (scripts/power_breakdown.py; `POWER_DB`, `POWER_SPEF` and `POWER_DIR` measure another layout, `POWER_REFERENCE=<mW>` fails on a total more than 1% away) |
-| `make signoff` | everything above, then `signoff run`, the project's own checks on the final layout, the write enable copy check and the timeline probe; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | everything above, then `signoff run`, the project's own checks on the final layout, the write enable copy check, the timeline probe and the clock-gating check with its faults; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `python3 model/generate_cases.py` | regenerates tests/cases |
 
 Each stage depends on content stamps of its sources, so a checkout that only
