@@ -57,3 +57,34 @@ with an empty HOME and eight cores beside run B, passed in 1,073 s (bench,
 coverage and mutants 5 of 5, write enable copies, the clock-gating check with
 its three faults, the flow through global placement and the early sign-off
 run).
+
+Run B's stages, with 7 threads up to the routed database and 14 after it:
+
+============================= ==================================
+stage                         result
+============================= ==================================
+tree                          8 clk_live columns (a gate each), 4 clk_search columns (256 leaf gates), 8 clk_core columns; 5 nets split by channel; every gate in phase
+trim                          3 stages resized, placed spread 0.540 to 0.515 ns at ss, no derate
+tree repair at ss             setup +0.06 ns
+hold at ff, hr then lr        -0.55 and -0.32 ns before repair, +0.10 ns after
+global route at ss            -0.42 ns before repair, +0.05 ns after; hold +0.46 ns
+detailed route                22 antenna nets repaired in the route stage
+setup ECO at ss               -0.045 ns and 440 slew violations before, +0.061 ns and 9 after, 196 cells
+hold ECO at ff, hr and lr     -0.149 ns and 15 endpoints before, +0.054 ns after
+slew ECO at ss                no tree net to split by channel; 7 cells; setup +0.037 ns, 9 slew violations on the new wires' estimates
+============================= ==================================
+
+On the database after the setup ECO, scripts/clock_insertion.tcl (wires
+extracted with the kit's max rules, 14,211 clock pins) read at ss:
+
+====== ========== ==============================================
+mode   insertion  skew
+====== ========== ==============================================
+hr     3.228 ns   0.499 ns
+lr     3.305 ns   0.499 ns
+====== ========== ==============================================
+
+The latest pin is a clk_search register (u_search.sample_data[27]) behind an
+east leaf gate, the earliest a clk_core register of the peak detector
+(u_peak.candidate_metric[9]). Both are inside the limits of 3.5 ns and
+0.6 ns, with 0.10 ns of skew to spare.
