@@ -88,3 +88,27 @@ The latest pin is a clk_search register (u_search.sample_data[27]) behind an
 east leaf gate, the earliest a clk_core register of the peak detector
 (u_peak.candidate_metric[9]). Both are inside the limits of 3.5 ns and
 0.6 ns, with 0.10 ns of skew to spare.
+
+Run B reached its final database (final.odb and GDS). The last hold stage
+moved hold at ff from -0.120 ns to +0.056 ns. scripts/clock_insertion.tcl on
+the final database, wires extracted at each corner's end of the kit's rules:
+
+====== ============== ========== ========
+mode   corner         insertion  skew
+====== ============== ========== ========
+hr     ss_100C_1v60   3.218 ns   0.488 ns
+hr     tt_025C_1v80   1.801 ns   0.266 ns
+hr     ff_n40C_1v95   1.209 ns   0.186 ns
+lr     ss_100C_1v60   3.295 ns   0.488 ns
+lr     tt_025C_1v80   1.843 ns   0.266 ns
+lr     ff_n40C_1v95   1.237 ns   0.186 ns
+====== ============== ========== ========
+
+Release 1.1 read 3.164 ns and 0.446 ns in lr at ss, so the gates cost
+0.131 ns of insertion and 0.042 ns of skew there. runs/layout_gated_pass1.png
+is run B's GDS.
+
+Not run on either layout: the hand-off views, the sign-off command, and the
+project's own netlist checks (scan flush, scan exit, reset_x, rate-mux
+switches, latency). Equivalence, gate-level simulation, crossings, DRC, LVS
+and the sign-off power figure of a gated layout are therefore unknown.

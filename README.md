@@ -168,8 +168,8 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   tree stage's phase check stands in for it.
 - Release 1.2: the tree trial's skew after the trim (0.463 ns on placement
   parasitics) and the first gated runs' placed spread (0.515 to 0.525 ns, no
-  derate) leave little of the 0.6 ns limit once routing adds its share
-  (0.07 ns on release 1.1). No gated layout has been measured routed yet.
+  derate) left little of the 0.6 ns limit. Routed, the second gated run read
+  0.488 ns at ss (runs/gated_pass1.rst), 0.11 ns inside the limit.
 - tests/reset_x models each synchronizer as taking a change one edge early or
   late, which stands in for metastability pessimistically.
 - The design is 2.5 times its planned size.
@@ -210,9 +210,15 @@ source:
 - The plan's review findings P1 to P3 and the specification's review
   findings G1 to G5 are in doc/design_review.rst.
 
-The first full run of the gated RTL (runs/gated_pass1.rst) measured
-126.43 mW on the workload on its routed database, 31% below release 1.1
-(runs/power.rst, First gated layout).
+Two development runs of the gated RTL (runs/gated_pass1.rst) measured
+126.43 and 126.44 mW on the workload on their routed databases, 31% below
+release 1.1's 183.36 mW by the same script (runs/power.rst, First gated
+layout). The second, with the gates in phase, reached a final database:
+setup +0.037 ns at ss and hold +0.056 ns at ff in the flow's own sessions,
+clock insertion 3.218 ns (hr) and 3.295 ns (lr) with 0.488 ns of skew at ss,
+and no tree net left for the slew ECO to split. Its picture is
+runs/layout_gated_pass1.png. Neither run went through the sign-off command,
+the hand-off views or the project's netlist checks.
 
 ## Release 1.1
 
