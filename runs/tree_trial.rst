@@ -63,3 +63,16 @@ channel heads at their size.
 
 Not done here: tt and ff, routed parasitics, and the gated RTL's own
 placement, which the full run gives.
+
+Gate phase
+----------
+
+In this trial each west column's gate stood behind the west branch's single
+inverter, so it saw clk_core in antiphase (design review G2). The tree stage
+now builds the west branch with two inverters and puts the gate in place of
+an in-phase padding buffer, and it checks every gate's phase. A scratch run
+of the same trial with that structure (before `make tree-trial` was run again)
+read 3.182 ns (hr) and 3.245 ns (lr) of insertion and 0.529 ns of skew at ss
+as built, which the trim of that time did not change. The routed figures of
+the in-phase tree on the gated RTL's own placement are in
+runs/gated_pass1.rst (run B: 3.295 ns and 0.488 ns in lr at ss).
