@@ -318,9 +318,10 @@ total                    183.36       126.43
 ======================== ============ ================
 
 Run B of the same pass (runs/gated_pass1.rst), with the west column gates in
-phase, read 126.44 mW in the same way on its database after the setup ECO
-(runs/reports/power_gated_pass1_b.txt): the clock tree 17.37 mW and every unit
-within 0.05 mW of run A's.
+phase, read 126.44 mW in the same way on its database after the setup ECO, and
+126.45 mW on its final database with a tt SPEF extracted from it the same way
+(runs/reports/power_gated_pass1_b.txt, the final database's report): every
+unit within 0.1 mW of run A's.
 
 The total is 31% below release 1.1's measured 183.36 mW, against the target
 of 147 mW on the sign-off figure. The correlator and combiner now change

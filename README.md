@@ -211,9 +211,9 @@ source:
   findings G1 to G5 are in doc/design_review.rst.
 
 Two development runs of the gated RTL (runs/gated_pass1.rst) measured
-126.43 and 126.44 mW on the workload on their routed databases, 31% below
-release 1.1's 183.36 mW by the same script (runs/power.rst, First gated
-layout). The second, with the gates in phase, reached a final database:
+126.43 mW (routed, after the setup ECO) and 126.45 mW (final database) on the
+workload, 31% below release 1.1's 183.36 mW by the same script and inside the
+147 mW goal (runs/power.rst, First gated layout). The second, with the gates in phase, reached a final database:
 setup +0.037 ns at ss and hold +0.056 ns at ff in the flow's own sessions,
 clock insertion 3.218 ns (hr) and 3.295 ns (lr) with 0.488 ns of skew at ss,
 and no tree net left for the slew ECO to split. Its picture is
