@@ -108,7 +108,18 @@ Release 1.1 read 3.164 ns and 0.446 ns in lr at ss, so the gates cost
 0.131 ns of insertion and 0.042 ns of skew there. runs/layout_gated_pass1.png
 is run B's GDS.
 
-Not run on either layout: the hand-off views, the sign-off command, and the
-project's own netlist checks (scan flush, scan exit, reset_x, rate-mux
-switches, latency). Equivalence, gate-level simulation, crossings, DRC, LVS
-and the sign-off power figure of a gated layout are therefore unknown.
+Three of the project's netlist checks ran on run B's final netlist
+(final.v, 532,233 cells with the physical ones, Icarus, four-state):
+
+============================================== ===========================================
+check                                          result
+============================================== ===========================================
+tests/scan_flush/run_flush.py                  9 passed, 0 failed; 14,199 scan flops on 8 chains of 1,774 to 1,775, every gated register shifting through its gate's test enable
+tests/scan_flush/run_scan_exit.py              pass
+tests/reset_x/run_reset_x.py (hr)              no X after reset (scan_out not judged)
+============================================== ===========================================
+
+Not run on either layout: the hand-off views, the sign-off command, reset_x
+in lr, and the rate-mux switch and latency runs. Equivalence, gate-level
+simulation, crossings, DRC, LVS, electrical and the sign-off power figure of
+a gated layout are therefore unknown.

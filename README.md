@@ -163,9 +163,10 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   early preambles, and the threshold-packet case); no committed test covers a
   threshold packet in the restart's span, whose outcome the specification
   leaves free.
-- Release 1.2: the scan flush starts with the enables as reset leaves them,
-  not at 0, so it does not exercise a gate that opens late at scan entry. The
-  tree stage's phase check stands in for it.
+- Release 1.2: the scan flush holds test_mode at 1 from its first cycle with
+  the enables as the netlist starts, so it does not exercise scan entry from a
+  running clock with an enable at 0. The tree stage's phase check stands in
+  for it.
 - Release 1.2: the tree trial's skew after the trim (0.463 ns on placement
   parasitics) and the first gated runs' placed spread (0.515 to 0.525 ns, no
   derate) left little of the 0.6 ns limit. Routed, the second gated run read
@@ -217,8 +218,9 @@ workload, 31% below release 1.1's 183.36 mW by the same script and inside the
 setup +0.037 ns at ss and hold +0.056 ns at ff in the flow's own sessions,
 clock insertion 3.218 ns (hr) and 3.295 ns (lr) with 0.488 ns of skew at ss,
 and no tree net left for the slew ECO to split. Its picture is
-runs/layout_gated_pass1.png. Neither run went through the sign-off command,
-the hand-off views or the project's netlist checks.
+runs/layout_gated_pass1.png. On its final netlist the scan flush (9 of 9),
+the scan exit and reset_x in hr pass. Neither run went through the sign-off
+command, the hand-off views or the other netlist checks.
 
 ## Release 1.1
 
