@@ -526,6 +526,12 @@ if {$spine_stages != 2 || [llength [lsearch -all [concat $west_chain $west_pad] 
 set far_net [add_inverter sky130_fd_sc_hd__clkinv_16 [expr {$spine_x + ($spine_stages - 1) * $spine_length + 6.0}] \
   $spine_y [lindex $spine_nets end-1] clock_spine_far]
 set far_x [expr {$spine_x + ($spine_stages - 1) * $spine_length + 0.45 * ($core_x1 - $spine_x - ($spine_stages - 1) * $spine_length)}]
+# The columns from 15% of the way east up to the far ones hang from a third inverter beside the
+# spine's last stage. With the gated columns in, the last stage drove six column roots and 0.30 pF
+# of wire, from 1,142 to 1,924 um, and sign-off read 0.55 ns of slew at ss on those roots.
+set mid_net [add_inverter sky130_fd_sc_hd__clkinv_16 [expr {$spine_x + ($spine_stages - 1) * $spine_length + 12.0}] \
+  $spine_y [lindex $spine_nets end-1] clock_spine_mid]
+set mid_x [expr {$spine_x + ($spine_stages - 1) * $spine_length + 0.15 * ($core_x1 - $spine_x - ($spine_stages - 1) * $spine_length)}]
 
 if {($spine_stages + $levels) % 2 != 0} {
   error "clock tree: $spine_stages spine stages and $levels levels give an odd number of inversions"
@@ -586,6 +592,8 @@ for {set column 0} {$column < $domain_columns} {incr column} {
     }
   } elseif {$x > $far_x} {
     set source $far_net
+  } elseif {$x > $mid_x} {
+    set source $mid_net
   }
   set root [build_tree $members 0 [llength $schedule] clock_core]
   [lindex $root 3] connect $source

@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
   }
   set source [[$inst findITerm A] getNet]
   foreach iterm [$source getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^clock_spine_(far_)?[0-9]+$} [[$iterm getInst] getName]]} {
+    if {[$iterm isOutputSignal] && [regexp {^clock_spine_(far_|mid_)?[0-9]+$} [[$iterm getInst] getName]]} {
       lappend stages [list $inst clkinv]
     }
   }

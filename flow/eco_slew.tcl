@@ -199,6 +199,61 @@ foreach pin [get_pins sram_pin_buffer_*/A] {
 }
 puts "eco_slew: $repeaters repeaters into SRAM pin buffers"
 
+# routed data nets near the slew limit
+# repair_design judges a net on its own estimate of the wires, which reads a detoured route short.
+# On the first gated run two a21oi_4 nets in the search datapath read 0.519 and 0.503 ns at ss on
+# their routed wires, in the flow's extraction and in sign-off alike, and repair left them. Each
+# data net whose driver reads over 95% of the limit on its routed wires gets a buf_8 beside the
+# driver that takes all its loads. Nets into the SRAMs and the tree nets are left to the steps above.
+proc routed_slew_drivers {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000
+  set report [sta::redirect_string_end]
+  set_max_transition 0.5 [current_design]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clock_* [$net getName]]} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set to_macro 0
+    foreach load $loads {
+      if {[[[[sta::sta_to_db_pin $load] getInst] getMaster] isBlock]} {
+        set to_macro 1
+      }
+    }
+    if {$to_macro || [llength $loads] == 0 || [dict exists $drivers [$net getName]]} {
+      continue
+    }
+    dict set drivers [$net getName] [list $iterm $slew $loads]
+  }
+  return $drivers
+}
+set data_repeaters 0
+dict for {name driver} [routed_slew_drivers 0.475] {
+  lassign $driver iterm slew loads
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $name] -load_pins $loads -location [list $x $y] \
+    -buffer_name data_slew_repeater_$data_repeaters -net_name data_slew_repeater_net_$data_repeaters
+  puts [format "eco_slew: %s from %s at %s ns, %d loads, repeater at (%.1f, %.1f)" $name \
+    [[$iterm getInst] getName] $slew [llength $loads] $x $y]
+  incr data_repeaters
+}
+puts "eco_slew: $data_repeaters repeaters on routed data nets"
+
+
 set tree_nets [get_nets -hierarchical clock_*_net_*]
 set_dont_touch $tree_nets
 repair_design -slew_margin 20 -cap_margin 20
