@@ -340,7 +340,7 @@ proc build_tree {loads depth leaf_depth prefix} {
 
 # A gated leaf is a copy of its unit's clock gate, on the same enable and test enable, at the
 # centroid of its registers. The first leaf takes the RTL's own gate.
-set gate_sizes [list sky130_fd_sc_hd__sdlclkp_2 0.0018 [expr {[info exists ::env(GATE_SMALL_MAX)] ? $::env(GATE_SMALL_MAX) : 0.04}] \
+set gate_sizes [list sky130_fd_sc_hd__sdlclkp_2 0.0018 [expr {[info exists ::env(GATE_SMALL_MAX)] ? $::env(GATE_SMALL_MAX) : 0.0}] \
   sky130_fd_sc_hd__sdlclkp_4 0.0018 10.0]
 # the RTL's gate for its first use, then copies on the same enable and test enable
 proc gate_copy {template master} {
@@ -456,7 +456,13 @@ foreach load $core_loads {
 }
 set domains [linsert $domains 0 [list "" $ungated_loads]]
 set gate_copies {}
-set gated_schedule [expr {[info exists ::env(GATED_SCHEDULE)] ? $::env(GATED_SCHEDULE) : "4 16"}]
+# A gate copy drives its registers as a leaf inverter would, but an sdlclkp_4 is weaker than the
+# leaf inverters. With 16 copies under each inverter, a copy drove up to 20 registers, and sign-off
+# read 198 ps of clock slew at tt on 1,902 search registers of the first gated run (the limit is
+# 150 ps). With 32, a copy drives about six, every copy is an sdlclkp_4 (GATE_SMALL_MAX 0), and a
+# trial tree on placement estimates read 136 ps at worst over all registers, where the first tree
+# read 207 ps.
+set gated_schedule [expr {[info exists ::env(GATED_SCHEDULE)] ? $::env(GATED_SCHEDULE) : "4 32"}]
 # The ungated registers are spread over the die once the gated ones have columns of their own.
 # Cut in proportion to their count, into four columns on release 1.1's placement with stand-in
 # gates, the west column spanned 790 um and the east one 1,050 um.
@@ -529,8 +535,18 @@ set far_x [expr {$spine_x + ($spine_stages - 1) * $spine_length + 0.45 * ($core_
 # The columns from 15% of the way east up to the far ones hang from a third inverter beside the
 # spine's last stage. With the gated columns in, the last stage drove six column roots and 0.30 pF
 # of wire, from 1,142 to 1,924 um, and sign-off read 0.55 ns of slew at ss on those roots.
-set mid_net [add_inverter sky130_fd_sc_hd__clkinv_16 [expr {$spine_x + ($spine_stages - 1) * $spine_length + 12.0}] \
-  $spine_y [lindex $spine_nets end-1] clock_spine_mid]
+# Lighter, the spine's last stage and the third inverter bring their columns about 0.3 ns earlier
+# than the far ones, so each of their columns takes a buffer beside its root as padding, which the
+# trim then resizes. On a trial tree (placement estimates at ss, after the trim) the spread was
+# 0.467 ns with the third inverter and the padding, 0.666 ns with the padding alone and 0.670 ns
+# with the third inverter alone; the first gated run's tree read 0.515 ns at the same point.
+set spine_mid [expr {[info exists ::env(SPINE_MID)] ? $::env(SPINE_MID) : 1}]
+set east_pad [expr {[info exists ::env(EAST_PAD)] ? $::env(EAST_PAD) : "sky130_fd_sc_hd__clkbuf_8"}]
+set mid_net ""
+if {$spine_mid} {
+  set mid_net [add_inverter sky130_fd_sc_hd__clkinv_16 [expr {$spine_x + ($spine_stages - 1) * $spine_length + 12.0}] \
+    $spine_y [lindex $spine_nets end-1] clock_spine_mid]
+}
 set mid_x [expr {$spine_x + ($spine_stages - 1) * $spine_length + 0.15 * ($core_x1 - $spine_x - ($spine_stages - 1) * $spine_length)}]
 
 if {($spine_stages + $levels) % 2 != 0} {
@@ -592,10 +608,14 @@ for {set column 0} {$column < $domain_columns} {incr column} {
     }
   } elseif {$x > $far_x} {
     set source $far_net
-  } elseif {$x > $mid_x} {
+  } elseif {$spine_mid && $x > $mid_x} {
     set source $mid_net
   }
   set root [build_tree $members 0 [llength $schedule] clock_core]
+  if {$stage > 0 && $source ne $far_net && $east_pad ne ""} {
+    lassign [clear_of_macros [lindex $root 0] [expr {[lindex $root 1] + 3.0}]] pad_x pad_y
+    set source [add_inverter $east_pad $pad_x $pad_y $source clock_pad]
+  }
   [lindex $root 3] connect $source
   puts "clock tree: [expr {$domain_gate eq "" ? "free" : [$domain_gate getName]}] column $column at [format %.0f $x] um, [format %.0f [expr {[lindex $members end 0] - [lindex $members 0 0]}]] um wide, [llength $members] loads, root at [format %.0f,%.0f {*}[lrange $root 0 1]], spine stage $stage"
 }
