@@ -123,3 +123,60 @@ Not run on either layout: the hand-off views, the sign-off command, reset_x
 in lr, and the rate-mux switch and latency runs. Equivalence, gate-level
 simulation, crossings, DRC, LVS, electrical and the sign-off power figure of
 a gated layout are therefore unknown.
+
+The sign-off command on run B's final database
+----------------------------------------------
+
+At the start of the release run, the sign-off command ran with ``--only`` on
+run B's final database, beside that run (configuration at commit bff39eb;
+runs/reports/signoff_gated_pass1.txt). It is no sign-off: lock, bench,
+coverage, mutants, frozen, rebuilt, levels, faults and record were not run,
+and goals failed for want of the bench's figures. Of the rest, 22 checks
+passed, among them equivalence (6 of 6), rtl (7 of 7), gatesim (24 of 24),
+crossings, slack (66 of 66; setup +0.338 ns, hold +0.055 ns), DRC and LVS,
+with 126.68 mW on the workload. Two failed:
+
+- electrical: 11 pins over 0.5 ns of slew at ss in every mode. Seven are the
+  spine's last stage (clock_spine_1) and the six column roots that it drove,
+  0.55 ns, with 0.30 pF of wire from 1,142 to 1,924 um. The other four are
+  two a21oi_4 nets in the search datapath (0.519 and 0.503 ns), which the
+  flow's own extraction read alike before the slew stage, whose repair judges
+  a net on its own wire estimate and left them.
+- clocks: 198 ps of clock slew at tt on 1,902 of 14,227 clock pins, against
+  150 ps, all of them search registers behind the east leaf gates. A gate
+  copy (sdlclkp_4) drove up to 20 registers.
+
+Three changes to the flow followed, before any stage of the release run
+after placement had finished:
+
+- The tree stage hangs the columns from 15% of the way east up to the far
+  ones on a third clkinv_16 beside the spine's last stage (commit 640676e).
+- The slew stage puts a buf_8 beside each data driver whose routed wires read
+  over 0.475 ns at ss, before its repair (commit 640676e). On run B's routed
+  database (5_3_4_opens.odb and its slow SPEF) that rule picks 5 nets.
+- The east gated columns take 32 gate copies under each inverter, all
+  sdlclkp_4, in place of 16, and each column of the spine's last stage and of
+  the third inverter takes a clkbuf_8 beside its root as padding, which the
+  trim resizes (commit 406475a).
+
+Trial trees for the last change were built by the tree stage on the release
+run's placement and trimmed by scripts/tree_trial_trim.tcl, and read in
+OpenSTA sessions on placement estimates that are not committed. Those read
+run B's repair-stage database at 207 ps of worst register clock slew at tt
+(sign-off read 198 ps routed) and 0.578 ns at the spine's column roots at ss
+(sign-off read 0.555 ns routed):
+
+====================================================  =============  ================  ==================
+trial                                                 spread at ss   worst reg. slew   worst tree-input
+                                                      after trim     at tt             slew at ss
+====================================================  =============  ================  ==================
+run B's tree (16 copies, no third inverter, no pads)  0.515 ns       0.207 ns          0.578 ns
+32 copies, third inverter                             0.670 ns       0.136 ns          not read
+8 inverters of 16 copies, third inverter              0.739 ns       0.135 ns          not read
+32 copies, pads, no third inverter                    0.666 ns       0.136 ns          not read
+32 copies, third inverter, clkbuf_8 pads (taken)      0.467 ns       0.136 ns          0.451 ns
+32 copies, third inverter, clkbuf_4 pads              0.465 ns       not read          not read
+====================================================  =============  ================  ==================
+
+The worst register slew of 0.136 ns in the trials is an ungated
+search_control register; the gate copies' registers read less.

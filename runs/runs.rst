@@ -64,6 +64,12 @@ faded ECO, or2_2 at 8 threads   functional ECO      +0.123  0.00   n/a     n/a  
 release 1.1, base rebuilt       final               +0.123  0.00   +0.054  n/a       0    release 1.0's figures, from 709fdf3
 release 1.1, faded ECO          functional ECO      +0.123  0.00   +0.055  n/a       0    17 cells, 34 nets, 339 s
 release 1.1, sign-off           final               +0.123  0.00   +0.054  n/a       0    runs/reports/signoff_release_1_1.txt
+gated run A, antiphase gates    routed ECO          +0.132  0.00   n/a     n/a       0    126.43 mW; gates in antiphase (G2)
+gated run B, tree repair        clock tree, repair  +0.06   0.00   +0.10   n/a       n/a  placed spread 0.515 ns at ss
+gated run B, repair at GRT      global route        +0.05   0.00   +0.46   0         n/a  -0.42 before repair
+gated run B, final              final               +0.037  0.00   +0.056  n/a       0    insertion 3.295, skew 0.488 (lr, ss)
+gated run B, sign-off --only    final               +0.338  0.00   +0.055  n/a       0    runs/reports/signoff_gated_pass1.txt
+gated tree trials, 32 copies    trial clock tree    n/a     n/a    n/a     n/a       n/a  spread 0.467 ns with pads
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at
@@ -168,7 +174,16 @@ and sign-off. Release 1.1 was then recorded from a clean clone
 pass's figures, the ECO at 12 threads, and `make signoff
 SIGNOFF_FLAGS=--record` at 1ab5431.
 
+The gated rows are release 1.2's development runs (runs/gated_pass1.rst):
+run A with the column gates in antiphase, run B with them in phase, and
+the sign-off command with ``--only`` on run B's final database, which found
+clock-root and data slew at ss and register clock slew at tt over their
+limits. The trial row is the tree stage with 32 gate copies under each
+gated inverter and padding on the middle columns, on the release run's
+placement, whose figures the flow's trim printed.
+
 Records: synthesis_lanes.rst, placement_first.rst, trial_clock_tree.rst,
 clock_tree.rst, routing_first.rst, rtl_names.rst, clock_tree_leaves.rst,
 eco_routed.rst, clock_tree_closure.rst, slew_closure.rst, write_pipelines.rst,
-eco_faded.rst, release_1_1.rst.
+eco_faded.rst, release_1_1.rst, tree_trial.rst, power.rst, gated_pass1.rst,
+release_1_2.rst.
