@@ -149,8 +149,13 @@ $(BLOCK_DIR)/5_3_5_slew.odb: $(BLOCK_DIR)/5_3_4_opens.odb $(BLOCK_DIR)/5_3_4_ope
 $(BLOCK_DIR)/5_3_6_hold.odb: $(BLOCK_DIR)/5_3_5_slew.odb $(BLOCK_DIR)/5_3_5_slew_fast.spef $(call stamp,flow/eco.tcl flow/eco_hold.tcl) $(LOAD)
 	ECO_SOURCE=5_3_5_slew ECO_TARGET=5_3_6_hold LOAD_CORNERS=fast $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_3_6_hold.log
 
-$(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.def $(BLOCK_DIR)/final.v &: $(BLOCK_DIR)/5_3_6_hold.odb $(call stamp,flow/final.tcl) $(LOAD)
-	FINAL_SOURCE=5_3_6_hold.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+# slew at ss once more, on the hold stage's wires, which can lengthen a net that the slew stage passed
+$(BLOCK_DIR)/5_3_7_slew.odb: $(BLOCK_DIR)/5_3_6_hold.odb $(BLOCK_DIR)/5_3_6_hold_slow.spef \
+  $(call stamp,flow/eco.tcl flow/eco_slew_last.tcl flow/slew_repeaters.tcl) $(LOAD)
+	LOAD_CORNERS=slow $(OPENROAD) flow/eco_slew_last.tcl 2>&1 | tee $(LOGS)/5_3_7_slew.log
+
+$(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.def $(BLOCK_DIR)/final.v &: $(BLOCK_DIR)/5_3_7_slew.odb $(call stamp,flow/final.tcl) $(LOAD)
+	FINAL_SOURCE=5_3_7_slew.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS streamed by KLayout from the final DEF, with the cells' and the SRAM's layouts
 GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
