@@ -330,3 +330,35 @@ cover 3,176 of the 18,222 locked cycles and the 1,089 before the first lock. The
 lanes still toggle their logic while busy, since the gate saves only the
 clock there. The delay line and the capture buffer, with their macros, are now
 63% of the total and are untouched by this release.
+
+Release 1.2
+-----------
+
+The same script measured release 1.2's recorded layout (runs/release_1_2.rst,
+start 5 at commit c4463ee): its final database and the tt SPEF of its
+hand-off views, beside the run, at commit 5957af4 of this repository with
+three threads. The report is runs/reports/power_release_1_2.txt. The
+sign-off power check of the same run gave SIGNOFF_POWER mW.
+
+======================== ============ ================ ============
+unit                     release 1.1  first gated run  release 1.2
+======================== ============ ================ ============
+u_correlator             32.02        8.52             8.52
+u_combiner               20.27        4.39             4.39
+search lanes (three)     14.48        9.73             9.74
+u_search.u_frequency     2.16         0.95             0.95
+u_search                 2.18         1.24             1.24
+clock tree               27.98        17.41            19.05
+u_delay                  56.24        56.68            56.71
+u_capture                23.78        23.53            23.55
+everything else          4.25         3.98             3.98
+total                    183.36       126.43           128.14
+======================== ============ ================ ============
+
+By kind, release 1.2 reads 41.73 mW in the clock network (release 1.1:
+76.11), 2.90 mW in the registers (8.09), 19.81 mW in logic (35.47) and
+63.69 mW in the macros, 36 mW of it stated. The tree costs 1.6 mW more than
+on the first gated run: the east gated columns now have 512 gate copies in
+place of 256, and the spine's middle columns a padding buffer each
+(runs/gated_pass1.rst, The sign-off command on run B's final database). The
+registers' activity is the first gated run's.

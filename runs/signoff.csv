@@ -1,20 +1,20 @@
 name,figure,value
 shaula_acq,bench_latency_cycles,2056
 shaula_acq,bench_samples_per_cycle,1
-shaula_acq,cell_area_um2,973291
+shaula_acq,cell_area_um2,991594
 shaula_acq,core_area_um2,5.2827e+06
 shaula_acq,die_area_um2,5.38238e+06
-shaula_acq,excepted_endpoints,82
+shaula_acq,excepted_endpoints,94
 shaula_acq,exceptions,22
-shaula_acq,hold_slack_ns,0.054272
+shaula_acq,hold_slack_ns,0.078289
 shaula_acq,latency_spread_cycles,0
 shaula_acq,max_delays_ns,12
 shaula_acq,period_ns,12
-shaula_acq,power_mw,183.658
-shaula_acq,setup_slack_ns,0.123397
-shaula_acq,synth_cells,94699
-shaula_acq,timed_endpoints,91240
-shaula_acq,wire_length_um,3.76741e+06
+shaula_acq,power_mw,128.372
+shaula_acq,setup_slack_ns,0.270706
+shaula_acq,synth_cells,94575
+shaula_acq,timed_endpoints,93406
+shaula_acq,wire_length_um,3.85786e+06
 shaula_acq-faded,bench_latency_cycles,2056
 shaula_acq-faded,bench_samples_per_cycle,1
 shaula_acq-faded,cell_area_um2,973466
