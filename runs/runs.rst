@@ -70,6 +70,12 @@ gated run B, repair at GRT      global route        +0.05   0.00   +0.46   0    
 gated run B, final              final               +0.037  0.00   +0.056  n/a       0    insertion 3.295, skew 0.488 (lr, ss)
 gated run B, sign-off --only    final               +0.338  0.00   +0.055  n/a       0    runs/reports/signoff_gated_pass1.txt
 gated tree trials, 32 copies    trial clock tree    n/a     n/a    n/a     n/a       n/a  spread 0.467 ns with pads
+release 1.2, tree and repair    clock tree, repair  -0.73   -128.8 +0.10   n/a       n/a  test_mode to the gate enables; spread 0.467
+release 1.2, repair at GRT      global route        -0.04   -0.5   +0.39   0         n/a  -0.81 before repair, same path
+release 1.2, detailed route     detailed route      -0.175  -4.44  n/a     0         0    setup ECO stopped: GRT-0703 (start 3)
+release 1.2, ECOs to final      routed ECO          +0.130  0.00   +0.078  n/a       0    start 4; sign-off: 17 slew pins at ss
+release 1.2, last slew stage    routed ECO          n/a     n/a    n/a     n/a       0    6 repeaters, 12 nets (start 5)
+release 1.2, sign-off           final               +0.271  0.00   +0.078  n/a       0    runs/reports/signoff_release_1_2.txt
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at
@@ -181,6 +187,13 @@ clock-root and data slew at ss and register clock slew at tt over their
 limits. The trial row is the tree stage with 32 gate copies under each
 gated inverter and padding on the middle columns, on the release run's
 placement, whose figures the flow's trim printed.
+
+The release 1.2 rows are the release run (runs/release_1_2.rst). Up to
+detailed route they are the flow's own sessions with the flow SDC, in which
+test_mode's path to the gate enables is the worst; sign-off holds test_mode
+by case analysis, and the setup ECO takes that path as false, so the ECO row
+gives its own session's figure without it. The sign-off row is the recorded
+run.
 
 Records: synthesis_lanes.rst, placement_first.rst, trial_clock_tree.rst,
 clock_tree.rst, routing_first.rst, rtl_names.rst, clock_tree_leaves.rst,

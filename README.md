@@ -12,66 +12,70 @@ layout.
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The last recorded release is release 1.1,
-whose figures the tables below give, and the layout picture above is its
-layout. The source now holds release 1.2's work in progress, which recovers
-power with two clock gates (specification, Power) and is not yet recorded
-(Release 1.2, below).
+The design is **not signed off**. The last recorded release is release 1.2,
+whose figures the tables below give beside release 1.1's, and the layout
+picture above is its layout.
 
-Release 1.1 is release 1.0 with the faded
-ECO, which adds bit 19 of the frame tag (faded, Shaula-ACQ interface, Sample
-output) to release 1.0's routed database (Shaula-ACQ ECO faded). It was
-recorded from one run of `make signoff SIGNOFF_FLAGS=--record` at commit
-1ab5431 in a clean clone with the locked limits beside it, which rebuilt
-release 1.0 in an empty build folder, applied the ECO and ran the sign-off
-command on both configurations (runs/release_1_1.rst). Both runs ended
-**SIGNOFF PASS**: release 1.0's configuration with 29 checks passed, the
-ECO's (signoff/shaula_acq_faded.toml, with a [frozen] table against release
-1.0) with 30 (runs/reports/signoff_release_1_1.txt, runs/signoff.csv). One
-target that the command does not measure is missed on both netlists: the
-200-switch netlist simulation with the pin clocks at exactly 12.000 ns and
-25.000 ns gives a narrowest clk_acq phase of 5.987 ns and clk_core phase of
-5.986 ns, against 6.0 ns. It passes with clk_hr at 12.033 ns. The miss stands
-in signoff/pending under the project's own key pulse_width_exact_12ns, and
-`signoff run --release` was not run. Every other project check passes; the
-ECO's insertion figures come from the same run's view step, since the own
-checks' insertion run in the ECO's folder was stopped (runs/release_1_1.rst).
+Release 1.2 is release 1.1 with two clock gates (specification, Power), which
+recover power without changing anything seen at the ports: the search lanes,
+the frequency estimator and the search datapath run only while a search is
+busy, and the live correlator and combiner, while LOCKED, only around each
+frame's window. The faded bit is in the source (it was release 1.1's ECO).
+It was recorded from `make signoff SIGNOFF_FLAGS=--record` in a clean clone
+with the locked limits beside it, started five times: faults that a sign-off run on the last development
+layout and the first four starts found were fixed in the flow by commits
+640676e, 406475a, 6101326 and c4463ee, each taken into the clone before make
+redid the stages that it changed; every figure below comes from the fifth start at commit c4463ee
+and the stages that it reused (runs/release_1_2.rst). Its sign-off run ended
+**SIGNOFF PASS** with 30 checks passed (runs/reports/signoff_release_1_2.txt,
+runs/signoff.csv). Power on the bench's workload is 128.37 mW, 30% below
+release 1.1's 183.67 mW, inside the goal of 147 mW. One target that the
+command does not measure is still missed: the 200-switch netlist simulation
+with the pin clocks at exactly 12.000 ns and 25.000 ns gives a narrowest
+clk_acq phase of 5.988 ns and clk_core phase of 5.985 ns, against 6.0 ns. It
+passes with clk_hr at 12.033 ns. The miss stands in signoff/pending under the
+project's own key pulse_width_exact_12ns, and `signoff run --release` was not
+run. Every other project check passes on release 1.2's layout: clock
+insertion and skew at every corner, the rate-switch runs at 12.033 ns, the
+scan flush and scan exit, reset_x in hr and lr, latency, the write enable
+copy check with its timeline probe, and the clock-gating check with its three
+planted faults (runs/release_1_2.rst). The make target exits 1 for the two
+`--exact-periods` runs alone.
 
 ## Targets and measured results
 
-"ss" is ss_100C_1v60, "tt" tt_025C_1v80 and "ff" ff_n40C_1v95. "R1.1" is the
-recorded run of release 1.1 at commit 1ab5431: release 1.0 rebuilt from
-commit 709fdf3, the ECO applied to it, both sign-off runs and the project's
-own checks on both netlists (runs/release_1_1.rst). The figures are those of
-release 1.1's layout. The last row is release 1.0, the base, whose figures
-in the same run equal the sixth pass's (runs/release_1_0.rst) but where the
-table says otherwise.
+"ss" is ss_100C_1v60, "tt" tt_025C_1v80 and "ff" ff_n40C_1v95. "R1.2" is the
+recorded run of release 1.2, start 5 at commit c4463ee: the sign-off command
+and the project's own checks on its final layout (runs/release_1_2.rst).
+"R1.1" is the recorded run of release 1.1 at commit 1ab5431
+(runs/release_1_1.rst).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | 1.0 sample per cycle or more | 1.0 | bench `+test=workload`, R1.1 |
-| sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in hr and in lr, spread 0, on the patched RTL; every gate-level bench run passes on the ECO's netlist (24 of 24, no delays) | scripts/latency_figures.py and sign-off gatesim, R1.1 |
-| bench | every run passes | 17 of 17, with bit 19 checked against the model and against beat 2 in every run that sends tags | R1.1 |
-| coverage | 90% of lines and branches | 98.9% of lines, 99.0% of branches | R1.1 |
-| mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 control; survivors below | R1.1 |
-| size | 38,000 cells planned | 94,518 cells synthesized from the patched RTL at LANES 3 (release 1.0: 94,699); 116,805 cells placed | R1.1, runs/synthesis_lanes.rst |
-| outline | frozen die 5,382,400 um2 at most | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um, unchanged by the ECO | sign-off size and frozen, R1.1 |
-| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.080 ns (hr), 3.164 ns (lr); tt 1.714, 1.758 ns; ff 1.166, 1.194 ns | scripts/clock_insertion.tcl on the ECO's final.odb, R1.1 |
-| clock skew | 0.6 ns | ss 0.446 ns, tt 0.227 ns, ff 0.168 ns | the same |
-| narrowest clk_acq and clk_core phase, clk_hr at 12.000 ns | 6.0 ns or more | **missed**: ss 6.002 and 5.998 ns (clk_acq high, low), 5.993 and 6.007 ns (clk_core); ff 5.987 and 6.013 ns, 5.986 and 6.014 ns | tests/clock_mux `--exact-periods` on the ECO's routed netlist with SDF, R1.1 |
-| the same, clk_hr at 12.033 ns | 6.0 ns or more | ss 6.018 and 6.015 ns, 6.009 and 6.024 ns; ff 6.003 and 6.030 ns, 6.002 and 6.031 ns | tests/clock_mux, seed 1, R1.1 |
-| rate switch settle | within 8 clk_lr cycles | 7.01 clk_lr cycles at ss, 7.00 at ff (6.37 and 6.36 at 12.000 ns) | the same |
-| setup and hold, all modes | no negative slack | setup +0.123 ns at ss (hr), hold +0.054 ns at ff, in hr, lr and shift | sign-off slack, R1.1 |
-| the ECO's goals | 17 cells added, 1 removed, none moved or resized, 45 nets routed again at most, setup and hold no worse than release 1.0 less 20 ps | 17, 1, 0, 0, 41 nets; setup +0.123081 ns (release 1.0 +0.123397), hold +0.054273 ns (+0.054272) | sign-off goals and frozen (7 of 7), R1.1; runs/eco_faded.rst |
-| routing, antennas, parasitics | clean, every net | routing 6 of 6, antenna and parasitics pass | R1.1 |
-| slew and capacitance | Liberty and SDC limits | met at every corner, 28 of 28 | sign-off electrical, R1.1 |
-| slew on the write pipelines and SRAM pins at global route | 0.45 ns at ss (90% of the limit) | worst 0.444 ns, 0 of 2,647 pins over (release 1.0's global route; the ECO routes none of these nets) | flow/report_pipelines.tcl, R1.1 |
-| clocks | built tree, sharp edges, port registers near the mean | 15 of 15 | R1.1 |
-| static IR drop, DRC, LVS | 3% per rail, clean | IR 0.05%; DRC and LVS pass | R1.1 |
-| register equivalence | every register | equiv 6 of 6 with the patched RTL's synthesis; rtl 7 of 7, 262 of 43,640 compare points resting on the random runs, which find no difference | R1.1 |
-| scan chains, reset_x, scan exit | pass | 8 chains flush (9 of 9 checks), the new registers in chains 0 and 2; no unknown control output after reset in hr and lr; scan exit passes | tests/scan_flush, tests/reset_x on the ECO's final netlist, R1.1 |
-| hand-off views | every view matches the layout | 12 of 12 views pass; the models' clock insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | scripts/check_views.py, R1.1 |
-| release 1.0, the base | as above | SIGNOFF PASS, 29 passed, with the sixth pass's figures (setup +0.123397 ns, hold +0.054272 ns, 94,699 cells); own checks as above | release 1.0's configuration and own checks in R1.1; runs/release_1_0.rst |
+| target | limit | release 1.2 (R1.2) | release 1.1 (R1.1) | run |
+|---|---|---|---|---|
+| throughput | 1.0 sample per cycle or more | 1.0 | 1.0 | bench `+test=workload` |
+| sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in hr and in lr, spread 0; gatesim 24 of 24 (the synthesized and the final netlist, four starts each) | 2,056 in hr and in lr; gatesim 24 of 24 | scripts/latency_figures.py and sign-off gatesim |
+| power on the bench's workload | at most 147 mW (20% below release 1.1) | 128.37 mW (sign-off power check); 128.14 mW by scripts/power_breakdown.py, by unit in runs/power.rst | 183.67 mW (183.36 mW by the script) | sign-off power and goals (5 of 5); make power-breakdown |
+| bench | every run passes | 17 of 17 | 17 of 17 | sign-off bench |
+| coverage | 90% of lines and branches | 98.9% of lines (1,530 of 1,547), 99.0% of branches (899 of 908) | 98.9% and 99.0% | sign-off coverage |
+| mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 control (one more proved equivalent); survivors below | 29 of 30, 17 of 20 | sign-off mutants |
+| size | 38,000 cells planned | 94,575 cells synthesized at LANES 3 (release 1.1's source with the faded bit: 94,518; +57, the two gates and their enables); 117,610 instances in the hand-off netlist; sign-off's size count 92,603, buffers and ties aside, against its bound of 114,000 | 94,518 |  sign-off size; check_views.py |
+| outline | frozen die 5,382,400 um2 at most | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um, as release 1.1 | the same | sign-off size, placement |
+| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.263 ns (hr), 3.337 ns (lr); tt 1.836, 1.877 ns; ff 1.226, 1.253 ns | ss 3.080 ns (hr), 3.164 ns (lr); tt 1.714, 1.758; ff 1.166, 1.194 | scripts/clock_insertion.tcl on final.odb |
+| clock skew | 0.6 ns | ss 0.469 ns, tt 0.275 ns, ff 0.181 ns | ss 0.446, tt 0.227, ff 0.168 ns | the same |
+| narrowest clk_acq and clk_core phase, clk_hr at 12.000 ns | 6.0 ns or more | **missed**: ss 5.996 and 6.004 ns (clk_acq high, low), 5.997 and 6.003 ns (clk_core); ff 5.988 and 6.012 ns, 5.985 and 6.015 ns | **missed**: ff 5.987 ns (clk_acq), 5.986 ns (clk_core) | tests/clock_mux `--exact-periods` on the routed netlist with SDF |
+| the same, clk_hr at 12.033 ns | 6.0 ns or more | ss 6.012 and 6.021 ns, 6.013 and 6.020 ns; ff 6.004 and 6.029 ns, 6.001 and 6.032 ns | ff 6.002 ns at worst | tests/clock_mux, seed 1 |
+| rate switch settle | within 8 clk_lr cycles | 7.01 clk_lr cycles at ss, 7.00 at ff (6.69 and 6.36 at 12.000 ns) | 7.01 and 7.00 | the same |
+| setup and hold, all modes | no negative slack | setup +0.271 ns at ss (hr), hold +0.078 ns at ff (shift); runs/reports/worst_paths_release_1_2.txt | +0.123 ns, +0.054 ns | sign-off slack (66 of 66) |
+| routing, antennas, parasitics | clean, every net | routing 6 of 6, antenna and parasitics pass | the same | sign-off |
+| slew and capacitance | Liberty and SDC limits | met at every corner, 28 of 28 | 28 of 28 | sign-off electrical |
+| slew on the write pipelines and SRAM pins at global route | 0.45 ns at ss (90% of the limit) | worst 0.443 ns, 0 of 2,647 pins over; on the final layout 0.476 ns, 22 of 3,321 pins over 0.45 ns and none over 0.5 ns | 0.444 ns | flow/report_pipelines.tcl at global route; flow/report_final_pipelines.tcl |
+| clocks | built tree, sharp edges, port registers near the mean | 15 of 15 | 15 of 15 | sign-off clocks |
+| static IR drop, DRC, LVS | 3% per rail, clean | IR 0.052% (VDD) and 0.047% (VSS); DRC 3 of 3 (236 rules), LVS 10 of 10 (0 opens, 0 shorts) | IR 0.05%; DRC and LVS pass | sign-off ir, drc, lvs |
+| register equivalence | every register | equiv 6 of 6 (14,227 registers' next states, clocks and resets); rtl 7 of 7, with 255 of 14,355 registers' next states resting on 64 random runs of 20,000 cycles, which find no difference | equiv 6 of 6; rtl 7 of 7, 262 compare points on the random runs | sign-off equiv and rtl |
+| clock gates against ungated copies | no difference where the ports can see it | 12 bench runs with 0 mismatches; the three planted faults (search gate closing one edge early, opening late, a late detector restart) caught | (no gates) | tests/clock_gating |
+| scan chains, reset_x, scan exit | pass | 8 chains flush (9 of 9 checks, 14,199 scan flops, every gated register through its gate's test enable); no unknown control output after reset in hr and lr; scan exit passes | 9 of 9 flush checks; reset_x hr and lr; scan exit | tests/scan_flush, tests/reset_x on the final netlist |
+| hand-off views | every view matches the layout | 12 of 12 views pass; the models' insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | 12 of 12 | scripts/check_views.py |
+| CI | 20 minutes | 1,069 s from a clean clone of commit e3c4c68 with an empty HOME on eight cores, beside the release run's own checks | not restated here | .ci/run |
 
 The size is 2.5 times the planned 38,000 cells at the smallest accepted lane
 count. runs/synthesis_lanes.rst gives the sweep and the cause.
@@ -79,13 +83,15 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
 ## Misses and weaknesses
 
 - The 6.0 ns phase of clk_acq and clk_core at a pin clock of exactly
-  12.000 ns is missed by up to 14 ps (5.986 ns, clk_core at ff). The gate and
+  12.000 ns is missed by up to 15 ps on release 1.2 (5.985 ns, clk_core at
+  ff; release 1.1: 14 ps, 5.986 ns). The gate and
   merge NAND3s take the rising and the falling pin edge through different
   arcs, and the difference changes sign between ss and ff with the load and
   the input edge. Three attempts (every mix of the three NAND3 sizes, the
   clock on input C, a lighter core merge load) left at least 10 ps
   (runs/netlist_results.rst, specification, Pulse width). With clk_hr at
-  12.033 ns, as the bench picks it, every phase passes with 2 ps to spare.
+  12.033 ns, as the bench picks it, every phase passes, with 1 ps to spare on
+  release 1.2 (clk_core high, 6.001 ns at ff).
 - The flow's repair sessions time one corner each. The slew ECO at ss
   resized a hold ECO's delay cell on the fifth pass's first build, which then
   missed output hold at ff by 0.085 ns; a second hold stage now follows it.
@@ -151,7 +157,12 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   through 25 wire buffers. The source now ends each chain on the flop nearest
   its scan_out buffer (0 to 94 um on the first gated run); release 1.1 keeps
   its chains.
-- Release 1.2 (work in progress): a search gate that closes one edge early
+- Release 1.2's draw of mutants (30 of 30, 17 of 20 in control logic, one
+  more proved equivalent) leaves survivors 96 (search_control line 281's
+  prepare state in next_rate), 104 (capture_buffer line 51's write pointer
+  bit 5) and 105 (search_control line 174's idle state at a start), which are
+  three of the survivors described above. None lies in the gating logic.
+- Release 1.2: a search gate that closes one edge early
   (at n0 + 2,056) changes nothing that the bench or the clock-gating check can
   see, because busy and result_valid are on clk_core and nothing on
   clk_search changes after the last selection. The planted fault therefore
@@ -167,60 +178,67 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   the enables as the netlist starts, so it does not exercise scan entry from a
   running clock with an enable at 0. The tree stage's phase check stands in
   for it.
-- Release 1.2: the tree trial's skew after the trim (0.463 ns on placement
-  parasitics) and the first gated runs' placed spread (0.515 to 0.525 ns, no
-  derate) left little of the 0.6 ns limit. Routed, the second gated run read
-  0.488 ns at ss (runs/gated_pass1.rst), 0.11 ns inside the limit.
+- Release 1.2: its skew at ss is 0.469 ns, 0.13 ns inside the 0.6 ns limit,
+  and its insertion in lr at ss 3.337 ns, 0.16 ns inside 3.5 ns.
+- Release 1.2: the flow SDC leaves test_mode free, and test_mode reaches
+  every gate enable through the core reset and 512 gate copies on a long
+  routed buffer chain. In the flow's last session that path read -0.084 ns
+  at ss. Sign-off does not time it, since every mode holds test_mode by case
+  analysis, and the setup ECO takes it as false (flow/eco_setup.tcl). On
+  that chain the setup ECO's repair stopped with GRT-0703 (no routing segment
+  at a pin) on the release run's third start; the cause in the router was not
+  found, and the ECO now also removes no buffer. rst_n's path to the same
+  enables read +0.033 ns in the flow before the ECO; sign-off's worst setup
+  slack, +0.271 ns, lies elsewhere.
+- Release 1.2: the last slew stage judges the hold stage's wires and then
+  routes its own repeaters; only the estimates of those new wires are read
+  after it, so a net that its own routing lengthens is seen first by
+  sign-off. On the release run sign-off found none.
+- Release 1.2: the trial trees that chose 32 gate copies and the padding
+  (runs/gated_pass1.rst) were read in OpenSTA sessions that are not
+  committed; the trim's spread figures come from the flow's own script.
 - tests/reset_x models each synchronizer as taking a change one edge early or
   late, which stands in for metastability pessimistically.
 - The design is 2.5 times its planned size.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 recovers power without changing anything seen at the ports. It
-is not recorded yet: no run of `make signoff` has been made of a single
-commit of it, and the tables above remain release 1.1's. What is in the
-source:
+Release 1.2 recovers power without changing anything seen at the ports. What
+it changed from release 1.1:
 
 - The faded bit is in the RTL, model and generated cases, and the locked
   bench (release 1.1's, reading tests/cases/) passes 17 of 17 on it. The
   faded ECO's patches, scripts and configuration left make signoff.
 - scripts/power_breakdown.py (`make power-breakdown`) measures power by unit
-  and by kind on the bench's workload. On release 1.1's layout it reads
-  183.36 mW against the sign-off power check's 183.67 mW (runs/power.rst).
+  and by kind on the bench's workload: 183.36 mW on release 1.1's layout
+  against its sign-off figure of 183.67 mW, and 128.14 mW on release 1.2's
+  against 128.37 mW (runs/power.rst).
 - Two clock gates (rtl/clock_gate.sv around sdlclkp_4, test enable on
   test_mode): the search lanes, the frequency estimator and the search
   datapath run only while search_control's busy is set, and the correlator
   and combiner run in ACQUIRE and, in LOCKED, from a restart 777 cycles
   ahead of each window's first detect cycle to the frame's decision. The peak
   detector is blanked after a restart as after a core reset (specification,
-  Power). Synthesis gives 94,581 cells (release 1.1's source: 94,524).
+  Power).
 - tests/clock_gating compares the gated units with ungated copies on every
-  bench run, and fails on three planted faults. The flywheel case now puts a
+  bench run, and fails on three planted faults. The flywheel case puts a
   frame 24 samples early at W = 8, and a restart late enough that blanking
   ends at the window's opening is a [[fault]] of the sign-off configuration,
   which the bench fails. The power goal of 147 mW is in
   signoff/shaula_acq.toml.
-- The tree stage gives the gated registers columns of their own, with each
+- The tree stage gives the gated registers columns of their own, each west
   gate in place of a stage already on its path and in phase with clk_core,
-  splits channel nets itself, and a trim in the repair stage resizes the
-  stages that hold the extreme pins. Scan chains end on the flop nearest
-  their scan_out buffer. A trial on release 1.1's placement with stand-in
-  gates read 3.218 ns of insertion and 0.463 ns of skew in lr at ss on
-  placement parasitics (runs/tree_trial.rst).
+  32 gate copies under each east inverter, a third spine inverter for the
+  middle columns with padding buffers that the repair stage's trim resizes,
+  and it splits channel nets itself. Scan chains end on the flop nearest
+  their scan_out buffer. The slew stage puts repeaters beside slow data
+  drivers, and a last slew stage after the hold stage does so on its wires
+  and before slow far loads too.
 - The plan's review findings P1 to P3 and the specification's review
   findings G1 to G5 are in doc/design_review.rst.
 
-Two development runs of the gated RTL (runs/gated_pass1.rst) measured
-126.43 mW (routed, after the setup ECO) and 126.45 mW (final database) on the
-workload, 31% below release 1.1's 183.36 mW by the same script and inside the
-147 mW goal (runs/power.rst, First gated layout). The second, with the gates in phase, reached a final database:
-setup +0.037 ns at ss and hold +0.056 ns at ff in the flow's own sessions,
-clock insertion 3.218 ns (hr) and 3.295 ns (lr) with 0.488 ns of skew at ss,
-and no tree net left for the slew ECO to split. Its picture is
-runs/layout_gated_pass1.png. On its final netlist the scan flush (9 of 9),
-the scan exit and reset_x in hr pass. Neither run went through the sign-off
-command, the hand-off views or the other netlist checks.
+The development runs are in runs/gated_pass1.rst and runs/tree_trial.rst, the
+release run in runs/release_1_2.rst.
 
 ## Release 1.1
 
@@ -229,8 +247,9 @@ Release 1.1 is release 1.0 with the faded ECO, recorded from the run of
 The ECO adds two scan registers and 15 cells in filler space beside the
 cells that they connect to, removes the tie cell that held bit 19 at 0,
 routes 34 nets again (41 counting the neighbours that the router moved) and
-leaves every other cell where it was (runs/eco_faded.rst, the layout picture
-above with the new cells in red boxes). Its sign-off configuration passed
+leaves every other cell where it was (runs/eco_faded.rst; release 1.1's layout
+picture, with the new cells in red boxes, is runs/layout.png as committed
+before release 1.2). Its sign-off configuration passed
 with the same locked limits and its [frozen] table against release 1.0.
 Both sign-off runs ended SIGNOFF PASS, but the project's own rate-switch
 simulation at exactly 12.000 ns misses the 6.0 ns phase on release 1.1's
@@ -256,7 +275,9 @@ make builds from the source what release 1.1 built as an ECO. The faded ECO's
 patches, scripts and configuration stay in the history. Release 1.0 is built
 by `make signoff` at commit f0e378c, and release 1.1 (release 1.0 rebuilt,
 then the ECO on it) at commit 1ab5431, each in a clean clone with the locked
-limits beside it. The lock check of such a rebuild compares the commit's
+limits beside it. Release 1.2 is built by `make signoff` at commit c4463ee,
+or at any later commit, since later ones change only records and documents.
+The lock check of a rebuild of release 1.0 or 1.1 compares the commit's
 bench with today's locked bench, which holds the faded bit and reads its
 cases from tests/cases/. It therefore fails there, although that bench and
 its cases are the ones that the release was signed with.
@@ -302,7 +323,7 @@ and scan check.
 | `make place` | 3_1_global_place.odb (write copies and rate mux fixed through global placement), 3_place.odb (chains stitched in bands, planned routes into the edge channels) |
 | `make cts` | 4_1_tree.odb (designed tree, mux cells sized), 4_2_setup.odb, 4_3_hold.odb (hold in hr), 4_cts.odb (hold in lr) |
 | `make route` | 5_1_global_route.odb (repair on the global routes at ss), 5_2_route.odb |
-| `make final` | 5_3_1_setup.odb (slew and setup at ss), 5_3_2_hold.odb (hold at ff in hr, antennas), 5_3_eco.odb (hold in lr), 5_3_4_opens.odb (nets left without wires), 5_3_5_slew.odb (slew at ss after the last diodes: tree nets into both edge channels split, repeaters into far output ports and SRAM pin buffers), 5_3_6_hold.odb (hold at ff again), final.odb, final.def, final.v, final.gds |
+| `make final` | 5_3_1_setup.odb (slew and setup at ss), 5_3_2_hold.odb (hold at ff in hr, antennas), 5_3_eco.odb (hold in lr), 5_3_4_opens.odb (nets left without wires), 5_3_5_slew.odb (slew at ss after the last diodes: tree nets into both edge channels split, repeaters into far output ports and SRAM pin buffers), 5_3_6_hold.odb (hold at ff again), 5_3_7_slew.odb (slew at ss on the hold stage's wires: repeaters beside slow drivers and before slow far loads), final.odb, final.def, final.v, final.gds |
 | `make report-grt-antennas` | the antenna count on the global routes of 5_1_global_route.odb, without writing anything |
 | `make eco-check` | the ECO's own timing at ss and ff on 5_3_eco.odb |
 | `make layout-picture` | build/shaula_acq/layout.png, drawn from the final GDS and copied to runs/layout.png |
