@@ -58,13 +58,13 @@ and the project's own checks on its final layout (runs/release_1_2.rst).
 | bench | every run passes | 17 of 17 | 17 of 17 | sign-off bench |
 | coverage | 90% of lines and branches | 98.9% of lines (1,530 of 1,547), 99.0% of branches (899 of 908) | 98.9% and 99.0% | sign-off coverage |
 | mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 control (one more proved equivalent); survivors below | 29 of 30, 17 of 20 | sign-off mutants |
-| size | 38,000 cells planned | 94,575 cells synthesized at LANES 3 (release 1.1's source with the faded bit: 94,518; +57, the two gates and their enables); 117,610 instances in the hand-off netlist; sign-off's size count 92,603, buffers and ties aside, against its bound of 114,000 | 94,518 |  sign-off size; check_views.py |
+| size | 38,000 cells planned | 94,575 cells synthesized at LANES 3 (release 1.1's source with the faded bit: 94,518; +57); 117,610 instances in the hand-off netlist; sign-off's size count 92,603, buffers and ties aside, against its bound of 114,000 | 94,518 |  sign-off size; check_views.py |
 | outline | frozen die 5,382,400 um2 at most | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um, as release 1.1 | the same | sign-off size, placement |
 | clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.263 ns (hr), 3.337 ns (lr); tt 1.836, 1.877 ns; ff 1.226, 1.253 ns | ss 3.080 ns (hr), 3.164 ns (lr); tt 1.714, 1.758; ff 1.166, 1.194 | scripts/clock_insertion.tcl on final.odb |
 | clock skew | 0.6 ns | ss 0.469 ns, tt 0.275 ns, ff 0.181 ns | ss 0.446, tt 0.227, ff 0.168 ns | the same |
 | narrowest clk_acq and clk_core phase, clk_hr at 12.000 ns | 6.0 ns or more | **missed**: ss 5.996 and 6.004 ns (clk_acq high, low), 5.997 and 6.003 ns (clk_core); ff 5.988 and 6.012 ns, 5.985 and 6.015 ns | **missed**: ff 5.987 ns (clk_acq), 5.986 ns (clk_core) | tests/clock_mux `--exact-periods` on the routed netlist with SDF |
 | the same, clk_hr at 12.033 ns | 6.0 ns or more | ss 6.012 and 6.021 ns, 6.013 and 6.020 ns; ff 6.004 and 6.029 ns, 6.001 and 6.032 ns | ff 6.002 ns at worst | tests/clock_mux, seed 1 |
-| rate switch settle | within 8 clk_lr cycles | 7.01 clk_lr cycles at ss, 7.00 at ff (6.69 and 6.36 at 12.000 ns) | 7.01 and 7.00 | the same |
+| rate switch settle | within 8 clk_lr cycles | 7.01 clk_lr cycles at ss, 7.00 at ff | 7.01 and 7.00 | the same |
 | setup and hold, all modes | no negative slack | setup +0.271 ns at ss (hr), hold +0.078 ns at ff (shift); runs/reports/worst_paths_release_1_2.txt | +0.123 ns, +0.054 ns | sign-off slack (66 of 66) |
 | routing, antennas, parasitics | clean, every net | routing 6 of 6, antenna and parasitics pass | the same | sign-off |
 | slew and capacitance | Liberty and SDC limits | met at every corner, 28 of 28 | 28 of 28 | sign-off electrical |
