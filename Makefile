@@ -32,7 +32,7 @@ FORCE:
 
 # The stages read the flow's own SDC, which sources the common part. The mode SDCs serve sign-off,
 # the checks and the hand-off views.
-CONSTRAINTS = constraints/flow.sdc constraints/common.sdc
+CONSTRAINTS = constraints/flow.sdc constraints/common.sdc constraints/grade.sdc
 LOAD = $(call stamp,flow/load.tcl flow/config.mk $(CONSTRAINTS))
 
 .PHONY: all views synth floorplan place ci-flow check-floorplan report-place report-grt-antennas picture clock-insertion tree-trial \
@@ -197,6 +197,24 @@ check-floorplan: $(BLOCK_DIR)/3_1_global_place.odb
 # placed timing in the high-rate mode, and a picture of the placement
 report-place: $(BLOCK_DIR)/3_place.odb
 	REPORT_DB=$< FLOW_SDC=$(CURDIR)/constraints/hr.sdc $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/3_place_hr.rpt
+
+# failing setup endpoints at ss by start and end unit, with their depth, in every mode
+ENDPOINT_DB ?= $(BLOCK_DIR)/3_place.odb
+ENDPOINT_MODES ?= hr lr shift
+
+.PHONY: endpoint-table
+endpoint-table: $(ENDPOINT_DB) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(call stamp,scripts/endpoint_table.tcl constraints/grade.sdc \
+    constraints/hr.sdc constraints/lr.sdc constraints/shift.sdc) $(LOAD) | $(LOGS)
+	status=0; pids=""; \
+	for mode in $(ENDPOINT_MODES); do \
+	  ENDPOINT_DB=$< FLOW_SDC=$(CURDIR)/constraints/$$mode.sdc $(OPENROAD) scripts/endpoint_table.tcl \
+	    > $(LOGS)/endpoints_$(HR_PERIOD)_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(ENDPOINT_MODES); do \
+	  echo "$$mode:"; grep '^endpoint_table: ' $(LOGS)/endpoints_$(HR_PERIOD)_$$mode.log | head -30 || status=1; \
+	done; \
+	exit $$status
 
 picture: $(BLOCK_DIR)/3_place.odb
 	PICTURE_DB=$< PICTURE=$(BLOCK_DIR)/3_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl

@@ -44,11 +44,11 @@ set_max_transition 0.5 [current_design]
 set_input_delay 0.0 -clock clk_hr [get_ports {rate_low clk_rst_n}]
 # rate_low and clk_rst_n are asynchronous pins that meet only the mux synchronizers. Their paths
 # are bounded to one high-rate period.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rate_low clk_rst_n}]
+set_max_delay $hr_period -ignore_clock_latency -from [get_ports {rate_low clk_rst_n}]
 # Asynchronous pins have no hold relation to clk_hr.
 set_false_path -hold -from [get_ports {rate_low clk_rst_n}]
 # The request and the acknowledge cross between the two pin clocks into the first stage of a
 # synchronizer, and are bounded to one high-rate period.
-set_max_delay 12.0 -ignore_clock_latency -to [get_pins u_rate_mux.u_sync_*.first_stage*/D]
+set_max_delay $hr_period -ignore_clock_latency -to [get_pins u_rate_mux.u_sync_*.first_stage*/D]
 # The two pin clocks are asynchronous, so these crossings have no hold check.
 set_false_path -hold -to [get_pins u_rate_mux.u_sync_*.first_stage*/D]

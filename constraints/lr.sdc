@@ -1,5 +1,7 @@
+source constraints/grade.sdc
+
 # pin clocks
-create_clock -name clk_hr -period 12.0 [get_ports clk_hr]
+create_clock -name clk_hr -period $hr_period [get_ports clk_hr]
 create_clock -name clk_lr -period 25.0 [get_ports clk_lr]
 
 # mux held on clk_lr
@@ -25,13 +27,13 @@ set_output_delay {*}$outside -min -0.8 [get_ports {m_axis_* est_* scan_out[*]}]
 set_input_delay 0.0 -clock $core_clock [get_ports rst_n]
 # rst_n is asynchronous in functional modes and meets clk_acq only at its synchronizer, so its
 # path is bounded to one high-rate period.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $hr_period -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous reset pin has no hold relation to clk_acq.
 set_false_path -hold -from [get_ports rst_n]
 
 # stop warning from the idle side
 # The high-rate side stays closed in this mode, so its stop warning does not change while clk_acq
 # runs. The path is bounded to one high-rate period.
-set_max_delay 12.0 -ignore_clock_latency -from [get_pins u_rate_mux.warning_hr*/CLK] -to [get_clocks $core_clock]
+set_max_delay $hr_period -ignore_clock_latency -from [get_pins u_rate_mux.warning_hr*/CLK] -to [get_clocks $core_clock]
 # The warning comes from the other pin clock, which is asynchronous to clk_acq here.
 set_false_path -hold -from [get_pins u_rate_mux.warning_hr*/CLK] -to [get_clocks $core_clock]

@@ -1,5 +1,7 @@
+source constraints/grade.sdc
+
 # pin clocks
-create_clock -name clk_hr -period 12.0 [get_ports clk_hr]
+create_clock -name clk_hr -period $hr_period [get_ports clk_hr]
 create_clock -name clk_lr -period 25.0 [get_ports clk_lr]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
@@ -23,6 +25,6 @@ set_output_delay {*}$outside -min -0.8 [get_ports {m_axis_* est_* scan_out[*]}]
 # stop warnings
 # Both rate sides are idle in shift, so their stop warnings do not change while scan_clk runs.
 # The paths are bounded to one high-rate period.
-set_max_delay 12.0 -ignore_clock_latency -from [get_pins {u_rate_mux.warning_hr*/CLK u_rate_mux.warning_lr*/CLK}] -to [get_clocks $core_clock]
+set_max_delay $hr_period -ignore_clock_latency -from [get_pins {u_rate_mux.warning_hr*/CLK u_rate_mux.warning_lr*/CLK}] -to [get_clocks $core_clock]
 # The warnings come from the pin clocks, which are asynchronous to scan_clk.
 set_false_path -hold -from [get_pins {u_rate_mux.warning_hr*/CLK u_rate_mux.warning_lr*/CLK}] -to [get_clocks $core_clock]

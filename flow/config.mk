@@ -12,6 +12,13 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/shaula_pkg.sv \
                        $(filter-out %/shaula_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 
+# speed grade
+# The layout is closed against the 100 MHz grade, whose hr constraints are the tighter, and both
+# grades sign off the same layout. The SDC reads the period from HR_PERIOD, so ORFS's parse of
+# -period gets it here instead, as the number that it read from the SDC before.
+export HR_PERIOD ?= 10.0
+export ABC_CLOCK_PERIOD_IN_PS = $(HR_PERIOD)
+
 # sram views, run-time copies from scripts/prepare_views.py
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef

@@ -27,16 +27,9 @@ set_dont_touch $tree_nets
 # left, on nets whose wires the third pass laid only after it; 20 keeps a margin for the
 # diodes that later antenna rounds add.
 repair_design -slew_margin 20 -cap_margin 20
-# test_mode at the clock gates' enables
-# The flow SDC leaves test_mode free, and it reaches every gate's enable through the core reset.
-# It changes only while the clocks are stopped, and sign-off's modes hold it by case analysis, as
-# for the test enables in the flow SDC. With 32 gate copies under each east inverter that path read
-# -0.175 ns here on the release run, and this stage's repair stopped on it in its first move with
-# GRT-0703 (no routing segment at a pin). rst_n's path to the same enables, which sign-off times,
-# read +0.033 ns. The repair also removes no buffer, since the routed buffer chains on the enable
-# are where it stopped.
-set_false_path -from [get_ports test_mode] \
-  -to [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *] -filter "lib_pin_name == GATE"]
+# The repair removes no buffer. Release 1.2's run stopped in this stage's first move with GRT-0703
+# (no routing segment at a pin position) on the routed buffer chains of the gate enables, and the
+# cause in the router was not found.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 unset_dont_touch $tree_nets
 puts "eco_setup: [expr {[llength [$block getInsts]] - $cells_before}] cells added"

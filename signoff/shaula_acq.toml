@@ -15,14 +15,17 @@ lef = "build/shaula_acq/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[mode]]
 name = "hr"
 sdc = ["constraints/hr.sdc"]
+vars = { HR_PERIOD = "12.0" }
 
 [[mode]]
 name = "lr"
 sdc = ["constraints/lr.sdc"]
+vars = { HR_PERIOD = "12.0" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { HR_PERIOD = "12.0" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
