@@ -160,23 +160,20 @@ after placement had finished:
   trim resizes (commit 406475a).
 
 Trial trees for the last change were built by the tree stage on the release
-run's placement and trimmed by scripts/tree_trial_trim.tcl, and read in
-OpenSTA sessions on placement estimates that are not committed. Those read
-run B's repair-stage database at 207 ps of worst register clock slew at tt
-(sign-off read 198 ps routed) and 0.578 ns at the spine's column roots at ss
-(sign-off read 0.555 ns routed):
+run's placement and trimmed by scripts/tree_trial_trim.tcl. The spread below
+is the insertion script's at ss. The register and tree-input slew figures
+that this record once gave beside it were read in OpenSTA sessions that were
+never committed, so they are withdrawn, and the choice of the taken tree
+rests on its spread and on the sign-off run that followed.
 
-====================================================  =============  ================  ==================
-trial                                                 spread at ss   worst reg. slew   worst tree-input
-                                                      after trim     at tt             slew at ss
-====================================================  =============  ================  ==================
-run B's tree (16 copies, no third inverter, no pads)  0.515 ns       0.207 ns          0.578 ns
-32 copies, third inverter                             0.670 ns       0.136 ns          not read
-8 inverters of 16 copies, third inverter              0.739 ns       0.135 ns          not read
-32 copies, pads, no third inverter                    0.666 ns       0.136 ns          not read
-32 copies, third inverter, clkbuf_8 pads (taken)      0.467 ns       0.136 ns          0.451 ns
-32 copies, third inverter, clkbuf_4 pads              0.465 ns       not read          not read
-====================================================  =============  ================  ==================
-
-The worst register slew of 0.136 ns in the trials is an ungated
-search_control register; the gate copies' registers read less.
+====================================================  =============
+trial                                                 spread at ss
+                                                      after trim
+====================================================  =============
+run B's tree (16 copies, no third inverter, no pads)  0.515 ns
+32 copies, third inverter                             0.670 ns
+8 inverters of 16 copies, third inverter              0.739 ns
+32 copies, pads, no third inverter                    0.666 ns
+32 copies, third inverter, clkbuf_8 pads (taken)      0.467 ns
+32 copies, third inverter, clkbuf_4 pads              0.465 ns
+====================================================  =============

@@ -195,8 +195,9 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   after it, so a net that its own routing lengthens is seen first by
   sign-off. On the release run sign-off found none.
 - Release 1.2: the trial trees that chose 32 gate copies and the padding
-  (runs/gated_pass1.rst) were read in OpenSTA sessions that are not
-  committed; the trim's spread figures come from the flow's own script.
+  (runs/gated_pass1.rst) are judged by the insertion script's spread alone.
+  Their slew figures came from OpenSTA sessions that were not committed and
+  are withdrawn.
 - tests/reset_x models each synchronizer as taking a change one edge early or
   late, which stands in for metastability pessimistically.
 - The design is 2.5 times its planned size.
