@@ -264,7 +264,7 @@ HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = hr lr shift
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_100mhz_$(mode).sdc)
 
 # The check holds every view to the final DEF and GDS, and each model's clock insertion to the
 # insertion script's figures on the final database, read from an ideal edge at the pins as the
@@ -298,10 +298,16 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(HANDO
 # intermediate files and write the SDCs again on every run.
 .SECONDARY: $(call stamp,$(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc))
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DB) $(call stamp,flow/views_sdc.tcl flow/config.mk constraints/%.sdc constraints/common.sdc) \
-    $(HANDOFF_DIR)/$(DESIGN_NAME)_ss_100C_1v60.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_ff_n40C_1v95.spef | $(LOGS)
-	VIEWS_DB=$< VIEWS_OUT=$(HANDOFF_DIR) VIEWS_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_$*.log
+# the constraints of each mode at each speed grade: 12.0 ns at 83.33 MHz, 10.0 ns at 100 MHz
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DB) $(call stamp,flow/views_sdc.tcl flow/config.mk constraints/%.sdc constraints/common.sdc \
+    constraints/grade.sdc) $(HANDOFF_DIR)/$(DESIGN_NAME)_ss_100C_1v60.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_ff_n40C_1v95.spef | $(LOGS)
+	HR_PERIOD=12.0 VIEWS_GRADE= VIEWS_DB=$< VIEWS_OUT=$(HANDOFF_DIR) VIEWS_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_$*.log
 	! grep -E "STA-[0-9]+\] .*(not found|no valid objects)" $(LOGS)/views_$*.log
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_100mhz_%.sdc: $(HANDOFF_DB) $(call stamp,flow/views_sdc.tcl flow/config.mk constraints/%.sdc constraints/common.sdc \
+    constraints/grade.sdc) $(HANDOFF_DIR)/$(DESIGN_NAME)_ss_100C_1v60.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_ff_n40C_1v95.spef | $(LOGS)
+	HR_PERIOD=10.0 VIEWS_GRADE=_100mhz VIEWS_DB=$< VIEWS_OUT=$(HANDOFF_DIR) VIEWS_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_100mhz_$*.log
+	! grep -E "STA-[0-9]+\] .*(not found|no valid objects)" $(LOGS)/views_100mhz_$*.log
 
 # sign-off: the command in every mode and corner, then the project's own checks on the final layout
 # Every check runs even when an earlier one fails, and the target fails if any did.
@@ -314,6 +320,7 @@ SIGNOFF_NAME ?= $(DESIGN_NAME)
 signoff: $(BLOCK_DIR)/final.gds views-handoff
 	status=0; \
 	signoff run signoff/shaula_acq.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/shaula_acq_100mhz.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff_100mhz.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	python3 tests/write_copies/run_write_copies.py --jobs 3 --build $(OWN_BUILD)/write_copies 2>&1 | tee $(LOGS)/write_copies.log || status=1; \
 	python3 tests/write_copies/run_write_copies.py --timeline --jobs 3 --build $(OWN_BUILD)/write_copies 2>&1 | tee $(LOGS)/timeline.log || status=1; \
@@ -342,6 +349,7 @@ own-checks: $(BLOCK_DIR)/final.gds views-handoff
 	python3 tests/reset_x/run_reset_x.py --netlist $(FINAL_NETLIST) --no-scan-out --build $(OWN_BUILD)/reset_x_hr 2>&1 | tee $(LOGS)/reset_x_hr.log || status=1; \
 	python3 tests/reset_x/run_reset_x.py --netlist $(FINAL_NETLIST) --no-scan-out --rate-low 1 --build $(OWN_BUILD)/reset_x_lr 2>&1 | tee $(LOGS)/reset_x_lr.log || status=1; \
 	python3 scripts/latency_figures.py build/signoff/$(SIGNOFF_NAME)/bench signoff/$(DESIGN_NAME).limits.toml 2>&1 | tee $(LOGS)/latency.log || status=1; \
+	python3 scripts/latency_figures.py build/signoff/$(SIGNOFF_NAME)_100mhz/bench signoff/$(DESIGN_NAME)_100mhz.limits.toml 2>&1 | tee $(LOGS)/latency_100mhz.log || status=1; \
 	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/report_final_pipelines.tcl 2>&1 | tee $(LOGS)/pipelines_final.log || status=1; \
 	exit $$status
 

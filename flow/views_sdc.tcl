@@ -22,4 +22,5 @@ read_spef -corner fast $out/${design}_ff_n40C_1v95.spef
 # mode constraints, resolved
 set ::clock_tree_built 1
 read_sdc [file dirname $::env(FLOW_SDC)]/$mode.sdc
-write_sdc -no_timestamp $out/${design}_$mode.sdc
+# VIEWS_GRADE names the speed grade's views: empty at 83.33 MHz, _100mhz at 100 MHz
+write_sdc -no_timestamp $out/${design}$::env(VIEWS_GRADE)_$mode.sdc

@@ -10,10 +10,12 @@ CORNERS = {
     "tt_025C_1v80": (25.0, 1.80),
     "ff_n40C_1v95": (-40.0, 1.95),
 }
+# speed grades: the SDC views' name suffix and the high-rate period
+GRADES = {"": 12.0, "_100mhz": 10.0}
 MODE_CLOCKS = {
-    "hr": {"clk_hr": 12.0, "clk_lr": 25.0},
-    "lr": {"clk_hr": 12.0, "clk_lr": 25.0},
-    "shift": {"clk_hr": 12.0, "clk_lr": 25.0, "scan_clk": 40.0},
+    "hr": {"clk_lr": 25.0},
+    "lr": {"clk_lr": 25.0},
+    "shift": {"clk_lr": 25.0, "scan_clk": 40.0},
 }
 MODE_CASES = {
     "hr": {"test_mode": "0", "scan_en": "0"},
@@ -23,9 +25,8 @@ MODE_CASES = {
 # Each rate mode holds the idle side's gate NANDs at 1, every one that the netlist has.
 IDLE_GATES = {"hr": "lr", "lr": "hr"}
 GATE = re.compile(r"^\s*\w+\s+\\?(u_rate_mux\.u_(?:core_)?gate_(hr|lr)\.u_cell)\s", re.M)
-# port budgets of the interface, in ns: input max and min, output max and min
+# port budgets of the interface, in ns: input max and min, output max and min (hr's follow the grade)
 MODE_BUDGETS = {
-    "hr": (5.4, 1.0, 4.8, -0.8),
     "lr": (11.25, 1.0, 10.0, -0.8),
     "shift": (18.0, 1.0, 16.0, -0.8),
 }
@@ -412,16 +413,17 @@ def check_spef(path, design, ports, layout, failures):
     return set(nets), total
 
 
-def check_sdc(path, design, mode, ports, gates, failures):
+def check_sdc(path, design, mode, hr_period, ports, gates, failures):
     text = path.read_text()
+    mode_clocks = dict(MODE_CLOCKS[mode], clk_hr=hr_period)
     clocks = {name: float(period) for name, period in
               re.findall(r"^create_clock\s+-name\s+(\S+)\s+-period\s+([0-9.]+)", text, re.M)}
-    for name, period in MODE_CLOCKS[mode].items():
+    for name, period in mode_clocks.items():
         if name not in clocks:
             failures.append(f"{path.name}: no create_clock {name}")
         elif abs(clocks[name] - period) > 1e-6:
             failures.append(f"{path.name}: {name} period {clocks[name]}, not {period}")
-    for name in sorted(set(clocks) - set(MODE_CLOCKS[mode])):
+    for name in sorted(set(clocks) - set(mode_clocks)):
         failures.append(f"{path.name}: clock {name} does not belong to {mode}")
     cases = dict((pin, value) for value, pin in
                  re.findall(r"^set_case_analysis\s+(\S+)\s+\[get_(?:ports|pins)\s+\{?([^}\]\s]+)\}?\]", text, re.M))
@@ -451,7 +453,10 @@ def check_sdc(path, design, mode, ports, gates, failures):
         for edge in ("max", "min"):
             if f"-{edge}" in options or ("-max" not in options and "-min" not in options):
                 delays[(kind, edge, unescape(port))] = (float(value), clock.group(1) if clock else None)
-    input_max, input_min, output_max, output_min = MODE_BUDGETS[mode]
+    if mode == "hr":
+        input_max, input_min, output_max, output_min = round(0.45 * hr_period, 2), 1.0, round(0.40 * hr_period, 2), -0.8
+    else:
+        input_max, input_min, output_max, output_min = MODE_BUDGETS[mode]
     misses = []
     for port, direction in sorted(ports.items()):
         if direction == "input" and BUDGET_INPUTS.match(port):
@@ -499,7 +504,7 @@ def main():
 
     expected = [f"{design}.v", f"{design}.lef", f"{design}.gds"]
     expected += [f"{design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    expected += [f"{design}_{mode}.sdc" for mode in MODE_CLOCKS]
+    expected += [f"{design}{grade}_{mode}.sdc" for grade in GRADES for mode in MODE_CLOCKS]
     failures = []
     for name in expected:
         path = args.views / name
@@ -548,9 +553,10 @@ def main():
                         ", ".join(f"{corner} {total:.3f} pF" for corner, total in zip(CORNERS, ordered)))
     if len({frozenset(names) for names in nets.values()}) > 1:
         failures.append("corners differ in their *D_NET nets")
-    for mode in MODE_CLOCKS:
-        if f"{design}_{mode}.sdc" in present:
-            check_sdc(args.views / f"{design}_{mode}.sdc", design, mode, ports, gates, failures)
+    for grade, hr_period in GRADES.items():
+        for mode in MODE_CLOCKS:
+            if f"{design}{grade}_{mode}.sdc" in present:
+                check_sdc(args.views / f"{design}{grade}_{mode}.sdc", design, mode, hr_period, ports, gates, failures)
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -1,6 +1,8 @@
 # failing setup endpoints of one mode at the slow corner, by start and end unit
 # ENDPOINT_DB names a placed or routed database, FLOW_SDC the mode's SDC and HR_PERIOD the grade.
+# ENDPOINT_TREE=1 times a database with its clock tree built, with propagated clocks.
 set start $::env(ENDPOINT_DB)
+set ::clock_tree_built [expr {[info exists ::env(ENDPOINT_TREE)] && $::env(ENDPOINT_TREE)}]
 set ::env(LOAD_CORNERS) slow
 source $::env(FLOW_DIR)/load.tcl
 if {[info exists ::env(ENDPOINT_SPEF)]} {
@@ -80,4 +82,21 @@ foreach row [lsort -real -index 0 $rows] {
 puts "endpoint_table: [llength $gate_ends] failing clock gate enables"
 foreach row [lrange [lsort -real -index 0 $gate_ends] 0 9] {
   puts [format "endpoint_table: gate %-10.3f %s -> %s (%d levels)" {*}$row]
+}
+
+# worst paths into the clock gates' enables, failing or not
+set enables [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *] -filter "lib_pin_name == GATE"]
+puts "endpoint_table: [llength $enables] clock gate enables"
+if {[llength $enables] > 0} {
+  foreach end [find_timing_paths -path_delay max -to $enables -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    set levels -1
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        incr levels
+      }
+    }
+    puts [format "endpoint_table: enable %-10.3f %s -> %s (%d levels)" [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] $levels]
+  }
 }
