@@ -4,7 +4,6 @@ module rate_switch_tb;
 
   localparam longint LR_NOMINAL = 25000;
   localparam longint SETTLE_LIMIT = 8 * LR_NOMINAL;
-  localparam longint PULSE_LIMIT = 6000;
   localparam longint RESET_MINIMUM = 5 * LR_NOMINAL;
   localparam longint WIDTH_TOLERANCE = 1000;
   localparam longint PAIR_TOLERANCE = 1000;
@@ -46,6 +45,8 @@ module rate_switch_tb;
   integer target_switches = 200;
   logic scan_exit = 1'b0;
   longint max_delay = 3000;
+  longint hr_nominal = 12000;
+  longint pulse_limit;
 
   longint hr_period;
   longint hr_high;
@@ -188,7 +189,7 @@ module rate_switch_tb;
     if (checking) begin
       if (acq_fall >= 0 && acq_rise >= 0 && $time - acq_fall < narrowest_low)
         narrowest_low = $time - acq_fall;
-      if (acq_fall >= 0 && acq_rise >= 0 && $time - acq_fall < PULSE_LIMIT) begin
+      if (acq_fall >= 0 && acq_rise >= 0 && $time - acq_fall < pulse_limit) begin
         narrow_errors = narrow_errors + 1;
         report_error($sformatf("low pulse of %0d ps", $time - acq_fall));
       end
@@ -212,7 +213,7 @@ module rate_switch_tb;
     if (checking) begin
       if (core_fall >= 0 && core_rise >= 0 && $time - core_fall < narrowest_core_low)
         narrowest_core_low = $time - core_fall;
-      if (core_fall >= 0 && core_rise >= 0 && $time - core_fall < PULSE_LIMIT) begin
+      if (core_fall >= 0 && core_rise >= 0 && $time - core_fall < pulse_limit) begin
         core_narrow_errors = core_narrow_errors + 1;
         report_error($sformatf("clk_core low pulse of %0d ps", $time - core_fall));
       end
@@ -224,7 +225,7 @@ module rate_switch_tb;
     if (checking && core_rise >= 0) begin
       if ($time - core_rise < narrowest_core_high)
         narrowest_core_high = $time - core_rise;
-      if ($time - core_rise < PULSE_LIMIT) begin
+      if ($time - core_rise < pulse_limit) begin
         core_narrow_errors = core_narrow_errors + 1;
         report_error($sformatf("clk_core high pulse of %0d ps", $time - core_rise));
       end
@@ -248,7 +249,7 @@ module rate_switch_tb;
     width = fall_time - rise_time;
     if (width < narrowest_high)
       narrowest_high = width;
-    if (width < PULSE_LIMIT) begin
+    if (width < pulse_limit) begin
       narrow_errors = narrow_errors + 1;
       report_error($sformatf("high pulse of %0d ps", width));
     end
@@ -425,7 +426,7 @@ module rate_switch_tb;
     longint width;
     width = $time - started;
     if (!limit_on) begin
-      if (limit_start < 0 && started >= 0 && width < PULSE_LIMIT)
+      if (limit_start < 0 && started >= 0 && width < pulse_limit)
         early_narrow = early_narrow + 1;
       return;
     end
@@ -433,7 +434,7 @@ module rate_switch_tb;
       return;
     if (width < limit_narrowest)
       limit_narrowest = width;
-    if (width < PULSE_LIMIT) begin
+    if (width < pulse_limit) begin
       limit_errors = limit_errors + 1;
       report_error($sformatf("%s %s phase of %0d ps after the power-up reset", name, level ? "high" : "low", width));
     end
@@ -590,17 +591,20 @@ module rate_switch_tb;
     if (!$value$plusargs("max_delay=%d", max_delay))
       max_delay = 3000;
     scan_exit = $test$plusargs("scan_exit");
+    if (!$value$plusargs("hr_period=%d", hr_nominal))
+      hr_nominal = 12000;
+    pulse_limit = hr_nominal / 2;
 
     // unrelated phases and a slight frequency offset. Periods never drop below
     // nominal, so a half period never drops below its limit.
-    hr_period = pick(12000, 12040);
+    hr_period = pick(hr_nominal, hr_nominal + 40);
     lr_period = pick(25000, 25100);
 
     // The periods are drawn before they are overridden, so that the offsets and switch times stay
-    // those of the seed. At exactly 12.000 ns any rise and fall mismatch in the mux shows as a
-    // pulse under 6.0 ns.
+    // those of the seed. At exactly the nominal period any rise and fall mismatch in the mux shows
+    // as a pulse under the limit.
     if ($test$plusargs("exact_periods")) begin
-      hr_period = 12000;
+      hr_period = hr_nominal;
       lr_period = 25000;
     end
     hr_high = hr_period / 2;
@@ -745,8 +749,9 @@ module rate_switch_tb;
 
     verdict("switch_count", switches_hr_to_lr + switches_lr_to_hr >= target_switches,
             $sformatf("%0d of %0d", switches_hr_to_lr + switches_lr_to_hr, target_switches));
-    verdict("narrowest_pulse", narrow_errors == 0 && narrowest_high >= PULSE_LIMIT
-            && narrowest_low >= PULSE_LIMIT, $sformatf("%0d below 6.0 ns", narrow_errors));
+    verdict("narrowest_pulse", narrow_errors == 0 && narrowest_high >= pulse_limit
+            && narrowest_low >= pulse_limit, $sformatf("%0d below %0.1f ns", narrow_errors,
+                                                         pulse_limit / 1000.0));
     verdict("pulse_shape", shape_errors == 0, $sformatf("%0d malformed", shape_errors));
     verdict("gates_exclusive", overlap_errors == 0, $sformatf("%0d overlaps", overlap_errors));
     verdict("settle", settle_errors == 0 && clean_switches > 0,
@@ -759,10 +764,12 @@ module rate_switch_tb;
     verdict("scan_clock", scan_errors == 0, $sformatf("%0d wrong", scan_errors));
     verdict("core_clock", core_errors == 0 && core_held == stops_seen && stops_seen > 0,
             $sformatf("%0d wrong, held back at %0d of %0d stops", core_errors, core_held, stops_seen));
-    verdict("core_narrowest_pulse", core_narrow_errors == 0 && narrowest_core_high >= PULSE_LIMIT
-            && narrowest_core_low >= PULSE_LIMIT, $sformatf("%0d below 6.0 ns", core_narrow_errors));
+    verdict("core_narrowest_pulse", core_narrow_errors == 0 && narrowest_core_high >= pulse_limit
+            && narrowest_core_low >= pulse_limit, $sformatf("%0d below %0.1f ns", core_narrow_errors,
+                                                              pulse_limit / 1000.0));
     verdict("limit_from_reset", limit_errors == 0 && limit_start >= 0,
-            $sformatf("%0d below 6.0 ns or not shut at the start", limit_errors));
+            $sformatf("%0d below %0.1f ns or not shut at the start", limit_errors,
+                      pulse_limit / 1000.0));
     if (scan_exit)
       verdict("scan_exit", scan_visit_errors == 0 && scan_visit_cycles == 20,
               $sformatf("%0d wrong levels in %0d scan_clk cycles", scan_visit_errors, scan_visit_cycles));

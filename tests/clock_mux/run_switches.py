@@ -66,8 +66,10 @@ def main():
     parser = argparse.ArgumentParser(description="Rate switches of the clock mux at unrelated clock phases.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--switches", type=int, default=200)
+    parser.add_argument("--hr-period", type=float, default=12.0,
+                        help="nominal clk_hr period of the speed grade in ns, whose half is the pulse limit")
     parser.add_argument("--exact-periods", action="store_true",
-                        help="clk_hr at exactly 12.000 ns and clk_lr at 25.000 ns, the seed's phases kept")
+                        help="clk_hr at exactly its nominal period and clk_lr at 25.000 ns, the seed's phases kept")
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl", help="folder of the mux sources")
     parser.add_argument("--netlist", type=pathlib.Path,
                         help="flat netlist of shaula_acq, whose rate mux cells are simulated in place of the RTL")
@@ -82,6 +84,9 @@ def main():
     args.build.mkdir(parents=True, exist_ok=True)
     if args.sdf and not args.netlist:
         sys.exit("--sdf needs --netlist")
+    hr_period = round(args.hr_period * 1000)
+    if hr_period <= 0 or abs(args.hr_period * 1000 - hr_period) > 1e-6:
+        sys.exit(f"--hr-period {args.hr_period} is not a whole number of picoseconds above zero")
 
     # only the mux cells and the logic between them and the pins are taken from the netlist
     if args.netlist:
@@ -121,7 +126,7 @@ def main():
         if not compile_bench(args, image, defines, sources):
             failed += 1
             continue
-        plusargs = [f"+seed={args.seed}", f"+switches={args.switches}"] + extra
+        plusargs = [f"+seed={args.seed}", f"+switches={args.switches}", f"+hr_period={hr_period}"] + extra
         label = f"{name}_{args.seed}"
         if args.exact_periods:
             plusargs.append("+exact_periods")
