@@ -344,6 +344,14 @@ own-checks: $(BLOCK_DIR)/final.gds views-handoff
 	  --sdf-value max --exact-periods --build $(OWN_BUILD)/switches_ss_exact 2>&1 | tee $(LOGS)/switches_ss_exact.log || status=1; \
 	python3 tests/clock_mux/run_switches.py --netlist $(FINAL_NETLIST) --sdf $(HANDOFF_DIR)/$(DESIGN_NAME)_ff_n40C_1v95.sdf \
 	  --sdf-value min --exact-periods --build $(OWN_BUILD)/switches_ff_exact 2>&1 | tee $(LOGS)/switches_ff_exact.log || status=1; \
+	python3 tests/clock_mux/run_switches.py --netlist $(FINAL_NETLIST) --sdf $(HANDOFF_DIR)/$(DESIGN_NAME)_ss_100C_1v60.sdf \
+	  --sdf-value max --hr-period 10.0 --build $(OWN_BUILD)/switches_ss_10ns 2>&1 | tee $(LOGS)/switches_ss_10ns.log || status=1; \
+	python3 tests/clock_mux/run_switches.py --netlist $(FINAL_NETLIST) --sdf $(HANDOFF_DIR)/$(DESIGN_NAME)_ff_n40C_1v95.sdf \
+	  --sdf-value min --hr-period 10.0 --build $(OWN_BUILD)/switches_ff_10ns 2>&1 | tee $(LOGS)/switches_ff_10ns.log || status=1; \
+	python3 tests/clock_mux/run_switches.py --netlist $(FINAL_NETLIST) --sdf $(HANDOFF_DIR)/$(DESIGN_NAME)_ss_100C_1v60.sdf \
+	  --sdf-value max --hr-period 10.0 --exact-periods --build $(OWN_BUILD)/switches_ss_exact_10ns 2>&1 | tee $(LOGS)/switches_ss_exact_10ns.log || status=1; \
+	python3 tests/clock_mux/run_switches.py --netlist $(FINAL_NETLIST) --sdf $(HANDOFF_DIR)/$(DESIGN_NAME)_ff_n40C_1v95.sdf \
+	  --sdf-value min --hr-period 10.0 --exact-periods --build $(OWN_BUILD)/switches_ff_exact_10ns 2>&1 | tee $(LOGS)/switches_ff_exact_10ns.log || status=1; \
 	python3 tests/scan_flush/run_flush.py --netlist $(FINAL_NETLIST) --build $(OWN_BUILD)/scan_flush 2>&1 | tee $(LOGS)/scan_flush.log || status=1; \
 	python3 tests/scan_flush/run_scan_exit.py --netlist $(FINAL_NETLIST) --build $(OWN_BUILD)/scan_exit 2>&1 | tee $(LOGS)/scan_exit.log || status=1; \
 	python3 tests/reset_x/run_reset_x.py --netlist $(FINAL_NETLIST) --no-scan-out --build $(OWN_BUILD)/reset_x_hr 2>&1 | tee $(LOGS)/reset_x_hr.log || status=1; \
