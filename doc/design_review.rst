@@ -268,21 +268,21 @@ G2   The phase of the gate's clock was not fixed. A gate medium   The west branc
                                                                  antiphase.                                   inverters"); the scan flush
                                                                                                               starts with the enables as
                                                                                                               reset leaves them, not at 0
-G3   F = 4,096, W = 0, a preamble 481 samples early   medium   Payload is now bounded per combiner window,  a comparison of the RTL with
-     and payload windows at 1.125 T: the restart cuts           and a threshold packet whose tlast falls     release 1.1's on that case
-     the preamble's run, the two detectors hold                 between the previous decision and edge       (tlast n_pred - 250 to n_pred
-     different candidates until n_pred - 218, and a             n_pred - W - 188, in a frame whose preamble  - 221 differ, no other), in a
-     fade_threshold packet at tlast n_pred - 246 is             ends before n_pred - W - 225, has a free     harness that is not committed;
-     taken at different edges. The gated design                 outcome (specification, Power, Threshold     no committed test
+G3   F = 4,096, W = 0, a preamble 481 samples early   medium   Payload is now bounded per combiner window,  tests/release_comparison,
+     and payload windows at 1.125 T: the restart cuts           and a threshold packet whose tlast falls     threshold runs (tlast n_pred
+     the preamble's run, the two detectors hold                 between the previous decision and edge       - 250 to n_pred - 221 differ,
+     different candidates until n_pred - 218, and a             n_pred - W - 188, in a frame whose preamble  inside the free span; none
+     fade_threshold packet at tlast n_pred - 246 is             ends before n_pred - W - 225, has a free     from n_pred - 187 or without
+     taken at different edges. The gated design                 outcome (specification, Power, Threshold     the packet)
      accepts n_pred where release 1.1 coasts.                   packets; interface).
 G4   Misaligned end windows are candidates too, so a    low      RESTART_LEAD stays 777. A preamble's run     flywheel case and tests/clock_
      preamble's run spans p - 255 to p + 255 and a               spans p - 255 to p + 255; both detectors     gating (candidates over the
-     pure lookback bound would be 542 samples, not               take its peak where it falls at or after     480-sample lookback); 1,964
-     480.                                                        n_pred - W - 480, and an earlier peak's last comparisons with release 1.1
-                                                                 detection comes before the window            (preambles 200 to 800 samples
-                                                                 (specification, Power, Restart and           early, W = 0 to 255), all
-                                                                 blanking).                                   equal, in a harness that is
-                                                                                                              not committed
+     pure lookback bound would be 542 samples, not               take its peak where it falls at or after     480-sample lookback); tests/
+     480.                                                        n_pred - W - 480, and an earlier peak's last release_comparison, 1,964
+                                                                 detection comes before the window            sweep runs with preambles 200
+                                                                 (specification, Power, Restart and           to 800 samples early at W = 0
+                                                                 blanking).                                   to 255, all equal at the
+                                                                                                              ports
 G5   The search gate's enable was said to come from     low      Text corrected: core_rst_n comes from the    sign-off slack in hr and lr
      clk_core registers alone, but it takes core_rst_n           clk_acq synchronizer (the rst_n pin in test  (the enable path as a full
      from the synchronizer on clk_acq.                           mode), a full-period path timed in hr and    period); shift.sdc times rst_n

@@ -73,6 +73,7 @@ and the project's own checks on its final layout (runs/release_1_2.rst).
 | static IR drop, DRC, LVS | 3% per rail, clean | IR 0.052% (VDD) and 0.047% (VSS); DRC 3 of 3 (236 rules), LVS 10 of 10 (0 opens, 0 shorts) | IR 0.05%; DRC and LVS pass | sign-off ir, drc, lvs |
 | register equivalence | every register | equiv 6 of 6 (14,227 registers' next states, clocks and resets); rtl 7 of 7, with 255 of 14,355 registers' next states resting on 64 random runs of 20,000 cycles, which find no difference | equiv 6 of 6; rtl 7 of 7, 262 compare points on the random runs | sign-off equiv and rtl |
 | clock gates against ungated copies | no difference where the ports can see it | 12 bench runs with 0 mismatches; the three planted faults (search gate closing one edge early, opening late, a late detector restart) caught | (no gates) | tests/clock_gating |
+| the RTL against release 1.1's at the ports | equal except a threshold packet in the free span | 1,964 early-preamble runs equal; a fade_threshold packet differs only at tlast n_pred - 250 to n_pred - 221, inside the free span to n_pred - 188; a planted window fault fails 189 runs | (the reference) | tests/release_comparison |
 | scan chains, reset_x, scan exit | pass | 8 chains flush (9 of 9 checks, 14,199 scan flops, every gated register through its gate's test enable); no unknown control output after reset in hr and lr; scan exit passes | 9 of 9 flush checks; reset_x hr and lr; scan exit | tests/scan_flush, tests/reset_x on the final netlist |
 | hand-off views | every view matches the layout | 12 of 12 views pass; the models' insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | 12 of 12 | scripts/check_views.py |
 | CI | 20 minutes | 1,069 s from a clean clone of commit e3c4c68 with an empty HOME on eight cores, beside the release run's own checks | not restated here | .ci/run |
@@ -169,11 +170,10 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   closes the gate one edge before the last selection, which only the doppler
   run sees. The span to n0 + 2,057 is margin in this RTL (specification,
   Power).
-- Release 1.2: the G3 and G4 findings rest on comparisons of the gated RTL
-  with release 1.1's in a harness that is not committed (1,964 runs with
-  early preambles, and the threshold-packet case); no committed test covers a
-  threshold packet in the restart's span, whose outcome the specification
-  leaves free.
+- Release 1.2: the comparison with release 1.1's RTL behind G3 and G4
+  (tests/release_comparison, runs/release_comparison.rst) runs in hr at
+  LANES 3 with one seed for each run, and compares the ports, not the two
+  detectors' held candidates.
 - Release 1.2: the scan flush holds test_mode at 1 from its first cycle with
   the enables as the netlist starts, so it does not exercise scan entry from a
   running clock with an enable at 0. The tree stage's phase check stands in
