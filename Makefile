@@ -361,6 +361,15 @@ own-checks: $(BLOCK_DIR)/final.gds views-handoff
 	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/report_final_pipelines.tcl 2>&1 | tee $(LOGS)/pipelines_final.log || status=1; \
 	exit $$status
 
+# the RTL against release 1.1's (commit 1ab5431 with the faded ECO) at every output port
+# RELEASE_FAULT=window_first_position plants a fault in the release copy, which must fail the run
+RELEASE_FAULT ?=
+
+.PHONY: release-comparison
+release-comparison: | $(LOGS)
+	python3 tests/release_comparison/run_release_comparison.py --jobs 4 --build $(BLOCK_DIR)/release_comparison \
+	  $(if $(RELEASE_FAULT),--fault $(RELEASE_FAULT)) 2>&1 | tee $(LOGS)/release_comparison.log
+
 # power on the bench's workload by unit and by kind, from a gate-level run of the final netlist
 # POWER_REFERENCE=<mW> fails the target when the total is more than POWER_TOLERANCE percent from it.
 POWER_DB ?= $(BLOCK_DIR)/final.odb
