@@ -208,11 +208,11 @@ endpoint-table: $(ENDPOINT_DB) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) $(call stam
 	status=0; pids=""; \
 	for mode in $(ENDPOINT_MODES); do \
 	  ENDPOINT_DB=$< FLOW_SDC=$(CURDIR)/constraints/$$mode.sdc $(OPENROAD) scripts/endpoint_table.tcl \
-	    > $(LOGS)/endpoints_$(HR_PERIOD)_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	    > $(LOGS)/endpoints_$(HR_PERIOD)_$(basename $(notdir $(ENDPOINT_DB)))_$$mode.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for mode in $(ENDPOINT_MODES); do \
-	  echo "$$mode:"; grep '^endpoint_table: ' $(LOGS)/endpoints_$(HR_PERIOD)_$$mode.log | head -30 || status=1; \
+	  echo "$$mode:"; grep '^endpoint_table: ' $(LOGS)/endpoints_$(HR_PERIOD)_$(basename $(notdir $(ENDPOINT_DB)))_$$mode.log | head -30 || status=1; \
 	done; \
 	exit $$status
 
