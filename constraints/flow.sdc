@@ -25,8 +25,8 @@ set_input_delay {*}$outside -min 1.0 [get_ports {s_axis_* rst_n scan_en scan_in[
 set_output_delay {*}$outside -max $hr_output_max [get_ports {m_axis_* est_* scan_out[*]}]
 set_output_delay {*}$outside -min -0.8 [get_ports {m_axis_* est_* scan_out[*]}]
 # scan_en is free for the shift paths' hold repair, but every sign-off mode holds it, and it changes
-# only between scan_clk cycles. Timed against the hr budget, 2,228 of its scan flop pins read down to
-# -0.21 ns at 10 ns after the tree's repair, so its setup paths are left out here.
+# only between scan_clk cycles. Timed against the hr budget, 2,548 of its scan flop pins read down to
+# -0.39 ns at 10 ns after the tree's repair, so its setup paths are left out here.
 set_false_path -setup -from [get_ports scan_en]
 
 # core reset
