@@ -392,3 +392,71 @@ scripts/clock_insertion.tcl                 3.080 and 3.164 ns at ss, skew 0.446
 tests/write_copies, timeline probe (RTL)    pass, both planted faults caught; 4 frames as the
                                             specification's table
 ==========================================  ===========================================================
+
+Scan entry
+----------
+
+tests/scan_flush/run_scan_entry.py enters shift from a running clock with
+both clock gates closed and then flushes every chain. It resets the block in
+hr (clk_hr at 12 ns, clk_lr running) and plays the doppler_five case until a
+search has run and every GATE pin of both gates is 0, which first happens at
+n0 + 2,057, when busy falls while the live gate is closed up to the next
+window. The traffic then stops, clk_rst_n falls and stops clk_acq, rst_n
+falls, and test_mode and then scan_en rise with scan_clk low. rst_n is
+released before the first shift edge, because in test mode a low rst_n
+drives core_rst_n low, which holds the search gate's GATE pin at 1 and would
+hide its test enable. busy, live_enable and the GATE pin of every gate copy
+must be 0 before test_mode rises and again before the first scan_clk edge.
+The shift streams are those of run_flush.py (0011 over a full chain, then a
+lone one at a place of its own in each chain), and every bit that leaves a
+chain after its traced length is compared, up to the last shift cycle. The
+bench also counts the gate copies whose GCLK stayed low in some shift pulse.
+
+With ``--faults`` the same run is made on three copies of the netlist with
+SCE tied to 0: on all 512 search gate copies, on all 8 live gate copies, and
+on u_search_gate.u_cell alone. A fault is caught when the entry checks pass
+and at least one chain fails. The script exits 0 only when the netlist passes
+and every planted fault is caught.
+
+It was run on release 1.2's hand-off netlist (117,610 cells, 14,199 scan
+flops in chains of 1,774 and 1,775, 3,286 flops behind the search gate and
+7,286 behind the live gate) in Icarus with the kit's functional cell models,
+as run_flush.py runs it, four variants at once in 505 s. Entry came after
+2,635 case lines, with busy high for 2,016 edges and the live gate closed for
+the last 2,016.
+
+===============================  ============  ==============  =====================  =======
+variant                          entry checks  chains failing  copies missing pulses  verdict
+===============================  ============  ==============  =====================  =======
+netlist                          pass          0 of 8          0                      pass
+search_gate_sce_cut              pass          6 of 8          512 of 512 search      caught
+live_gate_sce_cut                pass          8 of 8          8 of 8 live            caught
+search_gate_sce_cut_one_copy     pass          1 of 8          1 search               caught
+===============================  ============  ==============  =====================  =======
+
+Chains 4 and 5 hold no flop behind the search gate. With one copy cut, chain
+3 missed 902 of its 3,652 bits. The functional contents shifted out first
+held up to 58 unknown bits in a chain, from registers that the traffic never
+loaded. The run ended::
+
+   netlist: pass, 8 of 8 chains pass, 14199 flops
+   search_gate_sce_cut: caught, 6 of 8 chains fail
+   live_gate_sce_cut: caught, 8 of 8 chains fail
+   search_gate_sce_cut_one_copy: caught, 1 of 8 chains fail
+   scan_entry: pass, 3 planted faults, 0 failures
+
+Two bad inputs were run on the same netlist, each with exit status 1.
+
+==================  ===============================  ==================================================
+option              bad input                        what it printed
+==================  ===============================  ==================================================
+``--enter-early``   entry at the first edge with     ``enables at 0 before test_mode rises: FAIL,
+                    the live gate closed, while the  busy 1, live_enable 0, GATE at 1 on 512 search
+                    search runs                      and 0 live copies``, the same before the first
+                                                     scan_clk edge, and every chain passing
+``--case noise``    a case without a detection       ``scan_entry: 11280 lines presented, the gates
+                                                     were never both closed after a search``
+==================  ===============================  ==================================================
+
+Not run: entry in lr, capture cycles (scan_en at 0) and timing. The check
+that clk_acq has stopped before rst_n falls was not seen to fail.
