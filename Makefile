@@ -353,6 +353,7 @@ own-checks: $(BLOCK_DIR)/final.gds views-handoff
 	python3 tests/clock_mux/run_switches.py --netlist $(FINAL_NETLIST) --sdf $(HANDOFF_DIR)/$(DESIGN_NAME)_ff_n40C_1v95.sdf \
 	  --sdf-value min --hr-period 10.0 --exact-periods --build $(OWN_BUILD)/switches_ff_exact_10ns 2>&1 | tee $(LOGS)/switches_ff_exact_10ns.log || status=1; \
 	python3 tests/scan_flush/run_flush.py --netlist $(FINAL_NETLIST) --build $(OWN_BUILD)/scan_flush 2>&1 | tee $(LOGS)/scan_flush.log || status=1; \
+	python3 tests/scan_flush/run_scan_entry.py --netlist $(FINAL_NETLIST) --faults --jobs 4 --build $(OWN_BUILD)/scan_entry 2>&1 | tee $(LOGS)/scan_entry.log || status=1; \
 	python3 tests/scan_flush/run_scan_exit.py --netlist $(FINAL_NETLIST) --build $(OWN_BUILD)/scan_exit 2>&1 | tee $(LOGS)/scan_exit.log || status=1; \
 	python3 tests/reset_x/run_reset_x.py --netlist $(FINAL_NETLIST) --no-scan-out --build $(OWN_BUILD)/reset_x_hr 2>&1 | tee $(LOGS)/reset_x_hr.log || status=1; \
 	python3 tests/reset_x/run_reset_x.py --netlist $(FINAL_NETLIST) --no-scan-out --rate-low 1 --build $(OWN_BUILD)/reset_x_lr 2>&1 | tee $(LOGS)/reset_x_lr.log || status=1; \
