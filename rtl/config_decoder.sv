@@ -44,8 +44,23 @@ module config_decoder
   end
 
   // idle slots and configuration beats leave as zero samples
+  // The zeroed word has its own register, loaded on the same edge with what
+  // beat_data gated by beat_valid and beat_user would show, so its loads see a
+  // flop rather than that gate's fanout (u_config.beat_valid to
+  // u_correlator.group_sum). It resets as beat_valid does.
+  logic [SAMPLE_W-1:0] sample_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sample_word <= '0;
+    else if (s_axis_tvalid && !s_axis_tuser)
+      sample_word <= s_axis_tdata;
+    else
+      sample_word <= '0;
+  end
+
   assign sample_valid = beat_valid && !beat_user;
-  assign sample_data = sample_valid ? beat_data : '0;
+  assign sample_data = sample_word;
 
   // beat fields
   logic config_beat;
