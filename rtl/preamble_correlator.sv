@@ -26,8 +26,27 @@ module preamble_correlator
     return sample[SAMPLE_W - 1 - COMPONENT_W * index -: COMPONENT_W];
   endfunction
 
-  function automatic logic signed [TERM_W-1:0] signed_term(logic signed [COMPONENT_W-1:0] component, logic negative);
-    return negative ? -TERM_W'(component) : TERM_W'(component);
+  function automatic logic [GROUP_W-1:0] operand_of(logic signed [COMPONENT_W-1:0] component, logic negative);
+    return negative ? ~GROUP_W'(component) : GROUP_W'(component);
+  endfunction
+
+  // ones that complete the inverted operands of a group to their negatives
+  function automatic logic [GROUP_W-1:0] group_ones(int part, int group);
+    int ones;
+    ones = 0;
+    for (int tap = GROUP_LEN * group; tap < GROUP_LEN * (group + 1); tap++) begin
+      ones += int'(P_RE_NEGATIVE[tap]);
+      ones += (part % 2 == 0) ? int'(P_IM_NEGATIVE[tap]) : int'(!P_IM_NEGATIVE[tap]);
+    end
+    return GROUP_W'(ones);
+  endfunction
+
+  function automatic logic [GROUP_W-1:0] carry_save_sum(logic [GROUP_W-1:0] a, logic [GROUP_W-1:0] b, logic [GROUP_W-1:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [GROUP_W-1:0] carry_save_carry(logic [GROUP_W-1:0] a, logic [GROUP_W-1:0] b, logic [GROUP_W-1:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
   // sample window
@@ -48,32 +67,65 @@ module preamble_correlator
     tap_sample[SEGMENT_LEN-1] = sample_data;
   end
 
-  // tap products against conj(P)
-  // parts 0 to 3 are the real and imaginary correlations of x, then of y
-  logic signed [TERM_W-1:0] term [PARTS][SEGMENT_LEN];
+  // tap operands against conj(P)
+  // parts 0 to 3 are the real and imaginary correlations of x, then of y. A
+  // negated component enters inverted, and its missing one is added with the
+  // group's constant.
+  localparam int OPERANDS = 2 * GROUP_LEN + 1;
+
+  logic [GROUP_W-1:0] operand [PARTS][GROUPS][OPERANDS];
 
   always_comb begin
-    for (int tap = 0; tap < SEGMENT_LEN; tap++) begin
-      for (int polarization = 0; polarization < 2; polarization++) begin
-        term[2*polarization][tap] = signed_term(component_of(tap_sample[tap], 2 * polarization), P_RE_NEGATIVE[tap])
-                                  + signed_term(component_of(tap_sample[tap], 2 * polarization + 1), P_IM_NEGATIVE[tap]);
-        term[2*polarization+1][tap] = signed_term(component_of(tap_sample[tap], 2 * polarization + 1), P_RE_NEGATIVE[tap])
-                                    + signed_term(component_of(tap_sample[tap], 2 * polarization), !P_IM_NEGATIVE[tap]);
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int k = 0; k < GROUP_LEN; k++) begin
+        for (int polarization = 0; polarization < 2; polarization++) begin
+          operand[2*polarization][group][2*k] = operand_of(component_of(tap_sample[GROUP_LEN*group+k], 2 * polarization), P_RE_NEGATIVE[GROUP_LEN*group+k]);
+          operand[2*polarization][group][2*k+1] = operand_of(component_of(tap_sample[GROUP_LEN*group+k], 2 * polarization + 1), P_IM_NEGATIVE[GROUP_LEN*group+k]);
+          operand[2*polarization+1][group][2*k] = operand_of(component_of(tap_sample[GROUP_LEN*group+k], 2 * polarization + 1), P_RE_NEGATIVE[GROUP_LEN*group+k]);
+          operand[2*polarization+1][group][2*k+1] = operand_of(component_of(tap_sample[GROUP_LEN*group+k], 2 * polarization), !P_IM_NEGATIVE[GROUP_LEN*group+k]);
+        end
       end
+      for (int part = 0; part < PARTS; part++)
+        operand[part][group][OPERANDS-1] = group_ones(part, group);
     end
   end
 
   // adder trees, groups of four taps
+  // The nine operands of a group are reduced to two by carry-save stages, so
+  // only one carry chain stands in the cycle (u_correlator.window to
+  // u_correlator.group_sum). Sums are taken modulo 2^GROUP_W, which holds
+  // every group sum.
+  logic [GROUP_W-1:0] reduced_6 [PARTS][GROUPS][6];
+  logic [GROUP_W-1:0] reduced_4 [PARTS][GROUPS][4];
+  logic [GROUP_W-1:0] reduced_3 [PARTS][GROUPS][3];
+  logic [GROUP_W-1:0] reduced_2 [PARTS][GROUPS][2];
+
+  always_comb begin
+    for (int part = 0; part < PARTS; part++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int k = 0; k < 3; k++) begin
+          reduced_6[part][group][2*k] = carry_save_sum(operand[part][group][3*k], operand[part][group][3*k+1], operand[part][group][3*k+2]);
+          reduced_6[part][group][2*k+1] = carry_save_carry(operand[part][group][3*k], operand[part][group][3*k+1], operand[part][group][3*k+2]);
+        end
+        for (int k = 0; k < 2; k++) begin
+          reduced_4[part][group][2*k] = carry_save_sum(reduced_6[part][group][3*k], reduced_6[part][group][3*k+1], reduced_6[part][group][3*k+2]);
+          reduced_4[part][group][2*k+1] = carry_save_carry(reduced_6[part][group][3*k], reduced_6[part][group][3*k+1], reduced_6[part][group][3*k+2]);
+        end
+        reduced_3[part][group][0] = carry_save_sum(reduced_4[part][group][0], reduced_4[part][group][1], reduced_4[part][group][2]);
+        reduced_3[part][group][1] = carry_save_carry(reduced_4[part][group][0], reduced_4[part][group][1], reduced_4[part][group][2]);
+        reduced_3[part][group][2] = reduced_4[part][group][3];
+        reduced_2[part][group][0] = carry_save_sum(reduced_3[part][group][0], reduced_3[part][group][1], reduced_3[part][group][2]);
+        reduced_2[part][group][1] = carry_save_carry(reduced_3[part][group][0], reduced_3[part][group][1], reduced_3[part][group][2]);
+      end
+    end
+  end
+
   logic signed [GROUP_W-1:0] group_sum [PARTS][GROUPS];
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < PARTS; part++) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        group_sum[part][group] <= GROUP_W'(term[part][GROUP_LEN*group])
-                                + GROUP_W'(term[part][GROUP_LEN*group+1])
-                                + GROUP_W'(term[part][GROUP_LEN*group+2])
-                                + GROUP_W'(term[part][GROUP_LEN*group+3]);
-      end
+      for (int group = 0; group < GROUPS; group++)
+        group_sum[part][group] <= reduced_2[part][group][0] + reduced_2[part][group][1];
     end
   end
 
