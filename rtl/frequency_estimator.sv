@@ -367,6 +367,10 @@ module frequency_estimator
   end
 
   // normalization, the bit length of the larger magnitude is that of the two ORed
+  // The shift is the bit length of the magnitude above the CORDIC input's
+  // CORDIC_IN_W - 1 bits, which equals length - (CORDIC_IN_W - 1) when that is
+  // positive. It scans 21 bits and needs no subtraction (u_frequency.magnitude
+  // to u_frequency.normalize_shift).
   logic [MAGNITUDE_W-1:0] magnitude_real;
   logic [MAGNITUDE_W-1:0] magnitude_imaginary;
   logic [MAGNITUDE_W-1:0] magnitude;
@@ -375,7 +379,7 @@ module frequency_estimator
 
   assign magnitude_real = lag_real[LAG_SUM_W-1] ? MAGNITUDE_W'(-lag_real) : MAGNITUDE_W'(lag_real);
   assign magnitude_imaginary = lag_imaginary[LAG_SUM_W-1] ? MAGNITUDE_W'(-lag_imaginary) : MAGNITUDE_W'(lag_imaginary);
-  assign length = bit_length(magnitude);
+  assign length = bit_length(magnitude >> (CORDIC_IN_W - 1));
 
   always_ff @(posedge clk) begin
     if (phase == MAGNITUDE) begin
@@ -385,7 +389,7 @@ module frequency_estimator
 
   always_ff @(posedge clk) begin
     if (phase == SHIFT) begin
-      normalize_shift <= (length > LENGTH_W'(CORDIC_IN_W - 1)) ? SHIFT_W'(length - LENGTH_W'(CORDIC_IN_W - 1)) : '0;
+      normalize_shift <= SHIFT_W'(length);
     end
   end
 
