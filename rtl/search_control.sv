@@ -237,9 +237,10 @@ module search_control
   logic [OFFSET_PRODUCT_W-1:0] offset_product;
   logic [OFFSET_PRODUCT_W-1:0] offset_product_next;
   logic                        prepare_last_lane;
+  logic [CENTRE_W-1:0]         centre_bits;
 
   assign offset_product_next = (offset_product << 1)
-    + (centre[prepare_bit] ? OFFSET_PRODUCT_W'($signed(next_rate)) : '0);
+    + (centre_bits[CENTRE_W-1] ? OFFSET_PRODUCT_W'($signed(next_rate)) : '0);
   assign prepare_last_lane = (prepare_lane == LANE_INDEX_W'(LANES - 1));
 
   always_ff @(posedge clk) begin
@@ -291,6 +292,18 @@ module search_control
       offset_product <= '0;
       prepare_bit <= CENTRE_BIT_W'(CENTRE_W - 1);
     end
+  end
+
+  // centre bits, shifted with prepare_bit
+  // The top bit is centre[prepare_bit] from a flop, so the multiplier step has
+  // no 11-way select on prepare_bit ahead of its 35-bit fanout (u_search.prepare_bit
+  // to u_search.lane_frequency). centre holds still from centre_valid to the
+  // end of the search.
+  always_ff @(posedge clk_search) begin
+    if (prepare_state == PREPARE_MULTIPLY && prepare_bit != '0)
+      centre_bits <= centre_bits << 1;
+    else
+      centre_bits <= centre;
   end
 
   always_ff @(posedge clk_search) begin
