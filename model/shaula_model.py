@@ -93,7 +93,7 @@ def field_value(name, width, value):
 @dataclass
 class Timing:
     config_delay: int = 1
-    detector_lag: int = 7
+    detector_lag: int = CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY - 1
     confirm_keeps_candidate: bool = False
     busy_inclusive: bool = True
 

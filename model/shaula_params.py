@@ -21,9 +21,14 @@ METRIC_W = 23
 KEPT_W = 4
 COMBINER_DEPTH = SEGMENT_LEN * (REPETITIONS - 1)
 
-# detection timing
+# live detection pipeline, in cycles
+CORRELATOR_LATENCY = 5
+COMBINER_LATENCY = 1
+PEAK_LATENCY = 2
 PEAK_HOLD = 32
-DETECT_OFFSET = 40
+
+# detection timing, in cycles after the last preamble sample is accepted
+DETECT_OFFSET = CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY + PEAK_HOLD
 
 # search lanes
 PHASE_W = 32
@@ -84,10 +89,7 @@ DELAY_OUTPUT_STAGES = 1
 EAST_OUTPUT_STAGES = 1
 DELAY_INPUT_STAGES = LATENCY - DELAY_SPAN - 2 - DELAY_READ_STAGES - DELAY_OUTPUT_STAGES - EAST_OUTPUT_STAGES
 
-# live detection and capture pipelines
-CORRELATOR_LATENCY = 5
-COMBINER_LATENCY = 1
-PEAK_LATENCY = 2
+# capture read pipeline
 CAPTURE_READ_LATENCY = 4
 
 # live detector restart, in counts of the flywheel's remaining before the window

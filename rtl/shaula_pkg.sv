@@ -24,9 +24,14 @@ package shaula_pkg;
   localparam int KEPT_W = 4;
   localparam int COMBINER_DEPTH = SEGMENT_LEN * (REPETITIONS - 1);
 
-  // detection timing, in cycles after the last preamble sample is accepted
+  // live detection pipeline, in cycles
+  localparam int CORRELATOR_LATENCY = 5;
+  localparam int COMBINER_LATENCY = 1;
+  localparam int PEAK_LATENCY = 2;
   localparam int PEAK_HOLD = 32;
-  localparam int DETECT_OFFSET = 40;
+
+  // detection timing, in cycles after the last preamble sample is accepted
+  localparam int DETECT_OFFSET = CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY + PEAK_HOLD;
 
   // search lanes
   localparam int PHASE_W = 32;
@@ -89,11 +94,7 @@ package shaula_pkg;
   localparam int EAST_OUTPUT_STAGES = 1;
   localparam int DELAY_INPUT_STAGES = LATENCY - DELAY_SPAN - 2 - DELAY_READ_STAGES - DELAY_OUTPUT_STAGES - EAST_OUTPUT_STAGES;
 
-  // live detection and capture pipelines, in cycles
-  // CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY + PEAK_HOLD = DETECT_OFFSET
-  localparam int CORRELATOR_LATENCY = 5;
-  localparam int COMBINER_LATENCY = 1;
-  localparam int PEAK_LATENCY = 2;
+  // capture read pipeline, in cycles
   localparam int CAPTURE_READ_LATENCY = 4;
 
   // live detector restart
