@@ -194,12 +194,32 @@ module preamble_correlator
   end
 
   // sample power
+  // c^2 = {h^2, l^2} + h * l * 2^5 for c = 16 h + l, h signed and l unsigned.
+  // Three 4-bit products and one adder replace the 8-bit square, whose cycle
+  // also carries the input register's wire from the west pins
+  // (u_config.sample_data to u_correlator.component_square).
+  localparam int NIBBLE_W = COMPONENT_W / 2;
+
+  function automatic logic [COMPONENT_SQUARE_W-1:0] square_of(logic signed [COMPONENT_W-1:0] component);
+    logic signed [NIBBLE_W-1:0] high_nibble;
+    logic signed [NIBBLE_W:0] low_nibble;
+    logic [2*NIBBLE_W-2:0] high_nibble_square;
+    logic [2*NIBBLE_W-1:0] low_nibble_square;
+    logic signed [2*NIBBLE_W:0] nibble_product;
+    high_nibble = component[COMPONENT_W-1:NIBBLE_W];
+    low_nibble = {1'b0, component[NIBBLE_W-1:0]};
+    high_nibble_square = (2*NIBBLE_W-1)'(high_nibble * high_nibble);
+    low_nibble_square = (2*NIBBLE_W)'(low_nibble * low_nibble);
+    nibble_product = (2*NIBBLE_W+1)'(high_nibble * low_nibble);
+    return {high_nibble_square, low_nibble_square} + (COMPONENT_SQUARE_W'(nibble_product) << (NIBBLE_W + 1));
+  endfunction
+
   logic [COMPONENT_SQUARE_W-1:0] component_square [PARTS];
   logic [SAMPLE_POWER_W-1:0] sample_power [BLOCK_LEN];
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < PARTS; part++)
-      component_square[part] <= COMPONENT_SQUARE_W'(component_of(sample_data, part) * component_of(sample_data, part));
+      component_square[part] <= square_of(component_of(sample_data, part));
   end
 
   always_ff @(posedge clk) begin
