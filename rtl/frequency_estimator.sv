@@ -367,23 +367,23 @@ module frequency_estimator
   end
 
   // normalization, the bit length of the larger magnitude is that of the two ORed
-  // The shift is the bit length of the magnitude above the CORDIC input's
-  // CORDIC_IN_W - 1 bits, which equals length - (CORDIC_IN_W - 1) when that is
-  // positive. It scans 21 bits and needs no subtraction (u_frequency.magnitude
-  // to u_frequency.normalize_shift).
+  // Only the magnitude above the CORDIC input's CORDIC_IN_W - 1 bits is kept.
+  // Its bit length is the shift, length - (CORDIC_IN_W - 1) when that is
+  // positive, so the scan covers 21 bits and needs no subtraction
+  // (u_frequency.magnitude to u_frequency.normalize_shift).
   logic [MAGNITUDE_W-1:0] magnitude_real;
   logic [MAGNITUDE_W-1:0] magnitude_imaginary;
-  logic [MAGNITUDE_W-1:0] magnitude;
+  logic [MAGNITUDE_W-CORDIC_IN_W:0] magnitude;
   logic [SHIFT_W-1:0]     normalize_shift;
   logic [LENGTH_W-1:0]    length;
 
   assign magnitude_real = lag_real[LAG_SUM_W-1] ? MAGNITUDE_W'(-lag_real) : MAGNITUDE_W'(lag_real);
   assign magnitude_imaginary = lag_imaginary[LAG_SUM_W-1] ? MAGNITUDE_W'(-lag_imaginary) : MAGNITUDE_W'(lag_imaginary);
-  assign length = bit_length(magnitude >> (CORDIC_IN_W - 1));
+  assign length = bit_length(MAGNITUDE_W'(magnitude));
 
   always_ff @(posedge clk) begin
     if (phase == MAGNITUDE) begin
-      magnitude <= magnitude_real | magnitude_imaginary;
+      magnitude <= (MAGNITUDE_W-CORDIC_IN_W+1)'((magnitude_real | magnitude_imaginary) >> (CORDIC_IN_W - 1));
     end
   end
 
