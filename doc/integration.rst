@@ -83,12 +83,13 @@ Each strap runs from x = 10.12 to 2,824.86 um, and VDD and VSS alternate every
 join the met1 rails, and each macro's met4 supply pins reach met5 through a
 macro grid. The met4 straps are inside the block's met4 obstruction. The
 static IR drop limit of 3% per rail is the block's share, with 6 mW for each
-macro. The chip's own drop adds to it.
+macro at 83.33 MHz and 7.2 mW at 100 MHz. The chip's own drop adds to it.
 
 Clocks
 ------
 
-clk_hr (12.0 ns) and clk_lr (25.0 ns) enter at the west edge and meet the
+clk_hr (12.0 ns in the 83.33 MHz grade, 10.0 ns in the 100 MHz grade) and
+clk_lr (25.0 ns) enter at the west edge and meet the
 glitch-free rate mux beside their pins. Its output, clk_acq, clocks every
 register and macro behind the mux. scan_clk (40 ns) replaces both in scan
 shift. The chip must balance the clock of each neighbour with the insertion
@@ -139,18 +140,20 @@ arrival at the block register nearest the mean arrival of the port registers
 block's insertion. Inputs are driven by ``sky130_fd_sc_hd__buf_4``, the clock
 pins by ``sky130_fd_sc_hd__clkbuf_8``, and every output drives 20 fF.
 
-======= ========== ================== ================== ========================
-mode    period     input delay (ns)   output delay (ns)  external hold on outputs
-======= ========== ================== ================== ========================
-hr      12.0 ns    1.0 to 5.4         -0.8 to 4.8        0.8 ns
-lr      25.0 ns    1.0 to 11.25       -0.8 to 10.0       0.8 ns
-shift   40.0 ns    1.0 to 18.0        -0.8 to 16.0       0.8 ns
-======= ========== ================== ================== ========================
+============ ========== ================== ================== ========================
+mode         period     input delay (ns)   output delay (ns)  external hold on outputs
+============ ========== ================== ================== ========================
+hr, 83 MHz   12.0 ns    1.0 to 5.4         -0.8 to 4.8        0.8 ns
+hr, 100 MHz  10.0 ns    1.0 to 4.5         -0.8 to 4.0        0.8 ns
+lr           25.0 ns    1.0 to 11.25       -0.8 to 10.0       0.8 ns
+shift        40.0 ns    1.0 to 18.0        -0.8 to 16.0       0.8 ns
+============ ========== ================== ================== ========================
 
 The input budget is 45% of the period and the output budget 40%. The input
 minimum of 1.0 ns is the hold time that the chip must give the block. rate_low,
 rst_n and clk_rst_n are asynchronous and meet synchronizers, so they have no
-budget. Their path inside the block is bounded to 12.0 ns.
+budget. Their path inside the block is bounded to one high-rate period (12.0 or
+10.0 ns).
 
 Resets
 ------
@@ -248,7 +251,9 @@ shaula_acq_CORNER.lib          timing model at ss_100C_1v60, tt_025C_1v80 and ff
 shaula_acq_CORNER.spef         wires extracted with the kit's rules (max at ss, nom at tt, min
                                at ff)
 shaula_acq_CORNER.sdf          delays for the netlist simulations
-shaula_acq_MODE.sdc            constraints of hr, lr and shift, resolved on the final netlist
+shaula_acq_MODE.sdc            constraints of hr, lr and shift at 83.33 MHz, resolved on the
+                               final netlist
+shaula_acq_100mhz_MODE.sdc     the same at 100 MHz (clk_hr 10.0 ns)
 ============================== ================================================================
 
 Each model is written in its own session with that corner's libraries alone,

@@ -14,7 +14,7 @@ Ports
 ============= ==== ===== ===== ============ ===============================================
 name          dir  width edge  clock        meaning
 ============= ==== ===== ===== ============ ===============================================
-clk_hr        in   1     west               high-rate clock, 12.0 ns
+clk_hr        in   1     west               high-rate clock, 12.0 or 10.0 ns
 clk_lr        in   1     west               low-rate clock, 25.0 ns, asynchronous to clk_hr
 rate_low      in   1     west  asynchronous 1 selects clk_lr, 0 selects clk_hr
 s_axis_tdata  in   32    west  clk_acq      sample {XI, XQ, YI, YQ}, 8-bit two's complement
@@ -47,13 +47,17 @@ input minimum of 1.0 ns and an external hold of 0.8 ns on outputs. The clock
 pins are driven by ``sky130_fd_sc_hd__clkbuf_8`` and the other inputs by
 ``sky130_fd_sc_hd__buf_4``, and each output drives 20 fF.
 
-======= ========== =================== ======================
-mode    period     input delay (ns)    output delay (ns)
-======= ========== =================== ======================
-hr      12.0 ns    1.0 to 5.4          -0.8 to 4.8
-lr      25.0 ns    1.0 to 11.25        -0.8 to 10.0
-shift   40.0 ns    1.0 to 18.0         -0.8 to 16.0
-======= ========== =================== ======================
+============ ========== =================== ======================
+mode         period     input delay (ns)    output delay (ns)
+============ ========== =================== ======================
+hr, 83 MHz   12.0 ns    1.0 to 5.4          -0.8 to 4.8
+hr, 100 MHz  10.0 ns    1.0 to 4.5          -0.8 to 4.0
+lr           25.0 ns    1.0 to 11.25        -0.8 to 10.0
+shift        40.0 ns    1.0 to 18.0         -0.8 to 16.0
+============ ========== =================== ======================
+
+The 83.33 MHz and 100 MHz speed grades differ only in clk_hr and the hr
+budgets, and share one layout.
 
 Cycles and edges
 ----------------

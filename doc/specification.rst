@@ -11,9 +11,12 @@ tag, and the channel estimate leaves beside it on a separate bus.
 
 The block is one flat level, ``shaula_acq``, in the sky130hd library with six
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and about 38,000 cells at the
-planned four search lanes. It runs from clk_hr (12.0 ns) in the high-rate mode
-and from clk_lr (25.0 ns) in the low-rate mode, and both rates are closed on one
-layout together with the scan shift mode. Ports, registers and transfer timing
+planned four search lanes. It runs from clk_hr in the high-rate mode and from
+clk_lr (25.0 ns) in the low-rate mode, and both rates are closed on one layout
+together with the scan shift mode. clk_hr is 12.0 ns in the 83.33 MHz speed
+grade and 10.0 ns in the 100 MHz grade. One layout serves both grades, and
+each grade has its own sign-off configuration and constraints (Modes and
+constraints). Ports, registers and transfer timing
 are given in the Shaula-ACQ interface specification. The widths and constants
 named here are parameters of the package ``shaula_pkg``.
 
@@ -131,8 +134,9 @@ the spine. With all seven cells at ``nand3_4``, the fourth pass's routed
 netlist simulation at ss shortened the high phase of clk_acq by 34 ps and the
 low phase of clk_core by 26 ps. The same wires timed with the sized cells
 leave 5 ps (clk_acq) and 11 ps (clk_core) at ss, and 11 ps and 14 ps at ff.
-A 12.0 ns pin clock at 50% has no margin below 6.0 ns, so the rate-switch
-simulation's pin clocks run at 12.000 to 12.040 ns.
+A pin clock at exactly the grade's period at 50% has no margin below half of it
+(6.0 ns at 12.0 ns, 5.0 ns at 10.0 ns), so the rate-switch simulation's pin
+clocks run from the grade's period to 40 ps above it.
 
 Reset control
 ~~~~~~~~~~~~~
@@ -767,7 +771,7 @@ Clock switching and stops
 The low-rate side runs the switch. It alone samples rate_low, through its
 synchronizer, and it drives one request, hr_request, to the high-rate side,
 which answers with hr_acknowledge. Both cross through two-flop synchronizers,
-and each crossing path is bounded to 12.0 ns by set_max_delay. A new rate is
+and each crossing path is bounded to one high-rate period by set_max_delay. A new rate is
 taken only in reset or once the last switch has finished (the high-rate side
 open and acknowledged, or the low-rate side open).
 
@@ -1249,15 +1253,15 @@ Case analysis does not pass the synchronizers and latches, so holding rate_low
 would leave the mux live. Each rate mode therefore holds both gate outputs of
 the idle side (its clk_acq gate and its core gate) at 1, their idle value,
 which makes the mux static and puts the core on that mode's pin clock.
-Cross-domain paths inside the mux are bounded to 12.0 ns by set_max_delay and
-never cut by clock groups. test_mode changes only while clk_rst_n holds both
+Cross-domain paths inside the mux are bounded to one high-rate period by
+set_max_delay and never cut by clock groups. test_mode changes only while clk_rst_n holds both
 rate gates shut and scan_clk is low, so its paths into the gate NAND3s carry
 no clock-gating check in the flow.
 
 ======= ======================= ============================================================ ===========================================
 mode    constraints             case analysis                                                what it times
 ======= ======================= ============================================================ ===========================================
-hr      constraints/hr.sdc      ``u_gate_lr``, ``u_core_gate_lr`` Y = 1, test_mode = 0       core and ports on clk_acq from clk_hr, 12.0 ns, and the power workload
+hr      constraints/hr.sdc      ``u_gate_lr``, ``u_core_gate_lr`` Y = 1, test_mode = 0       core and ports on clk_acq from clk_hr, 12.0 or 10.0 ns, and the power workload
 lr      constraints/lr.sdc      ``u_gate_hr``, ``u_core_gate_hr`` Y = 1, test_mode = 0       core and ports on clk_acq from clk_lr, 25.0 ns
 shift   constraints/shift.sdc   test_mode = 1, scan_en = 1                                   scan chains on clk_acq from scan_clk, 40.0 ns
 ======= ======================= ============================================================ ===========================================
@@ -1266,6 +1270,22 @@ clk_hr and clk_lr are defined in all modes, because the mux synchronizers run
 on them. Setup is checked at ss (1.60 V, 100 C), and hold at ss and ff. The
 setup uncertainty is 3% of each period and the hold uncertainty 50 ps. Port
 budgets are in the interface specification.
+
+The high-rate period is written once, in constraints/grade.sdc, which every
+mode's SDC sources. It reads HR_PERIOD, which each sign-off configuration sets
+in its modes (12.0 in signoff/shaula_acq.toml, 10.0 in
+signoff/shaula_acq_100mhz.toml) and flow/config.mk sets to 10.0 for the flow.
+clk_hr, every bound of one high-rate period (rst_n, rate_low, clk_rst_n, the
+mux's request, acknowledge and stop warnings) and the hr port budgets (45% and
+40% of the period) follow from it. The 100 MHz grade's constraints are the
+tighter in every hr setup figure and equal in hold, so the layout is closed
+against them.
+
+The flow's own SDC holds test_mode at 0 as the rate modes do, so the paths
+from test_mode and from the rst_n pin's test-mode bypass to the gate enables
+are not timed there. It leaves scan_en free, so that the shift paths get their
+hold repair, but leaves out scan_en's setup paths, which every sign-off mode
+holds by case analysis.
 
 Power
 -----
