@@ -281,7 +281,10 @@ or at any later commit, since later ones change only records and documents.
 The lock check of a rebuild of release 1.0 or 1.1 compares the commit's
 bench with today's locked bench, which holds the faded bit and reads its
 cases from tests/cases/. It therefore fails there, although that bench and
-its cases are the ones that the release was signed with.
+its cases are the ones that the release was signed with. The locked files
+now also hold the 100 MHz grade's limits, which releases 1.0 to 1.2 predate,
+so their lock check also reports that file missing. Releases 1.0 to 1.2 are
+built at clk_hr 12.0 ns alone, with their own SDCs.
 
 ## Layout of the repository
 
