@@ -21,7 +21,8 @@ last sample, the first tag after each reset, a clock stop between detection
 and tag, an empty tagged slot, two detections in acquisition, the min_kept and
 fade_threshold extremes, scan shift through the enable flop, hold into and out
 of the new registers (reasoned, then measured), setup across the core, and
-bit 16's data net as the strobe.
+bit 16's data net as the strobe. Release 1.3's cases have a section of
+their own below.
 
 ==== ================================================== ======== ============================================ ==============================
 id   failing case                                       severity fix or reason for none                       covered by
@@ -235,13 +236,13 @@ F9   Reading accept and the decision off tag_detected's low      The script chec
 F10  'faded gives the kept count' overstated the bit,   low      Text corrected: faded says whether           interface
      and the free cases were listed by field rather              kept_count is below 8, and both are free
      than by the kept mask.                                      together where the mask is free.
-P1   A search gate that closes at the result            high     The gate's enable is busy, set by the start  tests/clock_gating (search
-     (n0 + 1,515) would leave busy and result_valid at           edge n0 + 41 and cleared by result_taken at  lanes, estimator and datapath
-     1 if they were gated, so the next frame would carry         n0 + 2,057. The state machine, busy,         against an ungated copy; the
-     the previous estimate, and one that opens at n0 + 42        result_valid and every register loaded at    gate opening one edge late and
+P1   A search gate that closes at the result (n0 +      high     The gate's enable is busy, set by the start  tests/clock_gating (search
+     1,515) would leave busy and result_valid at 1 if            edge n0 + 41 and cleared by result_taken at  lanes, estimator and datapath
+     they were gated, so the next frame would carry the          n0 + 2,057. The state machine, busy,         against an ungated copy; the
+     previous estimate, and one that opens at n0 + 42            result_valid and every register loaded at    gate opening one edge late and
      or later loses the start.                                   the start edge stay on clk_core              closing one edge before the
                                                                  (specification, Power, Search gate).         last selection both fail it)
-P2   With blanking that ends at the window's opening, a  high     The restart is counted from the flywheel's   flywheel case (third frame 24
+P2   With blanking that ends at the window's opening, a high     The restart is counted from the flywheel's   flywheel case (third frame 24
      frame 24 samples early at W = 8, which the ungated          remaining count and latched window, 777      samples early, W = 8);
      detector coasts, is accepted 32 samples late,               cycles ahead of the window's first detect    tests/clock_gating candidate
      because the detector's state at the window's                cycle, so blanking ends 480 samples before   check over the 480-sample
@@ -249,43 +250,181 @@ P2   With blanking that ends at the window's opening, a  high     The restart is
      earlier.                                                    and blanking).                               late fails it, and the sign-off
                                                                                                               fault (blanking ending at the
                                                                                                               opening) fails the bench
-P3   The latest clock pin (3.164 ns in lr at ss)         high     Each gate stands in place of a stage already runs/tree_trial.rst (make
-     leaves 0.336 ns to the 3.5 ns limit, and a gate             on its path: the west padding buffer ahead   tree-trial on release 1.1's
-     costs 0.42 to over 1.3 ns at ss with its load, so           of a gated column's root, or the last two    placement with stand-in gates);
-     a gate added as a stage would break insertion.              inverters of an east column's leaves. The    scripts/clock_insertion.tcl on
-                                                                 gated registers get columns of their own.    the final layout
-G1   The specification gave the gates no place in the  high     The tree stage gives the gated registers     runs/tree_trial.rst; the tree
-     tree. The latest pin left 0.336 ns to the limit,            columns of their own. In the west the gate   stage's log; scripts/clock_
-     both buffers on the correlator's path also fed              stands in place of each gated column's       insertion.tcl on the final
-     ungated registers, and the columns mixed gated and          padding buffer, in the east at the leaves    layout at ss, tt and ff
-     ungated pins.                                               in place of the last two inverters
+P3   The latest clock pin (3.164 ns in lr at ss) leaves high     Each gate stands in place of a stage already runs/tree_trial.rst (make
+     0.336 ns to the 3.5 ns limit, and a gate costs              on its path: the west padding buffer ahead   tree-trial on release 1.1's
+     0.42 to over 1.3 ns at ss with its load, so a gate          of a gated column's root, or the last two    placement with stand-in
+     added as a stage would break insertion.                     inverters of an east column's leaves. The    gates);
+                                                                 gated registers get columns of their own.    scripts/clock_insertion.tcl on
+                                                                                                              the final layout
+G1   The specification gave the gates no place in the   high     The tree stage gives the gated registers     runs/tree_trial.rst; the tree
+     tree. The latest pin left 0.336 ns to the limit,            columns of their own. In the west the gate   stage's log;
+     both buffers on the correlator's path also fed              stands in place of each gated column's       scripts/clock_insertion.tcl on
+     ungated registers, and the columns mixed gated and          padding buffer, in the east at the leaves in the final layout at ss, tt and
+     ungated pins.                                               place of the last two inverters              ff
                                                                  (specification, Clocking).
-G2   The phase of the gate's clock was not fixed. A gate medium   The west branch now inverts twice before the flow/gate_phase.tcl in the tree
-     in antiphase is shut while a stopped clk_core is            padding, so each column gate sees clk_core   stage, which failed on the
-     held low, so after test_mode rises with the enable          in phase, and the tree stage fails on any    first gated run's tree
-     at 0 the 7,286 clk_live registers miss the first            gate behind an odd number of inverters. That ("u_live_gate.u_cell sees
-     scan_clk edge and every mixed chain slips one bit.          first tree had its column gates in           clk_core through 1
-                                                                 antiphase.                                   inverters"); the scan flush
+G2   The phase of the gate's clock was not fixed. A     medium   The west branch now inverts twice before the flow/gate_phase.tcl in the
+     gate in antiphase is shut while a stopped clk_core          padding, so each column gate sees clk_core   tree stage, which failed on
+     is held low, so after test_mode rises with the              in phase, and the tree stage fails on any    the first gated run's tree
+     enable at 0 the 7,286 clk_live registers miss the           gate behind an odd number of inverters. That ("u_live_gate.u_cell sees
+     first scan_clk edge and every mixed chain slips             first tree had its column gates in           clk_core through 1
+     one bit.                                                    antiphase.                                   inverters"); the scan flush
                                                                                                               starts with the enables as
                                                                                                               reset leaves them, not at 0
-G3   F = 4,096, W = 0, a preamble 481 samples early   medium   Payload is now bounded per combiner window,  tests/release_comparison,
-     and payload windows at 1.125 T: the restart cuts           and a threshold packet whose tlast falls     threshold runs (tlast n_pred
-     the preamble's run, the two detectors hold                 between the previous decision and edge       - 250 to n_pred - 221 differ,
-     different candidates until n_pred - 218, and a             n_pred - W - 188, in a frame whose preamble  inside the free span; none
-     fade_threshold packet at tlast n_pred - 246 is             ends before n_pred - W - 225, has a free     from n_pred - 187 or without
-     taken at different edges. The gated design                 outcome (specification, Power, Threshold     the packet)
-     accepts n_pred where release 1.1 coasts.                   packets; interface).
-G4   Misaligned end windows are candidates too, so a    low      RESTART_LEAD stays 777. A preamble's run     flywheel case and tests/clock_
-     preamble's run spans p - 255 to p + 255 and a               spans p - 255 to p + 255; both detectors     gating (candidates over the
-     pure lookback bound would be 542 samples, not               take its peak where it falls at or after     480-sample lookback); tests/
-     480.                                                        n_pred - W - 480, and an earlier peak's last release_comparison, 1,964
-                                                                 detection comes before the window            sweep runs with preambles 200
-                                                                 (specification, Power, Restart and           to 800 samples early at W = 0
-                                                                 blanking).                                   to 255, all equal at the
-                                                                                                              ports
+G3   F = 4,096, W = 0, a preamble 481 samples early and medium   Payload is now bounded per combiner window,  tests/release_comparison,
+     payload windows at 1.125 T: the restart cuts the            and a threshold packet whose tlast falls     threshold runs (tlast n_pred -
+     preamble's run, the two detectors hold different            between the previous decision and edge       250 to n_pred - 221 differ,
+     candidates until n_pred - 218, and a                        n_pred - W - 188, in a frame whose preamble  inside the free span; none
+     fade_threshold packet at tlast n_pred - 246 is              ends before n_pred - W - 225, has a free     from n_pred - 187 or without
+     taken at different edges. The gated design accepts          outcome (specification, Power, Threshold     the packet)
+     n_pred where release 1.1 coasts.                            packets; interface).
+G4   Misaligned end windows are candidates too, so a    low      RESTART_LEAD stays 777. A preamble's run     flywheel case and
+     preamble's run spans p - 255 to p + 255 and a pure          spans p - 255 to p + 255; both detectors     tests/clock_gating (candidates
+     lookback bound would be 542 samples, not 480.               take its peak where it falls at or after     over the 480-sample lookback);
+                                                                 n_pred - W - 480, and an earlier peak's last tests/release_comparison,
+                                                                 detection comes before the window            1,964 sweep runs with
+                                                                 (specification, Power, Restart and           preambles 200 to 800 samples
+                                                                 blanking).                                   early at W = 0 to 255, all
+                                                                                                              equal at the ports
 G5   The search gate's enable was said to come from     low      Text corrected: core_rst_n comes from the    sign-off slack in hr and lr
      clk_core registers alone, but it takes core_rst_n           clk_acq synchronizer (the rst_n pin in test  (the enable path as a full
      from the synchronizer on clk_acq.                           mode), a full-period path timed in hr and    period); shift.sdc times rst_n
                                                                  lr, and in shift the test enable holds the   on scan_clk
                                                                  gate open.
 ==== ================================================== ======== ============================================ ==============================
+
+Release 1.3: the 100 MHz speed grade
+------------------------------------
+
+The cases of release 1.3 were worked from the requirements, the
+specification, the interface and the release's changes to the RTL, the
+model, the constraints, the sign-off configurations, the design files and
+the flow settings. Their ids R1 to R3 belong to this section. The RTL
+changes hold every register's value, cycle for cycle, so every timeline
+figure of release 1.2 stands. The faults found are in the documents and in
+what CI checks.
+
+Where reading was not conclusive, short simulations were run on this RTL:
+the locked bench in both configurations (17 of 17 each), the timeline probe,
+tests/clock_gating (12 runs, 0 mismatches), tests/release_comparison and the
+model tests (54 passed). Two further comparisons were built for these cases
+and are not kept in the repository. One drove release 1.2's correlator and
+this one with the same 200,000 random samples. The other was bound into
+config_decoder and search_control in all twelve bench cases. A planted fault
+in each new term made each comparison fail. The flow, the netlist checks
+(scan flush, reset_x, gatesim) and a whole sign-off run were not run.
+
+==== ================================================== ======== ============================================ ==============================
+id   failing case                                       severity fix or reason for none                       covered by
+==== ================================================== ======== ============================================ ==============================
+R1   The specification and the interface still describe medium   Open. The interface needs the 100 MHz row    run_write_copies.py --timeline
+     one speed grade. The interface gives clk_hr as              (10.0 ns, 1.0 to 4.5 ns in, -0.8 to 4.0 ns   on this RTL (detect n0 + 40,
+     12.0 ns with hr budgets of 5.4 and 4.8 ns, and the          out), and the specification the grade table, result n0 + 1,515, tag n0 +
+     specification bounds the crossings to 12.0 ns               every crossing bound as one high-rate        2,057, margin 542 in all four
+     (Clock switching and stops, Modes and                       period, the 5.0 ns pulse rule, sample_word   frames); tests/clock_gating
+     constraints), gives only the 6.0 ns pulse limit             and centre_bits in their tables and          and tests/release_comparison
+     and names neither HR_PERIOD nor the 100 MHz                 DETECT_OFFSET as CORRELATOR_LATENCY +        for the spans
+     configuration. A testbench written from the                 COMBINER_LATENCY + PEAK_LATENCY + PEAK_HOLD.
+     interface for the 100 MHz grade would hold its              The figures that the text restates hold on
+     ports to the 83.33 MHz budgets. The configuration           this RTL without change.
+     decoder text also omits the zeroed sample word
+     register, search control's clock table omits
+     centre_bits (clk_search), and the detect offset is
+     given as 40 without its derivation.
+R2   CI's early run holds only the 83.33 MHz grade's    low      Run the 100 MHz configuration's early check  signoff run --early with each
+     SDC to its limits. A change that breaks the 100             on the same placed database in .ci/run. On   configuration on release 1.2's
+     MHz grade's SDC against its own limits (a budget            release 1.2's final layout both early runs   final database
+     or bound written for 12.0 ns alone, a wrong 10.0            pass (sdc 31 of 31 and 34 of 34, longest
+     ns budget in grade.sdc) lands, and only make                set_max_delay 12 and 10 ns), in about 8 and
+     signoff finds it.                                           9 minutes on two threads.
+R3   flow/global_place.tcl still labels its step as     low      Comment to name the grade's period.          none (comment)
+     timing-driven global placement at 12 ns, while the
+     flow settings now give every stage HR_PERIOD =
+     10.0.
+==== ================================================== ======== ============================================ ==============================
+
+Cases worked without a fault:
+
+- Window edges (read). After an accepted detection, remaining is
+  F + W' - 1 in the next cycle and counts down, so the window takes the
+  detections of n_pred - W to n_pred + W. At W = 0 that is n_pred alone,
+  with accept taking precedence over the coast at remaining 0, and at
+  W = 255 it is n_pred - 255 to n_pred + 255. The count runs from the detect
+  cycle, so the offset enters only TAG_DELAY (2,014), the capture's
+  BASE_OFFSET (294) and RESTART_LEAD (777), all unchanged because
+  DETECT_OFFSET is 5 + 1 + 2 + 32 = 40. The flywheel case passes in both
+  configurations.
+- Early preamble (simulated). tests/release_comparison on this RTL gives
+  1,964 sweep runs (preambles 200 to 800 samples early, W = 0 to 255) equal
+  to release 1.1's RTL at every port. Threshold runs differ only for tlast
+  n_pred - 250 to n_pred - 221, inside the free span.
+- Longest search (simulated). The timeline probe gives the result at
+  n0 + 1,515 and a margin of 542 to n0 + 2,057 in all four workload frames.
+  The frequency pass is longest with every pair kept, as in the workload,
+  and the CORDIC and the hypothesis passes have fixed lengths. centre_bits
+  and the normalize shift add no cycle.
+- Configuration packet against sample_word (read, simulated). sample_word
+  takes, on the same clk_core edge and reset, what beat_data gated by
+  beat_valid and beat_user would show, and the packet logic still reads the
+  beat registers. The bound comparison found sample_word equal to release
+  1.2's sample_data at every core edge of the twelve cases (43,708 edges
+  and 26 configuration beats in the config case). With the idle branch
+  removed it failed.
+- centre_bits (read, simulated). It is loaded from centre at every
+  clk_search edge outside a multiply step, including the edge that ends each
+  lane and the centre_valid edge that starts the first, and centre changes
+  only at centre_capture, once in each search. The bound comparison found
+  centre_bits[10] equal to centre[prepare_bit] at every multiply edge
+  (1,584 in the fades case). A copy not reloaded at a lane's end failed it
+  and the bench's doppler case.
+- Correlator and squares (simulated). The two correlators gave equal
+  correlation, component_square, square, energy and power in every cycle,
+  with the components weighted toward -128, -127 and 127. A group constant
+  off by one and a cross term shifted by 4 instead of 5 both failed. No
+  register is added, so CORRELATOR_LATENCY stays 5.
+- Normalize shift (read). bit_length(x >> 15) equals the larger of
+  bit_length(x) - 15 and 0 for the 36-bit magnitude, the 21 bits kept hold
+  every bit above bit 14, and magnitude and normalize_shift are still
+  loaded in the MAGNITUDE and SHIFT phases.
+- Core reset, rate switch and clock stop with data in a new register (read,
+  simulated). sample_word clears at the first reset edge as beat_valid
+  does. centre_bits and magnitude are on clk_search, which the gate opens
+  during a core reset, and a stop halts clk_core and both gated clocks
+  together. The bound comparison held through the core_reset,
+  reset_lengths, rate_switch and mux_reset cases.
+- First cycle after each reset (read). After a core reset sample_word is 0
+  until the first accepting edge, which loads the beat as beat_valid does.
+  After a mux reset R1 loads the beat, and clock_resumed acts on neither.
+  centre_bits is reloaded from the second reset edge on and is read only
+  from the centre_valid edge, which reloads it. group_sum and
+  component_square have no reset, as before, and the detector blanks until
+  t0 + 255.
+- Scan (read). scan_replace makes every flop outside u_rate_mux a scan flop,
+  sample_word on clk_core and centre_bits and magnitude on clk_search. Both
+  gates take test_mode on SCE, so clk_search passes scan_clk in shift and in
+  capture. Stitching by name puts centre_bits among search control's
+  clk_core and clk_search registers, where prepare_bit already was, and
+  hold in shift is repaired in the flow and timed at ss and ff by sign-off.
+  tests/scan_flush was not run, because it needs the final netlist.
+- Gating setup and hold at 10 ns (read). Sign-off times setup at every gate
+  copy's GATE pin at ss in hr (10.0 ns, 0.30 ns of uncertainty, 5% OCV) and
+  in lr, and hold at ss and ff in every mode, including the shift path from
+  rst_n through the test-mode bypass (40 ns). It does not time a core_rst_n
+  change at E_last, taken while clk_core is held low (specification,
+  Power), nor test_mode on SCE, which every mode holds by case analysis.
+  The thinnest figure measured so far is the search gate's enable,
+  +0.168 ns in hr after the tree's repair on placement estimates
+  (runs/speed_grade.rst). Its routed figure has not been measured.
+- Bounds of one high-rate period (read, run). Every such set_max_delay
+  (rate_low and clk_rst_n, the synchronizers' first stages, rst_n and the
+  stop warnings) in the mode SDCs and the flow SDC is set from hr_period, as
+  are the hr port budgets and the 3% uncertainty. grade.sdc stops on a
+  missing HR_PERIOD or one that is neither grade's. The early runs give the
+  longest set_max_delay as 12 ns and 10 ns.
+- The flow SDC's test_mode and scan_en (read). Every sign-off mode holds
+  test_mode (0 in hr and lr, 1 in shift) and scan_en (0, 0, 1), so no
+  sign-off path starts at either. With test_mode at 0 the flow no longer
+  sees the shift path from rst_n through the bypass to the gate enables.
+  That path has 22 ns in shift, its input hold counts from the mean clock
+  arrival, and the endpoint table found no failing shift endpoint after the
+  tree's repair (runs/speed_grade.rst). Sign-off times it. The change of
+  scan_en between shift and capture is timed in no mode, as in release 1.2.
