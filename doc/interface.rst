@@ -86,8 +86,8 @@ shows, in every cycle, except after a threshold packet with a free outcome
 (Packet against a boundary). In lock,
 release 1.2 stops the clock of the live correlator and combiner from each
 frame's decision to a restart before the next window, and the detector takes
-no candidate in that span before sample n_pred - W - 480 (Shaula-ACQ
-specification, Power). Outside the operating conditions, a detection that
+no candidate in that span before sample n_pred - W - 480, DETECT_LOOKBACK =
+2 x 224 + 32 samples ahead of the window (Shaula-ACQ specification, Power). Outside the operating conditions, a detection that
 rests on a candidate in that span can differ from release 1.1's.
 
 Configuration
@@ -178,6 +178,12 @@ can then hold other candidates than release 1.1 does, and take new thresholds
 at other edges. A threshold packet whose tlast is accepted from the previous frame's
 decision to edge n_pred - W - 188, in such a frame, has a free outcome for
 that frame's window (Shaula-ACQ specification, Power, Threshold packets).
+The first bound is the first candidate after the restart, n_pred - W - 480,
+plus the 255 samples by which a preamble's candidates can come before its
+end. The second is the last candidate of such a preamble, n_pred - W - 226,
+plus DETECT_OFFSET - 1 = 39 cycles to its confirmation, where DETECT_OFFSET
+is the live path's 8 cycles and the peak hold of 32 (Shaula-ACQ
+specification, Peak detector).
 
 Sample output
 -------------

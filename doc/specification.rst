@@ -174,7 +174,10 @@ Configuration decoder
 Each core clock edge registers s_axis_tdata, s_axis_tvalid, s_axis_tuser and
 s_axis_tlast. A beat with tvalid = 1 and tuser = 0 is a sample, and a slot
 without a sample carries the value 0 everywhere downstream (correlator, capture
-and delay line). A beat with tvalid = 1 and tuser = 1 is a configuration beat.
+and delay line). The same edge loads that zeroed word into a register of its
+own (sample_word, cleared by a core reset), which drives the correlator, the
+capture and the delay line. It holds what the beat registers would give after
+the gating, in the same cycle, so it adds no stage. A beat with tvalid = 1 and tuser = 1 is a configuration beat.
 Its start bit opens a packet, its writes go to shadow registers, and the beat
 with tlast applies all shadow registers of the packet at once in a one-cycle
 config_apply pulse. The beat format and the packet rules are given in the
@@ -263,9 +266,24 @@ n0+1 to n0+32, the peak is confirmed, the detect pulse is given together with
 detect_kept_mask (the kept_mask of n0), and the best is cleared. A later
 candidate does not displace an unconfirmed best unless its margin is greater.
 
-The correlator, combiner and detector together take 8 cycles, and the detect
-pulse for a peak at n0 occurs in cycle n0 + DETECT_OFFSET = n0 + 40, where n0 is
-the accept edge of the last preamble sample.
+The live path takes CORRELATOR_LATENCY = 5 cycles in the correlator,
+COMBINER_LATENCY = 1 in the combiner and PEAK_LATENCY = 2 in the detector, and
+the detect pulse for a peak at n0 occurs in cycle n0 + DETECT_OFFSET, where n0
+is the accept edge of the last preamble sample and
+
+.. math::
+
+   \mathrm{DETECT\_OFFSET} = \mathrm{CORRELATOR\_LATENCY} + \mathrm{COMBINER\_LATENCY}
+   + \mathrm{PEAK\_LATENCY} + \mathrm{PEAK\_HOLD} = 5 + 1 + 2 + 32 = 40
+
+The package and the model derive DETECT_OFFSET from these four parameters. The
+capture's read base, the tag delay, the search's start edge, both gates' spans
+and the restart lead count from it, so a register stage added on the live path
+is counted in its unit's latency and moves them together, while n0 and the
+ports stay where they are. A stage that the live path shares with the
+capture's write path would also move the capture's write depth, which the read
+base takes separately. The figures in this specification are given for
+DETECT_OFFSET = 40.
 
 The detector latches detect_threshold, fade_threshold and min_kept while it
 holds no candidate, and its copy of fade_threshold is the one the combiner
@@ -281,9 +299,13 @@ Capture buffer
 
 Two capture banks form a 1,024-sample circular buffer that is written in each
 cycle, with empty slots written as 0. The accepted-detection pulse (cycle
-n0 + 40) freezes the writes, and at that moment the buffer holds preamble
-samples n0-255 to n0. The search reads them in that order through read_index
-i = 0 to 255, which returns sample n0-255+i after CAPTURE_READ_LATENCY cycles.
+n0 + DETECT_OFFSET) freezes the writes, and at that moment the buffer holds
+preamble samples n0-255 to n0. The search reads them in that order through
+read_index i = 0 to 255, which returns sample n0-255+i after
+CAPTURE_READ_LATENCY cycles. In the freeze cycle the write register holds
+sample n0 + DETECT_OFFSET - 1, so the first preamble sample lies
+PREAMBLE_LEN + DETECT_OFFSET - 2 = 256 + 40 - 2 = 294 words behind the write
+pointer (the read base, BASE_OFFSET).
 The writes resume (release) when the search has read its last sample. The write
 port is idle while the capture is frozen, and the two ports cannot meet on one
 address.
@@ -464,8 +486,9 @@ frame's tagged sample has left the east port, and also while a search runs.
 - In LOCKED a detection with :math:`\lvert n_0' - n_\mathit{pred} \rvert \le W`
   is accepted in the same way, with :math:`n_\mathit{pred} \leftarrow n_0' + F`
   and misses = 0. Any other detection is dropped.
-- If no detection is accepted by cycle :math:`n_\mathit{pred} + W + 40`, the
-  frame is coasted. A tag with detected = 0 is scheduled for sample
+- If no detection is accepted by cycle :math:`n_\mathit{pred} + W +
+  \mathrm{DETECT\_OFFSET}` (:math:`n_\mathit{pred} + W + 40`), the frame is
+  coasted. A tag with detected = 0 is scheduled for sample
   :math:`n_\mathit{pred} + 1`, misses is incremented and
   :math:`n_\mathit{pred} \leftarrow n_\mathit{pred} + F`. When misses reaches
   miss_limit, that frame is still tagged and the state returns to ACQUIRE.
@@ -477,8 +500,12 @@ F is at least 4,096 and the latency is 2,056, at most one tag is pending at any
 time. A LOCKED window starts at least 4,096 - 255 = 3,841 samples after the
 previous accepted peak and cannot overlap the busy time of that frame.
 
-The tag belongs to the slot of sample n0 + 1 whether or not that slot carries a
-sample. For an empty slot the tag is not shown, but the frame count advances
+A decision loads the tag countdown with TAG_DELAY = LATENCY - DETECT_OFFSET -
+EAST_OUTPUT_STAGES - 1 = 2,056 - 40 - 1 - 1 = 2,014 (less W for a coast, whose
+decision comes W cycles after that of a peak at n_pred), so the tag pulse
+comes in the cycle before sample n0 + 1 enters the east output register,
+whatever DETECT_OFFSET is. The tag belongs to the slot of sample n0 + 1 whether
+or not that slot carries a sample. For an empty slot the tag is not shown, but the frame count advances
 and the estimate leaves in that cycle.
 
 Delay line
@@ -524,7 +551,9 @@ bound at each node and the bits that hold it.
 node                        parameter      bound                           bits
 =========================== ============== =============================== ==================
 input component             COMPONENT_W    128                             8 signed
+correlator group of 4 taps  (GROUP_W)      4 x (128 + 128) = 1,024         12 signed
 live correlation component  LIVE_CORR_W    32 x (128 + 128) = 8,192        15 signed
+component square                           128² = 16,384                   15 unsigned
 energy E                                   4 x 8,192² = 2^28               29 unsigned
 stored energy E >> 9        ENERGY_W       2^19                            20 unsigned
 window power                POWER_W        32 x 4 x 128² = 2^21            22 unsigned
@@ -534,6 +563,7 @@ table C, S                  TABLE_W        256                             10 si
 derotated component         DEROTATED_W    128 x (181 + 181) / 64 = 724    11 signed, 12 kept
 segment correlation         SEGMENT_CORR_W 32 x (512 + 512) = 32,768       17 signed
 lag-one sum                 LAG_SUM_W      7 x 2 x 2 x 32,768² = 7 x 2^32  36 signed
+magnitude above bit 14                     7 x 2^32 / 2^15 = 7 x 2^17      20 unsigned, 21 kept
 CORDIC input a, b           CORDIC_IN_W    2^15                            16 signed
 CORDIC x, y                 CORDIC_W       2^16 x 4.768 = 312,497          20 signed
 angle                       ANGLE_W        one turn, modulo 2^16           16
@@ -548,6 +578,21 @@ Notes on the table:
 
 - The live correlation bound 8,192 is reached (all components -128 against
   -1 symbols), and 14 bits are not enough.
+- Each group of four taps is reduced in carry-save form, with a negated
+  component entering inverted and the group's count of missing ones added
+  as a constant. Every partial sum is taken modulo :math:`2^{12}`, which
+  holds the group's bound by Section 3.2 Overflow of the thesis, so the
+  group sum is exact.
+- A component square is formed from the signed high nibble h and the unsigned
+  low nibble l of c = 16h + l as :math:`\{h^2, l^2\} + 32hl`, where
+  :math:`h^2 \le 64`, :math:`l^2 \le 225` and :math:`-120 \le hl \le 105`
+  take 7, 8 and 9 bits by the same bound (Section 3.2 Overflow). The square
+  is the same word as :math:`c^2`, bounded by 16,384 in 15 bits.
+- The normalize shift is the bit length of the magnitude above its low
+  CORDIC_IN_W - 1 = 15 bits, which equals :math:`\max(0,
+  \mathrm{bitlength}(m) - 15)`, so only those bits are registered. The lag-one
+  sum's bound from Section 3.2 Overflow puts them below :math:`7 \times 2^{17}`,
+  within 20 bits, and the register keeps 21 (LAG_SUM_W - CORDIC_IN_W + 1).
 - The derotation bound uses the largest :math:`\lvert C[a] \rvert + \lvert S[a]
   \rvert` of the table, 181 + 181 = 362 at a = 32 and its neighbours. 724 fits
   in 11 signed bits, and the package keeps 12, one more than the bound needs.
@@ -636,9 +681,8 @@ Acquisition timeline
 --------------------
 
 The search must deliver its result before the tagged sample reaches the east
-port. For a peak at n0 the detect pulse comes at n0 + 40 (peak hold 32 and the
-detector pipeline 8), and the tagged sample n0 + 1 leaves at edge
-n0 + 2,057.
+port. For a peak at n0 the detect pulse comes at n0 + DETECT_OFFSET, and the
+tagged sample n0 + 1 leaves at edge n0 + LATENCY + 1 = n0 + 2,057.
 
 The figures below were measured on the RTL in the bench's workload case
 (``+test=workload``) by a probe bound into ``shaula_acq``
@@ -668,7 +712,7 @@ between the events are:
 ============================================== ==================================
 step                                           cycles
 ============================================== ==================================
-peak hold and detector pipeline                40
+live path and peak hold (DETECT_OFFSET)        40
 frequency pass, CORDIC and the first pass's    317 + LANES
 start values
 one hypothesis pass, from start to start       286 + LANES (256 reads, the lane
@@ -677,8 +721,21 @@ one hypothesis pass, from start to start       286 + LANES (256 reads, the lane
 last pass, from its start to the result        285 + LANES
 ============================================== ==================================
 
+The result is therefore ready at
+
+.. math::
+
+   n_0 + \mathrm{DETECT\_OFFSET} + (317 + L) + (\mathrm{PASSES} - 1)(286 + L) + (285 + L)
+
+with L = LANES, which is n0 + 40 + 320 + 3 x 289 + 288 = n0 + 1,515 at
+LANES = 3. The margin to the tag's edge is LATENCY + 1 less that figure,
+2,057 - 1,515 = 542 cycles. A stage added on the live path raises
+DETECT_OFFSET and a stage in a lane, the estimators or the search datapath
+lengthens a step, and each takes one cycle of this margin without moving the
+tag.
+
 The other lane counts were measured in the same way, with LANES changed in a
-copy of the RTL (``--lanes``):
+copy of the RTL (``--lanes``), and agree with the sum above:
 
 ======= ======== =========================== ===========================
 LANES   PASSES   result ready, from n0       margin to n0 + 2,057
@@ -1310,21 +1367,22 @@ SCE holds the gate open whatever GATE holds.
 Search gate
 ~~~~~~~~~~~
 
-busy is set by the start edge n0 + 41, the edge that takes accept, and
-cleared by edge n0 + 2,057, at which the east output takes the result with
-the tag (result_taken), not at the result (n0 + 1,515). clk_search therefore
-passes edges n0 + 42 to n0 + 2,057, 2,016 edges for each detected frame. A
-register on clk_search sees neither the start edge nor any edge after
-n0 + 2,057, so search_control's state machine and every register that it
-loads at the start edge stay on clk_core. busy and result_valid are among
+busy is set by the start edge n0 + DETECT_OFFSET + 1 = n0 + 41, the edge that
+takes accept, and cleared by edge n0 + LATENCY + 1 = n0 + 2,057, at which the
+east output takes the result with the tag (result_taken), not at the result
+(n0 + 1,515). clk_search therefore passes edges n0 + DETECT_OFFSET + 2 to
+n0 + LATENCY + 1, which is LATENCY - DETECT_OFFSET = 2,016 edges for each
+detected frame. A register on clk_search sees neither the start edge nor any
+edge after n0 + 2,057, so search_control's state machine and every register
+that it loads at the start edge stay on clk_core. busy and result_valid are among
 them and fall at n0 + 2,057 on clk_core.
 
 The edges from the result to n0 + 2,057 are margin in this design. busy and
 result_valid are on clk_core, and every clk_search register holds its value
 from the result (n0 + 1,515 at LANES = 3) on, so a gate that closed at the
-result would change nothing that is read and would save 542 of the 2,016
-edges of each detected frame. The enable is left on busy, and that saving is
-not taken.
+result would change nothing that is read and would save the margin of the
+Acquisition timeline, 542 of the 2,016 edges of each detected frame. The
+enable is left on busy, and that saving is not taken.
 
 ============= ======================================================================================
 clock         registers of search_control
@@ -1333,8 +1391,8 @@ clk_core      state, capture_read_enable, frequency_start, pass_start, busy, res
               capture_read_index, kept, frequency_pass, pass, select_hypothesis, prepare_state,
               next_rate, rate_step
 clk_search    select_index, coarse_ready, capture_release, sample_valid, sample_data,
-              offset_product, prepare_bit, prepare_lane, lane_rate, lane_frequency, best_metric,
-              best_hypothesis and the eight best correlations
+              offset_product, prepare_bit, centre_bits, prepare_lane, lane_rate, lane_frequency,
+              best_metric, best_hypothesis and the eight best correlations
 ============= ======================================================================================
 
 Every register of search_lane and frequency_estimator is on clk_search.
@@ -1346,7 +1404,9 @@ The first clk_search edge, n0 + 42, is the edge that takes frequency_start,
 and every clk_search register that the search reads is loaded in the search
 before it is read: the lane and estimator pipelines by their start and valid
 terms, select_index, prepare_bit, offset_product and prepare_lane at that
-first edge, and the best values by the first selection. At the last clk_search
+first edge, centre_bits from centre at every edge outside the multiply steps
+(centre holds still from centre_valid to the end of the search), and the best
+values by the first selection. At the last clk_search
 edge every valid bit and pulse of the search datapath is 0, and the pipelines
 are empty. Without the gate these registers would take the same values at
 every edge after it, or take data that no valid bit marks, so stopping them
@@ -1366,7 +1426,7 @@ Live detector gate
 In ACQUIRE the correlator and the combiner run at every edge. In LOCKED they
 run from a restart before each window until the frame's decision (the
 accepted detection, or the coast decision at :math:`n_\mathit{pred} + W +
-40`), and clk_live is stopped between those spans. The flywheel's register
+\mathrm{DETECT\_OFFSET}`), and clk_live is stopped between those spans. The flywheel's register
 live_enable is
 
 .. math::
@@ -1374,8 +1434,9 @@ live_enable is
    \mathit{live\_enable} \leftarrow \lnot\mathit{locked} \lor
    \bigl(\mathit{remaining} \le 2W + \mathrm{RESTART\_LEAD}\bigr)
 
-with W the flywheel's latched window and RESTART_LEAD = 777, and it resets to
-1. While LOCKED, remaining in cycle c is :math:`n_\mathit{pred} + W + 40 - c`,
+with W the flywheel's latched window and RESTART_LEAD = 777 (derived under
+Restart and blanking), and it resets to 1. While LOCKED, remaining in cycle c
+is :math:`n_\mathit{pred} + W + \mathrm{DETECT\_OFFSET} - c`,
 so it is 2W in the detect cycle of the window's first sample
 :math:`n_\mathit{pred} - W` and 0 in the coast decision's cycle. The restart is
 counted from the flywheel's own remaining count and latched window, which
@@ -1386,18 +1447,22 @@ The peak detector's warmup counter is held at 0 while live_enable is 0. The
 detector takes no candidate while clk_live is stopped, and after a restart it
 takes none until its windows are full again, exactly as after a core reset.
 
+With D = DETECT_OFFSET = 40, RESTART_LEAD = 777 and the live path's
+CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY - 1 = 7 cycles from a
+sample to its candidate test, the events of a frame in LOCKED are:
+
 ======================================= =================================================
 event                                   edge or cycle
 ======================================= =================================================
-decision (accept of n0', or coast)      cycle n0' + 40, or :math:`n_\mathit{pred} + W + 40`
-live_enable falls                       edge n0' + 42, or :math:`n_\mathit{pred} + W + 42`
+decision (accept of n0', or coast)      cycle n0' + D = n0' + 40, or :math:`n_\mathit{pred} + W + 40`
+live_enable falls                       edge n0' + D + 2 = n0' + 42, or :math:`n_\mathit{pred} + W + 42`
 last clk_live edge                      the same edge
-remaining = 2W + 777                    cycle :math:`n_\mathit{pred} - W - 737`
+remaining = 2W + 777                    cycle :math:`n_\mathit{pred} - W + D - 777 = n_\mathit{pred} - W - 737`
 live_enable rises, warmup counter 0     edge :math:`n_\mathit{pred} - W - 736`
 first clk_live edge                     edge :math:`n_\mathit{pred} - W - 735`, which loads
                                         sample :math:`n_\mathit{pred} - W - 736`
 first candidate                         sample :math:`n_\mathit{pred} - W - 480`, tested in
-                                        cycle :math:`n_\mathit{pred} - W - 473`
+                                        cycle :math:`n_\mathit{pred} - W - 480 + 7 = n_\mathit{pred} - W - 473`
 ======================================= =================================================
 
 Restart and blanking
@@ -1452,30 +1517,36 @@ opening, the detector would miss the peak, take that later position and
 accept it 32 samples late.
 
 The lead follows from the latencies. Let remaining reach 2W + X in cycle
-:math:`c_r = n_\mathit{pred} - W + 40 - X`. live_enable rises at edge
-:math:`c_r + 1`, after which the warmup counter is 0, and the counter reaches
-WARMUP = 263 at edge :math:`c_r + 264`. A candidate for sample n is tested in
+:math:`c_r = n_\mathit{pred} - W + \mathrm{DETECT\_OFFSET} - X`. live_enable
+rises at edge :math:`c_r + 1`, after which the warmup counter is 0, and the
+counter reaches WARMUP = PREAMBLE_LEN - 1 + CORRELATOR_LATENCY +
+COMBINER_LATENCY + PEAK_LATENCY = 263 at edge :math:`c_r + 264`. A candidate for sample n is tested in
 cycle n + 7 (CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY - 1), so
 the first one is sample :math:`c_r + 257`. Because the latch takes the enable
 in the low phase after edge :math:`c_r + 1`, the first clk_live edge is
 :math:`c_r + 2`, and it loads sample :math:`c_r + 1` into the correlator's
 window, whose newest tap reads the input register on clk_core. Candidate n
 is therefore computed exactly from n = :math:`c_r + 256` on, one sample before
-the warmup ends. The first candidate :math:`c_r + 257 = n_\mathit{pred} - W +
-297 - X` is :math:`n_\mathit{pred} - W - 480` or earlier when
+the warmup ends. The first candidate is :math:`c_r + 1 + \mathrm{WARMUP} - 7 =
+c_r + \mathrm{PREAMBLE\_LEN} + 1`, whatever the live path's latency, which is
+:math:`n_\mathit{pred} - W + \mathrm{DETECT\_OFFSET} + 257 - X`. It is
+:math:`n_\mathit{pred} - W - 480` or earlier when
 
 .. math::
 
    X \ge \mathrm{DETECT\_OFFSET} + 1 + \mathrm{PREAMBLE\_LEN} + \mathrm{DETECT\_LOOKBACK}
    = 40 + 1 + 256 + 480 = 777
 
-The package sets RESTART_LEAD to exactly this figure. live_enable rises 743
+The package sets RESTART_LEAD to exactly this figure, so a live stage that
+raises DETECT_OFFSET raises the lead with it and the blanking lead stays at
+DETECT_LOOKBACK. live_enable rises RESTART_LEAD - DETECT_OFFSET - 1 + 7 = 743
 cycles before the cycle in which the window's first candidate is tested, and
 blanking ends exactly 480 samples before the window's first sample.
 
 At the decision, remaining is loaded with F + W' - 1 (accept) or
 F + W' - W - 1 (coast), where W' is the new window. Both exceed 2W' + 777
-whenever F > W + W' + 778, which is 1,288 at most, so they do for every F.
+whenever F > W + W' + RESTART_LEAD + 1, which is 255 + 255 + 778 = 1,288 at
+most, so they do for every F.
 Every frame in LOCKED therefore has a stopped span, and the restart always
 comes after the close of the previous frame's span. The 21-bit count
 holds F + 255 - 1 = 1,048,830 at the largest F.
@@ -1488,12 +1559,16 @@ A detection accepted in LOCKED has its peak n0' between
 of a preamble whose run reaches the window, so that preamble ends at
 :math:`n_\mathit{pred} - W - 255` or later, and both detectors take its peak
 (Restart and blanking). The detect pulse rests on candidates from that peak to
-n0' + 32, the last of which is tested in the confirming cycle n0' + 39. All of
-them lie between :math:`n_\mathit{pred} - W - 480`, the first candidate after
-the restart, and :math:`n_\mathit{pred} + W + 35`, the last candidate tested
-before the warmup counter is cleared by the close at the coast decision. A
-preamble that ends before the first candidate has its last candidate confirmed
-by cycle :math:`n_\mathit{pred} - W - 187`. Unless a threshold packet falls in
+n0' + PEAK_HOLD, the last of which is tested in the confirming cycle
+n0' + DETECT_OFFSET - 1 = n0' + 39. All of them lie between
+:math:`n_\mathit{pred} - W - 480`, the first candidate after the restart, and
+:math:`n_\mathit{pred} + W + \mathrm{DETECT\_OFFSET} + 2 - 7 = n_\mathit{pred}
++ W + 35`, the last candidate tested before the warmup counter is cleared by
+the close at the coast decision. A preamble that ends before the first
+candidate, at :math:`n_\mathit{pred} - W - 481` or earlier, has its last
+candidate at :math:`n_\mathit{pred} - W - 226` or earlier, and that candidate is
+confirmed DETECT_OFFSET - 1 = 39 cycles later, by cycle
+:math:`n_\mathit{pred} - W - 187`. Unless a threshold packet falls in
 the span given under Threshold packets, the detector's state is the same as
 without the gate in every cycle in which the flywheel can accept a detection,
 so no detection that the ungated design accepts is lost, and none is added.
@@ -1517,11 +1592,14 @@ F          W     first and last        running edges per   stopped edges per fra
 ========== ===== ===================== =================== ==========================
 
 W = 0 is the smallest window that the field allows. A coasted frame runs from
-edge :math:`n_\mathit{pred} - W - 735` to :math:`n_\mathit{pred} + W + 42`,
-2W + 778 edges. After an accept at n0' the span ends at edge n0' + 42.
+edge :math:`n_\mathit{pred} - W + \mathrm{DETECT\_OFFSET} - \mathrm{RESTART\_LEAD}
++ 2 = n_\mathit{pred} - W - 735` to :math:`n_\mathit{pred} + W + \mathrm{DETECT\_OFFSET}
++ 2 = n_\mathit{pred} + W + 42`, 2W + RESTART_LEAD + 1 = 2W + 778 edges. After
+an accept at n0' the span ends at edge n0' + 42.
 
 A coast that reaches miss_limit returns to ACQUIRE at edge
-:math:`n_\mathit{pred} + W + 41`, inside the span, so live_enable stays 1 and
+:math:`n_\mathit{pred} + W + \mathrm{DETECT\_OFFSET} + 1 = n_\mathit{pred} + W +
+41`, inside the span, so live_enable stays 1 and
 the detector goes on with full windows and no new blanking. A core reset
 returns the flywheel to ACQUIRE and sets live_enable, and the warmup restarts
 from the reset as before. The correlator and the combiner have no reset, and
@@ -1538,11 +1616,14 @@ candidates. After each close, release 1.1 goes on with the tail of the
 accepted preamble, and the thresholds and fade decisions that differ there are
 used only by candidates long before the next restart. Before a window, the
 restart cuts a preamble that ends before :math:`n_\mathit{pred} - W - 225`,
-because its run begins before the first candidate after the restart.
+because its run begins 255 samples before its end and so before the first
+candidate after the restart, :math:`n_\mathit{pred} - W - \mathrm{DETECT\_LOOKBACK}`.
 Release 1.1 can then hold candidates of it that the gated detector never
 tests, and the two hold different candidates until its peak is tested or,
 when the peak is cut as well, until its last candidate is confirmed, by cycle
-:math:`n_\mathit{pred} - W - 187` at the latest.
+:math:`n_\mathit{pred} - W - 226 + \mathrm{DETECT\_OFFSET} - 1 = n_\mathit{pred}
+- W - 187` at the latest (Detections kept). The free span below ends one edge
+before that cycle.
 
 A threshold packet (detect_threshold, fade_threshold or min_kept) whose tlast
 is accepted from the previous frame's decision to edge
@@ -1551,10 +1632,13 @@ is accepted from the previous frame's decision to edge
 Both the thresholds used by the window's candidates and the fade decisions
 stored for its first repetitions can differ from release 1.1's. For example,
 at F = 4,096, W = 0 and a preamble ending at :math:`n_\mathit{pred} - 481`,
-release 1.1 holds its last candidate until cycle :math:`n_\mathit{pred} - 250`
-and the gated detector until cycle :math:`n_\mathit{pred} - 218`. The window's
-first repetition ends at :math:`n_\mathit{pred} - 224`, and its fade decision is
-taken in cycle :math:`n_\mathit{pred} - 219`. A packet that lowers
+release 1.1 holds its last candidate (p + 192) until cycle
+:math:`n_\mathit{pred} - 289 + 39 = n_\mathit{pred} - 250` and the gated
+detector its last (p + 224) until cycle :math:`n_\mathit{pred} - 257 + 39 =
+n_\mathit{pred} - 218`. The window's first repetition ends at
+:math:`n_\mathit{pred} - \mathrm{COMBINER\_DEPTH} = n_\mathit{pred} - 224`, and its
+fade decision is taken CORRELATOR_LATENCY = 5 cycles later, in cycle
+:math:`n_\mathit{pred} - 219`. A packet that lowers
 fade_threshold with its tlast at :math:`n_\mathit{pred} - 250` to
 :math:`n_\mathit{pred} - 221` is taken before that decision in release 1.1
 and at edge :math:`n_\mathit{pred} - 216` with the gate. A window power
