@@ -13,6 +13,10 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from shaula_params import DETECT_OFFSET, LATENCY
+
 CHECKER = HERE / "write_copy_checker.sv"
 PROBE = HERE / "timeline_probe.sv"
 CELLS = HERE / "cell_models.sv"
@@ -31,7 +35,7 @@ STOPS_LINE = re.compile(r"^(\d+) clock stops checked")
 TIMELINE_LINE = re.compile(r"^timeline (\w+) (\d+)$")
 LANES_DEFAULT = re.compile(r"(parameter int LANES = )(\d+)")
 TIMELINE_CASE = "workload"
-TAG_OFFSET = 2057
+TAG_OFFSET = LATENCY + 1
 
 
 def bench_sources(rtl):
@@ -178,7 +182,8 @@ def timeline(args):
     line_zero = events["first_beat"][0] - first_line
     peaks = [line_zero + tag - 1 for tag in tags]
     print(f"bench +test={TIMELINE_CASE} on the RTL with LANES {lanes}, edges of the core clock counted from "
-          f"n0, the accept edge of the preamble's last sample (case lines {', '.join(str(tag - 1) for tag in tags)})")
+          f"n0, the accept edge of the preamble's last sample (case lines {', '.join(str(tag - 1) for tag in tags)}); "
+          f"detect and accept expected at {DETECT_OFFSET}, tag and estimate at {TAG_OFFSET}")
     print(f"{'n0':>6} {'detect':>6} {'start':>6} {'passes':>24} {'release':>7} {'result':>6} {'tag':>5} "
           f"{'estimate':>10} {'margin':>6}")
     for index, peak in enumerate(peaks):
@@ -197,8 +202,10 @@ def timeline(args):
         passes = ",".join(str(edge) for edge in figures["pass_start"])
         estimate = f"{figures['estimate'][0]}-{figures['estimate'][-1]}"
         margin = TAG_OFFSET - figures["result"][0]
-        good = figures["tag"][0] == TAG_OFFSET and len(figures["estimate"]) == 3 and \
-            figures["estimate"][0] == figures["tag"][0]
+        # the model's detect offset, so a live stage that the RTL package does not count fails here
+        good = figures["detect"][0] == DETECT_OFFSET and figures["accept"][0] == DETECT_OFFSET and \
+            figures["tag"][0] == TAG_OFFSET and len(figures["estimate"]) == 3 and \
+            figures["estimate"][0] == figures["tag"][0] and margin > 0
         failed += not good
         print(f"{peak:>6} {figures['detect'][0]:>6} {figures['accept'][0]:>6} {passes:>24} "
               f"{figures['release'][0]:>7} {figures['result'][0]:>6} {figures['tag'][0]:>5} {estimate:>10} "
