@@ -41,6 +41,11 @@ workload = "test=workload"
 patch = "tests/faults/live_blanking_at_window.patch"
 fails = "bench:run/test=flywheel"
 
+# a live-path stage whose latency DETECT_OFFSET does not count, so the capture is read one word late
+[[fault]]
+patch = "tests/faults/live_stage_offset_literal.patch"
+fails = "bench:run/test=workload"
+
 # release 1.2's power recovery: 20% below release 1.1's 183.67 mW on the same workload
 [[goal]]
 figure = "power_mw"

@@ -41,6 +41,11 @@ workload = "test=workload"
 patch = "tests/faults/live_blanking_at_window.patch"
 fails = "bench:run/test=flywheel"
 
+# a live-path stage whose latency DETECT_OFFSET does not count, so the capture is read one word late
+[[fault]]
+patch = "tests/faults/live_stage_offset_literal.patch"
+fails = "bench:run/test=workload"
+
 [[timing.macro_pin]]
 name = ["u_capture.u_bank*.u_macro/addr0[*]", "u_capture.u_bank*.u_macro/addr1[*]", "u_capture.u_bank*.u_macro/wmask0[*]",
         "u_delay.u_bank*.u_macro/addr0[*]", "u_delay.u_bank*.u_macro/addr1[*]", "u_delay.u_bank*.u_macro/wmask0[*]"]
