@@ -63,8 +63,8 @@ module release_comparison_tb;
     .scan_out(current_scan_out)
   );
 
-  // release 1.1's RTL with the faded ECO, its modules renamed by the run script
-  release_1_1_shaula_acq u_release (
+  // the earlier release's RTL, its modules renamed by the run script
+  release_shaula_acq u_release (
     .clk_hr(clk_hr),
     .clk_lr(clk_lr),
     .rate_low(rate_low),
@@ -119,7 +119,7 @@ module release_comparison_tb;
     mismatches++;
     if (first_mismatch_edge < 0) first_mismatch_edge = at_edge;
     if (mismatches <= SHOWN_MISMATCHES)
-      $display("release_comparison: MISMATCH edge %0d %s, output line %0d: current %s, release 1.1 %s", at_edge, phase,
+      $display("release_comparison: MISMATCH edge %0d %s, output line %0d: current %s, release %s", at_edge, phase,
                output_line(at_edge),
                show(current_tvalid, current_tuser, current_tdata, current_est_valid, current_est_data,
                     current_scan_out),
@@ -235,7 +235,7 @@ module release_comparison_tb;
     end
     idle(TAIL_SLOTS);
 
-    $display("release_comparison: compared %0d cycles, %0d beats, current %0d tags %0d estimate beats, release 1.1 %0d tags %0d estimate beats, %0d mismatches, first at edge %0d",
+    $display("release_comparison: compared %0d cycles, %0d beats, current %0d tags %0d estimate beats, release %0d tags %0d estimate beats, %0d mismatches, first at edge %0d",
              compared, beats, tags[0], estimate_beats[0], tags[1], estimate_beats[1], mismatches,
              first_mismatch_edge);
     $finish;

@@ -20,9 +20,9 @@ sys.path.insert(0, str(ROOT / "model"))
 import release_cases
 from shaula_params import DETECT_OFFSET
 
-RELEASE_COMMIT = "1ab5431"
-RELEASE_ECO = "eco/faded/rtl.patch"
-PREFIX = "release_1_1_"
+# release 1.1 is release 1.0 with the faded ECO's patch, and release 1.2 holds the bit in its RTL
+RELEASES = {"1.1": ("1ab5431", "eco/faded/rtl.patch"), "1.2": ("c4463ee", None)}
+PREFIX = "release_"
 TESTBENCH = HERE / "release_comparison_tb.sv"
 CELLS = ROOT / "tests" / "write_copies" / "cell_models.sv"
 SRAM_MODEL = ROOT / "tb" / "sram_model.v"
@@ -31,7 +31,7 @@ BUILD_SECONDS = 1200
 RUN_SECONDS = 300
 
 SUMMARY = re.compile(r"^release_comparison: compared (\d+) cycles, (\d+) beats, current (\d+) tags (\d+) estimate "
-                     r"beats, release 1.1 (\d+) tags (\d+) estimate beats, (\d+) mismatches, first at edge (-?\d+)$")
+                     r"beats, release (\d+) tags (\d+) estimate beats, (\d+) mismatches, first at edge (-?\d+)$")
 TAG = re.compile(r"^release_comparison: tag (current|release) line (-?\d+) tuser ([0-9a-f]{6})$")
 MISMATCH = "release_comparison: MISMATCH"
 
@@ -43,21 +43,22 @@ def git(*arguments, binary=False):
     return result.stdout if binary else result.stdout.decode()
 
 
-def release_rtl(folder, fault):
+def release_rtl(folder, release, fault):
+    commit, eco = RELEASES[release]
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
     try:
-        git("cat-file", "-e", f"{RELEASE_COMMIT}^{{commit}}")
-        archive = git("archive", RELEASE_COMMIT, "rtl", "design.json", RELEASE_ECO, binary=True)
+        git("cat-file", "-e", f"{commit}^{{commit}}")
+        archive = git("archive", commit, "rtl", "design.json", *([eco] if eco else []), binary=True)
     except RuntimeError as error:
-        return None, f"release 1.1 cannot be read from git: {error}"
+        return None, f"release {release} cannot be read from git: {error}"
     with tarfile.open(fileobj=io.BytesIO(archive)) as tar:
         tar.extractall(folder)
 
     if shutil.which("patch") is None:
         return None, "patch is not installed"
-    patches = [folder / RELEASE_ECO]
+    patches = [folder / eco] if eco else []
     if fault is not None:
         lines = fault.read_text().splitlines()
         if not lines or FAULT_MARK not in lines[0]:
@@ -76,7 +77,7 @@ def release_rtl(folder, fault):
     for text in texts.values():
         names.update(re.findall(r"^\s*(?:module|package)\s+(\w+)", text, re.MULTILINE))
     if "shaula_acq" not in names or "shaula_pkg" not in names:
-        return None, "release 1.1's file list has no shaula_acq or shaula_pkg"
+        return None, f"release {release}'s file list has no shaula_acq or shaula_pkg"
     pattern = re.compile(r"\b(" + "|".join(sorted(names)) + r")\b")
     renamed = []
     for path, text in texts.items():
@@ -209,7 +210,7 @@ def report_mismatches(outcome):
         print(f"    {line}")
 
 
-def sweep(folder, runs, period, jobs, keep, record):
+def sweep(folder, runs, period, jobs, keep, record, release):
     failed = []
     outcomes = {}
     start = time.monotonic()
@@ -234,7 +235,7 @@ def sweep(folder, runs, period, jobs, keep, record):
         outcomes.setdefault(kind, []).append(shown[0])
         highest = max(highest, run.facts["payload"])
         record.write(f"sweep {run.name} {'-' if count is None else count} mismatches, current {shown[0]}, "
-                     f"release 1.1 {shown[1]}{': ' + '; '.join(problems) if problems else ''}\n")
+                     f"release {release} {shown[1]}{': ' + '; '.join(problems) if problems else ''}\n")
         if problems:
             failed.append(run.name)
             if len(failed) <= 8:
@@ -249,19 +250,25 @@ def sweep(folder, runs, period, jobs, keep, record):
     return failed
 
 
-def threshold(folder, period, jobs, keep, record):
+def threshold(folder, period, jobs, keep, record, release):
     lines, lock, predicted, window, facts = release_cases.threshold_base()
-    # specification, Power, Threshold packets: a tlast from the previous decision (the locking
-    # frame's accept, n0 + 40) to edge n_pred - W - 188 has a free outcome for the frame's window
+    # specification, Power, Threshold packets: against release 1.1, a tlast from the previous
+    # decision (the locking frame's accept, n0 + DETECT_OFFSET) to edge n_pred - W - 188 has a free
+    # outcome for the frame's window. Release 1.2 has the same gate, so no tlast is free against it.
     free_first = lock + DETECT_OFFSET - predicted
     free_last = -window - 188
+    gated = release != "1.1"
     offsets = [None] + list(range(-260, -159))
     print(f"threshold: F = {release_cases.FRAME}, W = {window}, T = {facts['threshold']}, preamble "
           f"{release_cases.THRESHOLD_EARLY} samples early, burst metric {facts['kept_seven']:.3f} T with its first "
           f"window faded and {facts['kept_eight']:.3f} T with it kept; fade_threshold {facts['old_fade']} lowered to "
           f"{facts['new_fade']} (first window's power {facts['first_power']})")
-    print(f"threshold: free span from the specification: tlast {place(free_first)} (the previous decision) to "
-          f"{place(free_last)}; runs with tlast n_pred - 260 to n_pred - 160 and one without a packet")
+    if gated:
+        print(f"threshold: release {release} is gated as well, so no tlast is free; runs with tlast n_pred - 260 to "
+              f"n_pred - 160 and one without a packet")
+    else:
+        print(f"threshold: free span from the specification: tlast {place(free_first)} (the previous decision) to "
+              f"{place(free_last)}; runs with tlast n_pred - 260 to n_pred - 160 and one without a packet")
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         results = list(pool.map(lambda offset: generated(release_cases.threshold_run, (offset,), folder, period,
                                                          keep), offsets))
@@ -273,14 +280,14 @@ def threshold(folder, period, jobs, keep, record):
         offset = run.facts["offset"]
         count = mismatches(outcome)
         problems = list(outcome["problems"])
-        free = offset is not None and free_first <= offset <= free_last
+        free = offset is not None and not gated and free_first <= offset <= free_last
         if count and free:
             differing.append(offset)
         elif count:
             problems.append(f"{count} mismatches outside the free span")
         shown = (frame_outcome(outcome, "current"), frame_outcome(outcome, "release"))
         record.write(f"threshold {run.name} {'-' if count is None else count} mismatches, "
-                     f"{'free' if free else 'not free'}, current {shown[0]}, release 1.1 {shown[1]}"
+                     f"{'free' if free else 'not free'}, current {shown[0]}, release {release} {shown[1]}"
                      f"{': ' + '; '.join(problems) if problems else ''}\n")
         if problems:
             failed.append(run.name)
@@ -294,7 +301,7 @@ def threshold(folder, period, jobs, keep, record):
             groups.append(([offset], row))
 
     # runs in a row with the same outcome
-    print(f"  {'tlast':32} {'mismatches':>10}  {'current':12} {'release 1.1':12} span")
+    print(f"  {'tlast':32} {'mismatches':>10}  {'current':12} {'release ' + release:12} span")
     for offsets, (count, shown, free, bad) in groups:
         if offsets[0] is None:
             tlast = "no packet"
@@ -311,6 +318,8 @@ def threshold(folder, period, jobs, keep, record):
         whole = len(differing) == max(differing) - min(differing) + 1
         print(f"threshold: outputs differ for tlast {span} ({len(differing)} runs{'' if whole else ', not contiguous'}),"
               f" inside the free span; the specification's example gives n_pred - 250 to n_pred - 221")
+    elif gated:
+        print(f"threshold: no tlast gave a difference from release {release}")
     else:
         print("threshold: no tlast gave a difference, so this case no longer reaches the free outcome")
     print(f"threshold: {len(results)} runs, {len(failed)} failed")
@@ -318,11 +327,14 @@ def threshold(folder, period, jobs, keep, record):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare rtl/ with release 1.1's RTL at every output port.")
+    parser = argparse.ArgumentParser(description="Compare rtl/ with an earlier release's RTL at every output port.")
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "release_comparison")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--release", choices=sorted(RELEASES), default="1.1",
+                        help="1.1 (commit 1ab5431, no clock gates) or 1.2 (commit c4463ee, gated, equal in every run)")
+    parser.add_argument("--period", type=float, help="clk_hr in ns, design.json's period when not given")
     parser.add_argument("--fault", type=pathlib.Path,
-                        help="a patch to the release 1.1 copy (a file, or a name in faults/) that must fail the run")
+                        help="a patch to the release copy (a file, or a name in faults/) that must fail the run")
     parser.add_argument("--keep", action="store_true", help="keep the stimulus of every run")
     parser.add_argument("--only", choices=["sweep", "threshold"])
     args = parser.parse_args()
@@ -344,14 +356,18 @@ def main():
         if (folder / name).exists():
             shutil.rmtree(folder / name)
         (folder / name).mkdir()
-    release_sources, problem = release_rtl(folder / "release_1_1", fault)
+    release = args.release
+    commit, eco = RELEASES[release]
+    release_sources, problem = release_rtl(folder / f"release_{release.replace('.', '_')}", release, fault)
     if problem is None:
         problem = build(folder, release_sources, args.jobs)
     if problem:
         print(f"release_comparison: {problem}: FAIL")
         return 1
     _, period = current_rtl()
-    print(f"built rtl/ and release 1.1 (commit {RELEASE_COMMIT} with {RELEASE_ECO}"
+    if args.period is not None:
+        period = args.period
+    print(f"built rtl/ and release {release} (commit {commit}{' with ' + eco if eco else ''}"
           f"{', planted fault ' + fault.name if fault else ''}) side by side in {time.monotonic() - start:.0f} s; "
           f"clk_hr {period} ns")
 
@@ -359,9 +375,9 @@ def main():
     with open(folder / "runs.txt", "w") as record:
         if args.only in (None, "sweep"):
             runs = release_cases.sweep_set()
-            failed += sweep(folder, runs, period, args.jobs, args.keep, record)
+            failed += sweep(folder, runs, period, args.jobs, args.keep, record, release)
         if args.only in (None, "threshold"):
-            failed += threshold(folder, period, args.jobs, args.keep, record)
+            failed += threshold(folder, period, args.jobs, args.keep, record, release)
 
     print(f"run time {time.monotonic() - start:.0f} s, record in {folder / 'runs.txt'}")
     print(f"release_comparison: {'FAIL' if failed else 'pass'}, {len(failed)} failed runs")
