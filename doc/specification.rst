@@ -1396,9 +1396,28 @@ clk_search    select_index, coarse_ready, capture_release, sample_valid, sample_
 ============= ======================================================================================
 
 Every register of search_lane and frequency_estimator is on clk_search.
-nco_table and polarization_estimator have no registers. ORFS synthesis of the
-RTL at LANES = 3 puts 3,286 flops on clk_search (89 of search_control's own
-stay on clk_core), 7,286 on clk_live and 3,624 on clk_core.
+nco_table and polarization_estimator have no registers. ORFS synthesis of
+release 1.2's RTL at LANES = 3 put 3,286 flops on clk_search (89 of
+search_control's own stay on clk_core), 7,286 on clk_live and 3,624 on
+clk_core. Release 1.3 adds sample_word (32 flops on clk_core) and centre_bits
+(11 on clk_search), and the frequency estimator's magnitude register keeps
+only the 21 bits that are read, whose 15 low bits synthesis had already
+removed. A generic Yosys synthesis (flattened, without ABC) counts the flops
+of each clock as follows:
+
+=========== ============== ==============
+clock       release 1.2    release 1.3
+=========== ============== ==============
+clk_core    3,423          3,455
+clk_search  3,318          3,314
+clk_live    7,286          7,286
+=========== ============== ==============
+
+That count keeps the 15 unread magnitude flops of release 1.2, so its
+clk_search figure falls by 4 (11 - 15). Added to the ORFS figures of release
+1.2, the new registers give 3,297 flops on clk_search, 7,286 on clk_live and
+3,656 on clk_core, which an ORFS synthesis of release 1.3 has not yet
+confirmed.
 
 The first clk_search edge, n0 + 42, is the edge that takes frequency_start,
 and every clk_search register that the search reads is loaded in the search
