@@ -126,11 +126,51 @@ With the commit set to one that git cannot read, the check printed
 ``release 1.1 cannot be read from git: ... Not a valid object name`` and
 failed with exit status 1.
 
+Release 1.2
+-----------
+
+``--release 1.2`` compares the RTL with release 1.2's (commit c4463ee, which
+holds the faded bit in its RTL, so no patch is applied) on the same stimulus.
+Both designs are gated, so no tlast is free: every run of the sweep and of the
+threshold case must be equal at every port, the threshold span included. The
+runs below were made on the RTL of commit 48a81be (release 1.3's timing fixes:
+sample_word, the correlator's carry-save group sums and component squares, the
+normalize shift from the bits above the CORDIC input, centre_bits and the
+derived detect offset), with 3 jobs::
+
+  sweep: 1964 runs in 71 s, 1964 equal at every port, 0 failed; payload windows up to 0.969 T
+    frame at n_pred coasted by both: 1275 runs
+    frame at n_pred accepted at n_pred by both: 640 runs
+    frame at n_pred accepted elsewhere in the window by both: 49 runs (peaks n_pred - 254 to n_pred + 7)
+  threshold: release 1.2 is gated as well, so no tlast is free; runs with tlast n_pred - 260 to n_pred - 160 and one without a packet
+    tlast                            mismatches  current      release 1.2  span
+    no packet                                 0  accept +0    accept +0    not free
+    n_pred - 260 to n_pred - 251              0  coast        coast        not free
+    n_pred - 250 to n_pred - 160              0  accept +0    accept +0    not free
+  threshold: no tlast gave a difference from release 1.2
+  threshold: 102 runs, 0 failed
+  release_comparison: pass, 0 failed runs
+
+The tlast span n_pred - 250 to n_pred - 221, where release 1.1 coasts and the
+gated designs accept, gives the same outcome in both gated designs. The
+same runs with ``--period 10.0`` (clk_hr at 10.0 ns in both designs) were
+equal as well, 1,964 and 102 runs with 0 failed.
+
+With ``--fault window_first_position`` on the release 1.2 copy the check
+failed with exit status 1. The sweep failed the same 160 runs as against
+release 1.1, and the threshold case failed 92 of 102 runs, every run in which
+the window's frame is accepted, because the faulty copy coasts it::
+
+  sweep: 1964 runs in 81 s, 1804 equal at every port, 160 failed; payload windows up to 0.969 T
+  no packet                                 6  accept +0    coast        not free, FAIL
+  n_pred - 250 to n_pred - 160              6  accept +0    coast        not free, FAIL
+  release_comparison: FAIL, 252 failed runs
+
 Not checked
 -----------
 
-The runs are in hr at 12.0 ns only, at LANES = 3, with no rate switch, clock
-stop or reset after the start, and with one stimulus seed for each run. The
+The runs against release 1.1 are in hr at 12.0 ns only, at LANES = 3, with
+no rate switch, clock stop or reset after the start, and with one stimulus seed for each run. The
 comparison is at the ports. The held candidates of the two detectors, which
 the specification says differ no later than cycle n_pred - W - 209 with one
 preamble in the frame, are not compared. The free span from the previous

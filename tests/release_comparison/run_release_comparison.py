@@ -284,7 +284,7 @@ def threshold(folder, period, jobs, keep, record, release):
         if count and free:
             differing.append(offset)
         elif count:
-            problems.append(f"{count} mismatches outside the free span")
+            problems.append(f"{count} mismatches" + ("" if gated else " outside the free span"))
         shown = (frame_outcome(outcome, "current"), frame_outcome(outcome, "release"))
         record.write(f"threshold {run.name} {'-' if count is None else count} mismatches, "
                      f"{'free' if free else 'not free'}, current {shown[0]}, release {release} {shown[1]}"
