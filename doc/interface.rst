@@ -88,7 +88,9 @@ release 1.2 stops the clock of the live correlator and combiner from each
 frame's decision to a restart before the next window, and the detector takes
 no candidate in that span before sample n_pred - W - 480, DETECT_LOOKBACK =
 2 x 224 + 32 samples ahead of the window (Shaula-ACQ specification, Power). Outside the operating conditions, a detection that
-rests on a candidate in that span can differ from release 1.1's.
+rests on a candidate in that span can differ from release 1.1's. Release 1.3
+has the same gates as release 1.2 and shows exactly what release 1.2 shows,
+in every cycle and for every threshold packet.
 
 Configuration
 -------------

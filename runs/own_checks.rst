@@ -75,6 +75,13 @@ tests/clock_mux (limit_from_reset)  a bench that releases the power-up          
                                     that drops test_mode in a high phase of      high phase
                                     scan_clk
 tests/clock_mux (scan_exit)         a bench that never raises test_mode          20 wrong levels in 20 scan_clk cycles
+run_write_copies.py --timeline      live_stage_offset_literal.patch of           ``timeline: FAIL, 4 frames`` (no tag in
+(detect offset)                     tests/faults, a live stage with              the first frame, bench verdict FAIL)
+                                    DETECT_OFFSET left at 40
+tests/correlator/run_correlator.py  negated_operand_bit.patch of its faults/      every seed failed, ``FAIL 12317
+                                    folder (mutant 1 of release 1.3's draw)      mismatches`` on seed 1
+run_release_comparison.py           window_first_position.patch on release       ``release_comparison: FAIL, 252 failed
+--release 1.2                       1.2's copy                                   runs``
 ==================================  ===========================================  ==========================================
 
 The copies with the faults were made outside the repository and are not

@@ -19,9 +19,8 @@ Results
 ==================================================== ==================================================
 run                                                  result
 ==================================================== ==================================================
-``signoff run signoff/shaula_acq.toml --only         bench 17 of 17 (12.0 ns), latency 2,056
-lock,design,bench``
-the same with signoff/shaula_acq_100mhz.toml         bench 17 of 17 (10.0 ns), latency 2,056
+lock, design and bench, signoff/shaula_acq.toml      bench 17 of 17 (12.0 ns), latency 2,056
+the same, signoff/shaula_acq_100mhz.toml             bench 17 of 17 (10.0 ns), latency 2,056
 ``--only faults``, both configurations               2 of 2 faults caught in each (below)
 timeline probe (``run_write_copies.py --timeline``)  detect and accept n0 + 40, passes n0 + 360, 649,
                                                      938, 1,227, release n0 + 1,493, result n0 + 1,515,
