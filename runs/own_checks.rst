@@ -78,7 +78,7 @@ tests/clock_mux (scan_exit)         a bench that never raises test_mode         
 run_write_copies.py --timeline      live_stage_offset_literal.patch of           ``timeline: FAIL, 4 frames`` (no tag in
 (detect offset)                     tests/faults, a live stage with              the first frame, bench verdict FAIL)
                                     DETECT_OFFSET left at 40
-tests/correlator/run_correlator.py  negated_operand_bit.patch of its faults/      every seed failed (12,317 mismatches on
+tests/correlator/run_correlator.py  negated_operand_bit.patch of its faults/     every seed failed (12,317 mismatches on
                                     folder (mutant 1 of release 1.3's draw)      seed 1)
 tests/release_comparison against    window_first_position.patch on release       252 failed runs, exit 1
 release 1.2                         1.2's copy
