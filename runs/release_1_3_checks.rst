@@ -31,7 +31,11 @@ clock-gating check with ``--faults``                 12 runs, 0 mismatches, 2,01
                                                      workload), 3 planted faults caught
 write enable copy check with its planted faults      6 runs, 0 mismatches, 2 planted faults caught
 release comparison against release 1.2               1,964 sweep runs and 102 threshold runs equal at
-                                                     every port (runs/release_comparison.rst)
+                                                     every port, at 12.0 and 10.0 ns
+                                                     (runs/release_comparison.rst)
+release comparison against release 1.1               1,964 sweep runs equal, threshold runs differ only
+                                                     for tlast n_pred - 250 to n_pred - 221, inside
+                                                     the free span to n_pred - 188, as on release 1.2
 ``--only mutants``                                   30 of 30 and 17 of 20 control pass the bars, 29 of
                                                      30 caught (below)
 tests/correlator with its planted fault              3 seeds pass, the fault fails all 3
