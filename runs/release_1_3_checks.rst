@@ -50,8 +50,8 @@ A live stage whose latency is not counted
 
 tests/faults/live_stage_offset_literal.patch adds one register stage to the
 correlator's energy and power outputs, counts it in CORRELATOR_LATENCY and
-sets DETECT_OFFSET back to the literal 40, which is the case of the plan
-review's finding S1. Both sign-off configurations list it as a [[fault]]. The
+sets DETECT_OFFSET back to the literal 40, as it was written before release
+1.3. Both sign-off configurations list it as a [[fault]]. The
 faults check caught it in both, the bench failing 11 of its 12 runs (noise,
 which has no preamble, passed). The detect pulse comes one cycle late, the
 capture is read one word late and the tag leaves one edge late, so the first
