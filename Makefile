@@ -325,6 +325,8 @@ signoff: $(BLOCK_DIR)/final.gds views-handoff
 	python3 tests/write_copies/run_write_copies.py --jobs 3 --build $(OWN_BUILD)/write_copies 2>&1 | tee $(LOGS)/write_copies.log || status=1; \
 	python3 tests/write_copies/run_write_copies.py --timeline --jobs 3 --build $(OWN_BUILD)/write_copies 2>&1 | tee $(LOGS)/timeline.log || status=1; \
 	python3 tests/clock_gating/run_clock_gating.py --faults --jobs 4 --build $(OWN_BUILD)/clock_gating 2>&1 | tee $(LOGS)/clock_gating.log || status=1; \
+	python3 tests/correlator/run_correlator.py --faults --jobs 2 --build $(OWN_BUILD)/correlator 2>&1 | tee $(LOGS)/correlator.log || status=1; \
+	$(MAKE) --no-print-directory release-comparison || status=1; \
 	exit $$status
 
 # the project's own checks on the final layout in BLOCK_DIR, after its sign-off run
@@ -362,7 +364,7 @@ own-checks: $(BLOCK_DIR)/final.gds views-handoff
 	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/report_final_pipelines.tcl 2>&1 | tee $(LOGS)/pipelines_final.log || status=1; \
 	exit $$status
 
-# the RTL against release 1.1's (commit 1ab5431 with the faded ECO) at every output port
+# the RTL against release 1.1's (commit 1ab5431 with the faded ECO) and release 1.2's (c4463ee) at every output port
 # RELEASE_FAULT=window_first_position plants a fault in the release copy, which must fail the run
 RELEASE_FAULT ?=
 
@@ -370,6 +372,8 @@ RELEASE_FAULT ?=
 release-comparison: | $(LOGS)
 	python3 tests/release_comparison/run_release_comparison.py --jobs 4 --build $(BLOCK_DIR)/release_comparison \
 	  $(if $(RELEASE_FAULT),--fault $(RELEASE_FAULT)) 2>&1 | tee $(LOGS)/release_comparison.log
+	python3 tests/release_comparison/run_release_comparison.py --release 1.2 --jobs 4 --build $(BLOCK_DIR)/release_comparison_1_2 \
+	  $(if $(RELEASE_FAULT),--fault $(RELEASE_FAULT)) 2>&1 | tee $(LOGS)/release_comparison_1_2.log
 
 # power on the bench's workload by unit and by kind, from a gate-level run of the final netlist
 # POWER_REFERENCE=<mW> fails the target when the total is more than POWER_TOLERANCE percent from it.
