@@ -316,11 +316,16 @@ SIGNOFF_FLAGS ?=
 OWN_BUILD = $(BLOCK_DIR)/own_checks
 FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
 SIGNOFF_NAME ?= $(DESIGN_NAME)
+# both grades' sign-off runs go side by side, each on half of the threads
+SIGNOFF_CORES = $(shell echo $$(( $(NUM_CORES) / 2 > 1 ? $(NUM_CORES) / 2 : 1 )))
 
 signoff: $(BLOCK_DIR)/final.gds views-handoff
 	status=0; \
-	signoff run signoff/shaula_acq.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	signoff run signoff/shaula_acq_100mhz.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff_100mhz.log || status=1; \
+	signoff run signoff/shaula_acq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 & first=$$!; \
+	signoff run signoff/shaula_acq_100mhz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_100mhz.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(LOGS)/signoff.log $(LOGS)/signoff_100mhz.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	python3 tests/write_copies/run_write_copies.py --jobs 3 --build $(OWN_BUILD)/write_copies 2>&1 | tee $(LOGS)/write_copies.log || status=1; \
 	python3 tests/write_copies/run_write_copies.py --timeline --jobs 3 --build $(OWN_BUILD)/write_copies 2>&1 | tee $(LOGS)/timeline.log || status=1; \
