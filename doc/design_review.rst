@@ -316,30 +316,31 @@ in each new term made each comparison fail. The flow, the netlist checks
 ==== ================================================== ======== ============================================ ==============================
 id   failing case                                       severity fix or reason for none                       covered by
 ==== ================================================== ======== ============================================ ==============================
-R1   The specification and the interface still describe medium   Open. The interface needs the 100 MHz row    run_write_copies.py --timeline
-     one speed grade. The interface gives clk_hr as              (10.0 ns, 1.0 to 4.5 ns in, -0.8 to 4.0 ns   on this RTL (detect n0 + 40,
-     12.0 ns with hr budgets of 5.4 and 4.8 ns, and the          out), and the specification the grade table, result n0 + 1,515, tag n0 +
-     specification bounds the crossings to 12.0 ns               every crossing bound as one high-rate        2,057, margin 542 in all four
-     (Clock switching and stops, Modes and                       period, the 5.0 ns pulse rule, sample_word   frames); tests/clock_gating
-     constraints), gives only the 6.0 ns pulse limit             and centre_bits in their tables and          and tests/release_comparison
-     and names neither HR_PERIOD nor the 100 MHz                 DETECT_OFFSET as CORRELATOR_LATENCY +        for the spans
-     configuration. A testbench written from the                 COMBINER_LATENCY + PEAK_LATENCY + PEAK_HOLD.
-     interface for the 100 MHz grade would hold its              The figures that the text restates hold on
-     ports to the 83.33 MHz budgets. The configuration           this RTL without change.
+R1   The specification and the interface still describe medium   Fixed. The interface gives both grades' hr   run_write_copies.py --timeline
+     one speed grade. The interface gives clk_hr as              rows, and the specification the grade, every on this RTL (detect n0 + 40,
+     12.0 ns with hr budgets of 5.4 and 4.8 ns, and the          crossing bound as one high-rate period, the  result n0 + 1,515, tag n0 +
+     specification bounds the crossings to 12.0 ns               pulse rule at half the period, HR_PERIOD,    2,057, margin 542 in all four
+     (Clock switching and stops, Modes and                       sample_word and centre_bits in their tables, frames); tests/clock_gating
+     constraints), gives only the 6.0 ns pulse limit             and DETECT_OFFSET as CORRELATOR_LATENCY +    and tests/release_comparison
+     and names neither HR_PERIOD nor the 100 MHz                 COMBINER_LATENCY + PEAK_LATENCY + PEAK_HOLD. for the spans
+     configuration. A testbench written from the
+     interface for the 100 MHz grade would hold its
+     ports to the 83.33 MHz budgets. The configuration
      decoder text also omits the zeroed sample word
      register, search control's clock table omits
      centre_bits (clk_search), and the detect offset is
      given as 40 without its derivation.
-R2   CI's early run holds only the 83.33 MHz grade's    low      Run the 100 MHz configuration's early check  signoff run --early with each
-     SDC to its limits. A change that breaks the 100             on the same placed database in .ci/run. On   configuration on release 1.2's
-     MHz grade's SDC against its own limits (a budget            release 1.2's final layout both early runs   final database
-     or bound written for 12.0 ns alone, a wrong 10.0            pass (sdc 31 of 31 and 34 of 34, longest
-     ns budget in grade.sdc) lands, and only make                set_max_delay 12 and 10 ns), in about 8 and
-     signoff finds it.                                           9 minutes on two threads.
-R3   flow/global_place.tcl still labels its step as     low      Comment to name the grade's period.          none (comment)
-     timing-driven global placement at 12 ns, while the
-     flow settings now give every stage HR_PERIOD =
-     10.0.
+R2   CI's early run holds only the 83.33 MHz grade's    low      Fixed. .ci/run runs the 100 MHz              signoff run --early with each
+     SDC to its limits. A change that breaks the 100             configuration's early check beside the 83.33 configuration in .ci/run
+     MHz grade's SDC against its own limits (a budget            MHz one on the same placed database. On
+     or bound written for 12.0 ns alone, a wrong 10.0            release 1.2's final layout both early runs
+     ns budget in grade.sdc) lands, and only make                pass (sdc 31 of 31 and 34 of 34, longest
+     signoff finds it.                                           set_max_delay 12 and 10 ns).
+R3   flow/global_place.tcl still labels its step as     low      Open. The comment is corrected with the next none (comment)
+     timing-driven global placement at 12 ns, while the          change to that stage, since any change to
+     flow settings now give every stage HR_PERIOD =              its file redoes the flow from global
+     10.0.                                                       placement, and the development run of
+                                                                 release 1.3 was under way.
 ==== ================================================== ======== ============================================ ==============================
 
 Cases worked without a fault:
