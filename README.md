@@ -174,22 +174,28 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   (tests/release_comparison, runs/release_comparison.rst) runs in hr at
   LANES 3 with one seed for each run, and compares the ports, not the two
   detectors' held candidates.
-- Release 1.2: the scan flush holds test_mode at 1 from its first cycle with
-  the enables as the netlist starts, so it does not exercise scan entry from a
-  running clock with an enable at 0. The tree stage's phase check stands in
-  for it.
+- The scan flush holds test_mode at 1 from its first cycle. Scan entry from
+  a running clk_hr with both gates closed is tested apart
+  (tests/scan_flush/run_scan_entry.py, runs/own_checks.rst, Scan entry), in
+  hr only and without timing. It releases rst_n after test_mode rises and
+  before the first shift edge, because a low rst_n in test mode holds the
+  search gate's enable at 1 and would hide a cut test enable. Its check that
+  clk_acq has stopped before test_mode rises was never seen to fail.
 - Release 1.2: its skew at ss is 0.469 ns, 0.13 ns inside the 0.6 ns limit,
   and its insertion in lr at ss 3.337 ns, 0.16 ns inside 3.5 ns.
-- Release 1.2: the flow SDC leaves test_mode free, and test_mode reaches
-  every gate enable through the core reset and 512 gate copies on a long
-  routed buffer chain. In the flow's last session that path read -0.084 ns
-  at ss. Sign-off does not time it, since every mode holds test_mode by case
-  analysis, and the setup ECO takes it as false (flow/eco_setup.tcl). On
-  that chain the setup ECO's repair stopped with GRT-0703 (no routing segment
-  at a pin) on the release run's third start; the cause in the router was not
-  found, and the ECO now also removes no buffer. rst_n's path to the same
-  enables read +0.033 ns in the flow before the ECO; sign-off's worst setup
-  slack, +0.271 ns, lies elsewhere.
+- Release 1.2's flow SDC left test_mode free, and its path through the core
+  reset to the 512 search gate copies read -0.084 ns in the flow's last
+  session. The flow SDC now holds test_mode at 0 as the rate modes do, and
+  the setup ECO no longer takes that path as false. The ECO still removes no
+  buffer, because release 1.2's run stopped there with GRT-0703 (no routing
+  segment at a pin) on the gate enables' buffer chains, and the cause in the
+  router was not found.
+- The flow SDC leaves scan_en free for the shift paths' hold repair but
+  leaves out its setup paths, which read -0.39 ns against the hr budget at
+  10 ns (runs/speed_grade.rst). Every sign-off mode holds scan_en by case
+  analysis, so its change between shift and capture is timed in no mode, as
+  in release 1.2.
+- flow/global_place.tcl's comment still names 12 ns (design review, R3).
 - Release 1.2: the last slew stage judges the hold stage's wires and then
   routes its own repeaters; only the estimates of those new wires are read
   after it, so a net that its own routing lengthens is seen first by
