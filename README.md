@@ -300,10 +300,11 @@ built at clk_hr 12.0 ns alone, with their own SDCs.
 | tb/ | the self-checking top-level bench and a quiet SRAM model |
 | model/ | the bit-exact reference model and the generator of tests/cases |
 | tests/ | model tests (pytest), generated bench cases, the rate-mux simulation, the scan flush and scan exit, the four-state reset simulation, and the write enable copy check with the timeline probe |
-| constraints/ | SDC for the modes hr, lr and shift, and the flow's SDC |
+| constraints/ | SDC for the modes hr, lr and shift, the flow's SDC, and grade.sdc, which sets the high-rate period from HR_PERIOD |
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
 | scripts/ | SRAM view preparation, floorplan check, clock insertion, view check, latency figures, layout picture, NCO table generator |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of both speed grades, their locked limits and the pending list |
+| designs/ | the 100 MHz grade's design file (design.json with clk_hr at 10.0 ns) |
 | doc/ | specification, interface, design review, integration notes, the plan of release 1.1's ECO |
 | runs/ | run records, the layout picture and report excerpts |
 
@@ -321,10 +322,13 @@ needed: `signoff` times the whole block in one netlist.
 ## Running
 
 The test command is `bash .ci/run`. It runs the model tests, `signoff run
-signoff/shaula_acq.toml --only lock,design,bench,coverage,mutants`, the write
-enable copy check (tests/write_copies), the clock-gating check against ungated copies with its planted faults (tests/clock_gating), the flow through global placement with its constraint checks
-in every mode, `signoff run --early` on the placed database, and the floorplan
-and scan check.
+signoff/shaula_acq.toml --only lock,design,bench,coverage,mutants`, `signoff
+run signoff/shaula_acq_100mhz.toml --only lock,design,bench`, the correlator
+sums test with its planted fault (tests/correlator), the write enable copy
+check (tests/write_copies), the clock-gating check against ungated copies with
+its planted faults (tests/clock_gating), the flow through global placement
+with its constraint checks in every mode, `signoff run --early` of both
+configurations on the placed database, and the floorplan and scan check.
 
 | command | result |
 |---|---|
@@ -337,11 +341,13 @@ and scan check.
 | `make report-grt-antennas` | the antenna count on the global routes of 5_1_global_route.odb, without writing anything |
 | `make eco-check` | the ECO's own timing at ss and ff on 5_3_eco.odb |
 | `make layout-picture` | build/shaula_acq/layout.png, drawn from the final GDS and copied to runs/layout.png |
-| `make views-handoff` | build/shaula_acq/handoff: GDS, LEF, netlist, Liberty and SPEF for ss, tt and ff, SDF, and the SDC of hr, lr and shift, then scripts/check_views.py |
+| `make views-handoff` | build/shaula_acq/handoff: GDS, LEF, netlist, Liberty and SPEF for ss, tt and ff, SDF, and the SDC of hr, lr and shift at each speed grade, then scripts/check_views.py |
 | `make clock-insertion INSERTION_DB=...` | insertion and skew in hr and lr at every corner (`INSERTION_IDEAL_PIN=1` from an ideal edge at the pins) |
 | `make tree-trial TRIAL_PLACE=...` | build/shaula_acq/tree_trial: stand-in clock gates on a placement of the ungated RTL, the tree stage and its trim, then insertion and skew at ss in hr and lr (runs/tree_trial.rst) |
 | `make power-breakdown` | build/shaula_acq/power: a gate-level run of the workload on the final netlist with its SAIF, then the power of every instance at tt_025C_1v80 by unit and by kind (scripts/power_breakdown.py; `POWER_DB`, `POWER_SPEF` and `POWER_DIR` measure another layout, `POWER_REFERENCE=<mW>` fails on a total more than 1% away) |
-| `make signoff` | everything above, then `signoff run`, the project's own checks on the final layout, the write enable copy check, the timeline probe and the clock-gating check with its faults; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | everything above, then `signoff run` of both configurations side by side, the project's own checks on the final layout (the rate-switch runs at both grades, the scan flush, entry and exit among them), the write enable copy check, the timeline probe, the clock-gating check with its faults, the correlator test and both release comparisons; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make endpoint-table ENDPOINT_DB=...` | failing setup endpoints at ss in hr, lr and shift by start and end unit, with their depth, and the worst paths into the clock gates' enables (`HR_PERIOD` picks the grade, `ENDPOINT_TREE=1` propagated clocks) |
+| `make release-comparison` | the RTL against release 1.1's (commit 1ab5431) and release 1.2's (commit c4463ee) at every port, on early preambles and the threshold-packet case (tests/release_comparison) |
 | `python3 model/generate_cases.py` | regenerates tests/cases |
 
 Each stage depends on content stamps of its sources, so a checkout that only
