@@ -336,11 +336,10 @@ R2   CI's early run holds only the 83.33 MHz grade's    low      Fixed. .ci/run 
      or bound written for 12.0 ns alone, a wrong 10.0            release 1.2's final layout both early runs
      ns budget in grade.sdc) lands, and only make                pass (sdc 31 of 31 and 34 of 34, longest
      signoff finds it.                                           set_max_delay 12 and 10 ns).
-R3   flow/global_place.tcl still labels its step as     low      Open. The comment is corrected with the next none (comment)
-     timing-driven global placement at 12 ns, while the          change to that stage, since any change to
-     flow settings now give every stage HR_PERIOD =              its file redoes the flow from global
-     10.0.                                                       placement, and the development run of
-                                                                 release 1.3 was under way.
+R3   flow/global_place.tcl still labels its step as     low      Fixed. The comment names the flow SDC's      none (comment)
+     timing-driven global placement at 12 ns, while the          high-rate period. It changed with the
+     flow settings now give every stage HR_PERIOD =              repair fix that redoes the flow from the
+     10.0.                                                       floorplan anyway.
 ==== ================================================== ======== ============================================ ==============================
 
 Cases worked without a fault:

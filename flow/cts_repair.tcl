@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # slew, capacitance and setup at the slow corner
 # The tree's own nets (clock_*_net_*) are left alone, since they were sized and balanced by hand.
 set_dont_touch [get_nets -hierarchical clock_*_net_*]
-repair_design
+repair_design_free
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 unset_dont_touch [get_nets -hierarchical clock_*_net_*]
 

@@ -26,7 +26,7 @@ set_dont_touch $tree_nets
 # Sign-off's extraction read up to 24% more slew than this session's repair with a margin of 10
 # left, on nets whose wires the third pass laid only after it; 20 keeps a margin for the
 # diodes that later antenna rounds add.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_free -slew_margin 20 -cap_margin 20
 # The repair removes no buffer. Release 1.2's run stopped in this stage's first move with GRT-0703
 # (no routing segment at a pin position) on the routed buffer chains of the gate enables, and the
 # cause in the router was not found.

@@ -256,7 +256,7 @@ puts "eco_slew: $data_repeaters repeaters on routed data nets"
 
 set tree_nets [get_nets -hierarchical clock_*_net_*]
 set_dont_touch $tree_nets
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_free -slew_margin 20 -cap_margin 20
 unset_dont_touch $tree_nets
 puts "eco_slew: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 

@@ -135,7 +135,7 @@ foreach inst $fixed {
   $inst setPlacementStatus FIRM
 }
 
-# timing-driven global placement at 12 ns
+# timing-driven global placement at the flow SDC's high-rate period
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 foreach inst $fixed {

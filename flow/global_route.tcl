@@ -35,7 +35,7 @@ report_tns -max
 # slew, capacitance and setup on the routed estimate, at the slow corner alone
 # Long nets into the SRAMs and across the die only show their slew once the routes are known.
 set_dont_touch [get_nets -hierarchical clock_*_net_*]
-repair_design
+repair_design_free
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
 detailed_placement

@@ -51,3 +51,14 @@ proc read_wires {args} {
   read_sdc $::env(FLOW_SDC)
   uplevel #0 $args
 }
+
+# slew, capacitance and fanout repair with test_mode free
+# repair_design passes over nets that case analysis holds, and the flow SDC holds test_mode at 0.
+# The tree stage's 520 gate copies take their test enable from test_mode, and with it held the
+# release 1.3 development run reached its slew stage with 40 ns on those SCE pins. The repair
+# therefore runs with test_mode free, and its case analysis is set again for the timing repair.
+proc repair_design_free {args} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports test_mode]
+}

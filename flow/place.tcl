@@ -440,7 +440,7 @@ global_connect
 estimate_parasitics -placement
 
 # slew, capacitance and fanout
-repair_design
+repair_design_free
 global_connect
 
 # legal placement

@@ -195,7 +195,6 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   10 ns (runs/speed_grade.rst). Every sign-off mode holds scan_en by case
   analysis, so its change between shift and capture is timed in no mode, as
   in release 1.2.
-- flow/global_place.tcl's comment still names 12 ns (design review, R3).
 - Release 1.2: the last slew stage judges the hold stage's wires and then
   routes its own repeaters; only the estimates of those new wires are read
   after it, so a net that its own routing lengthens is seen first by
