@@ -66,3 +66,79 @@ the correlator's window-to-group-sum adder tree, the frequency estimator's
 magnitude-to-normalization shift, and the configuration beat's fan-out into
 the correlator's squares. No clock-gate enable fails after the tree's repair,
 so the gates' enable logic stays as release 1.2 has it.
+
+RTL changes
+-----------
+
+No change adds a stage to the live path or moves a value by a cycle, so the
+detect offset stays 40 (now CORRELATOR_LATENCY + COMBINER_LATENCY +
+PEAK_LATENCY + PEAK_HOLD = 5 + 1 + 2 + 32 in the package and the model), and
+the read base, tag delay, spans and the margin of 542 at the longest search
+are unchanged (runs/release_1_3_checks.rst).
+
+========  ==========================================================  =============================================
+commit    change                                                      path from the tables above
+========  ==========================================================  =============================================
+05673a8   the sample word for the correlator, capture and delay line  u_config.beat_valid and beat_user to the
+          in an input register of its own (sample_word), loaded on    correlator's sums and squares
+          the same edge with the value that the beat gating gave
+501b4bc   each group of four taps reduced by carry-save stages ahead  u_correlator.window to group_sum
+          of one 12-bit adder, negated taps entered inverted with a
+          constant per group
+3788249   the normalize shift from the bit length of the magnitude    u_frequency.magnitude to normalize_shift
+          above its low 15 bits
+e100cc7   centre_bits, a shift register beside prepare_bit, in place  u_search.prepare_bit to lane_frequency and
+          of an 11-way select                                         offset_product (placed at 10 ns)
+7b8f804   component squares from three 4-bit products and one adder   u_config.sample_data to component_square
+                                                                      (after the first RTL placement)
+044208d   the magnitude register narrowed to the 21 bits read         none (flops that synthesis dropped)
+========  ==========================================================  =============================================
+
+Placed against 10 ns in the RTL's own build, release 1.2's -0.985 ns went to
+-0.426 ns (ten endpoints, sample_data to the squares) after the first four
+changes and to +0.17 ns with no failing endpoint after 7b8f804, with lr and
+shift at +3.23 ns. The same placement timed at 12 ns read +2.11 ns.
+Synthesis gave 96,405 cells at 7b8f804 and 100,257 at 044208d, against
+94,581 for release 1.2's RTL (synth_stat of each build); the last change was
+expected to change nothing, and the cause of the 3,852 cells was not looked
+into.
+
+Development run 1
+-----------------
+
+The first full run of the new RTL was made by `make signoff` in a clean
+clone of commit 23b02df with an empty build folder and 12 threads (19:18 to
+21:24). Its figures, from the stages' own sessions (ss for setup, ff for
+hold, flow SDC):
+
+==========================  ====================================  ==========================
+stage                       setup worst (TNS)                     hold worst
+==========================  ====================================  ==========================
+placement (3_place)         +0.38 ns                              not read
+tree and repair (4_2)       +0.12 ns                              before hold repair -0.77 ns
+hold in hr and lr (4_cts)   not read                              +0.09 ns, +0.10 ns
+global route (5_1)          -0.62 ns (-32.07) before repair,      +0.45 ns
+                            +0.05 ns after
+detailed route (5_2)        -0.306 ns (-10.391), extracted        not read
+setup ECO (5_3_1)           40 endpoints, +0.075 ns after repair  not read
+hold ECO at ff (5_3_2)      not read                              -0.208 ns before, +0.080 ns
+                                                                  after
+hold ECO in lr (5_3_3)      not read                              +0.058 ns
+==========================  ====================================  ==========================
+
+The run stopped in the slew stage (5_3_5) with DRT-0352 ("Input route guides
+are congested"): the stage found 675 slew violations where release 1.2's
+found 38, added 42 repeaters on routed data nets and 7 buffers, and its
+incremental global route ended with congestion. The 675 were read on the
+opens stage's database and its ss extraction in an OpenSTA session: the test
+enable (SCE) pins of the search gate's copies read up to 40.1 ns. The flow
+SDC now holds test_mode at 0, and repair_design passes over nets that case
+analysis holds, so no repair stage had buffered test_mode's net to the 520
+gate copies. On the run's tree database (4_1_tree.odb), repair_design with
+test_mode held left the worst SCE slew at 23.3 ns (589 slew violations), and
+with test_mode free it left 0.264 ns (5 violations).
+
+Commit 4c51ddd runs every repair_design of the flow with test_mode free
+(repair_design_free in flow/load.tcl) and sets its case analysis again for
+the timing repair, which still sees test_mode held as every sign-off mode
+holds it.
