@@ -70,12 +70,20 @@ gated run B, repair at GRT      global route        +0.05   0.00   +0.46   0    
 gated run B, final              final               +0.037  0.00   +0.056  n/a       0    insertion 3.295, skew 0.488 (lr, ss)
 gated run B, sign-off --only    final               +0.338  0.00   +0.055  n/a       0    runs/reports/signoff_gated_pass1.txt
 gated tree trials, 32 copies    trial clock tree    n/a     n/a    n/a     n/a       n/a  spread 0.467 ns with pads
-release 1.2, tree and repair    clock tree, repair  -0.73   -128.8 +0.10   n/a       n/a  test_mode to the gate enables; spread 0.467
+release 1.2, tree and repair    clock tree, repair  -0.73   -129   +0.10   n/a       n/a  test_mode to the gate enables; spread 0.467
 release 1.2, repair at GRT      global route        -0.04   -0.5   +0.39   0         n/a  -0.81 before repair, same path
 release 1.2, detailed route     detailed route      -0.175  -4.44  n/a     0         0    setup ECO stopped: GRT-0703 (start 3)
 release 1.2, ECOs to final      routed ECO          +0.130  0.00   +0.078  n/a       0    start 4; sign-off: 17 slew pins at ss
 release 1.2, last slew stage    routed ECO          n/a     n/a    n/a     n/a       0    6 repeaters, 12 nets (start 5)
 release 1.2, sign-off           final               +0.271  0.00   +0.078  n/a       0    runs/reports/signoff_release_1_2.txt
+1.2 RTL at 10 ns, placement     detailed placement  -0.454  -1.44  n/a     n/a       n/a  94,581 cells; runs/speed_grade.rst
+1.2 RTL at 10 ns, tree repair   clock tree, repair  -0.208  n/a    n/a     n/a       n/a  hr SDC; 512 gate enables +0.168
+1.3 RTL, placement              detailed placement  +0.17   0.00   n/a     n/a       n/a  the RTL's build, 7b8f804; 96,405 cells
+1.3 dev run 1, placement        detailed placement  +0.38   0.00   n/a     n/a       n/a  flow SDC; 100,257 cells (23b02df)
+1.3 dev run 1, tree, repair     clock tree, repair  +0.12   0.00   +0.09   n/a       n/a  hold after 4_cts in hr
+1.3 dev run 1, repair at GRT    global route        +0.05   0.00   +0.45   n/a       n/a  -0.62 before repair
+1.3 dev run 1, detailed route   detailed route      -0.306  -10.4  n/a     n/a       n/a  extracted at ss
+1.3 dev run 1, ECOs             routed ECO          +0.075  0.00   +0.058  n/a       n/a  slew stage: DRT-0352, SCE 40 ns
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at
@@ -188,6 +196,11 @@ limits. The trial row is the tree stage with 32 gate copies under each
 gated inverter and padding on the middle columns, on the release run's
 placement, whose figures the flow's trim printed.
 
+The rows at 10 ns are release 1.3's development (runs/speed_grade.rst). The
+two of release 1.2's RTL time the hr sign-off SDC on the flow's databases;
+the development run's rows are the flow's own sessions with the flow SDC.
+Release 1.2's tree-stage TNS, -128.8 ns, is shown rounded.
+
 The release 1.2 rows are the release run (runs/release_1_2.rst). Up to
 detailed route they are the flow's own sessions with the flow SDC, in which
 test_mode's path to the gate enables is the worst; sign-off holds test_mode
@@ -199,4 +212,4 @@ Records: synthesis_lanes.rst, placement_first.rst, trial_clock_tree.rst,
 clock_tree.rst, routing_first.rst, rtl_names.rst, clock_tree_leaves.rst,
 eco_routed.rst, clock_tree_closure.rst, slew_closure.rst, write_pipelines.rst,
 eco_faded.rst, release_1_1.rst, tree_trial.rst, power.rst, gated_pass1.rst,
-release_1_2.rst.
+release_1_2.rst, speed_grade.rst, release_1_3.rst.
