@@ -7,14 +7,21 @@ the Doppler rate and the 2x2 polarization matrix, and passes the stream to the
 demodulator on its east edge after a fixed delay of 2,056 cycles, with a frame
 tag on each frame's first post-preamble sample. It is one flat sky130hd block
 with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros, closed in the modes hr
-(clk_hr, 12.0 ns), lr (clk_lr, 25.0 ns) and shift (scan_clk, 40 ns) on one
-layout.
+(clk_hr), lr (clk_lr, 25.0 ns) and shift (scan_clk, 40 ns) on one layout.
+clk_hr is 12.0 ns in the 83.33 MHz speed grade (signoff/shaula_acq.toml)
+and 10.0 ns in the 100 MHz grade (signoff/shaula_acq_100mhz.toml), which
+release 1.3 adds on the same layout.
 
 ![layout](runs/layout.png)
 
 The design is **not signed off**. The last recorded release is release 1.2,
 whose figures the tables below give beside release 1.1's, and the layout
-picture above is its layout.
+picture above is its layout. Release 1.3, the 100 MHz grade, is in
+development and has no recorded run: its RTL, constraints, configuration
+and checks are in, and no layout of this RTL has reached sign-off yet
+(Release 1.3 below). Both configurations name build/shaula_acq/final.odb,
+so `make signoff` at this commit builds and judges a new layout closed
+against 10 ns, and none of the figures below comes from it.
 
 Release 1.2 is release 1.1 with two clock gates (specification, Power), which
 recover power without changing anything seen at the ports: the search lanes,
@@ -206,6 +213,60 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
 - tests/reset_x models each synchronizer as taking a change one edge early or
   late, which stands in for metastability pessimistically.
 - The design is 2.5 times its planned size.
+
+## Release 1.3 (in development)
+
+Release 1.3 adds the 100 MHz speed grade (clk_hr 10.0 ns, hr budgets of 4.5
+and 4.0 ns, 0.30 ns of setup uncertainty, 7.2 mW per SRAM for IR) without
+giving up the 83.33 MHz one: one layout, closed against the 100 MHz
+constraints and signed off by both configurations. What is in:
+
+- constraints/grade.sdc sets the high-rate period from HR_PERIOD, which each
+  configuration's modes set (12.0 and 10.0) and flow/config.mk sets to 10.0
+  for the flow. clk_hr in every mode, every bound of one high-rate period and
+  the hr port budgets follow it. designs/shaula_acq_100mhz.json is
+  design.json with clk_hr at 10.0 ns (tests/test_designs.py holds the two
+  together). The hand-off views carry the SDCs of both grades.
+- The flow SDC holds test_mode at 0 as the rate modes do and leaves out
+  scan_en's setup paths; the repair of slew, capacitance and fanout runs with
+  test_mode free, because repair_design passes over held nets.
+- The RTL fixes the three path groups that failed when release 1.2's RTL was
+  placed against 10 ns (runs/speed_grade.rst), with no stage added and no
+  value moved by a cycle. DETECT_OFFSET is derived from the stage latencies
+  (5 + 1 + 2 + 32 = 40) in the package and the model, and a [[fault]] of
+  both configurations adds a live-path stage with the offset left at 40,
+  which the bench fails. The specification states the timeline, spans and
+  leads again from the RTL (runs/release_1_3_checks.rst).
+- New checks: tests/release_comparison against release 1.1 and release 1.2
+  (every run equal to release 1.2 at every port, at 12.0 and 10.0 ns),
+  tests/correlator (the mutant that the bench misses in the carry-save
+  sums), tests/scan_flush/run_scan_entry.py (scan entry from a running clock
+  with both gates closed, and three planted faults), tests/clock_mux at
+  both grades.
+- The design review of the release's changes is in doc/design_review.rst
+  (Release 1.3), with its three findings and the cases that showed no fault.
+
+Measured so far, each with its run:
+
+| figure | 83.33 MHz grade | 100 MHz grade | run |
+|---|---|---|---|
+| bench | 17 of 17 | 17 of 17 | `signoff run --only lock,design,bench`, both configurations, on this RTL |
+| latency | 2,056 | 2,056 | the same |
+| faults | 2 of 2 caught | 2 of 2 caught | `signoff run --only faults` (runs/release_1_3_checks.rst) |
+| mutants | 30 of 30, 17 of 20 control; survivor 1 in the new correlator logic has a test in tests/correlator | not drawn apart | `signoff run --only mutants` |
+| sdc, constrained, exceptions | pass, longest set_max_delay 12 ns | pass, 10 ns | on release 1.2's final layout with this commit's SDCs |
+| cells synthesized | 100,257 (release 1.2: 94,581 by the same count, +5,676) | the same netlist | synth_stat of development run 1 |
+| placed setup at ss, hr | +2.11 ns | +0.17 ns, lr and shift +3.23 ns | the RTL's placement at 7b8f804 (runs/speed_grade.rst) |
+| the flow's setup and hold before the slew stage | not timed apart | setup +0.075 ns after the setup ECO, hold +0.058 ns | development run 1, the flow's own sessions |
+| rate switch, exact period | missed: 5.985 ns against 6.0 (release 1.2) | missed: 4.985 ns against 5.0 on release 1.2's netlist (pending row pulse_width_exact_10ns) | tests/clock_mux `--exact-periods` |
+| rate switch, offset period | 6.001 ns at worst (release 1.2) | 5.001 ns at 10.033 ns on release 1.2's netlist, settle 7.03 clk_lr | tests/clock_mux |
+
+Not yet measured for release 1.3: every layout figure (slack by mode and
+corner, insertion and skew, IR drop, routing, antennas, electrical, DRC, LVS,
+equivalence, gatesim, power by unit, clock-gating and scan checks on the
+netlist, views). Development run 1 stopped in the slew stage, and
+development run 2, with the repair fix, was started from the floorplan
+(runs/speed_grade.rst, runs/release_1_3.rst).
 
 ## Release 1.2
 
