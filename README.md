@@ -253,8 +253,8 @@ Measured so far, each with its run:
 | bench | 17 of 17 | 17 of 17 | `signoff run --only lock,design,bench`, both configurations, on this RTL |
 | latency | 2,056 | 2,056 | the same |
 | faults | 2 of 2 caught | 2 of 2 caught | `signoff run --only faults` (runs/release_1_3_checks.rst) |
-| mutants | 30 of 30, 17 of 20 control; survivor 1 in the new correlator logic has a test in tests/correlator | not drawn apart | `signoff run --only mutants` |
-| sdc, constrained, exceptions | pass, longest set_max_delay 12 ns | pass, 10 ns | on release 1.2's final layout with this commit's SDCs |
+| mutants | 29 of 30 caught, 17 of 20 in control logic (93 proved equivalent, 110 drawn for it); survivor 1 lies in the new correlator logic and tests/correlator sees it; 96, 104 and 105 are release 1.2's | not drawn apart | `signoff run --only mutants` (runs/release_1_3_checks.rst) |
+| sdc, constrained, exceptions | pass, longest set_max_delay 12 ns | pass, 10 ns | `signoff run --only` on release 1.2's final layout with these mode SDCs |
 | cells synthesized | 100,257 (release 1.2: 94,581 by the same count, +5,676) | the same netlist | synth_stat of development run 1 |
 | placed setup at ss, hr | +2.11 ns | +0.17 ns, lr and shift +3.23 ns | the RTL's placement at 7b8f804 (runs/speed_grade.rst) |
 | the flow's setup and hold before the slew stage | not timed apart | setup +0.075 ns after the setup ECO, hold +0.058 ns | development run 1, the flow's own sessions |
