@@ -1259,8 +1259,9 @@ runs/clock_tree_closure.rst give the shapes tried and the causes.
 Pulse width
 ~~~~~~~~~~~
 
-Every high and low phase of clk_acq and clk_core must last at least 6.0 ns,
-the half period of clk_hr. The limit applies once clk_rst_n has been low for
+Every high and low phase of clk_acq and clk_core must last at least half the
+period of clk_hr: 6.0 ns in the 83.33 MHz grade and 5.0 ns in the 100 MHz
+grade. The limit applies once clk_rst_n has been low for
 its minimum length (Mux reset) with both pin clocks running, and it holds from
 then on through rate switches, mux resets and scan visits. Before that the mux
 flops and gate latches keep their power-up levels. Both enables can be 1, and
@@ -1277,8 +1278,14 @@ entry and at the exit are whole, and the limit needs no new start after a scan
 visit. The core holds scan data after the exit, which concerns its outputs
 (Both resets) and not its clocks.
 
-A pin clock of exactly 12.000 ns at 50% leaves no room for any difference
-between the rise and fall delays through the gate and merge NAND3s. The tree
+A pin clock of exactly the grade's period at 50% leaves no room for any
+difference between the rise and fall delays through the gate and merge NAND3s.
+The difference is a fixed number of picoseconds, so it misses 5.0 ns at
+exactly 10.000 ns by as much as 6.0 ns at exactly 12.000 ns (release 1.2's
+netlist: 4.985 ns at ff against 5.0, 5.985 ns against 6.0), and both
+exact-period runs are listed as pending (pulse_width_exact_12ns,
+pulse_width_exact_10ns). With ``--hr-period 10.0`` the testbench takes the
+100 MHz grade's period and limit. The tree
 stage prints that difference for each clock at ss and ff from the Liberty arcs
 on placement parasitics (the ``mux duty`` lines of its log). The rate-switch
 testbench runs the pin clocks at exactly 12.000 ns and 25.000 ns with
