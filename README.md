@@ -100,6 +100,11 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   (runs/netlist_results.rst, specification, Pulse width). With clk_hr at
   12.033 ns, as the bench picks it, every phase passes, with 1 ps to spare on
   release 1.2 (clk_core high, 6.001 ns at ff).
+- The same miss stands at the 100 MHz grade: at exactly 10.000 ns the
+  narrowest phase on release 1.2's netlist is 4.985 ns (clk_core at ff)
+  against 5.0 ns, for the same cause, and 5.001 ns at 10.033 ns
+  (pulse_width_exact_10ns in signoff/pending). Release 1.3's own netlist has
+  not been simulated yet.
 - The flow's repair sessions time one corner each. The slew ECO at ss
   resized a hold ECO's delay cell on the fifth pass's first build, which then
   missed output hold at ff by 0.085 ns; a second hold stage now follows it.
@@ -260,6 +265,7 @@ Measured so far, each with its run:
 | the flow's setup and hold before the slew stage | not timed apart | setup +0.075 ns after the setup ECO, hold +0.058 ns | development run 1, the flow's own sessions |
 | rate switch, exact period | missed: 5.985 ns against 6.0 (release 1.2) | missed: 4.985 ns against 5.0 on release 1.2's netlist (pending row pulse_width_exact_10ns) | tests/clock_mux `--exact-periods` |
 | rate switch, offset period | 6.001 ns at worst (release 1.2) | 5.001 ns at 10.033 ns on release 1.2's netlist, settle 7.03 clk_lr | tests/clock_mux |
+| CI | 20 minutes | the same run | 1,030 s from a clean clone of commit dba3d3f with an empty HOME on eight cores, beside development run 2 (.ci/run, with the 100 MHz grade's lock, design, bench and early run) |
 
 Not yet measured for release 1.3: every layout figure (slack by mode and
 corner, insertion and skew, IR drop, routing, antennas, electrical, DRC, LVS,
