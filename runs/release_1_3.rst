@@ -21,13 +21,14 @@ development run 1      23b02df   `make signoff SIGNOFF_FLAGS=--record` in a     
                                  clean clone, 12 threads, from 19:18: synthesis  (5_3_5) with DRT-0352: test_mode's net to
                                  to the opens stage                              the 520 gate copies' test enables had no
                                                                                  buffer (40 ns of slew)
-development run 2      4c51ddd   the same clone pulled to the repair fix, 14     under way at landing (below)
-                                 threads, from 21:32: every stage from the
-                                 floorplan (synthesis unchanged)
+development run 2      4c51ddd   the same clone pulled to the repair fix, 14     stopped itself at 23:02 in the slew
+                                 threads, from 21:32: every stage from the       stage's first antenna round with DRT-0352
+                                 floorplan (synthesis unchanged) to the opens    (congested route guides)
+                                 stage
 =====================  ========  ==============================================  ==========================================
 
-Development run 1's figures up to its stop are in runs/speed_grade.rst and
-the runs table. Its flow inputs other than the configurations and the
+Both development runs' figures up to their stops are in
+runs/speed_grade.rst and the runs table. Its flow inputs other than the configurations and the
 checks equal those of every later commit up to 4c51ddd, which changed
 flow/load.tcl and the repair stages.
 

@@ -84,6 +84,10 @@ release 1.2, sign-off           final               +0.271  0.00   +0.078  n/a  
 1.3 dev run 1, repair at GRT    global route        +0.05   0.00   +0.45   n/a       n/a  -0.62 before repair
 1.3 dev run 1, detailed route   detailed route      -0.306  -10.4  n/a     n/a       n/a  extracted at ss
 1.3 dev run 1, ECOs             routed ECO          +0.075  0.00   +0.058  n/a       n/a  slew stage: DRT-0352, SCE 40 ns
+1.3 dev run 2, tree, repair     clock tree, repair  +0.14   0.00   +0.09   n/a       n/a  94 buffers on 36 nets (SCE)
+1.3 dev run 2, repair at GRT    global route        +0.08   0.00   +0.41   n/a       n/a  -0.71 before repair
+1.3 dev run 2, detailed route   detailed route      -0.269  -7.70  n/a     n/a       n/a  extracted at ss
+1.3 dev run 2, ECOs             routed ECO          +0.060  0.00   +0.081  n/a       n/a  slew stage antennas: DRT-0352
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at

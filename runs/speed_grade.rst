@@ -142,3 +142,43 @@ Commit 4c51ddd runs every repair_design of the flow with test_mode free
 (repair_design_free in flow/load.tcl) and sets its case analysis again for
 the timing repair, which still sees test_mode held as every sign-off mode
 holds it.
+
+Development run 2
+-----------------
+
+The same clone was taken to commit 4c51ddd and `make signoff` started again
+on 14 threads at 21:32. Synthesis was unchanged (100,257 cells); every stage
+from the floorplan ran again.
+
+==========================  ====================================  ==========================
+stage                       setup worst (TNS)                     hold worst
+==========================  ====================================  ==========================
+placement (3_place)         +0.38 ns                              not read
+tree and repair (4_2)       +0.14 ns; 37 slew violations, 94      before hold repair -0.54 ns
+                            buffers on 36 nets
+hold in hr and lr (4_cts)   not read                              +0.09 ns, +0.10 ns
+global route (5_1)          -0.71 ns (-27.60) before repair,      +0.41 ns
+                            +0.08 ns after
+detailed route (5_2)        -0.269 ns (-7.701), extracted         not read
+setup ECO (5_3_1)           40 endpoints, +0.060 ns after its     not read
+                            routing; 3 slew violations left
+hold ECO at ff (5_3_2)      not read                              -0.173 ns before, +0.089 ns
+                                                                  after
+hold ECO in lr (5_3_3)      not read                              +0.081 ns
+==========================  ====================================  ==========================
+
+The tree's repair now buffered the gate copies' test enables, and the slew
+stage found 59 slew violations and one capacitance violation on the opens
+stage's database, against 675 in run 1 and 38 on release 1.2's. It put 31
+repeaters on routed data nets, routed 638 changed nets with no router
+violation, and then stopped at 23:02 in its first antenna round (four nets)
+with DRT-0352 ("Input route guides are congested"). Its incremental global
+route had ended with GRT-0115 (congestion), as the setup ECO's had, which
+passed; no ECO stage of release 1.2's run reported GRT-0115. The congested
+regions were not read, and the run was not started again in this session.
+
+What limits the 100 MHz grade so far is therefore routing room in the ECO
+stages rather than timing: the flow's own sessions read +0.060 ns of setup
+after the setup ECO and +0.081 ns of hold after the hold ECOs, before the
+slew stage. The next attempt starts from the congestion map of the slew
+stage's incremental global route and the places of its repeaters.
