@@ -100,6 +100,12 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   (runs/netlist_results.rst, specification, Pulse width). With clk_hr at
   12.033 ns, as the bench picks it, every phase passes, with 1 ps to spare on
   release 1.2 (clk_core high, 6.001 ns at ff).
+- Release 1.3 has no layout that reaches the final database. At 10 ns the
+  ECO stages' incremental global routes end with congestion (GRT-0115), and
+  the slew stage's antenna round stops with DRT-0352; the congested regions
+  were not read. The RTL synthesizes to 100,257 cells, 5,676 more than
+  release 1.2's, 3,852 of them from a last change that was expected to add
+  none, whose cause was not looked into.
 - The same miss stands at the 100 MHz grade: at exactly 10.000 ns the
   narrowest phase on release 1.2's netlist is 4.985 ns (clk_core at ff)
   against 5.0 ns, for the same cause, and 5.001 ns at 10.033 ns
@@ -262,7 +268,7 @@ Measured so far, each with its run:
 | sdc, constrained, exceptions | pass, longest set_max_delay 12 ns | pass, 10 ns | `signoff run --only` on release 1.2's final layout with these mode SDCs |
 | cells synthesized | 100,257 (release 1.2: 94,581 by the same count, +5,676) | the same netlist | synth_stat of development run 1 |
 | placed setup at ss, hr | +2.11 ns | +0.17 ns, lr and shift +3.23 ns | the RTL's placement at 7b8f804 (runs/speed_grade.rst) |
-| the flow's setup and hold before the slew stage | not timed apart | setup +0.075 ns after the setup ECO, hold +0.058 ns | development run 1, the flow's own sessions |
+| the flow's setup and hold before the slew stage | not timed apart | setup +0.060 ns after the setup ECO, hold +0.081 ns after the hold ECOs | development run 2 (commit 4c51ddd), the flow's own sessions |
 | rate switch, exact period | missed: 5.985 ns against 6.0 (release 1.2) | missed: 4.985 ns against 5.0 on release 1.2's netlist (pending row pulse_width_exact_10ns) | tests/clock_mux `--exact-periods` |
 | rate switch, offset period | 6.001 ns at worst (release 1.2) | 5.001 ns at 10.033 ns on release 1.2's netlist, settle 7.03 clk_lr | tests/clock_mux |
 | CI | 20 minutes | the same run | 1,030 s from a clean clone of commit dba3d3f with an empty HOME on eight cores, beside development run 2 (.ci/run, with the 100 MHz grade's lock, design, bench and early run) |
@@ -270,9 +276,12 @@ Measured so far, each with its run:
 Not yet measured for release 1.3: every layout figure (slack by mode and
 corner, insertion and skew, IR drop, routing, antennas, electrical, DRC, LVS,
 equivalence, gatesim, power by unit, clock-gating and scan checks on the
-netlist, views). Development run 1 stopped in the slew stage, and
-development run 2, with the repair fix, was started from the floorplan
-(runs/speed_grade.rst, runs/release_1_3.rst).
+netlist, views), so neither grade is signed off on a release 1.3 layout.
+Development run 1 stopped in the slew stage because test_mode's net to the
+gate copies had no buffer, which commit 4c51ddd fixes. Development run 2
+stopped in the same stage's antenna round with DRT-0352 (congested route
+guides), after incremental global routes that ended with congestion, which
+release 1.2's run never met (runs/speed_grade.rst, runs/release_1_3.rst).
 
 ## Release 1.2
 
