@@ -20,8 +20,9 @@ picture above is its layout. Release 1.3, the 100 MHz grade, is in
 development and has no recorded run: its RTL, constraints, configuration
 and checks are in, and no layout of this RTL has reached sign-off yet
 (Release 1.3 below). Both configurations name build/shaula_acq/final.odb,
-so `make signoff` at this commit builds and judges a new layout closed
-against 10 ns, and none of the figures below comes from it.
+so `make signoff` at this commit builds a new layout closed against 10 ns.
+Development run 2 of this flow stopped in the slew stage (Release 1.3
+below), and none of the figures in the targets table comes from it.
 
 Release 1.2 is release 1.1 with two clock gates (specification, Power), which
 recover power without changing anything seen at the ports: the search lanes,
@@ -358,7 +359,8 @@ patches, scripts and configuration stay in the history. Release 1.0 is built
 by `make signoff` at commit f0e378c, and release 1.1 (release 1.0 rebuilt,
 then the ECO on it) at commit 1ab5431, each in a clean clone with the locked
 limits beside it. Release 1.2 is built by `make signoff` at commit c4463ee,
-or at any later commit, since later ones change only records and documents.
+or at any commit up to 3bfcc97, since those change only records and
+documents; later commits hold release 1.3's changes.
 The lock check of a rebuild of release 1.0 or 1.1 compares the commit's
 bench with today's locked bench, which holds the faded bit and reads its
 cases from tests/cases/. It therefore fails there, although that bench and
