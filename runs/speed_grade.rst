@@ -175,7 +175,10 @@ violation, and then stopped at 23:02 in its first antenna round (four nets)
 with DRT-0352 ("Input route guides are congested"). Its incremental global
 route had ended with GRT-0115 (congestion), as the setup ECO's had, which
 passed; no ECO stage of release 1.2's run reported GRT-0115. The congested
-regions were not read, and the run was not started again in this session.
+regions were not read. The stage run again by hand on the same opens
+database, on 14 threads, in a scratch folder with a congestion report asked
+of its incremental global route, stopped the same way at the same antenna
+round, and the report file was not written.
 
 What limits the 100 MHz grade so far is therefore routing room in the ECO
 stages rather than timing: the flow's own sessions read +0.060 ns of setup
