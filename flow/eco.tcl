@@ -79,14 +79,21 @@ proc eco_route {block snapshot drc_report} {
 }
 
 # antennas, repaired and routed again up to three times
-# The wires come from the detailed router, so each repair takes one iteration.
+# The wires come from the detailed router, so each repair takes one iteration. The diodes'
+# incremental route allows congestion, as eco_route's does: without it the router marks every
+# guide congested when any gcell overflows, and detailed_route refuses them (DRT-0352). At 10 ns
+# the slew stage's incremental route of development run 2 left 22 gcells over capacity by one, all
+# in one region of 100 by 45 um at (459-559, 621-662) um, west of the south-west macro's top edge,
+# where a dense cluster of arithmetic cells stands and 13 of the stage's 31 data-net repeaters went
+# (464-593, 608-685 um); the detailed router had just routed the stage's nets there with no
+# violation.
 proc eco_antennas {block_dir stage} {
   for {set round 1} {$round <= 3} {incr round} {
     check_antennas
     set count [ant::antenna_violation_count]
     puts "eco: antenna round $round, $count nets"
     if {$count == 0} break
-    repair_antennas -iterations 1 -ratio_margin 10
+    repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
     detailed_route -output_drc $block_dir/logs/${stage}_drc.rpt -verbose 1
     puts "eco: [drt::detailed_route_num_drvs] router violations"
   }
