@@ -185,3 +185,49 @@ stages rather than timing: the flow's own sessions read +0.060 ns of setup
 after the setup ECO and +0.081 ns of hold after the hold ECOs, before the
 slew stage. The next attempt starts from the congestion map of the slew
 stage's incremental global route and the places of its repeaters.
+
+The slew stage's congestion
+---------------------------
+
+The slew stage was run by hand again on development run 2's opens database
+(5_3_4_opens.odb and its ss extraction), on 14 threads, with the flow's
+scripts at 4c51ddd, stopped after its incremental global route, and the
+global router's congestion markers were read from the database (category
+"Global route"). Setup and repair repeated run 2's figures: 59 slew and one
+capacitance violation, 31 repeaters on routed data nets, 50 cells added;
+644 nets changed (run 2's log: 638).
+
+All 22 congested gcells (8 horizontal, 14 vertical edges, each over its
+capacity by one, most of them at capacity 0 left by the unchanged nets'
+wires) lie in one region, (459-559, 621-662) um, in the west zone just
+above the south-west macro's top edge (580.4 um) and east of the west
+channel's mouth. It holds 443 logic cells in about 110 by 50 um, mostly
+nand2_1 (133), buf_2 (106), inv_1, nand3 and xnor3: traced through the
+netlist, they are the peak detector's comparison of candidate_metric with
+threshold_product and of the result with best_margin, whose registers
+(best_margin, best_mask, best_age, detect_kept_mask, detect) were the global
+route's worst endpoints in run 2 (-0.714 ns at detect_kept_mask[7] before
+its repair). The nets whose routed
+slew the stage judged worst are short nets there: _017722_ (a nand2_1 to
+two loads within 40 um) read 1.33 ns, _017872_ 1.02 ns, net40092 1.00 ns,
+so their detailed routes detour round the crowded region. 13 of the
+stage's 31 data-net repeaters went into or beside it (464-593, 608-685 um),
+against 4 data-net repeaters in the whole of release 1.2's slew stage.
+
+The detailed router routed the stage's changed nets with no violation.
+The stop came after that: repair_antennas reroutes its diodes' nets
+incrementally, and without -allow_congestion the global router marks the
+guides congested when any gcell overflows; detailed_route then refuses
+every guide (DRT-0352). eco_route already allowed congestion, and commit
+9ee2764 lets the antenna rounds' repair allow it too. The same hand rerun
+with that change inserted 9 diodes for the four nets of its first antenna
+round and the detailed router read the guides and routed. The stage then
+ended as release 1.2's did: a second round for one net, a third with none,
+0 antenna nets, 2 slew violations left on the estimates for the new wires,
+and worst setup -0.110 ns at ss on those estimates (release 1.2's run read
++0.017 ns there and -0.084 ns after its last slew stage, and signed off at
++0.271 ns), in 1,212 s.
+
+The crowded region itself is left as it is. A change to placement would be
+judged from a new run from the placement stage, and the slew stage's
+detailed route left no violation there.
