@@ -100,8 +100,18 @@ changes and to +0.17 ns with no failing endpoint after 7b8f804, with lr and
 shift at +3.23 ns. The same placement timed at 12 ns read +2.11 ns.
 Synthesis gave 96,405 cells at 7b8f804 and 100,257 at 044208d, against
 94,581 for release 1.2's RTL (synth_stat of each build); the last change was
-expected to change nothing, and the cause of the 3,852 cells was not looked
-into.
+expected to change nothing. Both commits were synthesized again with the
+flow's own synthesis (96,405 and 100,257 repeated) and compared. Every flop
+type has the same count, and the area grew by 0.7% (2,387,331 to
+2,403,466 um2). The difference is in the combinational mapping (nand2_1
++2,950, nand3_1 +1,252, nor2_1 -566, xor2_1 -206). The generic netlists
+handed to ABC differ by two OR gates, in the product step's case statement,
+and the logic behind the magnitude's bit length is the same gate for gate.
+ABC maps the flat design in one call, and a rename that changes no logic
+(normalize_shift to scale_shift, in a scratch copy of 7b8f804) moved that
+commit from 96,405 to 100,380 cells. A change of about 4% in the cell count
+is therefore within the mapping's own spread on this design, and the area
+is the steadier figure.
 
 Development run 1
 -----------------

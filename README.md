@@ -103,10 +103,14 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   release 1.2 (clk_core high, 6.001 ns at ff).
 - Release 1.3 has no layout that reaches the final database. At 10 ns the
   ECO stages' incremental global routes end with congestion (GRT-0115), and
-  the slew stage's antenna round stops with DRT-0352; the congested regions
-  were not read. The RTL synthesizes to 100,257 cells, 5,676 more than
-  release 1.2's, 3,852 of them from a last change that was expected to add
-  none, whose cause was not looked into.
+  the slew stage's antenna round stopped with DRT-0352 in development run 2.
+  The congestion lies in the peak detector's comparison cluster west of the
+  south-west macro; commit 9ee2764 lets the antenna repair route congested,
+  as the ECO routes already do (runs/speed_grade.rst). The RTL synthesizes to 100,257 cells, 5,676 more than
+  release 1.2's. 3,852 of them came with a last change that adds no logic:
+  ABC maps the flat design in one call and moves the count by about 4% on
+  changes that leave the logic equal (a rename alone gave +3,975), while the
+  area moved by 0.7% (runs/speed_grade.rst).
 - The same miss stands at the 100 MHz grade: at exactly 10.000 ns the
   narrowest phase on release 1.2's netlist is 4.985 ns (clk_core at ff)
   against 5.0 ns, for the same cause, and 5.001 ns at 10.033 ns
