@@ -382,17 +382,21 @@ release-comparison: | $(LOGS)
 
 # power on the bench's workload by unit and by kind, from a gate-level run of the final netlist
 # POWER_REFERENCE=<mW> fails the target when the total is more than POWER_TOLERANCE percent from it.
+# POWER_GRADE=_100mhz runs the 100 MHz grade (clk_hr 10.0 ns, that grade's macro power).
 POWER_DB ?= $(BLOCK_DIR)/final.odb
 POWER_SPEF ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_tt_025C_1v80.spef
-POWER_DIR ?= $(BLOCK_DIR)/power
+POWER_GRADE ?=
+POWER_PERIOD = $(if $(POWER_GRADE),10.0,12.0)
+POWER_DIR ?= $(BLOCK_DIR)/power$(POWER_GRADE)
 POWER_REFERENCE ?=
 POWER_TOLERANCE ?= 1.0
 
 .PHONY: power-breakdown
 power-breakdown: $(POWER_DB) $(POWER_SPEF) $(ADDITIONAL_LIBS) | $(LOGS)
 	python3 scripts/power_breakdown.py --odb $(POWER_DB) --spef $(POWER_SPEF) $(addprefix --lib ,$(ADDITIONAL_LIBS)) \
+	  --limits signoff/$(DESIGN_NAME)$(POWER_GRADE).limits.toml --period $(POWER_PERIOD) \
 	  --out $(POWER_DIR) --jobs $(NUM_CORES) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE) --tolerance $(POWER_TOLERANCE)) \
-	  2>&1 | tee $(LOGS)/power_breakdown.log
+	  2>&1 | tee $(LOGS)/power_breakdown$(POWER_GRADE).log
 
 clean:
 	rm -rf $(BLOCK_DIR)
