@@ -14,10 +14,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 
 # speed grade
 # The layout is closed against the 100 MHz grade, whose hr constraints are the tighter, and both
-# grades sign off the same layout. The SDC reads the period from HR_PERIOD, so ORFS's parse of
-# -period gets it here instead, as the number that it read from the SDC before.
+# grades sign off the same layout.
 export HR_PERIOD ?= 10.0
-export ABC_CLOCK_PERIOD_IN_PS = $(HR_PERIOD)
 
 # sram views, run-time copies from scripts/prepare_views.py
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
@@ -38,7 +36,8 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIO
 export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
-export ABC_CLOCK_PERIOD_IN_PS = 12000
+# ABC's delay target is the grade's high-rate period, in ps
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(HR_PERIOD) * 1000 }')
 # Arrays that the RTL keeps in flops reach 5,120 bits, above the stock limit of 4,096.
 export SYNTH_MEMORY_MAX_BITS = 8192
 # Arrays are mapped to flip-flops as soon as they are read, so that each flop keeps its element's name.
