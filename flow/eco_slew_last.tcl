@@ -34,6 +34,18 @@ estimate_parasitics -placement
 read_wires read_spef $block_dir/5_3_6_hold_slow.spef
 incr added [repeat_far_loads 0.475 last_slew $macro_boxes]
 
+# setup on the hold stage's wires
+# The setup ECO repairs on estimates for the wires it changes. At 10 ns the routes it then laid
+# through the peak detector's crowded comparison cluster detoured, and with the slew stage's
+# repeaters on them the replace path read -0.228 ns at ss on the hold stage's extraction
+# (u_peak.best_mask DE pins). Repaired here again on that extraction, it read -0.087 ns once
+# routed, and hold at ff stayed at +0.083 ns.
+set tree_nets [get_nets -hierarchical clock_*_net_*]
+set_dont_touch $tree_nets
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+unset_dont_touch $tree_nets
+incr added [llength [eco_changed_nets $block $snapshot]]
+
 if {$added > 0} {
   eco_legalize $block $snapshot
   eco_route $block $snapshot $block_dir/logs/5_3_7_slew_drc.rpt

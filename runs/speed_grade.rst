@@ -241,3 +241,43 @@ and worst setup -0.110 ns at ss on those estimates (release 1.2's run read
 The crowded region itself is left as it is. A change to placement would be
 judged from a new run from the placement stage, and the slew stage's
 detailed route left no violation there.
+
+Continuation by hand to the final database
+------------------------------------------
+
+The slew stage's database of the hand rerun above was taken on through the
+flow's later stages by hand, with the scripts of commit 9ee2764 on four
+threads: the hold stage, the last slew stage, the final database, and an
+extraction and timing report of the last slew stage's database at ss and ff
+(flow/eco_check.tcl). This is not a run of make and made no sign-off.
+
+==========================  ====================================  ==========================
+stage                       setup worst at ss, hr                 hold worst at ff
+==========================  ====================================  ==========================
+slew stage (5_3_5)          -0.110 ns on estimates for its wires  not read
+hold stage (5_3_6)          not read                              -0.140 ns before, +0.083 ns
+                                                                  after (one cell)
+last slew stage (5_3_7)     -0.228 ns on the hold stage's         not read
+                            extraction
+5_3_7 extracted             -0.227 ns (TNS -5.767), 40            not read
+                            endpoints
+==========================  ====================================  ==========================
+
+Every failing endpoint is an enable pin of the peak detector's best_mask,
+best_margin and best_age registers (sedfxbp_1, 0.858 ns of setup at ss).
+The worst path runs from u_peak.threshold_product[9] through 29 cells: the
+subtraction of the threshold product from the candidate metric, then the
+comparison of that margin with best_margin, then replace and a buf_12 to 12
+enables. Two of the slew stage's data-net repeaters stand on it (0.33 and
+0.27 ns), put there because the cluster's detoured routes had read up to
+1.02 ns of slew, and the capture clock arrives 0.297 ns before the launch
+clock (0.127 ns of it given back by reconvergence). The same cluster is the
+congested region above, and the setup ECO had read +0.060 ns on estimates
+for the wires that it was about to route through it.
+
+A setup repair on the hold stage's extraction, added to the last slew stage
+(repair_timing -setup with the setup ECO's margin, seven cells upsized), read
++0.053 ns on estimates and -0.087 ns (TNS -1.156, 26 endpoints) once its
+25 changed nets were routed and extracted; hold at ff stayed at +0.083 ns.
+That repair is now in flow/eco_slew_last.tcl and has not been through a run
+of make.
