@@ -20,6 +20,15 @@ module peak_detector
   localparam int AGE_W = $clog2(PEAK_HOLD);
   localparam int WARMUP = PREAMBLE_LEN - 1 + CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY;
   localparam int WARMUP_W = $clog2(WARMUP + 1);
+  localparam int COMPARE_W = PRODUCT_W + 2;
+
+  function automatic logic [COMPARE_W-1:0] carry_save_sum(logic [COMPARE_W-1:0] a, logic [COMPARE_W-1:0] b, logic [COMPARE_W-1:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [COMPARE_W-1:0] carry_save_carry(logic [COMPARE_W-1:0] a, logic [COMPARE_W-1:0] b, logic [COMPARE_W-1:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   logic holding;
 
@@ -96,7 +105,27 @@ module peak_detector
 
   assign margin = PRODUCT_W'(candidate_metric) - threshold_product;
   assign candidate = settled && enough_kept && PRODUCT_W'(candidate_metric) >= threshold_product;
-  assign replace = candidate && (!holding || margin > best_margin);
+
+  // greater margin
+  // margin > best_margin is read as the sign of candidate_metric -
+  // threshold_product - best_margin - 1 so that no carry chain waits on the
+  // subtractor, and with operands below 2^23, 2^24 and 2^24 that value lies in
+  // (-2^25, 2^23), which COMPARE_W bits hold without wrapping
+  logic [COMPARE_W-1:0] compare_sum;
+  logic [COMPARE_W-1:0] compare_carry;
+  logic [COMPARE_W-1:0] compare_total;
+  logic greater_margin;
+
+  // the inverted operands need a one each to negate and the -1 takes one
+  // back, so the one left goes into the free low bit of the carries
+  assign compare_sum = carry_save_sum(COMPARE_W'(candidate_metric), ~COMPARE_W'(threshold_product), ~COMPARE_W'(best_margin));
+  assign compare_carry = carry_save_carry(COMPARE_W'(candidate_metric), ~COMPARE_W'(threshold_product), ~COMPARE_W'(best_margin)) | COMPARE_W'(1);
+  assign compare_total = compare_sum + compare_carry;
+  assign greater_margin = !compare_total[COMPARE_W-1];
+
+  // the test counts only while candidate holds, when margin is the true
+  // non-negative difference as every best_margin loaded here is
+  assign replace = candidate && (!holding || greater_margin);
   assign confirm = holding && !replace && best_age == AGE_W'(PEAK_HOLD - 1);
 
   always_ff @(posedge clk) begin
