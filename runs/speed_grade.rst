@@ -281,3 +281,16 @@ A setup repair on the hold stage's extraction, added to the last slew stage
 25 changed nets were routed and extracted; hold at ff stayed at +0.083 ns.
 That repair is now in flow/eco_slew_last.tcl and has not been through a run
 of make.
+
+Commit 981c84b shortens the path in the RTL. The peak detector decides
+margin > best_margin as the sign of candidate_metric - threshold_product -
+best_margin - 1 in PRODUCT_W + 2 bits, reduced by one carry-save stage and
+one addition, beside the candidate test rather than after the margin
+subtractor. Registers, cycles and ports are unchanged. Synthesized alone
+with the flow's ABC script, the levels from the registers to the replace
+enables went from 25 to 18 cells (ABC's delay estimate 3,004 to 2,542 ps)
+for 127 more cells in the module (978 to 1,105). The bench passed 17 of 17
+in both configurations (`signoff run --only lock,design,bench`), and
+tests/release_comparison found every run equal to release 1.2 at 12.0 and
+10.0 ns and to release 1.1. This commit too has not been through a run of
+make.
