@@ -88,6 +88,12 @@ release 1.2, sign-off           final               +0.271  0.00   +0.078  n/a  
 1.3 dev run 2, repair at GRT    global route        +0.08   0.00   +0.41   n/a       n/a  -0.71 before repair
 1.3 dev run 2, detailed route   detailed route      -0.269  -7.70  n/a     n/a       n/a  extracted at ss
 1.3 dev run 2, ECOs             routed ECO          +0.060  0.00   +0.081  n/a       n/a  slew stage antennas: DRT-0352
+1.3 by hand, slew to final      routed ECO          -0.227  -5.77  +0.083  n/a       0    9ee2764 scripts; peak detector enables
+1.3 by hand, setup at 5_3_7     routed ECO          -0.087  -1.16  +0.083  n/a       0    the later setup repair, same database
+1.3 A1, ECOs to final           routed ECO          -0.224  n/a    +0.083  n/a       0    9ee2764, recorded attempt 1; 10 ns
+1.3 A1, sign-off 83.33 MHz      final               +1.713  0.00   +0.080  n/a       0    FAIL: 2 tree pins 0.5085 ns at ss
+1.3 A1, sign-off 100 MHz        final               -0.227  -5.70  +0.080  n/a       0    FAIL: slack, electrical (run again)
+1.3 A1 trial, tree split        routed ECO          +0.004  0.00   +0.032  n/a       0    upstream spine net 0.60 ns; not kept
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at
