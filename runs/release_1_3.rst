@@ -25,6 +25,19 @@ development run 2      4c51ddd   the same clone pulled to the repair fix, 14    
                                  threads, from 21:32: every stage from the       stage's first antenna round with DRT-0352
                                  floorplan (synthesis unchanged) to the opens    (congested route guides)
                                  stage
+slew stage by hand     4c51ddd,  the slew stage again on run 2's opens database  the same stop without the fix; with the
+                       9ee2764   in a scratch folder, 14 threads; then the       fix 0 antenna nets after three rounds
+                                 antenna repair allowed to route congested
+continuation by hand   9ee2764   the hold stage, the last slew stage and the     setup -0.227 ns at ss in hr at 10 ns,
+                                 final database on four threads, with the        40 endpoints, all on the peak detector's
+                                 flow's extraction and timing report             replace enables
+recorded run,          9ee2764   `make signoff SIGNOFF_FLAGS=--record` in a      both verdicts SIGNOFF FAIL: two tree pins
+attempt 1                        clean clone with the locked files beside it,    0.5085 and 0.5062 ns of slew at ss
+                                 an empty build folder and 14 threads, from      (electrical, both grades); setup -0.2265
+                                 00:07; final database at 02:33                  ns at ss in hr (100 MHz grade, from its
+                                                                                 timing reports); the 100 MHz sign-off
+                                                                                 process was killed by the kernel's OOM
+                                                                                 killer at about 02:58 and wrote no verdict
 =====================  ========  ==============================================  ==========================================
 
 Both development runs' figures up to their stops are in
@@ -32,8 +45,95 @@ runs/speed_grade.rst and the runs table. Its flow inputs other than the configur
 checks equal those of every later commit up to 4c51ddd, which changed
 flow/load.tcl and the repair stages.
 
-What stays to be done for the release: a development run that reaches the
-final layout with both sign-off runs passing, the project's own checks on
-it at both grades, power by unit at 10 ns (`make power-breakdown`), the
-worst setup and hold excerpts of each grade, the layout picture, a CI
-rehearsal of the recorded commit, and then the recorded run.
+Recorded run, attempt 1
+-----------------------
+
+The run repeated development run 2 figure for figure up to the opens stage
+(placement +0.38 ns, the tree's repair +0.14 ns, global route +0.08 ns after
+repair, detailed route -0.269 ns extracted, setup ECO +0.060 ns, hold
++0.089 and +0.081 ns), passed the slew stage's antenna rounds with the fix,
+and reached the final database at 02:33. Both configurations then ran side
+by side on seven threads each. At about 02:58 the kernel's OOM killer ended
+the 100 MHz configuration's sign-off process (15.5 GB resident), while both
+sign-offs extracted parasitics and a gate-level power run of the same final
+netlist (scripts/power_breakdown.py, started by hand beside the run) was
+building its simulator; the machine has 47 GB. That configuration's log
+stops after its grid check and it wrote no verdict, so the run gives no
+sign-off verdict for the 100 MHz grade. The 100 MHz configuration was run
+again on the same final layout with nothing else beside it but the run's
+own checks (`signoff run signoff/shaula_acq_100mhz.toml -j 7` with its own
+output folder, from 03:53); that run is a check of the layout, not part of
+the recorded run.
+
+=================================  ==================================  ==================================
+check                              83.33 MHz grade (shaula_acq)        100 MHz grade (shaula_acq_100mhz)
+=================================  ==================================  ==================================
+verdict                            SIGNOFF FAIL, 29 passed             SIGNOFF FAIL, 28 passed (run again
+                                                                       outside the recorded run); record
+                                                                       failed too, as runs/signoff.csv has
+                                                                       no row for this configuration
+electrical                         25 of 28: slew at ss in hr, lr      25 of 28, the same two pins
+                                   and shift, clock_core_491/A
+                                   0.5085 ns, clock_core_1025/A
+                                   0.5062 ns (limit 0.5)
+slack                              66 of 66; setup +1.713 ns (hr,      65 of 66; setup -0.2265 ns (hr,
+                                   ss), hold +0.080 ns (lr, ff)        ss), 40 endpoints, TNS -5.701 ns;
+                                                                       hold +0.080 ns (lr, ff)
+power on the workload              129.12 mW (goal 147 mW)             154.88 mW (no goal); 154.53 mW by
+                                                                       scripts/power_breakdown.py
+IR drop                            0.052%                              0.062%
+synthesized cells (sign-off)       100,251                             the same netlist
+=================================  ==================================  ==================================
+
+make signoff then ran the project's own checks on the final layout, all of
+which passed but the four exact-period rate-switch runs, as listed in
+signoff/pending: insertion at most 3.317 ns (hr) and 3.395 ns (lr) at ss
+with skew 0.471 ns, 0.300 ns at tt and 0.216 ns at ff; the rate-switch runs
+at 12.033 and 10.033 ns (narrowest phase 6.001 and 5.001 ns at ff, settle
+7.01 clk_lr) and at exactly 12.000 and 10.000 ns (5.985 and 4.985 ns,
+missed); the scan flush (9 of 9), scan entry with its three planted faults,
+scan exit, reset_x in hr and lr, latency 2,056 in both modes at both
+periods, the write-copy check and its timeline probe, the clock-gating
+check with its three planted faults, the correlator test, and both release
+comparisons. make exited 1 for the sign-off verdict and the exact-period
+runs, at 04:07.
+
+The two tree pins are the far loads of one spine net,
+clock_spine_far_net_4, which runs 1.25 mm east from a clkinv_16 at x =
+1,393 um to four clkinv loads between x = 2,097 and 2,637 um. The tree's
+nets are kept out of every repair, and no stage acts on a tree net's routed
+slew except the slew stage's split of nets that reach both edge channels.
+The flow's own extraction of the last slew stage (flow/eco_check.tcl in the
+continuation by hand) had shown the same two pins at 0.51 ns.
+
+A copy of the spine driver beside it taking the two far loads was tried on
+this run's hold-stage database with the last slew stage's setup repair
+(scratch folder, six threads): it cleared the two pins but the upstream net
+clock_spine_net_0, rerouted with the new pin, read 0.60 ns at all four of
+its loads, so the split was not kept. On that trial database setup read
++0.004 ns at ss and hold +0.032 ns at ff in the flow's own sessions.
+
+Timed in OpenSTA on the final database with the hand-off SPEF at ss, all
+four loads of the spine net sit near the limit (0.4904 to 0.5076 ns), with
+0.4492 ns at the spine driver's own input. A smaller load cell helps its
+input and hurts its output: clock_core_1025 as clkinv_8 brings the four
+inputs to 0.4724 to 0.4877 ns but its own output to 0.5688 ns, and
+clock_core_491 as clkinv_4 leaves 0.4959 ns. The far branch is too long for
+one clkinv_16 at ss, so the fix belongs in the tree's spine (a stage for
+the east loads) rather than in a late ECO. That is a change to the tree's
+structure, and these figures are its reason.
+
+The 100 MHz grade's setup miss is the peak detector's replace path, the
+same path and nearly the same figure as the continuation by hand
+(runs/speed_grade.rst). The last slew stage's setup repair and the peak
+detector's carry-save comparison (981c84b), both committed after the run,
+address it; neither has been through a run of make.
+
+The 83.33 MHz configuration's run with --record renewed runs/signoff.csv
+in the run's clone with this attempt's figures. That file is not committed,
+so runs/signoff.csv still holds release 1.2's row and none for the 100 MHz
+configuration, which the next run with --record writes.
+
+Release 1.3 is not recorded. What stays to be done: a fix for the spine
+net's slew, a run of make with the later commits, and then the recorded
+run, with nothing else beside its sign-off step.

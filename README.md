@@ -17,12 +17,14 @@ release 1.3 adds on the same layout.
 The design is **not signed off**. The last recorded release is release 1.2,
 whose figures the tables below give beside release 1.1's, and the layout
 picture above is its layout. Release 1.3, the 100 MHz grade, is in
-development and has no recorded run: its RTL, constraints, configuration
-and checks are in, and no layout of this RTL has reached sign-off yet
-(Release 1.3 below). Both configurations name build/shaula_acq/final.odb,
-so `make signoff` at this commit builds a new layout closed against 10 ns.
-Development run 2 of this flow stopped in the slew stage (Release 1.3
-below), and none of the figures in the targets table comes from it.
+development. Its first recorded attempt, `make signoff
+SIGNOFF_FLAGS=--record` of commit 9ee2764 in a clean clone, reached the
+final layout, and neither grade signs off on it: two clock tree pins read
+0.5085 and 0.5062 ns of slew at ss against 0.5 ns in both grades, and at
+100 MHz the peak detector's replace path misses setup by 0.23 ns at ss
+(Release 1.3 below). Commits after it address the setup path and have not
+been through a run of make; the tree pins have no fix yet. None of the
+figures in the targets table comes from release 1.3.
 
 Release 1.2 is release 1.1 with two clock gates (specification, Power), which
 recover power without changing anything seen at the ports: the search lanes,
@@ -101,21 +103,25 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   (runs/netlist_results.rst, specification, Pulse width). With clk_hr at
   12.033 ns, as the bench picks it, every phase passes, with 1 ps to spare on
   release 1.2 (clk_core high, 6.001 ns at ff).
-- Release 1.3 has no layout that reaches the final database. At 10 ns the
-  ECO stages' incremental global routes end with congestion (GRT-0115), and
-  the slew stage's antenna round stopped with DRT-0352 in development run 2.
-  The congestion lies in the peak detector's comparison cluster west of the
-  south-west macro; commit 9ee2764 lets the antenna repair route congested,
-  as the ECO routes already do (runs/speed_grade.rst). The RTL synthesizes to 100,257 cells, 5,676 more than
-  release 1.2's. 3,852 of them came with a last change that adds no logic:
-  ABC maps the flat design in one call and moves the count by about 4% on
-  changes that leave the logic equal (a rename alone gave +3,975), while the
-  area moved by 0.7% (runs/speed_grade.rst).
+- Release 1.3's first recorded attempt (commit 9ee2764) fails both
+  sign-offs. Two far loads of one clock spine net (clock_spine_far_net_4,
+  1.25 mm from a clkinv_16) read 0.5085 and 0.5062 ns of slew at ss against
+  0.5 ns, in both grades; the tree's nets are kept out of repair, and a
+  driver copy tried on the run's database moved the slew to the net above
+  it (0.60 ns). At 100 MHz the peak detector's replace path reads -0.2265 ns
+  at ss in hr, in the crowded comparison cluster west of the south-west
+  macro whose congestion also stopped development run 2 (runs/speed_grade.rst,
+  runs/release_1_3.rst). The RTL synthesizes to 100,257 cells, 5,676 more
+  than release 1.2's. 3,852 of them came with a last change that adds no
+  logic: ABC maps the flat design in one call and moves the count by about
+  4% on changes that leave the logic equal (a rename alone gave +3,975),
+  while the area moved by 0.7% (runs/speed_grade.rst).
 - The same miss stands at the 100 MHz grade: at exactly 10.000 ns the
-  narrowest phase on release 1.2's netlist is 4.985 ns (clk_core at ff)
-  against 5.0 ns, for the same cause, and 5.001 ns at 10.033 ns
-  (pulse_width_exact_10ns in signoff/pending). Release 1.3's own netlist has
-  not been simulated yet.
+  narrowest phase is 4.985 ns (clk_core at ff) against 5.0 ns, for the same
+  cause, and 5.001 ns at 10.033 ns (pulse_width_exact_10ns in
+  signoff/pending), on release 1.2's netlist and again on the netlist of
+  release 1.3's first recorded attempt, whose exact 12.000 ns runs give
+  5.985 ns as release 1.2's do.
 - The flow's repair sessions time one corner each. The slew ECO at ss
   resized a hold ECO's delay cell on the fifth pass's first build, which then
   missed output hold at ff by 0.085 ns; a second hold stage now follows it.
@@ -262,31 +268,54 @@ constraints and signed off by both configurations. What is in:
 - The design review of the release's changes is in doc/design_review.rst
   (Release 1.3), with its three findings and the cases that showed no fault.
 
-Measured so far, each with its run:
+- After that attempt: the last slew stage repairs setup again on the hold
+  stage's extraction (flow/eco_slew_last.tcl), the peak detector decides
+  its replace test in carry-save form beside the candidate test (981c84b,
+  25 to 18 cell levels to the enables), and ABC's delay target follows the
+  grade (the netlist is the same). These have been run only stage by stage
+  by hand (runs/speed_grade.rst), not through make. A mutant draw at
+  4d05db5 gave 29 of 30 and 17 of 20 in control logic, with the same
+  survivors as before and no mutant drawn in the new comparison. A yosys
+  equivalence run of the peak detector alone, old against new (not kept in
+  the repository), found all 211 register and output bits equal; the change
+  came after the design review and has not been through it.
+
+"A1" is release 1.3's first recorded attempt: `make signoff
+SIGNOFF_FLAGS=--record` of commit 9ee2764 in a clean clone with the locked
+files beside it, an empty build folder and 14 threads, from 00:07 to the
+final layout at 02:33 (runs/release_1_3.rst). Its 100 MHz sign-off process
+was killed by the kernel's OOM killer at about 02:58 and wrote no verdict;
+the "A1, again" figures come from that configuration run again on the same
+final layout from 03:53, outside the recorded run.
 
 | figure | 83.33 MHz grade | 100 MHz grade | run |
 |---|---|---|---|
-| bench | 17 of 17 | 17 of 17 | `signoff run --only lock,design,bench`, both configurations, on this RTL |
-| latency | 2,056 | 2,056 | the same |
-| faults | 2 of 2 caught | 2 of 2 caught | `signoff run --only faults` (runs/release_1_3_checks.rst) |
-| mutants | 29 of 30 caught, 17 of 20 in control logic (93 proved equivalent, 110 drawn for it); survivor 1 lies in the new correlator logic and tests/correlator sees it; 96, 104 and 105 are release 1.2's | not drawn apart | `signoff run --only mutants` (runs/release_1_3_checks.rst) |
+| sign-off verdict | SIGNOFF FAIL, 29 checks passed, electrical failed | SIGNOFF FAIL, 28 checks passed; slack and electrical failed, and record, since runs/signoff.csv has no row for this configuration until a run with --record writes one | A1; 100 MHz: A1, again |
+| slew at ss | 2 tree pins over: clock_core_491/A 0.5085 ns, clock_core_1025/A 0.5062 ns (limit 0.5), in hr, lr and shift | the same two pins, 25 of 28 | the same |
+| setup and hold | 66 of 66: setup +1.713 ns (hr, ss), hold +0.080 ns (lr, ff); runs/reports/worst_paths_release_1_3_attempt1.txt | 65 of 66: setup -0.2265 ns at ss in hr, 40 of 31,052 endpoints, TNS -5.701 ns, u_peak.threshold_product[9] to u_peak.best_mask[5] (enable); hold +0.080 ns (lr, ff); runs/reports/worst_paths_release_1_3_attempt1_100mhz.txt | the same |
+| power on the workload | 129.12 mW against the goal of 147 mW (release 1.2: 128.37); 128.81 mW by unit in runs/reports/power_release_1_3_attempt1.txt | 154.88 mW (sign-off power, no goal); 154.53 mW by unit at 10.0 ns, runs/reports/power_release_1_3_attempt1_100mhz.txt | A1 and A1, again, sign-off power; scripts/power_breakdown.py on A1's layout |
+| IR drop | 0.052% | 0.062% (1.12 mV on VDD, 7.2 mW per SRAM) | A1; A1, again |
+| bench, coverage, mutants, faults | 17 of 17; 98.9% of lines, 99.0% of branches; 29 of 30, 17 of 20 control; 2 of 2 | 17 of 17; the same coverage | A1; A1, again |
+| equivalence, rtl, gatesim | pass (14,255 registers), pass (1 of 43,535 compare points on random cycles), 24 of 24 | equiv and gatesim (24 of 24) pass; rtl pass with the same point on random cycles | the same |
+| routing, antenna, DRC, LVS | pass, 0 nets, 0 violations (236 rules), pass | the same (DRC 3 of 3, LVS 10 of 10) | the same |
+| cells | 100,251 synthesized (sign-off count; release 1.2: 94,575), 124,608 placed, 52.8% utilization | the same layout | A1 |
+| clock insertion and skew | hr: ss 3.317 ns, tt 1.883, ff 1.273; lr: 3.395, 1.927, 1.301; skew ss 0.471, tt 0.300, ff 0.216 ns | the same tree | scripts/clock_insertion.tcl on A1's final.odb |
+| rate switch, offset periods | narrowest phase 6.001 ns at 12.033 ns (ff), settle 7.01 clk_lr | 5.001 ns at 10.033 ns (ff), settle 7.01 clk_lr | tests/clock_mux on A1's netlist, SDF at ss and ff |
+| rate switch, exact periods | missed: 5.985 ns (clk_core, ff) against 6.0 | missed: 4.985 ns against 5.0 | the same, `--exact-periods` (pending rows) |
+| scan flush, entry, exit; reset_x | 9 of 9 chains' checks (14,227 scan flops); entry with its 3 planted faults; exit pass; no X after reset in hr and lr | the same netlist | A1's own checks |
+| latency | 2,056 in hr and lr, spread 0 | 2,056 | A1 (latency.log, latency_100mhz.log) |
+| write copies, timeline, clock gating | pass with 2 planted faults; 4 frames; 12 runs with 0 mismatches and 3 planted faults caught | the same RTL | A1's own checks |
+| correlator sums, release comparisons | pass with its planted fault; every run equal to release 1.1 (but the known threshold-packet span) and to release 1.2 | the same RTL | A1's own checks (tests/correlator, tests/release_comparison) |
+| hand-off views | 15 of 15 views, 181 ports | SDCs of both grades in them | scripts/check_views.py in A1 |
 | sdc, constrained, exceptions | pass, longest set_max_delay 12 ns | pass, 10 ns | `signoff run --only` on release 1.2's final layout with these mode SDCs |
-| cells synthesized | 100,257 (release 1.2: 94,581 by the same count, +5,676) | the same netlist | synth_stat of development run 1 |
 | placed setup at ss, hr | +2.11 ns | +0.17 ns, lr and shift +3.23 ns | the RTL's placement at 7b8f804 (runs/speed_grade.rst) |
-| the flow's setup and hold before the slew stage | not timed apart | setup +0.060 ns after the setup ECO, hold +0.081 ns after the hold ECOs | development run 2 (commit 4c51ddd), the flow's own sessions |
-| rate switch, exact period | missed: 5.985 ns against 6.0 (release 1.2) | missed: 4.985 ns against 5.0 on release 1.2's netlist (pending row pulse_width_exact_10ns) | tests/clock_mux `--exact-periods` |
-| rate switch, offset period | 6.001 ns at worst (release 1.2) | 5.001 ns at 10.033 ns on release 1.2's netlist, settle 7.03 clk_lr | tests/clock_mux |
-| CI | 20 minutes | the same run | 1,030 s from a clean clone of commit dba3d3f with an empty HOME on eight cores, beside development run 2 (.ci/run, with the 100 MHz grade's lock, design, bench and early run) |
+| CI | 20 minutes | the same run | 1,481 s from a clean clone of commit 8e067bb with an empty HOME on four cores at lower priority, beside A1 (.ci/run); 1,030 s at dba3d3f on eight cores |
 
-Not yet measured for release 1.3: every layout figure (slack by mode and
-corner, insertion and skew, IR drop, routing, antennas, electrical, DRC, LVS,
-equivalence, gatesim, power by unit, clock-gating and scan checks on the
-netlist, views), so neither grade is signed off on a release 1.3 layout.
 Development run 1 stopped in the slew stage because test_mode's net to the
 gate copies had no buffer, which commit 4c51ddd fixes. Development run 2
 stopped in the same stage's antenna round with DRT-0352 (congested route
-guides), after incremental global routes that ended with congestion, which
-release 1.2's run never met (runs/speed_grade.rst, runs/release_1_3.rst).
+guides), which commit 9ee2764 fixes (runs/speed_grade.rst,
+runs/release_1_3.rst).
 
 ## Release 1.2
 
@@ -433,3 +462,9 @@ configurations on the placed database, and the floorplan and scan check.
 
 Each stage depends on content stamps of its sources, so a checkout that only
 changes file dates redoes nothing.
+
+The two sign-off runs of `make signoff` run side by side. On the 47 GB
+machine of release 1.3's first recorded attempt, a gate-level power run
+started beside them while both extracted parasitics pushed the kernel to
+end one of them (15.5 GB resident), so nothing else should run beside that
+step.
