@@ -294,3 +294,31 @@ in both configurations (`signoff run --only lock,design,bench`), and
 tests/release_comparison found every run equal to release 1.2 at 12.0 and
 10.0 ns and to release 1.1. This commit too has not been through a run of
 make.
+
+Development run 3, to the tree
+------------------------------
+
+A clean clone of commit b56e2ba (the peak detector's carry-save test and
+the last slew stage's setup repair in) was taken through synthesis,
+placement and the tree stage by make on seven threads, beside the second
+sign-off run of the first recorded attempt's layout. Synthesis gave 100,707
+cells (100,257 at 9ee2764). Placed against 10 ns, hr read -0.32 ns (TNS
+-0.83) where the recorded attempt's placement read +0.38 ns, with six
+failing endpoints (`make endpoint-table` on 3_place.odb):
+
+==========  ==========  ==============  =========  =====  ==========================================================
+slack (ns)  start       end             endpoints  depth  worst path
+==========  ==========  ==============  =========  =====  ==========================================================
+-0.323      u_config    u_correlator    3          36     u_config.sample_data[11] to u_correlator.group_sum[3][7]
+-0.219      u_search    u_search        3          31     u_frequency.y_shifted[2] to u_frequency.x[19]
+==========  ==========  ==============  =========  =====  ==========================================================
+
+The peak detector has no failing endpoint, lr and shift none, and both clock
+gate enables pass (+6.146 ns for the search gate). The two groups are the
+correlator window and frequency estimator paths that the RTL changes had
+brought to +0.17 ns at 7b8f804. The netlist is a new ABC mapping of the
+whole flat design (see the cell count above), and those paths read about
+0.5 ns slower than in the recorded attempt's placement; the cause was not
+read further. The tree stage's repair then reached +0.10 ns of setup at ss
+(the recorded attempt: +0.14 ns) and hold +0.10 ns in hr after its repair
+(-0.58 ns before).
