@@ -94,6 +94,9 @@ release 1.2, sign-off           final               +0.271  0.00   +0.078  n/a  
 1.3 A1, sign-off 83.33 MHz      final               +1.713  0.00   +0.080  n/a       0    FAIL: 2 tree pins 0.5085 ns at ss
 1.3 A1, sign-off 100 MHz        final               -0.227  -5.70  +0.080  n/a       0    FAIL: slack, electrical (run again)
 1.3 A1 trial, tree split        routed ECO          +0.004  0.00   +0.032  n/a       0    upstream spine net 0.60 ns; not kept
+1.3 dev run 3, placement        detailed placement  -0.32   -0.83  n/a     n/a       n/a  b56e2ba; 100,707 cells
+1.3 dev run 3, tree, repair     clock tree, repair  +0.10   0.00   +0.10   n/a       n/a  hold in hr after 4_cts
+1.3 dev run 3, repair at GRT    global route        +0.10   0.00   +0.40   0         n/a  -0.62 before repair
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at

@@ -295,12 +295,12 @@ tests/release_comparison found every run equal to release 1.2 at 12.0 and
 10.0 ns and to release 1.1. This commit too has not been through a run of
 make.
 
-Development run 3, to the tree
-------------------------------
+Development run 3, to global route
+----------------------------------
 
 A clean clone of commit b56e2ba (the peak detector's carry-save test and
 the last slew stage's setup repair in) was taken through synthesis,
-placement and the tree stage by make on seven threads, beside the second
+placement, the tree stage and global route by make on seven threads, beside the second
 sign-off run of the first recorded attempt's layout. Synthesis gave 100,707
 cells (100,257 at 9ee2764). Placed against 10 ns, hr read -0.32 ns (TNS
 -0.83) where the recorded attempt's placement read +0.38 ns, with six
@@ -321,4 +321,7 @@ whole flat design (see the cell count above), and those paths read about
 0.5 ns slower than in the recorded attempt's placement; the cause was not
 read further. The tree stage's repair then reached +0.10 ns of setup at ss
 (the recorded attempt: +0.14 ns) and hold +0.10 ns in hr after its repair
-(-0.58 ns before).
+(-0.58 ns before). Global route ended with no overflow, and its repair took
+setup from -0.62 ns (TNS -7.58) to +0.10 ns (the recorded attempt: -0.71 ns
+to +0.08 ns). The run was stopped there, and detailed routing, the ECO
+stages and sign-off of this RTL have not been run.
