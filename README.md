@@ -278,7 +278,10 @@ constraints and signed off by both configurations. What is in:
   survivors as before and no mutant drawn in the new comparison. A yosys
   equivalence run of the peak detector alone, old against new (not kept in
   the repository), found all 211 register and output bits equal; the change
-  came after the design review and has not been through it.
+  came after the design review and has not been through it. Development
+  run 3 of these commits reached global route with no overflow and +0.10 ns
+  of setup at 10 ns after its repair, and was stopped there
+  (runs/speed_grade.rst).
 
 "A1" is release 1.3's first recorded attempt: `make signoff
 SIGNOFF_FLAGS=--record` of commit 9ee2764 in a clean clone with the locked
