@@ -529,8 +529,18 @@ if {$spine_stages != 2 || [llength [lsearch -all [concat $west_chain $west_pad] 
 # The far columns hang from a second inverter beside the spine's last stage, which then drives
 # only the columns up to 45% of the way east from it. With every east column root and 1.3 mm of
 # wire (0.51 pF) it gave 0.55 ns of slew at ss.
+# Release 1.3's first recorded attempt read 0.5085 and 0.5062 ns of slew at ss at the far ends of
+# that net (limit 0.5): one clkinv_16 at x = 1,393 um drove four column roots from 2,097 to
+# 2,637 um over 1.25 mm of wire, from a 0.449 ns edge on the spine's first segment. The east half
+# of the far columns, by position, therefore hangs from a second far inverter beside the first
+# (far_split below), and the middle inverter is a clkinv_8 to make room for its input on the
+# spine's first segment, which runs 1.35 mm from the mux. On that attempt's final database with
+# placement estimates at ss, the split alone read 0.32 and 0.39 ns on the two far nets but 0.491 ns
+# on the first segment (0.447 ns as built; 0.449 ns from the sign-off SPEF).
 set far_net [add_inverter sky130_fd_sc_hd__clkinv_16 [expr {$spine_x + ($spine_stages - 1) * $spine_length + 6.0}] \
   $spine_y [lindex $spine_nets end-1] clock_spine_far]
+set far_split [expr {[info exists ::env(FAR_SPLIT)] ? $::env(FAR_SPLIT) : 1}]
+set far_roots {}
 set far_x [expr {$spine_x + ($spine_stages - 1) * $spine_length + 0.45 * ($core_x1 - $spine_x - ($spine_stages - 1) * $spine_length)}]
 # The columns from 15% of the way east up to the far ones hang from a third inverter beside the
 # spine's last stage. With the gated columns in, the last stage drove six column roots and 0.30 pF
@@ -540,11 +550,16 @@ set far_x [expr {$spine_x + ($spine_stages - 1) * $spine_length + 0.45 * ($core_
 # trim then resizes. On a trial tree (placement estimates at ss, after the trim) the spread was
 # 0.467 ns with the third inverter and the padding, 0.666 ns with the padding alone and 0.670 ns
 # with the third inverter alone; the first gated run's tree read 0.515 ns at the same point.
+# The third inverter drives two padding buffers over about 350 um, so it is a clkinv_8 (0.22 ns
+# of slew on its net). With the spine's last stage a clkinv_8 as well, the first segment read
+# 0.450 ns, but that stage's columns then arrived 0.09 ns later and were the latest (3.229 ns at
+# ss, spread 0.675 ns after the trim, against 3.132 and 0.581 ns on the same placement before).
 set spine_mid [expr {[info exists ::env(SPINE_MID)] ? $::env(SPINE_MID) : 1}]
+set mid_driver [expr {[info exists ::env(MID_DRIVER)] ? $::env(MID_DRIVER) : "sky130_fd_sc_hd__clkinv_8"}]
 set east_pad [expr {[info exists ::env(EAST_PAD)] ? $::env(EAST_PAD) : "sky130_fd_sc_hd__clkbuf_8"}]
 set mid_net ""
 if {$spine_mid} {
-  set mid_net [add_inverter sky130_fd_sc_hd__clkinv_16 [expr {$spine_x + ($spine_stages - 1) * $spine_length + 12.0}] \
+  set mid_net [add_inverter $mid_driver [expr {$spine_x + ($spine_stages - 1) * $spine_length + 12.0}] \
     $spine_y [lindex $spine_nets end-1] clock_spine_mid]
 }
 set mid_x [expr {$spine_x + ($spine_stages - 1) * $spine_length + 0.15 * ($core_x1 - $spine_x - ($spine_stages - 1) * $spine_length)}]
@@ -617,11 +632,26 @@ for {set column 0} {$column < $domain_columns} {incr column} {
     set source [add_inverter $east_pad $pad_x $pad_y $source clock_pad]
   }
   [lindex $root 3] connect $source
+  if {$source eq $far_net} {
+    lappend far_roots [list [lindex $root 0] [lindex $root 3]]
+  }
   puts "clock tree: [expr {$domain_gate eq "" ? "free" : [$domain_gate getName]}] column $column at [format %.0f $x] um, [format %.0f [expr {[lindex $members end 0] - [lindex $members 0 0]}]] um wide, [llength $members] loads, root at [format %.0f,%.0f {*}[lrange $root 0 1]], spine stage $stage"
 }
 }
 set schedule $full_schedule
 set leaf_gate ""
+# the east half of the far columns' roots, by position, onto the second far inverter
+if {$far_split && [llength $far_roots] > 1} {
+  set far2_net [add_inverter sky130_fd_sc_hd__clkinv_16 [expr {$spine_x + ($spine_stages - 1) * $spine_length + 18.0}] \
+    $spine_y [lindex $spine_nets end-1] clock_spine_far]
+  set far_roots [lsort -real -index 0 $far_roots]
+  foreach far_root [lrange $far_roots [expr {[llength $far_roots] / 2}] end] {
+    lassign $far_root root_x root_pin
+    $root_pin disconnect
+    $root_pin connect $far2_net
+    puts "clock tree: far column root at [format %.0f $root_x] um onto the second far inverter"
+  }
+}
 puts "clock tree: [llength $core_loads] core loads, [llength $tree_cells] cells"
 
 # ungated loads: the output valids, clock_resumed and the reset synchronizer
