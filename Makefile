@@ -331,6 +331,7 @@ signoff: $(BLOCK_DIR)/final.gds views-handoff
 	python3 tests/write_copies/run_write_copies.py --timeline --jobs 3 --build $(OWN_BUILD)/write_copies 2>&1 | tee $(LOGS)/timeline.log || status=1; \
 	python3 tests/clock_gating/run_clock_gating.py --faults --jobs 4 --build $(OWN_BUILD)/clock_gating 2>&1 | tee $(LOGS)/clock_gating.log || status=1; \
 	python3 tests/correlator/run_correlator.py --faults --jobs 2 --build $(OWN_BUILD)/correlator 2>&1 | tee $(LOGS)/correlator.log || status=1; \
+	python3 tests/peak_replace/run_peak_replace.py --faults --jobs 2 --build $(OWN_BUILD)/peak_replace 2>&1 | tee $(LOGS)/peak_replace.log || status=1; \
 	$(MAKE) --no-print-directory release-comparison || status=1; \
 	exit $$status
 
@@ -379,6 +380,11 @@ release-comparison: | $(LOGS)
 	  $(if $(RELEASE_FAULT),--fault $(RELEASE_FAULT)) 2>&1 | tee $(LOGS)/release_comparison.log
 	python3 tests/release_comparison/run_release_comparison.py --release 1.2 --jobs 4 --build $(BLOCK_DIR)/release_comparison_1_2 \
 	  $(if $(RELEASE_FAULT),--fault $(RELEASE_FAULT)) 2>&1 | tee $(LOGS)/release_comparison_1_2.log
+
+# the peak detector's replace test against the specification's rule, with its planted faults
+.PHONY: peak-replace
+peak-replace: | $(LOGS)
+	python3 tests/peak_replace/run_peak_replace.py --faults --jobs 2 --build $(BLOCK_DIR)/peak_replace 2>&1 | tee $(LOGS)/peak_replace.log
 
 # power on the bench's workload by unit and by kind, from a gate-level run of the final netlist
 # POWER_REFERENCE=<mW> fails the target when the total is more than POWER_TOLERANCE percent from it.

@@ -298,7 +298,7 @@ Release 1.3: the 100 MHz speed grade
 The cases of release 1.3 were worked from the requirements, the
 specification, the interface and the release's changes to the RTL, the
 model, the constraints, the sign-off configurations, the design files and
-the flow settings. Their ids R1 to R3 belong to this section. The RTL
+the flow settings. Their ids R1 to R5 belong to this section. The RTL
 changes hold every register's value, cycle for cycle, so every timeline
 figure of release 1.2 stands. The faults found are in the documents and in
 what CI checks.
@@ -312,6 +312,23 @@ this one with the same 200,000 random samples. The other was bound into
 config_decoder and search_control in all twelve bench cases. A planted fault
 in each new term made each comparison fail. The flow, the netlist checks
 (scan flush, reset_x, gatesim) and a whole sign-off run were not run.
+
+The peak detector's replace test in carry-save form (commit 981c84b, merged
+in 4d05db5) came after the rest of the release and was reviewed alone, from
+the requirements, the specification and the change, against its parent
+fca0d08, whose RTL differs from it only in rtl/peak_detector.sv. For it the
+locked bench was run in both configurations (17 of 17 each), and
+tests/release_comparison against release 1.1 and release 1.2 at 12.0 ns
+(every run as before). A yosys equivalence run of the module against fca0d08
+and three simulations were built for it. The first forced the three operands
+and holding, the second ran both modules side by side from their ports in
+Icarus, and the third ran window-edge cases through the release comparison's
+testbench with fca0d08 as the release. Only the first is kept, as
+tests/peak_replace (make peak-replace). Three planted faults were run
+through the bench, the equivalence and the first two simulations (R4). The
+flow, the netlist checks, timing of the new path, the mutant draw, the
+release comparisons at 10.0 ns and the sign-off checks other than lock,
+design and bench were not run for it.
 
 ==== ================================================== ======== ============================================ ==============================
 id   failing case                                       severity fix or reason for none                       covered by
@@ -340,6 +357,18 @@ R3   flow/global_place.tcl still labels its step as     low      Fixed. The comm
      timing-driven global placement at 12 ns, while the          high-rate period. It changed with the
      flow settings now give every stage HR_PERIOD =              repair fix that redoes the flow from the
      10.0.                                                       floorplan anyway.
+R4   With the one left out of the carries' low bit, the low      None in the RTL, whose sign equals margin >  tests/peak_replace (make
+     test asks for a margin two above best_margin, so a          best_margin for every value of the three     peak-replace, make signoff,
+     candidate one above it does not replace. The                registers. tests/peak_replace now checks     .ci/run), each planted fault
+     locked bench passes 17 of 17 at both grades and             replace and the sign against the             failing all three seeds
+     tests/release_comparison passes all 2,066 runs              specification's rule at the extremes, at
+     against release 1.2, and these were the change's            ties and at random, and fails on this fault
+     only evidence.                                              and on either operand left uninverted.
+R5   The word-width table has no row for the 26-bit     low      Fixed. A row and a note give the bound (25   specification, Word widths;
+     comparison word, whose partial sums wrap, and               bits, 26 kept) and the exact sign by Section tests/peak_replace at the
+     gives T K as 23 bits where threshold_product,               3.2 Overflow of the thesis "Single-chip      declared extremes
+     margin and best_margin are declared 24                      programmable digital filter".
+     (PRODUCT_W).
 ==== ================================================== ======== ============================================ ==============================
 
 Cases worked without a fault:
@@ -428,3 +457,55 @@ Cases worked without a fault:
   arrival, and the endpoint table found no failing shift endpoint after the
   tree's repair (runs/speed_grade.rst). Sign-off times it. The change of
   scan_en between shift and capture is timed in no mode, as in release 1.2.
+- Replace arithmetic (read, run). An inverted operand is -x - 1 modulo 2^26,
+  so the sum and the carries with the one in their low bit give M - T K -
+  best_margin - 1 modulo 2^26. With the operands at their declared widths
+  (candidate_metric METRIC_W = 23 bits, threshold_product and best_margin
+  PRODUCT_W = 24) the value lies between -2^25 + 1 and 2^23 - 2, so the sign
+  bit is exact (Section 3.2 Overflow of the thesis "Single-chip programmable
+  digital filter") and greater_margin is M - T K > best_margin for every
+  register value. With a candidate, margin is M - T K without wrap, so the
+  test equals margin > best_margin. Without one, greater_margin is 0 where
+  the old 24-bit margin wrapped and its comparison was often 1. Neither
+  reaches a register, because replace is gated by candidate and best_margin
+  loads only on replace. The yosys equivalence proved replace and all 211
+  register and output bits equal to fca0d08's. The forced-operand comparison
+  gave no mismatch over 1,600 combinations of the extremes (M at 0, 2^22 and
+  2^23 - 1, T K at 0, 2^20 - 1, (2^20 - 1) x 8 and 2^24 - 1, best_margin at
+  0, 2^23 - 1 and 2^24 - 1, holding 0 and 1), 1,116 vectors at and within
+  two of a tie, among them M at its largest and M = T K, and 2,000,000
+  random ones. greater_margin was 0 in all 750,587 vectors below the
+  threshold.
+- Ties (run). A candidate whose margin equals best_margin while one is held
+  does not replace, and one greater by one does. The forced-operand
+  comparison had 199,844 ties. The two-module comparison (825,121 cycles,
+  thresholds from 0 to 2^20 - 1, K up to 15, min_kept 0 to 8, core resets
+  and live_enable drops) had 21,282 ties while holding, 399 of them at
+  best_age 31, where the tie lets the confirm through, and 9,866 margins
+  greater by one. Every register and output was equal to fca0d08's in every
+  cycle.
+- Window edges and the detect offset (run). Preambles with their peak at
+  n_pred - W and at n_pred + W, and one sample outside each, at W = 0 and
+  W = 255 and both sweep strengths, were run with this RTL and fca0d08's
+  side by side (28 runs at 12.0 and 10.0 ns). Every detect pulse fell on
+  the same edge in both, 40 edges after the peak's accept edge, and the
+  ports were equal. Both accept the peaks at n_pred - 255 and n_pred +
+  255, and at n_pred for W = 0, and coast one sample outside, except for a
+  peak at n_pred - 256 at W = 255, which both accept at n_pred - 192 from
+  the preamble's later run (G4).
+- First cycles after a reset and after the warm-up (read, run). The core
+  reset clears holding, so confirm is 0 whatever the free-running best_age,
+  and the first candidate replaces, because best_margin, which has no reset,
+  is not read while holding is 0. No candidate is taken before settled
+  (WARMUP = 263 cycles). In the two-module comparison (four-state) reset
+  pulses of 1 to 64 cycles gave best_age every value at the first settled
+  cycle. Of 461 first settled cycles, 12 had best_age 31, 152 a candidate,
+  and one best_margin still unknown after power-up, and replace was never
+  unknown. confirm was 0 in all 4,206 cycles with best_age 31 and no
+  candidate held.
+- Planted faults (run). threshold_product left uninverted makes a tie
+  replace, and best_margin left uninverted makes every candidate replace.
+  Each fails the bench in 11 of its 17 runs at 83.33 MHz (the locking
+  frame's tag loses its detected bit at beat 570), the equivalence (replace
+  unproven), and both comparisons. With the carry's one left out, only the
+  review's comparisons and tests/peak_replace fail (R4).

@@ -563,6 +563,7 @@ stored energy E >> 9        ENERGY_W       2^19                            20 un
 window power                POWER_W        32 x 4 x 128² = 2^21            22 unsigned
 metric M                    METRIC_W       8 x 2^19 = 2^22                 23 unsigned
 threshold times K                          (2^20 - 1) x 8 < 2^23           23 unsigned
+replace comparison          (COMPARE_W)    (2^20 - 1) x 8 + 2^22 + 1       25 signed, 26 kept
 table C, S                  TABLE_W        256                             10 signed
 derotated component         DEROTATED_W    128 x (181 + 181) / 64 = 724    11 signed, 12 kept
 segment correlation         SEGMENT_CORR_W 32 x (512 + 512) = 32,768       17 signed
@@ -615,6 +616,15 @@ Notes on the table:
   arithmetic. The table address takes the top 8 bits of the phase.
 - The estimate needs 15 bits. It is kept at 16 so that four components fill one
   64-bit beat.
+- threshold_product, margin and best_margin are declared PRODUCT_W =
+  ENERGY_W + KEPT_W = 24 bits, one more than T K needs. The replace test
+  takes the sign of M - T K - best_margin - 1 from one carry-save stage and
+  one addition in COMPARE_W = PRODUCT_W + 2 = 26 bits, with both subtracted
+  operands inverted and the remaining one in the low bit of the carries.
+  The partial sums wrap modulo :math:`2^{26}`, and the sign is exact by
+  Section 3.2 Overflow of the thesis, because even with the operands at
+  their declared widths (below :math:`2^{23}`, :math:`2^{24}` and
+  :math:`2^{24}`) the value lies between :math:`-2^{25}` and :math:`2^{23}`.
 - The lane metric bound is :math:`2^{30} - 229{,}376` and fits 30 bits.
 
 Truncation noise at the estimate

@@ -266,7 +266,7 @@ constraints and signed off by both configurations. What is in:
   with both gates closed, and three planted faults), tests/clock_mux at
   both grades.
 - The design review of the release's changes is in doc/design_review.rst
-  (Release 1.3), with its three findings and the cases that showed no fault.
+  (Release 1.3), with its five findings and the cases that showed no fault.
 
 - After that attempt: the last slew stage repairs setup again on the hold
   stage's extraction (flow/eco_slew_last.tcl), the peak detector decides
@@ -277,8 +277,10 @@ constraints and signed off by both configurations. What is in:
   4d05db5 gave 29 of 30 and 17 of 20 in control logic, with the same
   survivors as before and no mutant drawn in the new comparison. A yosys
   equivalence run of the peak detector alone, old against new (not kept in
-  the repository), found all 211 register and output bits equal; the change
-  came after the design review and has not been through it. Development
+  the repository), found all 211 register and output bits equal. The change
+  was reviewed after the rest of the release (doc/design_review.rst, R4 and
+  R5), and tests/peak_replace (`make peak-replace`) now holds the replace
+  test to the specification's rule with three planted faults. Development
   run 3 of these commits reached global route with no overflow and +0.10 ns
   of setup at 10 ns after its repair, and was stopped there
   (runs/speed_grade.rst).
@@ -437,11 +439,12 @@ needed: `signoff` times the whole block in one netlist.
 The test command is `bash .ci/run`. It runs the model tests, `signoff run
 signoff/shaula_acq.toml --only lock,design,bench,coverage,mutants`, `signoff
 run signoff/shaula_acq_100mhz.toml --only lock,design,bench`, the correlator
-sums test with its planted fault (tests/correlator), the write enable copy
-check (tests/write_copies), the clock-gating check against ungated copies with
-its planted faults (tests/clock_gating), the flow through global placement
-with its constraint checks in every mode, `signoff run --early` of both
-configurations on the placed database, and the floorplan and scan check.
+sums test with its planted fault (tests/correlator), the peak detector's
+replace test with its planted faults (tests/peak_replace), the write enable
+copy check (tests/write_copies), the clock-gating check against ungated
+copies with its planted faults (tests/clock_gating), the flow through global
+placement with its constraint checks in every mode, `signoff run --early` of
+both configurations on the placed database, and the floorplan and scan check.
 
 | command | result |
 |---|---|
@@ -458,9 +461,10 @@ configurations on the placed database, and the floorplan and scan check.
 | `make clock-insertion INSERTION_DB=...` | insertion and skew in hr and lr at every corner (`INSERTION_IDEAL_PIN=1` from an ideal edge at the pins) |
 | `make tree-trial TRIAL_PLACE=...` | build/shaula_acq/tree_trial: stand-in clock gates on a placement of the ungated RTL, the tree stage and its trim, then insertion and skew at ss in hr and lr (runs/tree_trial.rst) |
 | `make power-breakdown` | build/shaula_acq/power: a gate-level run of the workload on the final netlist with its SAIF, then the power of every instance at tt_025C_1v80 by unit and by kind (scripts/power_breakdown.py; `POWER_DB`, `POWER_SPEF` and `POWER_DIR` measure another layout, `POWER_REFERENCE=<mW>` fails on a total more than 1% away) |
-| `make signoff` | everything above, then `signoff run` of both configurations side by side, the project's own checks on the final layout (the rate-switch runs at both grades, the scan flush, entry and exit among them), the write enable copy check, the timeline probe, the clock-gating check with its faults, the correlator test and both release comparisons; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | everything above, then `signoff run` of both configurations side by side, the project's own checks on the final layout (the rate-switch runs at both grades, the scan flush, entry and exit among them), the write enable copy check, the timeline probe, the clock-gating check with its faults, the correlator test, the peak detector's replace test and both release comparisons; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make endpoint-table ENDPOINT_DB=...` | failing setup endpoints at ss in hr, lr and shift by start and end unit, with their depth, and the worst paths into the clock gates' enables (`HR_PERIOD` picks the grade, `ENDPOINT_TREE=1` propagated clocks) |
 | `make release-comparison` | the RTL against release 1.1's (commit 1ab5431) and release 1.2's (commit c4463ee) at every port, on early preambles and the threshold-packet case (tests/release_comparison) |
+| `make peak-replace` | the peak detector's replace test against the specification's rule on forced operands at the extremes, at ties and at random, with its three planted faults (tests/peak_replace) |
 | `python3 model/generate_cases.py` | regenerates tests/cases |
 
 Each stage depends on content stamps of its sources, so a checkout that only
