@@ -137,3 +137,45 @@ configuration, which the next run with --record writes.
 Release 1.3 is not recorded. What stays to be done: a fix for the spine
 net's slew, a run of make with the later commits, and then the recorded
 run, with nothing else beside its sign-off step.
+
+The spine's far net
+-------------------
+
+flow/cts.tcl at 1d02ab0 hangs the east half of the far columns, by
+position, from a second clkinv_16 beside the first far inverter, and makes
+the middle inverter (two padding buffers over about 350 um) a clkinv_8, to
+make room on the spine's first segment (1.35 mm from the mux, three
+clkinv_16 inputs) for the new inverter's input. The figures that chose it
+are OpenSTA's at ss with slew_max, each from a scratch session outside the
+flow:
+
+================================================  ==============  ===========  ================  ===================
+tree                                              far nets (ns)   first        middle net (ns)   register arrivals
+                                                                  segment (ns)                   at ss (ns)
+================================================  ==============  ===========  ================  ===================
+attempt 1's final database, sign-off SPEF         0.490-0.508     0.449        0.172             2.901-3.395 (lr,
+                                                                                                 derated)
+the same, placement estimates                     0.498-0.502     0.447        0.176             2.920-3.419
+the same, far split alone (estimates)             0.320, 0.387    0.491        0.183             2.859-3.372
+the same, far split, middle inverter and the      0.317, 0.383    0.453        0.251             2.810-3.421
+spine's last stage clkinv_8 (estimates)
+development run 3's placement, the tree stage     0.508-0.512     0.446        0.160             2.552-3.132 (no
+and its trim as committed before (estimates)                                                     derate); spread
+                                                                                                 0.581 after trim
+the same placement, far split with the spine's    0.315, 0.391    0.450        0.222             2.554-3.229; spread
+last stage and the middle inverter clkinv_8                                                      0.675 after trim
+the same placement, far split with the middle     0.317, 0.392    0.469        0.225             2.576-3.162; spread
+inverter clkinv_8 (committed, 1d02ab0)                                                           0.585 after trim
+================================================  ==============  ===========  ================  ===================
+
+With the spine's last stage a clkinv_8 its own columns arrived 0.09 ns
+later and the trim could not bring them back, so that stage stays a
+clkinv_16. Three other changes were read and not kept: two clkbuf_16s fed
+from the spine's second segment in place of the far inverters (the same
+polarity) read 0.53 ns on the east far net (development run 3's tree,
+estimates), a weaker driver than a clkinv_16; a bufinv_16 as the far
+inverter read 0.70 to 0.73 ns (attempt 1's SPEF); and bufinv_16 column
+roots on the far net (0.0068 pF of input against 0.0383) brought the net
+to 0.39 ns but one root's own output to 0.4946 ns (attempt 1's SPEF). The far columns now arrive about 0.2 ns sooner than
+before and are no longer the latest. The tree's repair on the committed
+tree read +0.10 ns at ss in hr at 10 ns, as before.
