@@ -316,15 +316,12 @@ SIGNOFF_FLAGS ?=
 OWN_BUILD = $(BLOCK_DIR)/own_checks
 FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
 SIGNOFF_NAME ?= $(DESIGN_NAME)
-# both grades' sign-off runs go side by side, each on half of the threads
-SIGNOFF_CORES = $(shell echo $$(( $(NUM_CORES) / 2 > 1 ? $(NUM_CORES) / 2 : 1 )))
-
+# The two grades' sign-off runs go one after the other. Side by side on 47 GB, the kernel's OOM
+# killer ended one of them in two recorded attempts of release 1.3 (about 16 GB resident each).
 signoff: $(BLOCK_DIR)/final.gds views-handoff
 	status=0; \
-	signoff run signoff/shaula_acq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 & first=$$!; \
-	signoff run signoff/shaula_acq_100mhz.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_100mhz.log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
+	signoff run signoff/shaula_acq.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/shaula_acq_100mhz.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_100mhz.log 2>&1 || status=1; \
 	cat $(LOGS)/signoff.log $(LOGS)/signoff_100mhz.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	python3 tests/write_copies/run_write_copies.py --jobs 3 --build $(OWN_BUILD)/write_copies 2>&1 | tee $(LOGS)/write_copies.log || status=1; \

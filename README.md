@@ -461,7 +461,7 @@ both configurations on the placed database, and the floorplan and scan check.
 | `make clock-insertion INSERTION_DB=...` | insertion and skew in hr and lr at every corner (`INSERTION_IDEAL_PIN=1` from an ideal edge at the pins) |
 | `make tree-trial TRIAL_PLACE=...` | build/shaula_acq/tree_trial: stand-in clock gates on a placement of the ungated RTL, the tree stage and its trim, then insertion and skew at ss in hr and lr (runs/tree_trial.rst) |
 | `make power-breakdown` | build/shaula_acq/power: a gate-level run of the workload on the final netlist with its SAIF, then the power of every instance at tt_025C_1v80 by unit and by kind (scripts/power_breakdown.py; `POWER_DB`, `POWER_SPEF` and `POWER_DIR` measure another layout, `POWER_REFERENCE=<mW>` fails on a total more than 1% away) |
-| `make signoff` | everything above, then `signoff run` of both configurations side by side, the project's own checks on the final layout (the rate-switch runs at both grades, the scan flush, entry and exit among them), the write enable copy check, the timeline probe, the clock-gating check with its faults, the correlator test, the peak detector's replace test and both release comparisons; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | everything above, then `signoff run` of both configurations one after the other, the project's own checks on the final layout (the rate-switch runs at both grades, the scan flush, entry and exit among them), the write enable copy check, the timeline probe, the clock-gating check with its faults, the correlator test, the peak detector's replace test and both release comparisons; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make endpoint-table ENDPOINT_DB=...` | failing setup endpoints at ss in hr, lr and shift by start and end unit, with their depth, and the worst paths into the clock gates' enables (`HR_PERIOD` picks the grade, `ENDPOINT_TREE=1` propagated clocks) |
 | `make release-comparison` | the RTL against release 1.1's (commit 1ab5431) and release 1.2's (commit c4463ee) at every port, on early preambles and the threshold-packet case (tests/release_comparison) |
 | `make peak-replace` | the peak detector's replace test against the specification's rule on forced operands at the extremes, at ties and at random, with its three planted faults (tests/peak_replace) |
@@ -470,8 +470,10 @@ both configurations on the placed database, and the floorplan and scan check.
 Each stage depends on content stamps of its sources, so a checkout that only
 changes file dates redoes nothing.
 
-The two sign-off runs of `make signoff` run side by side. On the 47 GB
-machine of release 1.3's first recorded attempt, a gate-level power run
-started beside them while both extracted parasitics pushed the kernel to
-end one of them (15.5 GB resident), so nothing else should run beside that
-step.
+The two sign-off runs of `make signoff` run one after the other, each on
+NUM_CORES threads. Side by side on a 47 GB machine, the kernel's OOM killer
+ended one of them in both recorded attempts of release 1.3 (15.5 and 16.1 GB
+resident), the second time with nothing else running. One run alone on 14
+threads peaked at about 16 GB in its main process and 31 GB for the whole
+machine with the project's own checks beside it (attempt 2's 83.33 MHz
+configuration run again), so nothing large should run beside that step.
