@@ -4,9 +4,13 @@
 # columns' roots, the channel branches' heads and the ungated chain's delay cell are resized one
 # at a time wherever that narrows the spread. Sourced by the tree's repair stage, whose session has
 # the slow corner alone and the clocks propagated.
+# With the middle inverter a clkinv_8, the middle columns' clkbuf_8 padding held the latest pins
+# (release 1.3's second recorded attempt: 3.225 ns at ss, routed skew 0.600 ns), so the padding
+# may also grow to a clkbuf_16.
 set trim_choices {
   clkbuf {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2}
   sdlclkp {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
   clkdlybuf {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
     sky130_fd_sc_hd__clkdlybuf4s50_2}
