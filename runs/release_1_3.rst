@@ -6,7 +6,7 @@ Release 1.3 is the 100 MHz speed grade on the layout that also signs off the
 uninterrupted `make signoff SIGNOFF_FLAGS=--record` of a single commit, from
 a clean clone into an empty build folder with the locked files beside it,
 and with both configurations in it. The development runs below find the
-faults first. No run so far is a candidate for the record.
+faults first. Neither recorded attempt so far is a candidate for the record.
 
 Attempts
 --------
@@ -38,6 +38,12 @@ attempt 1                        clean clone with the locked files beside it,   
                                                                                  timing reports); the 100 MHz sign-off
                                                                                  process was killed by the kernel's OOM
                                                                                  killer at about 02:58 and wrote no verdict
+recorded run,          1d02ab0   the same, from 06:06; final database at 08:39,  the 83.33 MHz sign-off process killed by
+attempt 2                        both sign-offs side by side from 08:56          the OOM killer at about 09:13 with nothing
+                                                                                 else running (no verdict); the 100 MHz
+                                                                                 grade SIGNOFF FAIL only on the two pending
+                                                                                 rows, under which nothing fails any more;
+                                                                                 own checks: skew 0.600 ns at ss over 0.6
 =====================  ========  ==============================================  ==========================================
 
 Both development runs' figures up to their stops are in
@@ -179,3 +185,110 @@ roots on the far net (0.0068 pF of input against 0.0383) brought the net
 to 0.39 ns but one root's own output to 0.4946 ns (attempt 1's SPEF). The far columns now arrive about 0.2 ns sooner than
 before and are no longer the latest. The tree's repair on the committed
 tree read +0.10 ns at ss in hr at 10 ns, as before.
+
+Recorded run, attempt 2
+-----------------------
+
+`make signoff SIGNOFF_FLAGS=--record` of commit 1d02ab0 (the tree change
+above on top of every later commit of attempt 1's list) in a clean clone
+with the locked files beside it, an empty build folder and 14 threads, from
+06:06. The flow's figures are in the runs table: placement -0.32 ns at
+10 ns, the tree's repair +0.10 ns, global route with no overflow and
++0.01 ns after repair, detailed route +0.041 ns extracted at ss, the ECO
+stages +0.052 ns after the setup ECO and +0.068 ns after the last slew
+stage's setup repair, hold +0.076 ns. The final database was written at
+08:39 and the hand-off views at 08:49.
+
+Both configurations then ran side by side on seven threads each, from
+08:56. At about 09:13 the kernel's OOM killer ended the 83.33 MHz
+configuration's sign-off process (16.1 GB resident) with nothing else
+running on the machine, so that configuration has no verdict from the
+recorded run. The 100 MHz configuration ended SIGNOFF FAIL with 28 checks
+passed. Its two failed checks, slack and electrical, failed only because
+nothing fails any more under the two pending rows written after attempt 1:
+
+    FAIL  electrical   28 of 29 items passed, 1037 s
+            fail pending/slew/*/ss_100C_1v60: nothing fails under the pending row shaula_acq*:electrical:slew/*/ss_100C_1v60: remove the row
+    FAIL  slack        66 of 67 items passed, 1041 s
+            fail pending/setup/hr/ss_100C_1v60: nothing fails under the pending row shaula_acq_100mhz:slack:setup/hr/ss_100C_1v60: remove the row
+
+The 83.33 MHz configuration was run again alone on the same final layout
+(`signoff run signoff/shaula_acq.toml -j 14` with its own output folder,
+from 09:45, beside the run's own checks), outside the recorded run. It too
+failed electrical only on the slew row. Both rows are removed from
+signoff/pending, and make signoff now runs the two configurations one after
+the other (commit 1134906).
+
+=================================  ==================================  ==================================
+check                              83.33 MHz grade (run again)         100 MHz grade (the recorded run)
+=================================  ==================================  ==================================
+verdict                            SIGNOFF FAIL, 29 passed;            SIGNOFF FAIL, 28 passed; slack and
+                                   electrical only on the stale row,   electrical only on the stale rows
+                                   and record (run without --record,
+                                   against release 1.2's row)
+slack                              66 of 66; setup +2.0085 ns (hr,     setup +0.0685 ns (hr, ss), hold
+                                   ss), hold +0.0749 ns (ff)           +0.0749 ns (ff); 66 of 67 with the
+                                                                       stale row
+electrical                         28 of 29, the stale row             28 of 29, the stale row
+power on the workload              129.90 mW (goal 147 mW)             155.82 mW
+IR drop                            0.052% (0.94 mV)                    0.062% (1.12 mV)
+DRC, LVS, routing, antenna         pass (3 of 3, 10 of 10, 6 of 6,     pass (3 of 3, 10 of 10, 6 of 6,
+                                   1 of 1)                             1 of 1)
+synthesized cells                  100,701 (sign-off count)            the same netlist; 125,855 placed,
+                                                                       52.9% utilization
+=================================  ==================================  ==================================
+
+The worst paths are in runs/reports/worst_paths_release_1_3_attempt2.txt
+and runs/reports/worst_paths_release_1_3_attempt2_100mhz.txt, the same
+paths in both grades: setup from a
+search lane's sample register to another lane's cosine product register,
+hold between two of the delay line's write data registers. The peak
+detector is no longer among the worst setup paths.
+
+The spine's nets read at ss from the hand-off SPEF (OpenSTA, slew_max):
+0.4915 ns at the far inverters' inputs on the first segment (0.469 ns
+estimated at the tree stage), 0.42 and 0.31 ns on the two far nets, 0.23 ns
+on the middle net. The first segment passes with 8.5 ps to spare.
+
+make signoff then ran the project's own checks on the final layout. Clock
+insertion and skew, from scripts/clock_insertion.tcl:
+
+======  ==============  ==============  ==============
+corner  insertion, hr   insertion, lr   skew
+======  ==============  ==============  ==============
+ss      3.306 ns        3.386 ns        0.600 ns, FAIL
+tt      1.849 ns        1.893 ns        0.329 ns
+ff      1.219 ns        1.248 ns        0.204 ns
+======  ==============  ==============  ==============
+
+The skew at ss is over the limit of 0.6 ns by less than a picosecond
+(0.6003 ns from the same SPEF in a scratch OpenSTA session, 2.6247 to
+3.2250 ns). The latest pins hang from the middle inverter's search-gate
+column (its padding clkbuf_8, 3.098 to 3.225 ns), which the clkinv_8
+middle inverter made later, and the earliest from the west padding of the
+first ungated column (2.625 ns). The trim had read 0.585 ns on placement
+estimates. flow/cts_trim.tcl now lets the padding grow to a clkbuf_16,
+which it could not before. On the same placement (development run 3's
+clone, the tree stage and its repair again, 8 threads), the trim then took
+both search-gate columns' padding under the middle inverter and the spine's
+last stage to clkbuf_16 and read 0.546 ns (2.578 to 3.123 ns), against
+0.585 ns; setup after the tree's repair stayed +0.10 ns. That change has
+not been routed.
+
+The rest of the project's own checks passed: the rate-switch runs at
+12.033 and 10.033 ns (narrowest phase 6.001 and 5.001 ns at ff, settle 7.01
+clk_lr) and, as listed in signoff/pending, missed at exactly 12.000 and
+10.000 ns (5.985 and 4.985 ns at ff); the scan flush (9 of 9), scan entry
+with its three planted faults, scan exit, reset_x in hr and lr, latency
+2,056 in both modes at both periods, the view check (15 of 15 views), the
+write-copy check with its two planted faults and its timeline probe (four
+frames, margin 542), the clock-gating check (12 runs, three planted
+faults), the correlator test and both release comparisons. make exited 1 at
+10:34, for the sign-off verdicts, the skew and the exact-period runs.
+tests/peak_replace came after this commit and did not run here.
+
+Release 1.3 is not recorded. The third attempt starts from commit 48a3c0e
+or later: the stale rows removed, the sign-offs one after the other, and
+the trim's larger padding cell for the skew. Neither the 100 MHz layout's
+power by unit nor a CI run was taken on this attempt; the power breakdown
+of attempt 1's layout stands (154.53 mW at 10.0 ns).

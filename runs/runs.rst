@@ -97,6 +97,12 @@ release 1.2, sign-off           final               +0.271  0.00   +0.078  n/a  
 1.3 dev run 3, placement        detailed placement  -0.32   -0.83  n/a     n/a       n/a  b56e2ba; 100,707 cells
 1.3 dev run 3, tree, repair     clock tree, repair  +0.10   0.00   +0.10   n/a       n/a  hold in hr after 4_cts
 1.3 dev run 3, repair at GRT    global route        +0.10   0.00   +0.40   0         n/a  -0.62 before repair
+1.3 A2, placement               detailed placement  -0.32   -0.83  n/a     n/a       n/a  1d02ab0, attempt 2; 100,707 cells
+1.3 A2, tree, repair            clock tree, repair  +0.10   0.00   +0.10   n/a       n/a  far nets 0.39, 0.32 ns slew (est.)
+1.3 A2, repair at GRT           global route        +0.01   0.00   +0.38   0         n/a  -0.62 before repair
+1.3 A2, detailed route          detailed route      +0.041  0.00   n/a     0         0    extracted at ss, before the ECOs
+1.3 A2, ECOs to final           routed ECO          +0.068  n/a    +0.076  n/a       0    hold -0.156 before its stage
+1.3 A2, sign-off 100 MHz        final               +0.069  0.00   +0.075  n/a       0    FAIL: 2 pending rows now pass
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at
@@ -212,7 +218,10 @@ placement, whose figures the flow's trim printed.
 The rows at 10 ns are release 1.3's development (runs/speed_grade.rst). The
 two of release 1.2's RTL time the hr sign-off SDC on the flow's databases;
 the development run's rows are the flow's own sessions with the flow SDC.
-Release 1.2's tree-stage TNS, -128.8 ns, is shown rounded.
+Release 1.2's tree-stage TNS, -128.8 ns, is shown rounded. The A1 and A2
+rows are release 1.3's recorded attempts 1 and 2 (runs/release_1_3.rst);
+their sign-off rows are the command's figures, the rest the flow's own
+sessions at 10 ns.
 
 The release 1.2 rows are the release run (runs/release_1_2.rst). Up to
 detailed route they are the flow's own sessions with the flow SDC, in which

@@ -17,13 +17,16 @@ release 1.3 adds on the same layout.
 The design is **not signed off**. The last recorded release is release 1.2,
 whose figures the tables below give beside release 1.1's, and the layout
 picture above is its layout. Release 1.3, the 100 MHz grade, is in
-development. Its first recorded attempt, `make signoff
-SIGNOFF_FLAGS=--record` of commit 9ee2764 in a clean clone, reached the
-final layout, and neither grade signs off on it: two clock tree pins read
-0.5085 and 0.5062 ns of slew at ss against 0.5 ns in both grades, and at
-100 MHz the peak detector's replace path misses setup by 0.23 ns at ss
-(Release 1.3 below). Commits after it address the setup path and have not
-been through a run of make; the tree pins have no fix yet. None of the
+development. Its second recorded attempt, `make signoff
+SIGNOFF_FLAGS=--record` of commit 1d02ab0 in a clean clone, reached a final
+layout on which the 100 MHz grade meets setup (+0.0685 ns at ss) and hold
+(+0.0749 ns at ff) and the clock tree's slew passes in both grades. It is
+not a record: the kernel's OOM killer ended the 83.33 MHz sign-off run, both
+configurations failed on two pending rows under which nothing fails any
+more, and the project's skew check reads 0.600 ns at ss, over 0.6 ns by
+less than a picosecond (Release 1.3 below). Commits after it remove the
+rows, run the two sign-offs one after the other and give the tree's trim a
+larger padding cell; they have not been through a run of make. None of the
 figures in the targets table comes from release 1.3.
 
 Release 1.2 is release 1.1 with two clock gates (specification, Power), which
@@ -103,25 +106,30 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   (runs/netlist_results.rst, specification, Pulse width). With clk_hr at
   12.033 ns, as the bench picks it, every phase passes, with 1 ps to spare on
   release 1.2 (clk_core high, 6.001 ns at ff).
-- Release 1.3's first recorded attempt (commit 9ee2764) fails both
-  sign-offs. Two far loads of one clock spine net (clock_spine_far_net_4,
-  1.25 mm from a clkinv_16) read 0.5085 and 0.5062 ns of slew at ss against
-  0.5 ns, in both grades; the tree's nets are kept out of repair, and a
-  driver copy tried on the run's database moved the slew to the net above
-  it (0.60 ns). At 100 MHz the peak detector's replace path reads -0.2265 ns
-  at ss in hr, in the crowded comparison cluster west of the south-west
-  macro whose congestion also stopped development run 2 (runs/speed_grade.rst,
-  runs/release_1_3.rst). The RTL synthesizes to 100,257 cells, 5,676 more
-  than release 1.2's. 3,852 of them came with a last change that adds no
+- Release 1.3 is not recorded. Its first recorded attempt (commit 9ee2764)
+  failed both sign-offs on two clock spine pins (0.5085 and 0.5062 ns of
+  slew at ss against 0.5 ns) and the 100 MHz grade on the peak detector's
+  setup (-0.2265 ns). Its second (commit 1d02ab0, a second far inverter in
+  the tree and the carry-save peak test) cleared both, but the 83.33 MHz
+  sign-off process was killed by the kernel's OOM killer, both
+  configurations failed on the two pending rows that no longer fail, and
+  the routed skew at ss reads 0.600 ns against 0.6 ns (0.6003 ns in OpenSTA).
+  The spine's first segment reads 0.4915 ns of slew at ss, 8.5 ps inside
+  its limit (runs/release_1_3.rst). The RTL synthesizes to 100,701 cells,
+  6,126 more than release 1.2's. 3,852 of them came with a last change that adds no
   logic: ABC maps the flat design in one call and moves the count by about
   4% on changes that leave the logic equal (a rename alone gave +3,975),
   while the area moved by 0.7% (runs/speed_grade.rst).
 - The same miss stands at the 100 MHz grade: at exactly 10.000 ns the
   narrowest phase is 4.985 ns (clk_core at ff) against 5.0 ns, for the same
   cause, and 5.001 ns at 10.033 ns (pulse_width_exact_10ns in
-  signoff/pending), on release 1.2's netlist and again on the netlist of
-  release 1.3's first recorded attempt, whose exact 12.000 ns runs give
+  signoff/pending), on release 1.2's netlist and again on the netlists of
+  release 1.3's two recorded attempts, whose exact 12.000 ns runs give
   5.985 ns as release 1.2's do.
+- CI took 1,314 s at the last landing (commit 93e92cc), over its aim of 20
+  minutes. Global placement of the 100,701-cell netlist, which CI runs,
+  takes about 15 minutes on 14 threads (attempt 2: 06:09 to 06:24), with
+  two timing-driven rounds of repair_design inside it.
 - The flow's repair sessions time one corner each. The slew ECO at ss
   resized a hold ECO's delay cell on the fifth pass's first build, which then
   missed output hold at ff by 0.085 ns; a second hold stage now follows it.
@@ -268,53 +276,54 @@ constraints and signed off by both configurations. What is in:
 - The design review of the release's changes is in doc/design_review.rst
   (Release 1.3), with its five findings and the cases that showed no fault.
 
-- After that attempt: the last slew stage repairs setup again on the hold
-  stage's extraction (flow/eco_slew_last.tcl), the peak detector decides
-  its replace test in carry-save form beside the candidate test (981c84b,
-  25 to 18 cell levels to the enables), and ABC's delay target follows the
-  grade (the netlist is the same). These have been run only stage by stage
-  by hand (runs/speed_grade.rst), not through make. A mutant draw at
-  4d05db5 gave 29 of 30 and 17 of 20 in control logic, with the same
-  survivors as before and no mutant drawn in the new comparison. A yosys
-  equivalence run of the peak detector alone, old against new (not kept in
-  the repository), found all 211 register and output bits equal. The change
-  was reviewed after the rest of the release (doc/design_review.rst, R4 and
-  R5), and tests/peak_replace (`make peak-replace`) now holds the replace
-  test to the specification's rule with three planted faults. Development
-  run 3 of these commits reached global route with no overflow and +0.10 ns
-  of setup at 10 ns after its repair, and was stopped there
-  (runs/speed_grade.rst).
+- After the first recorded attempt: the last slew stage repairs setup
+  again on the hold stage's extraction (flow/eco_slew_last.tcl), the peak
+  detector decides its replace test in carry-save form beside the candidate
+  test (981c84b, 25 to 18 cell levels to the enables), ABC's delay target
+  follows the grade (the netlist is the same), and the tree hangs the east
+  half of the far columns from a second far inverter (1d02ab0). A mutant
+  draw at 4d05db5 gave 29 of 30 and 17 of 20 in control logic, with the
+  same survivors as before and no mutant drawn in the new comparison. The
+  peak detector change was reviewed after the rest of the release
+  (doc/design_review.rst, R4 and R5), and tests/peak_replace (`make
+  peak-replace`) now holds the replace test to the specification's rule
+  with three planted faults. It was added after the second attempt's commit
+  and has not run in a recorded run.
+- After the second recorded attempt: make signoff runs the two sign-offs
+  one after the other, the two pending rows that no longer fail are gone,
+  and the tree's trim may grow a padding buffer to a clkbuf_16 (1134906 and
+  later). Not yet through a run of make.
 
-"A1" is release 1.3's first recorded attempt: `make signoff
-SIGNOFF_FLAGS=--record` of commit 9ee2764 in a clean clone with the locked
-files beside it, an empty build folder and 14 threads, from 00:07 to the
-final layout at 02:33 (runs/release_1_3.rst). Its 100 MHz sign-off process
-was killed by the kernel's OOM killer at about 02:58 and wrote no verdict;
-the "A1, again" figures come from that configuration run again on the same
-final layout from 03:53, outside the recorded run.
+"A2" is release 1.3's second recorded attempt: `make signoff
+SIGNOFF_FLAGS=--record` of commit 1d02ab0 in a clean clone with the locked
+files beside it, an empty build folder and 14 threads, from 06:06 to the
+final layout at 08:39 (runs/release_1_3.rst). Its 83.33 MHz sign-off
+process was killed by the kernel's OOM killer at about 09:13 and wrote no
+verdict; the "A2, again" figures come from that configuration run again
+alone on the same final layout from 09:45, outside the recorded run. The
+first attempt's figures (commit 9ee2764) are in runs/release_1_3.rst.
 
 | figure | 83.33 MHz grade | 100 MHz grade | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF FAIL, 29 checks passed, electrical failed | SIGNOFF FAIL, 28 checks passed; slack and electrical failed, and record, since runs/signoff.csv has no row for this configuration until a run with --record writes one | A1; 100 MHz: A1, again |
-| slew at ss | 2 tree pins over: clock_core_491/A 0.5085 ns, clock_core_1025/A 0.5062 ns (limit 0.5), in hr, lr and shift | the same two pins, 25 of 28 | the same |
-| setup and hold | 66 of 66: setup +1.713 ns (hr, ss), hold +0.080 ns (lr, ff); runs/reports/worst_paths_release_1_3_attempt1.txt | 65 of 66: setup -0.2265 ns at ss in hr, 40 of 31,052 endpoints, TNS -5.701 ns, u_peak.threshold_product[9] to u_peak.best_mask[5] (enable); hold +0.080 ns (lr, ff); runs/reports/worst_paths_release_1_3_attempt1_100mhz.txt | the same |
-| power on the workload | 129.12 mW against the goal of 147 mW (release 1.2: 128.37); 128.81 mW by unit in runs/reports/power_release_1_3_attempt1.txt | 154.88 mW (sign-off power, no goal); 154.53 mW by unit at 10.0 ns, runs/reports/power_release_1_3_attempt1_100mhz.txt | A1 and A1, again, sign-off power; scripts/power_breakdown.py on A1's layout |
-| IR drop | 0.052% | 0.062% (1.12 mV on VDD, 7.2 mW per SRAM) | A1; A1, again |
-| bench, coverage, mutants, faults | 17 of 17; 98.9% of lines, 99.0% of branches; 29 of 30, 17 of 20 control; 2 of 2 | 17 of 17; the same coverage | A1; A1, again |
-| equivalence, rtl, gatesim | pass (14,255 registers), pass (1 of 43,535 compare points on random cycles), 24 of 24 | equiv and gatesim (24 of 24) pass; rtl pass with the same point on random cycles | the same |
-| routing, antenna, DRC, LVS | pass, 0 nets, 0 violations (236 rules), pass | the same (DRC 3 of 3, LVS 10 of 10) | the same |
-| cells | 100,251 synthesized (sign-off count; release 1.2: 94,575), 124,608 placed, 52.8% utilization | the same layout | A1 |
-| clock insertion and skew | hr: ss 3.317 ns, tt 1.883, ff 1.273; lr: 3.395, 1.927, 1.301; skew ss 0.471, tt 0.300, ff 0.216 ns | the same tree | scripts/clock_insertion.tcl on A1's final.odb |
-| rate switch, offset periods | narrowest phase 6.001 ns at 12.033 ns (ff), settle 7.01 clk_lr | 5.001 ns at 10.033 ns (ff), settle 7.01 clk_lr | tests/clock_mux on A1's netlist, SDF at ss and ff |
+| sign-off verdict | SIGNOFF FAIL, 29 checks passed; electrical failed only on the spine slew row, under which nothing fails any more, and record, since a run without --record compares with release 1.2's row in runs/signoff.csv | SIGNOFF FAIL, 28 checks passed; slack and electrical failed only on the two pending rows, under which nothing fails any more ("remove the row") | A2; 83.33 MHz: A2, again |
+| slew at ss | passes; the spine's first segment 0.4915 ns, the far nets 0.42 and 0.31 ns (OpenSTA on the hand-off SPEF) | the same layout | the same |
+| setup and hold | 66 of 66: setup +2.0085 ns (hr, ss), hold +0.0749 ns (ff); runs/reports/worst_paths_release_1_3_attempt2.txt | setup +0.0685 ns at ss in hr, hold +0.0749 ns at ff; runs/reports/worst_paths_release_1_3_attempt2_100mhz.txt | the same |
+| power on the workload | 129.90 mW against the goal of 147 mW (release 1.2: 128.37) | 155.82 mW (sign-off power, no goal) | the same |
+| IR drop | 0.052% | 0.062% (1.12 mV on VDD, 7.2 mW per SRAM) | the same |
+| bench, coverage, mutants, faults | 17 of 17; 98.9% of lines, 99.0% of branches; 29 of 30, 17 of 20 control; 2 of 2 | 17 of 17; 98.9% of lines, 99.0% of branches; 29 of 30, 17 of 20 control; 2 of 2 | the same |
+| equivalence, rtl, gatesim | pass (6 of 6), pass (7 of 7), 24 of 24 | pass (6 of 6), pass (7 of 7), 24 of 24 | the same |
+| routing, antenna, DRC, LVS | pass (6 of 6), 1 of 1, 3 of 3, 10 of 10 | pass (6 of 6), 1 of 1, 3 of 3, 10 of 10 | the same |
+| cells | 100,701 synthesized (sign-off count; release 1.2: 94,575), 125,855 placed, 52.9% utilization | the same layout | A2 |
+| clock insertion and skew | hr: ss 3.306 ns, tt 1.849, ff 1.219; lr: 3.386, 1.893, 1.248; skew ss 0.600 ns (FAIL, 0.6003 ns against 0.6), tt 0.329, ff 0.204 ns | the same tree | scripts/clock_insertion.tcl on A2's final.odb |
+| rate switch, offset periods | narrowest phase 6.001 ns at 12.033 ns (ff), settle 7.01 clk_lr | 5.001 ns at 10.033 ns (ff), settle 7.01 clk_lr | tests/clock_mux on A2's netlist, SDF at ss and ff |
 | rate switch, exact periods | missed: 5.985 ns (clk_core, ff) against 6.0 | missed: 4.985 ns against 5.0 | the same, `--exact-periods` (pending rows) |
-| scan flush, entry, exit; reset_x | 9 of 9 chains' checks (14,227 scan flops); entry with its 3 planted faults; exit pass; no X after reset in hr and lr | the same netlist | A1's own checks |
-| latency | 2,056 in hr and lr, spread 0 | 2,056 | A1 (latency.log, latency_100mhz.log) |
-| write copies, timeline, clock gating | pass with 2 planted faults; 4 frames; 12 runs with 0 mismatches and 3 planted faults caught | the same RTL | A1's own checks |
-| correlator sums, release comparisons | pass with its planted fault; every run equal to release 1.1 (but the known threshold-packet span) and to release 1.2 | the same RTL | A1's own checks (tests/correlator, tests/release_comparison) |
-| hand-off views | 15 of 15 views, 181 ports | SDCs of both grades in them | scripts/check_views.py in A1 |
-| sdc, constrained, exceptions | pass, longest set_max_delay 12 ns | pass, 10 ns | `signoff run --only` on release 1.2's final layout with these mode SDCs |
-| placed setup at ss, hr | +2.11 ns | +0.17 ns, lr and shift +3.23 ns | the RTL's placement at 7b8f804 (runs/speed_grade.rst) |
-| CI | 20 minutes | the same run | 1,481 s from a clean clone of commit 8e067bb with an empty HOME on four cores at lower priority, beside A1 (.ci/run); 1,030 s at dba3d3f on eight cores |
+| scan flush, entry, exit; reset_x | 9 of 9 chains' checks; entry with its 3 planted faults; exit pass; no X after reset in hr and lr | the same netlist | A2's own checks |
+| latency | 2,056 in hr and lr, spread 0 | 2,056 | A2 (latency.log, latency_100mhz.log) |
+| write copies, timeline, clock gating | pass with 2 planted faults; 4 frames (margin 542); 12 runs with 0 mismatches and 3 planted faults caught | the same RTL | A2's own checks |
+| correlator sums, release comparisons | pass with its planted fault; every run equal to release 1.1 (but the known threshold-packet span) and to release 1.2 | the same RTL | A2's own checks (tests/correlator, tests/release_comparison) |
+| hand-off views | 15 of 15 views, 181 ports | SDCs of both grades in them | scripts/check_views.py in A2 |
+| sdc, constrained, exceptions | pass, longest set_max_delay 12 ns | pass, 10 ns | A2, again; A2 |
+| CI | 20 minutes | the same run | 1,314 s at the last landing (93e92cc), over the aim; 1,481 s from a clean clone of commit 8e067bb on four cores at lower priority beside A1 |
 
 Development run 1 stopped in the slew stage because test_mode's net to the
 gate copies had no buffer, which commit 4c51ddd fixes. Development run 2
@@ -474,6 +483,6 @@ The two sign-off runs of `make signoff` run one after the other, each on
 NUM_CORES threads. Side by side on a 47 GB machine, the kernel's OOM killer
 ended one of them in both recorded attempts of release 1.3 (15.5 and 16.1 GB
 resident), the second time with nothing else running. One run alone on 14
-threads peaked at about 16 GB in its main process and 31 GB for the whole
+threads peaked at about 16 GB in its main process and 35 GB for the whole
 machine with the project's own checks beside it (attempt 2's 83.33 MHz
 configuration run again), so nothing large should run beside that step.
