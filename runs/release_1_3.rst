@@ -289,6 +289,11 @@ tests/peak_replace came after this commit and did not run here.
 
 Release 1.3 is not recorded. The third attempt starts from commit 48a3c0e
 or later: the stale rows removed, the sign-offs one after the other, and
-the trim's larger padding cell for the skew. Neither the 100 MHz layout's
-power by unit nor a CI run was taken on this attempt; the power breakdown
-of attempt 1's layout stands (154.53 mW at 10.0 ns).
+the trim's larger padding cell for the skew.
+
+Power by unit at 10.0 ns on this attempt's final layout, from
+scripts/power_breakdown.py after the run (10:36 to 10:59, 14 jobs), is
+155.56 mW against the sign-off figure of 155.82 mW
+(runs/reports/power_release_1_3_attempt2_100mhz.txt): the delay line
+68.15 mW, the capture 28.58 mW, the clock tree 23.62 mW. The 83.33 MHz
+breakdown was not run on this layout.

@@ -308,7 +308,7 @@ first attempt's figures (commit 9ee2764) are in runs/release_1_3.rst.
 | sign-off verdict | SIGNOFF FAIL, 29 checks passed; electrical failed only on the spine slew row, under which nothing fails any more, and record, since a run without --record compares with release 1.2's row in runs/signoff.csv | SIGNOFF FAIL, 28 checks passed; slack and electrical failed only on the two pending rows, under which nothing fails any more ("remove the row") | A2; 83.33 MHz: A2, again |
 | slew at ss | passes; the spine's first segment 0.4915 ns, the far nets 0.42 and 0.31 ns (OpenSTA on the hand-off SPEF) | the same layout | the same |
 | setup and hold | 66 of 66: setup +2.0085 ns (hr, ss), hold +0.0749 ns (ff); runs/reports/worst_paths_release_1_3_attempt2.txt | setup +0.0685 ns at ss in hr, hold +0.0749 ns at ff; runs/reports/worst_paths_release_1_3_attempt2_100mhz.txt | the same |
-| power on the workload | 129.90 mW against the goal of 147 mW (release 1.2: 128.37) | 155.82 mW (sign-off power, no goal) | the same |
+| power on the workload | 129.90 mW against the goal of 147 mW (release 1.2: 128.37) | 155.82 mW (sign-off power, no goal); 155.56 mW by unit at 10.0 ns, runs/reports/power_release_1_3_attempt2_100mhz.txt | the same; by unit: scripts/power_breakdown.py on A2's layout after the run (attempt 1's: runs/reports/power_release_1_3_attempt1.txt and _100mhz.txt) |
 | IR drop | 0.052% | 0.062% (1.12 mV on VDD, 7.2 mW per SRAM) | the same |
 | bench, coverage, mutants, faults | 17 of 17; 98.9% of lines, 99.0% of branches; 29 of 30, 17 of 20 control; 2 of 2 | 17 of 17; 98.9% of lines, 99.0% of branches; 29 of 30, 17 of 20 control; 2 of 2 | the same |
 | equivalence, rtl, gatesim | pass (6 of 6), pass (7 of 7), 24 of 24 | pass (6 of 6), pass (7 of 7), 24 of 24 | the same |
@@ -323,7 +323,7 @@ first attempt's figures (commit 9ee2764) are in runs/release_1_3.rst.
 | correlator sums, release comparisons | pass with its planted fault; every run equal to release 1.1 (but the known threshold-packet span) and to release 1.2 | the same RTL | A2's own checks (tests/correlator, tests/release_comparison) |
 | hand-off views | 15 of 15 views, 181 ports | SDCs of both grades in them | scripts/check_views.py in A2 |
 | sdc, constrained, exceptions | pass, longest set_max_delay 12 ns | pass, 10 ns | A2, again; A2 |
-| CI | 20 minutes | the same run | 1,314 s at the last landing (93e92cc), over the aim; 1,481 s from a clean clone of commit 8e067bb on four cores at lower priority beside A1 |
+| CI | 20 minutes | the same run | over the aim: 1,314 s at the last landing (93e92cc); 1,459 s from a clean clone of commit 95ec1e6 with an empty HOME, beside a 14-job power run (.ci/run, pass) |
 
 Development run 1 stopped in the slew stage because test_mode's net to the
 gate copies had no buffer, which commit 4c51ddd fixes. Development run 2
