@@ -243,6 +243,17 @@ clock-insertion: $(INSERTION_DB)
 	done; \
 	exit $$status
 
+# the clock spine's nets at ss on a routed layout: register arrivals below each spine load and
+# every spine pin's slew (a report; it judges nothing)
+SPINE_DB ?= $(BLOCK_DIR)/final.odb
+SPINE_SPEF ?= $(BLOCK_DIR)/handoff/$(DESIGN_NAME)_ss_100C_1v60.spef
+SPINE_SDC ?= $(BLOCK_DIR)/handoff/$(DESIGN_NAME)_lr.sdc
+
+.PHONY: spine-report
+spine-report: $(SPINE_DB) $(ADDITIONAL_LIBS) | $(LOGS)
+	SPINE_DB=$(SPINE_DB) SPINE_SPEF=$(SPINE_SPEF) SPINE_SDC=$(SPINE_SDC) \
+	  $(OPENROAD) scripts/spine_report.tcl 2>&1 | tee $(LOGS)/spine_report.log; exit $${PIPESTATUS[0]}
+
 # trial of the tree stage with stand-in clock gates, on a placement of the ungated RTL
 # TRIAL_PLACE names that placement (release 1.1's 3_place.odb); insertion and skew at ss in hr and lr
 TRIAL_DIR = $(BLOCK_DIR)/tree_trial

@@ -2,11 +2,13 @@ Release 1.3
 ===========
 
 Release 1.3 is the 100 MHz speed grade on the layout that also signs off the
-83.33 MHz grade. It is not recorded yet. The recorded run is to be one
-uninterrupted `make signoff SIGNOFF_FLAGS=--record` of a single commit, from
+83.33 MHz grade. It was recorded from its third recorded attempt: one
+uninterrupted `make signoff SIGNOFF_FLAGS=--record` of commit a376f26, from
 a clean clone into an empty build folder with the locked files beside it,
-and with both configurations in it. The development runs below find the
-faults first. Neither recorded attempt so far is a candidate for the record.
+and with both configurations in it (Recorded run, attempt 3, below). The
+development runs below found the faults first, and the two earlier recorded
+attempts failed for the reasons the table gives; each fix went into a later
+commit and the next attempt started again from empty.
 
 Attempts
 --------
@@ -44,6 +46,9 @@ attempt 2                        both sign-offs side by side from 08:56         
                                                                                  grade SIGNOFF FAIL only on the two pending
                                                                                  rows, under which nothing fails any more;
                                                                                  own checks: skew 0.600 ns at ss over 0.6
+recorded run,          a376f26   the same, from 11:32; final database at 14:02,  both verdicts SIGNOFF PASS, 30 passed;
+attempt 3 (the                   the two sign-offs one after the other from      own checks all pass but the four
+record)                          14:22                                           exact-period rate-switch runs (pending)
 =====================  ========  ==============================================  ==========================================
 
 Both development runs' figures up to their stops are in
@@ -136,11 +141,11 @@ detector's carry-save comparison (981c84b), both committed after the run,
 address it; neither has been through a run of make.
 
 The 83.33 MHz configuration's run with --record renewed runs/signoff.csv
-in the run's clone with this attempt's figures. That file is not committed,
-so runs/signoff.csv still holds release 1.2's row and none for the 100 MHz
-configuration, which the next run with --record writes.
+in the run's clone with this attempt's figures. That file was not
+committed; runs/signoff.csv held release 1.2's row until the record
+(attempt 3) wrote both configurations' rows.
 
-Release 1.3 is not recorded. What stays to be done: a fix for the spine
+Attempt 1 was not a record. What it left to be done: a fix for the spine
 net's slew, a run of make with the later commits, and then the recorded
 run, with nothing else beside its sign-off step.
 
@@ -157,7 +162,8 @@ flow:
 
 ================================================  ==============  ===========  ================  ===================
 tree                                              far nets (ns)   first        middle net (ns)   register arrivals
-                                                                  segment (ns)                   at ss (ns)
+                                                                  segment                        at ss (ns)
+                                                                  (ns)
 ================================================  ==============  ===========  ================  ===================
 attempt 1's final database, sign-off SPEF         0.490-0.508     0.449        0.172             2.901-3.395 (lr,
                                                                                                  derated)
@@ -205,7 +211,7 @@ configuration's sign-off process (16.1 GB resident) with nothing else
 running on the machine, so that configuration has no verdict from the
 recorded run. The 100 MHz configuration ended SIGNOFF FAIL with 28 checks
 passed. Its two failed checks, slack and electrical, failed only because
-nothing fails any more under the two pending rows written after attempt 1:
+nothing fails any more under the two pending rows written after attempt 1::
 
     FAIL  electrical   28 of 29 items passed, 1037 s
             fail pending/slew/*/ss_100C_1v60: nothing fails under the pending row shaula_acq*:electrical:slew/*/ss_100C_1v60: remove the row
@@ -287,9 +293,10 @@ faults), the correlator test and both release comparisons. make exited 1 at
 10:34, for the sign-off verdicts, the skew and the exact-period runs.
 tests/peak_replace came after this commit and did not run here.
 
-Release 1.3 is not recorded. The third attempt starts from commit 48a3c0e
-or later: the stale rows removed, the sign-offs one after the other, and
-the trim's larger padding cell for the skew.
+The third attempt started from commit a376f26 (48a3c0e's flow and
+checks; the two commits after 48a3c0e change only records and documents):
+the stale rows removed, the sign-offs one after the other, and the trim's
+larger padding cell for the skew.
 
 Power by unit at 10.0 ns on this attempt's final layout, from
 scripts/power_breakdown.py after the run (10:36 to 10:59, 14 jobs), is
@@ -297,3 +304,136 @@ scripts/power_breakdown.py after the run (10:36 to 10:59, 14 jobs), is
 (runs/reports/power_release_1_3_attempt2_100mhz.txt): the delay line
 68.15 mW, the capture 28.58 mW, the clock tree 23.62 mW. The 83.33 MHz
 breakdown was not run on this layout.
+
+Recorded run, attempt 3: the record
+-----------------------------------
+
+`make signoff SIGNOFF_FLAGS=--record` of commit a376f26 in a clean clone
+with the locked files beside it, an empty build folder and 14 threads, from
+11:32, with nothing else running on the machine until the final database.
+Synthesis and placement repeated attempt 2's figure for figure, since no
+input of theirs changed (100,701 cells; placement -0.32 ns, TNS -0.83 ns at
+10 ns). The tree stage's trim took the middle inverter's search-gate column
+and the spine's last-stage search-gate column to clkbuf_16 padding, as on
+development run 3's placement::
+
+    tree trim: clock_pad_759 sky130_fd_sc_hd__clkbuf_8 -> sky130_fd_sc_hd__clkbuf_16, 821 pins, spread 0.569 ns
+    tree trim: clock_pad_625 sky130_fd_sc_hd__clkbuf_8 -> sky130_fd_sc_hd__clkbuf_16, 820 pins, spread 0.546 ns
+    tree trim: all pins 2.578 to 3.123 ns at ss on placement parasitics, spread 0.546 ns
+
+The flow's figures, in its own sessions at 10 ns: the tree's repair
++0.10 ns, global route with no overflow, -0.62 ns before its repair and
++0.01 ns after, detailed route with 0 violations and +0.054 ns extracted at
+ss, the setup ECO +0.082 ns, the hold stage from -0.151 ns to +0.076 ns at
+ff, hold in lr +0.074 ns, the slew stage +0.093 ns, the second hold stage
++0.076 ns and the last slew stage +0.069 ns. The final database was written
+at 14:02 and the GDS at 14:03, the hand-off views from 14:04 to 14:14, and
+the view check passed 15 of 15 views at 14:21. From 14:12 on, scratch
+sessions read the run's files beside it (the spine report's first form, the
+layout picture and, after the sign-off runs, the power breakdowns); none
+wrote into the clone.
+
+The two configurations then ran one after the other on 14 threads each:
+
+=================================  ==================================  ==================================
+check                              83.33 MHz grade (shaula_acq)        100 MHz grade (shaula_acq_100mhz)
+=================================  ==================================  ==================================
+verdict                            **SIGNOFF PASS shaula_acq: 30       **SIGNOFF PASS shaula_acq_100mhz:
+                                   passed**; not applicable: frozen,   30 passed**; not applicable: the
+                                   rebuilt, levels, record             same
+run                                14:22 to 15:02                      15:03 to 15:38
+slack                              66 of 66; setup +2.0094 ns (hr,     66 of 66; setup +0.0694 ns (hr,
+                                   ss), hold +0.0750 ns (ff)           ss), hold +0.0750 ns (ff)
+electrical                         28 of 28                            28 of 28
+power on the workload              129.90 mW (goal 147 mW)             155.82 mW
+IR drop                            0.052% on VDD (0.94 mV), 0.047%     0.062% on VDD (1.12 mV), 0.057%
+                                   on VSS                              on VSS
+bench, coverage, mutants           17 of 17; 98.9% of lines, 99.0%     the same
+                                   of branches; 29 of 30, 17 of 20
+                                   control
+equiv, rtl, gatesim                6 of 6, 7 of 7, 24 of 24            the same
+routing, antenna, DRC, LVS         6 of 6, 1 of 1, 3 of 3, 10 of 10    the same
+sdc                                31 of 31                            34 of 34
+cells                              100,701 synthesized (+6,126 on      the same netlist
+                                   release 1.2's 94,575), 125,771
+                                   placed, 52.9% utilization
+=================================  ==================================  ==================================
+
+Each run with --record wrote its 16 figures to runs/signoff.csv in the
+clone, which is committed with this record: the 83.33 MHz configuration's
+row replaces release 1.2's, and the 100 MHz configuration has its first.
+The full verdict lines are in runs/reports/signoff_release_1_3.txt, the
+worst paths in runs/reports/worst_paths_release_1_3.txt and
+runs/reports/worst_paths_release_1_3_100mhz.txt. The worst setup path is
+the same in both grades and the same as attempt 2's, from a search lane's
+sample register to another lane's cosine product register; the worst hold
+path runs between two of the delay line's write data registers.
+
+The spine's nets, read at ss from the hand-off SPEF by scripts/spine_report.tcl
+(`make spine-report`, run on this run's files after the run; slew_max and
+arrivals without derate), a committed form of the scratch session that read
+attempt 2's figures:
+0.4790 to 0.4812 ns at the four loads of the first segment (attempt 2:
+0.4915 ns), 0.42 and 0.31 ns on the two far nets, 0.23 ns on the middle
+net. Register clock arrivals in lr read 2.620 to 3.168 ns in the same
+session; the latest pins now hang from clock_pad_759 (3.040 to 3.168 ns)
+and the earliest from the west padding clock_pad_6 (2.620 ns).
+
+make signoff then ran the project's own checks on the final layout. Clock
+insertion and skew, from scripts/clock_insertion.tcl:
+
+======  ==============  ==============  ==============
+corner  insertion, hr   insertion, lr   skew
+======  ==============  ==============  ==============
+ss      3.252 ns        3.327 ns        0.548 ns
+tt      1.822 ns        1.864 ns        0.301 ns
+ff      1.205 ns        1.232 ns        0.190 ns
+======  ==============  ==============  ==============
+
+The rate-switch runs, 200 switches on the final netlist with SDF:
+
+==============================  =======================  =======================  ===========
+pin clock                       ss (clk_acq, clk_core)   ff (clk_acq, clk_core)   settle
+==============================  =======================  =======================  ===========
+clk_hr 12.033 ns                6.006, 6.010 ns          6.005, 6.001 ns          7.01 clk_lr
+clk_hr 10.033 ns                5.006, 5.010 ns          5.005, 5.001 ns          7.01 clk_lr
+exactly 12.000 ns (pending)     5.990, 5.994 ns, missed  5.989, 5.985 ns, missed  6.37 clk_lr
+exactly 10.000 ns (pending)     4.990, 4.994 ns, missed  4.989, 4.985 ns, missed  6.37 clk_lr
+==============================  =======================  =======================  ===========
+
+The narrowest phase is the high phase in every row, against half the
+high-rate period (6.0 and 5.0 ns). The exact-period runs miss by the gate
+and merge NAND3s' fixed rise and fall mismatch, as on every earlier
+layout, and stand in signoff/pending.
+
+The rest of the project's own checks passed: the scan flush (9 of 9, 8
+chains, 14,227 scan flops), scan entry from a running clock with both gates
+closed and its three planted faults, scan exit, reset_x in hr and lr (no
+unknown control output after reset), latency 2,056 in both modes at both
+periods with a spread of 0, the view check (15 of 15 views, 181 ports,
+125,777 instances, the models' insertion ratio 1.000 at every corner), the
+write-copy check with its two planted faults and its timeline probe (four
+frames, detect at 40, margin 542 cycles), the clock-gating check (12 runs,
+three planted faults), the correlator test with its planted fault, the peak
+detector's replace test with its three planted faults (its first recorded
+run), and both release comparisons at clk_hr 12.0 ns (equal to release 1.2
+in every run; equal to release 1.1 but the fade_threshold packet at tlast
+n_pred - 250 to n_pred - 221, inside the free span). The final pipelines
+report reads a worst slew of 0.474 ns on the write pipelines and SRAM pins,
+9 of 3,440 pins over 0.45 ns and none over 0.5 ns.
+
+Power by unit, from scripts/power_breakdown.py on this run's final layout
+after the sign-off runs (seven jobs, beside the own checks): 155.56 mW at 10.0 ns against the sign-off figure of 155.82 mW
+(runs/reports/power_release_1_3_100mhz.txt, 15:39 to 15:51) and 129.67 mW at
+12.0 ns against 129.90 mW (runs/reports/power_release_1_3.txt, 15:54 to
+16:06). At 10.0 ns the delay line takes 68.13 mW, the capture 28.58 mW and
+the clock tree 23.64 mW; the SRAM macros are 76.41 mW of the total, 43.20 mW
+of it the stated macro power of 7.2 mW per SRAM. Release 1.2's 128.14 mW by
+the same script (runs/power.rst) rose by 1.53 mW at 12.0 ns.
+
+Release 1.3 is recorded from this run. Both configurations end SIGNOFF PASS
+on the one final layout, but the design is not signed off: the project's
+own rate-switch simulation at exactly 12.000 ns and 10.000 ns misses half
+the high-rate period at both grades, as listed in signoff/pending, and
+`signoff run --release` was not run. make exited 1 at 16:12, for the four
+exact-period runs alone.

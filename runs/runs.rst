@@ -103,6 +103,13 @@ release 1.2, sign-off           final               +0.271  0.00   +0.078  n/a  
 1.3 A2, detailed route          detailed route      +0.041  0.00   n/a     0         0    extracted at ss, before the ECOs
 1.3 A2, ECOs to final           routed ECO          +0.068  n/a    +0.076  n/a       0    hold -0.156 before its stage
 1.3 A2, sign-off 100 MHz        final               +0.069  0.00   +0.075  n/a       0    FAIL: 2 pending rows now pass
+1.3 A3, placement               detailed placement  -0.32   -0.83  n/a     n/a       n/a  a376f26, attempt 3; 100,707 cells
+1.3 A3, tree, repair            clock tree, repair  +0.10   0.00   +0.10   n/a       n/a  trim spread 0.546 ns (est.)
+1.3 A3, repair at GRT           global route        +0.01   0.00   +0.43   0         n/a  -0.62 before repair
+1.3 A3, detailed route          detailed route      +0.054  0.00   n/a     0         0    extracted at ss, before the ECOs
+1.3 A3, ECOs to final           routed ECO          +0.069  n/a    +0.076  n/a       0    hold -0.151 before its stage
+1.3 A3, sign-off 83.33 MHz      final               +2.009  0.00   +0.075  n/a       0    SIGNOFF PASS, 30 passed
+1.3 A3, sign-off 100 MHz        final               +0.069  0.00   +0.075  n/a       0    SIGNOFF PASS, 30 passed
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at
@@ -218,8 +225,8 @@ placement, whose figures the flow's trim printed.
 The rows at 10 ns are release 1.3's development (runs/speed_grade.rst). The
 two of release 1.2's RTL time the hr sign-off SDC on the flow's databases;
 the development run's rows are the flow's own sessions with the flow SDC.
-Release 1.2's tree-stage TNS, -128.8 ns, is shown rounded. The A1 and A2
-rows are release 1.3's recorded attempts 1 and 2 (runs/release_1_3.rst);
+Release 1.2's tree-stage TNS, -128.8 ns, is shown rounded. The A1, A2 and
+A3 rows are release 1.3's recorded attempts 1 to 3 (runs/release_1_3.rst);
 their sign-off rows are the command's figures, the rest the flow's own
 sessions at 10 ns.
 

@@ -14,82 +14,67 @@ release 1.3 adds on the same layout.
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The last recorded release is release 1.2,
-whose figures the tables below give beside release 1.1's, and the layout
-picture above is its layout. Release 1.3, the 100 MHz grade, is in
-development. Its second recorded attempt, `make signoff
-SIGNOFF_FLAGS=--record` of commit 1d02ab0 in a clean clone, reached a final
-layout on which the 100 MHz grade meets setup (+0.0685 ns at ss) and hold
-(+0.0749 ns at ff) and the clock tree's slew passes in both grades. It is
-not a record: the kernel's OOM killer ended the 83.33 MHz sign-off run, both
-configurations failed on two pending rows under which nothing fails any
-more, and the project's skew check reads 0.600 ns at ss, over 0.6 ns by
-less than a picosecond (Release 1.3 below). Commits after it remove the
-rows, run the two sign-offs one after the other and give the tree's trim a
-larger padding cell; they have not been through a run of make. None of the
-figures in the targets table comes from release 1.3.
-
-Release 1.2 is release 1.1 with two clock gates (specification, Power), which
-recover power without changing anything seen at the ports: the search lanes,
-the frequency estimator and the search datapath run only while a search is
-busy, and the live correlator and combiner, while LOCKED, only around each
-frame's window. The faded bit is in the source (it was release 1.1's ECO).
-It was recorded from `make signoff SIGNOFF_FLAGS=--record` in a clean clone
-with the locked limits beside it, started five times: faults that a sign-off run on the last development
-layout and the first four starts found were fixed in the flow by commits
-640676e, 406475a, 6101326 and c4463ee, each taken into the clone before make
-redid the stages that it changed; every figure below comes from the fifth start at commit c4463ee
-and the stages that it reused (runs/release_1_2.rst). Its sign-off run ended
-**SIGNOFF PASS** with 30 checks passed (runs/reports/signoff_release_1_2.txt,
-runs/signoff.csv). Power on the bench's workload is 128.37 mW, 30% below
-release 1.1's 183.67 mW, inside the goal of 147 mW. One target that the
-command does not measure is still missed: the 200-switch netlist simulation
-with the pin clocks at exactly 12.000 ns and 25.000 ns gives a narrowest
-clk_acq phase of 5.988 ns and clk_core phase of 5.985 ns, against 6.0 ns. It
-passes with clk_hr at 12.033 ns. The miss stands in signoff/pending under the
-project's own key pulse_width_exact_12ns, and `signoff run --release` was not
-run. Every other project check passes on release 1.2's layout: clock
-insertion and skew at every corner, the rate-switch runs at 12.033 ns, the
-scan flush and scan exit, reset_x in hr and lr, latency, the write enable
-copy check with its timeline probe, and the clock-gating check with its three
-planted faults (runs/release_1_2.rst). The make target exits 1 for the two
-`--exact-periods` runs alone.
+The design is **not signed off**. The last recorded release is release 1.3,
+the 100 MHz speed grade on the layout that also signs off the 83.33 MHz
+grade. It was recorded from its third recorded attempt: one uninterrupted
+`make signoff SIGNOFF_FLAGS=--record` of commit a376f26 in a clean clone,
+with the locked limits beside it, an empty build folder and 14 threads
+(runs/release_1_3.rst). Both sign-off runs of that make, one for each
+configuration on the one final layout, ended **SIGNOFF PASS** with 30
+checks passed (runs/reports/signoff_release_1_3.txt, runs/signoff.csv):
+setup +2.009 ns at 12.0 ns and +0.069 ns at 10.0 ns (ss, hr), hold
++0.075 ns (ff), power on the bench's workload 129.90 mW against the goal of
+147 mW and 155.82 mW at 10.0 ns. One target that the command does not
+measure is still missed at both grades: the 200-switch netlist simulation
+with the pin clocks at exactly 12.000 ns or 10.000 ns gives a narrowest
+clk_core phase of 5.985 ns and 4.985 ns at ff, against 6.0 and 5.0 ns. It
+passes with clk_hr at 12.033 and 10.033 ns. The misses stand in
+signoff/pending under the project's own keys pulse_width_exact_12ns and
+pulse_width_exact_10ns, and `signoff run --release` was not run. Every
+other project check passes on release 1.3's layout (Targets below), and the
+make target exits 1 for the four `--exact-periods` runs alone. The layout
+picture above is release 1.3's.
 
 ## Targets and measured results
 
-"ss" is ss_100C_1v60, "tt" tt_025C_1v80 and "ff" ff_n40C_1v95. "R1.2" is the
-recorded run of release 1.2, start 5 at commit c4463ee: the sign-off command
-and the project's own checks on its final layout (runs/release_1_2.rst).
-"R1.1" is the recorded run of release 1.1 at commit 1ab5431
-(runs/release_1_1.rst).
+"ss" is ss_100C_1v60, "tt" tt_025C_1v80 and "ff" ff_n40C_1v95. "R1.3" is
+release 1.3's recorded run, attempt 3 at commit a376f26: the sign-off
+command of each configuration and the project's own checks on its one final
+layout (runs/release_1_3.rst). The 83.33 MHz column is signoff/shaula_acq.toml
+(clk_hr 12.0 ns), the 100 MHz column signoff/shaula_acq_100mhz.toml (clk_hr
+10.0 ns). "R1.2" is the recorded run of release 1.2, start 5 at commit
+c4463ee (runs/release_1_2.rst); release 1.1's figures are in
+runs/release_1_1.rst.
 
-| target | limit | release 1.2 (R1.2) | release 1.1 (R1.1) | run |
-|---|---|---|---|---|
-| throughput | 1.0 sample per cycle or more | 1.0 | 1.0 | bench `+test=workload` |
-| sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in hr and in lr, spread 0; gatesim 24 of 24 (the synthesized and the final netlist, four starts each) | 2,056 in hr and in lr; gatesim 24 of 24 | scripts/latency_figures.py and sign-off gatesim |
-| power on the bench's workload | at most 147 mW (20% below release 1.1) | 128.37 mW (sign-off power check); 128.14 mW by scripts/power_breakdown.py, by unit in runs/power.rst | 183.67 mW (183.36 mW by the script) | sign-off power and goals (5 of 5); make power-breakdown |
-| bench | every run passes | 17 of 17 | 17 of 17 | sign-off bench |
-| coverage | 90% of lines and branches | 98.9% of lines (1,530 of 1,547), 99.0% of branches (899 of 908) | 98.9% and 99.0% | sign-off coverage |
-| mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 control (one more proved equivalent); survivors below | 29 of 30, 17 of 20 | sign-off mutants |
-| size | 38,000 cells planned | 94,575 cells synthesized at LANES 3 (release 1.1's source with the faded bit: 94,518; +57); 117,610 instances in the hand-off netlist; sign-off's size count 92,603, buffers and ties aside, against its bound of 114,000 | 94,518 |  sign-off size; check_views.py |
-| outline | frozen die 5,382,400 um2 at most | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um, as release 1.1 | the same | sign-off size, placement |
-| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.263 ns (hr), 3.337 ns (lr); tt 1.836, 1.877 ns; ff 1.226, 1.253 ns | ss 3.080 ns (hr), 3.164 ns (lr); tt 1.714, 1.758; ff 1.166, 1.194 | scripts/clock_insertion.tcl on final.odb |
-| clock skew | 0.6 ns | ss 0.469 ns, tt 0.275 ns, ff 0.181 ns | ss 0.446, tt 0.227, ff 0.168 ns | the same |
-| narrowest clk_acq and clk_core phase, clk_hr at 12.000 ns | 6.0 ns or more | **missed**: ss 5.996 and 6.004 ns (clk_acq high, low), 5.997 and 6.003 ns (clk_core); ff 5.988 and 6.012 ns, 5.985 and 6.015 ns | **missed**: ff 5.987 ns (clk_acq), 5.986 ns (clk_core) | tests/clock_mux `--exact-periods` on the routed netlist with SDF |
-| the same, clk_hr at 12.033 ns | 6.0 ns or more | ss 6.012 and 6.021 ns, 6.013 and 6.020 ns; ff 6.004 and 6.029 ns, 6.001 and 6.032 ns | ff 6.002 ns at worst | tests/clock_mux, seed 1 |
-| rate switch settle | within 8 clk_lr cycles | 7.01 clk_lr cycles at ss, 7.00 at ff | 7.01 and 7.00 | the same |
-| setup and hold, all modes | no negative slack | setup +0.271 ns at ss (hr), hold +0.078 ns at ff (shift); runs/reports/worst_paths_release_1_2.txt | +0.123 ns, +0.054 ns | sign-off slack (66 of 66) |
-| routing, antennas, parasitics | clean, every net | routing 6 of 6, antenna and parasitics pass | the same | sign-off |
-| slew and capacitance | Liberty and SDC limits | met at every corner, 28 of 28 | 28 of 28 | sign-off electrical |
-| slew on the write pipelines and SRAM pins at global route | 0.45 ns at ss (90% of the limit) | worst 0.443 ns, 0 of 2,647 pins over; on the final layout 0.476 ns, 22 of 3,321 pins over 0.45 ns and none over 0.5 ns | 0.444 ns | flow/report_pipelines.tcl at global route; flow/report_final_pipelines.tcl |
-| clocks | built tree, sharp edges, port registers near the mean | 15 of 15 | 15 of 15 | sign-off clocks |
-| static IR drop, DRC, LVS | 3% per rail, clean | IR 0.052% (VDD) and 0.047% (VSS); DRC 3 of 3 (236 rules), LVS 10 of 10 (0 opens, 0 shorts) | IR 0.05%; DRC and LVS pass | sign-off ir, drc, lvs |
-| register equivalence | every register | equiv 6 of 6 (14,227 registers' next states, clocks and resets); rtl 7 of 7, with 255 of 14,355 registers' next states resting on 64 random runs of 20,000 cycles, which find no difference | equiv 6 of 6; rtl 7 of 7, 262 compare points on the random runs | sign-off equiv and rtl |
-| clock gates against ungated copies | no difference where the ports can see it | 12 bench runs with 0 mismatches; the three planted faults (search gate closing one edge early, opening late, a late detector restart) caught | (no gates) | tests/clock_gating |
-| the RTL against release 1.1's at the ports | equal except a threshold packet in the free span | 1,964 early-preamble runs equal; a fade_threshold packet differs only at tlast n_pred - 250 to n_pred - 221, inside the free span to n_pred - 188; a planted window fault fails 189 runs | (the reference) | tests/release_comparison |
-| scan chains, reset_x, scan exit | pass | 8 chains flush (9 of 9 checks, 14,199 scan flops, every gated register through its gate's test enable); no unknown control output after reset in hr and lr; scan exit passes | 9 of 9 flush checks; reset_x hr and lr; scan exit | tests/scan_flush, tests/reset_x on the final netlist |
-| hand-off views | every view matches the layout | 12 of 12 views pass; the models' insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | 12 of 12 | scripts/check_views.py |
-| CI | 20 minutes | 1,069 s from a clean clone of commit e3c4c68 with an empty HOME on eight cores, beside the release run's own checks | not restated here | .ci/run |
+| target | limit | release 1.3, 83.33 MHz (R1.3) | release 1.3, 100 MHz (R1.3) | release 1.2 (R1.2) | run |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed | SIGNOFF PASS, 30 passed | `signoff run --record`; runs/reports/signoff_release_1_3.txt |
+| throughput | 1.0 sample per cycle or more | 1.0 | 1.0 | 1.0 | bench `+test=workload` |
+| sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in hr and in lr, spread 0 | 2,056 in hr and in lr, spread 0 | 2,056 in hr and in lr, spread 0; gatesim 24 of 24 | scripts/latency_figures.py and sign-off gatesim (24 of 24 in both) |
+| power on the bench's workload | at most 147 mW at 12.0 ns (20% below release 1.1) | 129.90 mW (sign-off power check) | 155.82 mW (no goal); 155.56 mW by unit, runs/reports/power_release_1_3_100mhz.txt | 128.37 mW; 128.14 mW by unit (runs/power.rst) | sign-off power and goals; make power-breakdown |
+| bench | every run passes | 17 of 17 | 17 of 17 | 17 of 17 | sign-off bench |
+| coverage | 90% of lines and branches | 98.9% of lines (1,580 of 1,597), 99.0% of branches (900 of 909) | the same | 98.9% (1,530 of 1,547), 99.0% (899 of 908) | sign-off coverage |
+| mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 control (one more proved equivalent); survivors below | the same draw | 30 of 30, 17 of 20 | sign-off mutants |
+| size | 38,000 cells planned | 100,701 cells synthesized at LANES 3 (+6,126 on release 1.2); 125,777 instances in the hand-off netlist; sign-off's size count 98,739, buffers and ties aside, against its bound of 114,000 | the same netlist | 94,575; 117,610 instances; 92,603 | sign-off size; check_views.py |
+| outline | frozen die 5,382,400 um2 at most | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um, as release 1.1 | the same layout | the same | sign-off size, placement |
+| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.252 ns (hr), 3.327 ns (lr); tt 1.822, 1.864 ns; ff 1.205, 1.232 ns | the same tree | ss 3.263 ns (hr), 3.337 ns (lr); tt 1.836, 1.877; ff 1.226, 1.253 | scripts/clock_insertion.tcl on final.odb |
+| clock skew | 0.6 ns | ss 0.548 ns, tt 0.301 ns, ff 0.190 ns | the same tree | ss 0.469, tt 0.275, ff 0.181 ns | the same |
+| narrowest clk_acq and clk_core phase, clk_hr at exactly 12.000 or 10.000 ns | half the high-rate period: 6.0 or 5.0 ns | **missed**: ss 5.990 ns (clk_acq high), 5.994 ns (clk_core high); ff 5.989 and 5.985 ns | **missed**: ss 4.990 and 4.994 ns; ff 4.989 and 4.985 ns | **missed**: ss 5.996 and 5.997 ns; ff 5.988 and 5.985 ns | tests/clock_mux `--exact-periods` on the routed netlist with SDF (pending rows) |
+| the same, clk_hr at 12.033 or 10.033 ns | 6.0 or 5.0 ns | ss 6.006 and 6.010 ns; ff 6.005 and 6.001 ns | ss 5.006 and 5.010 ns; ff 5.005 and 5.001 ns | ss 6.012 and 6.013 ns; ff 6.004 and 6.001 ns | tests/clock_mux, seed 1 |
+| rate switch settle | within 8 clk_lr cycles | 7.01 clk_lr cycles at ss, 7.00 at ff | 7.01 and 7.00 | 7.01 and 7.00 | the same |
+| setup and hold, all modes | no negative slack | setup +2.009 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3.txt | setup +0.069 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3_100mhz.txt | +0.271 ns, +0.078 ns | sign-off slack (66 of 66 in each) |
+| routing, antennas, parasitics | clean, every net | routing 6 of 6, antenna and parasitics pass | the same | the same | sign-off |
+| slew and capacitance | Liberty and SDC limits | met at every corner, 28 of 28 | 28 of 28 | 28 of 28 | sign-off electrical |
+| slew on the write pipelines and SRAM pins at global route | 0.45 ns at ss (90% of the limit) | worst 0.444 ns, 0 of 2,768 pins over; on the final layout 0.474 ns, 9 of 3,440 pins over 0.45 ns and none over 0.5 ns | the same layout | 0.443 ns; final 0.476 ns | flow/report_pipelines.tcl at global route; flow/report_final_pipelines.tcl |
+| clocks | built tree, sharp edges, port registers near the mean | 15 of 15 | 15 of 15 | 15 of 15 | sign-off clocks |
+| static IR drop, DRC, LVS | 3% per rail, clean | IR 0.052% (VDD) and 0.047% (VSS); DRC 3 of 3, LVS 10 of 10 | IR 0.062% (VDD, 1.12 mV, 7.2 mW per SRAM) and 0.057% (VSS); DRC 3 of 3, LVS 10 of 10 | IR 0.052% and 0.047%; DRC and LVS pass | sign-off ir, drc, lvs |
+| register equivalence | every register | equiv 6 of 6 (14,255 registers' next states, 14,251 clocks and resets); rtl 7 of 7, with 1 of 43,535 compare points (u_peak.best_margin[23]) resting on 64 random runs of 20,000 cycles, which find no difference | the same | equiv 6 of 6; rtl 7 of 7, 255 registers on the random runs | sign-off equiv and rtl |
+| clock gates against ungated copies | no difference where the ports can see it | 12 bench runs with 0 mismatches; the three planted faults (search gate closing one edge early, opening late, a late detector restart) caught | the same RTL | 12 bench runs, 0 mismatches, 3 planted faults caught | tests/clock_gating |
+| write enable copies, timeline, correlator sums, peak replace | pass, each seen to fail on its planted faults | write copies pass on six bench runs, both planted faults caught; timeline 4 frames, detect at 40, margin 542 cycles; correlator sums pass, its planted fault caught; the peak detector's replace test passes, its three planted faults caught | the same RTL | write copies and timeline pass (no correlator or peak replace test) | tests/write_copies, tests/correlator, tests/peak_replace |
+| the RTL against release 1.1's and 1.2's at the ports | equal to 1.2; to 1.1 except a threshold packet in the free span | equal to release 1.2 in all 1,964 early-preamble runs and 102 threshold-packet runs; equal to release 1.1 in the 1,964 runs, and the fade_threshold packet differs only at tlast n_pred - 250 to n_pred - 221, inside the free span to n_pred - 188 (both at clk_hr 12.0 ns in this run) | the same RTL (not run at 10.0 ns in R1.3) | 1,964 early-preamble runs equal to release 1.1 | tests/release_comparison |
+| scan chains, scan entry, reset_x, scan exit | pass | 8 chains flush (9 of 9 checks, 14,227 scan flops); scan entry from a running clock with both gates closed passes and its three planted faults fail it; no unknown control output after reset in hr and lr; scan exit passes | the same netlist | 9 of 9 flush checks; reset_x hr and lr; scan exit | tests/scan_flush, tests/reset_x on the final netlist |
+| hand-off views | every view matches the layout | 15 of 15 views pass (181 ports, 125,777 instances), the SDCs of hr, lr and shift of both grades among them; the models' insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | the same views | 12 of 12 | scripts/check_views.py |
+| CI | 20 minutes | **missed**: 1,530 s at the landing of a376f26, the record's commit (global placement is the long pole, Misses below) | the same run | 1,069 s at commit e3c4c68 | .ci/run |
 
 The size is 2.5 times the planned 38,000 cells at the smallest accepted lane
 count. runs/synthesis_lanes.rst gives the sweep and the cause.
@@ -106,30 +91,34 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   (runs/netlist_results.rst, specification, Pulse width). With clk_hr at
   12.033 ns, as the bench picks it, every phase passes, with 1 ps to spare on
   release 1.2 (clk_core high, 6.001 ns at ff).
-- Release 1.3 is not recorded. Its first recorded attempt (commit 9ee2764)
-  failed both sign-offs on two clock spine pins (0.5085 and 0.5062 ns of
-  slew at ss against 0.5 ns) and the 100 MHz grade on the peak detector's
-  setup (-0.2265 ns). Its second (commit 1d02ab0, a second far inverter in
-  the tree and the carry-save peak test) cleared both, but the 83.33 MHz
-  sign-off process was killed by the kernel's OOM killer, both
-  configurations failed on the two pending rows that no longer fail, and
-  the routed skew at ss reads 0.600 ns against 0.6 ns (0.6003 ns in OpenSTA).
-  The spine's first segment reads 0.4915 ns of slew at ss, 8.5 ps inside
-  its limit (runs/release_1_3.rst). The RTL synthesizes to 100,701 cells,
-  6,126 more than release 1.2's. 3,852 of them came with a last change that adds no
-  logic: ABC maps the flat design in one call and moves the count by about
-  4% on changes that leave the logic equal (a rename alone gave +3,975),
-  while the area moved by 0.7% (runs/speed_grade.rst).
+- Release 1.3's margins are thin at the 100 MHz grade: setup +0.069 ns at
+  ss in hr (a search lane's sample register to another lane's cosine
+  product register), the spine's first segment 0.481 ns of slew at ss
+  against 0.5 ns, and the skew at ss 0.548 ns against 0.6 ns
+  (runs/release_1_3.rst). Two recorded attempts failed before the record:
+  the first on two spine pins (0.5085 and 0.5062 ns of slew at ss) and the
+  100 MHz grade's peak detector setup (-0.2265 ns), the second on a
+  sign-off process killed by the kernel's OOM killer, two pending rows that
+  no longer failed and a skew of 0.600 ns at ss. The RTL synthesizes to
+  100,701 cells, 6,126 more than release 1.2's. 3,852 of them came with a
+  last change that adds no logic: ABC maps the flat design in one call and
+  moves the count by about 4% on changes that leave the logic equal (a
+  rename alone gave +3,975), while the area moved by 0.7%
+  (runs/speed_grade.rst).
 - The same miss stands at the 100 MHz grade: at exactly 10.000 ns the
   narrowest phase is 4.985 ns (clk_core at ff) against 5.0 ns, for the same
   cause, and 5.001 ns at 10.033 ns (pulse_width_exact_10ns in
   signoff/pending), on release 1.2's netlist and again on the netlists of
-  release 1.3's two recorded attempts, whose exact 12.000 ns runs give
+  release 1.3's three recorded attempts, whose exact 12.000 ns runs give
   5.985 ns as release 1.2's do.
-- CI took 1,314 s at the last landing (commit 93e92cc), over its aim of 20
-  minutes. Global placement of the 100,701-cell netlist, which CI runs,
-  takes about 15 minutes on 14 threads (attempt 2: 06:09 to 06:24), with
-  two timing-driven rounds of repair_design inside it.
+- CI took 1,530 s at the landing of a376f26, the record's commit (1,314 s
+  at 93e92cc), over its aim of 20 minutes. Global placement of the
+  100,701-cell netlist, which CI runs, takes 15 to 17 minutes on 14 threads
+  (the record: 11:35 to 11:52), with two timing-driven rounds of
+  repair_design inside it.
+- make signoff runs the release comparisons at clk_hr 12.0 ns only. The
+  comparison with release 1.2 at 10.0 ns was run in development on the
+  same RTL (runs/release_1_3_checks.rst), not in the record.
 - The flow's repair sessions time one corner each. The slew ECO at ss
   resized a hold ECO's delay cell on the fifth pass's first build, which then
   missed output hold at ff by 0.085 ns; a second hold stage now follows it.
@@ -244,7 +233,7 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   late, which stands in for metastability pessimistically.
 - The design is 2.5 times its planned size.
 
-## Release 1.3 (in development)
+## Release 1.3
 
 Release 1.3 adds the 100 MHz speed grade (clk_hr 10.0 ns, hr budgets of 4.5
 and 4.0 ns, 0.30 ns of setup uncertainty, 7.2 mW per SRAM for IR) without
@@ -268,7 +257,8 @@ constraints and signed off by both configurations. What is in:
   which the bench fails. The specification states the timeline, spans and
   leads again from the RTL (runs/release_1_3_checks.rst).
 - New checks: tests/release_comparison against release 1.1 and release 1.2
-  (every run equal to release 1.2 at every port, at 12.0 and 10.0 ns),
+  (every run equal to release 1.2 at every port, at 12.0 ns in the record
+  and at 10.0 ns in development),
   tests/correlator (the mutant that the bench misses in the carry-save
   sums), tests/scan_flush/run_scan_entry.py (scan entry from a running clock
   with both gates closed, and three planted faults), tests/clock_mux at
@@ -287,43 +277,22 @@ constraints and signed off by both configurations. What is in:
   peak detector change was reviewed after the rest of the release
   (doc/design_review.rst, R4 and R5), and tests/peak_replace (`make
   peak-replace`) now holds the replace test to the specification's rule
-  with three planted faults. It was added after the second attempt's commit
-  and has not run in a recorded run.
+  with three planted faults; its first recorded run is the record's.
 - After the second recorded attempt: make signoff runs the two sign-offs
   one after the other, the two pending rows that no longer fail are gone,
   and the tree's trim may grow a padding buffer to a clkbuf_16 (1134906 and
-  later). Not yet through a run of make.
+  48a3c0e). scripts/spine_report.tcl (`make spine-report`) reports the
+  clock spine's slews and the register arrivals below each spine load on a
+  routed layout; it was written after the record and read the record's
+  files.
 
-"A2" is release 1.3's second recorded attempt: `make signoff
-SIGNOFF_FLAGS=--record` of commit 1d02ab0 in a clean clone with the locked
-files beside it, an empty build folder and 14 threads, from 06:06 to the
-final layout at 08:39 (runs/release_1_3.rst). Its 83.33 MHz sign-off
-process was killed by the kernel's OOM killer at about 09:13 and wrote no
-verdict; the "A2, again" figures come from that configuration run again
-alone on the same final layout from 09:45, outside the recorded run. The
-first attempt's figures (commit 9ee2764) are in runs/release_1_3.rst.
-
-| figure | 83.33 MHz grade | 100 MHz grade | run |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF FAIL, 29 checks passed; electrical failed only on the spine slew row, under which nothing fails any more, and record, since a run without --record compares with release 1.2's row in runs/signoff.csv | SIGNOFF FAIL, 28 checks passed; slack and electrical failed only on the two pending rows, under which nothing fails any more ("remove the row") | A2; 83.33 MHz: A2, again |
-| slew at ss | passes; the spine's first segment 0.4915 ns, the far nets 0.42 and 0.31 ns (OpenSTA on the hand-off SPEF) | the same layout | the same |
-| setup and hold | 66 of 66: setup +2.0085 ns (hr, ss), hold +0.0749 ns (ff); runs/reports/worst_paths_release_1_3_attempt2.txt | setup +0.0685 ns at ss in hr, hold +0.0749 ns at ff; runs/reports/worst_paths_release_1_3_attempt2_100mhz.txt | the same |
-| power on the workload | 129.90 mW against the goal of 147 mW (release 1.2: 128.37) | 155.82 mW (sign-off power, no goal); 155.56 mW by unit at 10.0 ns, runs/reports/power_release_1_3_attempt2_100mhz.txt | the same; by unit: scripts/power_breakdown.py on A2's layout after the run (attempt 1's: runs/reports/power_release_1_3_attempt1.txt and _100mhz.txt) |
-| IR drop | 0.052% | 0.062% (1.12 mV on VDD, 7.2 mW per SRAM) | the same |
-| bench, coverage, mutants, faults | 17 of 17; 98.9% of lines, 99.0% of branches; 29 of 30, 17 of 20 control; 2 of 2 | 17 of 17; 98.9% of lines, 99.0% of branches; 29 of 30, 17 of 20 control; 2 of 2 | the same |
-| equivalence, rtl, gatesim | pass (6 of 6), pass (7 of 7), 24 of 24 | pass (6 of 6), pass (7 of 7), 24 of 24 | the same |
-| routing, antenna, DRC, LVS | pass (6 of 6), 1 of 1, 3 of 3, 10 of 10 | pass (6 of 6), 1 of 1, 3 of 3, 10 of 10 | the same |
-| cells | 100,701 synthesized (sign-off count; release 1.2: 94,575), 125,855 placed, 52.9% utilization | the same layout | A2 |
-| clock insertion and skew | hr: ss 3.306 ns, tt 1.849, ff 1.219; lr: 3.386, 1.893, 1.248; skew ss 0.600 ns (FAIL, 0.6003 ns against 0.6), tt 0.329, ff 0.204 ns | the same tree | scripts/clock_insertion.tcl on A2's final.odb |
-| rate switch, offset periods | narrowest phase 6.001 ns at 12.033 ns (ff), settle 7.01 clk_lr | 5.001 ns at 10.033 ns (ff), settle 7.01 clk_lr | tests/clock_mux on A2's netlist, SDF at ss and ff |
-| rate switch, exact periods | missed: 5.985 ns (clk_core, ff) against 6.0 | missed: 4.985 ns against 5.0 | the same, `--exact-periods` (pending rows) |
-| scan flush, entry, exit; reset_x | 9 of 9 chains' checks; entry with its 3 planted faults; exit pass; no X after reset in hr and lr | the same netlist | A2's own checks |
-| latency | 2,056 in hr and lr, spread 0 | 2,056 | A2 (latency.log, latency_100mhz.log) |
-| write copies, timeline, clock gating | pass with 2 planted faults; 4 frames (margin 542); 12 runs with 0 mismatches and 3 planted faults caught | the same RTL | A2's own checks |
-| correlator sums, release comparisons | pass with its planted fault; every run equal to release 1.1 (but the known threshold-packet span) and to release 1.2 | the same RTL | A2's own checks (tests/correlator, tests/release_comparison) |
-| hand-off views | 15 of 15 views, 181 ports | SDCs of both grades in them | scripts/check_views.py in A2 |
-| sdc, constrained, exceptions | pass, longest set_max_delay 12 ns | pass, 10 ns | A2, again; A2 |
-| CI | 20 minutes | the same run | over the aim: 1,314 s at the last landing (93e92cc); 1,459 s from a clean clone of commit 95ec1e6 with an empty HOME, beside a 14-job power run (.ci/run, pass) |
+Release 1.3 was recorded from its third recorded attempt, `make signoff
+SIGNOFF_FLAGS=--record` of commit a376f26 from 11:32 (final layout at
+14:02, both sign-offs from 14:22 to 15:38, make's exit at 16:12), whose
+figures the targets table gives. The two earlier attempts, commits 9ee2764
+and 1d02ab0, and the development runs before them are in
+runs/release_1_3.rst with their figures and causes, with layout pictures of
+attempt 1 and 2 (runs/layout_release_1_3_attempt1.png and _attempt2.png).
 
 Development run 1 stopped in the slew stage because test_mode's net to the
 gate copies had no buffer, which commit 4c51ddd fixes. Development run 2
@@ -333,8 +302,34 @@ runs/release_1_3.rst).
 
 ## Release 1.2
 
-Release 1.2 recovers power without changing anything seen at the ports. What
-it changed from release 1.1:
+Release 1.2 is release 1.1 with two clock gates (specification, Power), which
+recover power without changing anything seen at the ports: the search lanes,
+the frequency estimator and the search datapath run only while a search is
+busy, and the live correlator and combiner, while LOCKED, only around each
+frame's window. The faded bit is in the source (it was release 1.1's ECO).
+It was recorded from `make signoff SIGNOFF_FLAGS=--record` in a clean clone
+with the locked limits beside it, started five times: faults that a sign-off run on the last development
+layout and the first four starts found were fixed in the flow by commits
+640676e, 406475a, 6101326 and c4463ee, each taken into the clone before make
+redid the stages that it changed; every figure of release 1.2 comes from the fifth start at commit c4463ee
+and the stages that it reused (runs/release_1_2.rst; its layout picture is
+runs/layout.png as committed at 3bfcc97). Its sign-off run ended
+**SIGNOFF PASS** with 30 checks passed (runs/reports/signoff_release_1_2.txt,
+runs/signoff.csv). Power on the bench's workload is 128.37 mW, 30% below
+release 1.1's 183.67 mW, inside the goal of 147 mW. One target that the
+command does not measure is still missed: the 200-switch netlist simulation
+with the pin clocks at exactly 12.000 ns and 25.000 ns gives a narrowest
+clk_acq phase of 5.988 ns and clk_core phase of 5.985 ns, against 6.0 ns. It
+passes with clk_hr at 12.033 ns. The miss stands in signoff/pending under the
+project's own key pulse_width_exact_12ns, and `signoff run --release` was not
+run. Every other project check passes on release 1.2's layout: clock
+insertion and skew at every corner, the rate-switch runs at 12.033 ns, the
+scan flush and scan exit, reset_x in hr and lr, latency, the write enable
+copy check with its timeline probe, and the clock-gating check with its three
+planted faults (runs/release_1_2.rst). The make target exits 1 for the two
+`--exact-periods` runs alone.
+
+What it changed from release 1.1:
 
 - The faded bit is in the RTL, model and generated cases, and the locked
   bench (release 1.1's, reading tests/cases/) passes 17 of 17 on it. The
@@ -407,7 +402,9 @@ by `make signoff` at commit f0e378c, and release 1.1 (release 1.0 rebuilt,
 then the ECO on it) at commit 1ab5431, each in a clean clone with the locked
 limits beside it. Release 1.2 is built by `make signoff` at commit c4463ee,
 or at any commit up to 3bfcc97, since those change only records and
-documents; later commits hold release 1.3's changes.
+documents; later commits hold release 1.3's changes. Release 1.3 is built
+by `make signoff` at commit a376f26, in a clean clone with the locked
+files beside it; it runs both configurations.
 The lock check of a rebuild of release 1.0 or 1.1 compares the commit's
 bench with today's locked bench, which holds the faded bit and reads its
 cases from tests/cases/. It therefore fails there, although that bench and
@@ -468,6 +465,7 @@ both configurations on the placed database, and the floorplan and scan check.
 | `make layout-picture` | build/shaula_acq/layout.png, drawn from the final GDS and copied to runs/layout.png |
 | `make views-handoff` | build/shaula_acq/handoff: GDS, LEF, netlist, Liberty and SPEF for ss, tt and ff, SDF, and the SDC of hr, lr and shift at each speed grade, then scripts/check_views.py |
 | `make clock-insertion INSERTION_DB=...` | insertion and skew in hr and lr at every corner (`INSERTION_IDEAL_PIN=1` from an ideal edge at the pins) |
+| `make spine-report` | the clock spine's nets at ss on a routed layout (`SPINE_DB`, `SPINE_SPEF`, `SPINE_SDC`, by default the final layout's hand-off SPEF and lr SDC): register arrivals below each spine load and every spine pin's slew, a report that judges nothing (scripts/spine_report.tcl) |
 | `make tree-trial TRIAL_PLACE=...` | build/shaula_acq/tree_trial: stand-in clock gates on a placement of the ungated RTL, the tree stage and its trim, then insertion and skew at ss in hr and lr (runs/tree_trial.rst) |
 | `make power-breakdown` | build/shaula_acq/power: a gate-level run of the workload on the final netlist with its SAIF, then the power of every instance at tt_025C_1v80 by unit and by kind (scripts/power_breakdown.py; `POWER_DB`, `POWER_SPEF` and `POWER_DIR` measure another layout, `POWER_REFERENCE=<mW>` fails on a total more than 1% away) |
 | `make signoff` | everything above, then `signoff run` of both configurations one after the other, the project's own checks on the final layout (the rate-switch runs at both grades, the scan flush, entry and exit among them), the write enable copy check, the timeline probe, the clock-gating check with its faults, the correlator test, the peak detector's replace test and both release comparisons; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
