@@ -217,12 +217,13 @@ by placement. The rate mux's synchronizers are not in any chain.
 ======== ======= ====== ====== ====== ====== ====== ====== ====== ============================
 chain    0       1      2      3      4      5      6      7      source
 ======== ======= ====== ====== ====== ====== ====== ====== ====== ============================
-flops    1,763   1,763  1,763  1,763  1,762  1,763  1,762  1,763  release 1.1's netlist,
-                                                                  tests/scan_flush, run R1.1
+flops    1,778   1,778  1,779  1,778  1,778  1,779  1,778  1,779  release 1.3's netlist,
+                                                                  tests/scan_flush in its
+                                                                  recorded run (a376f26)
 ======== ======= ====== ====== ====== ====== ====== ====== ====== ============================
 
-The 14,102 scan flops shift through in tests/scan_flush on release 1.1's final
-netlist (release 1.0: 14,100, with chains 0 and 2 at 1,762).
+The 14,227 scan flops shift through in tests/scan_flush on release 1.3's final
+netlist (release 1.1: 14,102; release 1.0: 14,100).
 scan_out is 0 in the RTL before scan is inserted.
 
 Views
@@ -261,14 +262,23 @@ from the high-rate SDC with the low-rate gate released and without the SDC's
 drivers and OCV derates, so the chip applies its own. It has no scan_clk arcs,
 so shift is timed on the netlist, its SPEF and the shift SDC.
 
-===================== =============== ============== ============== ======================
-model figure          ss_100C_1v60    tt_025C_1v80   ff_n40C_1v95   source
-===================== =============== ============== ============== ======================
-clk_hr tree, max      3.990 ns        2.284 ns       1.544 ns       views of commit 249a4b8
-clk_lr tree, max      4.030 ns        2.306 ns       1.560 ns       views of commit 249a4b8
-slowest clock to out  13.807 ns       8.120 ns       5.680 ns       views of commit 249a4b8
-wire capacitance      678.4 pF        623.8 pF       557.0 pF       views of commit 249a4b8
-===================== =============== ============== ============== ======================
+======================== =============== ============== ============== ==========================
+model figure             ss_100C_1v60    tt_025C_1v80   ff_n40C_1v95   source
+======================== =============== ============== ============== ==========================
+clk_hr insertion, model  0.188 to        0.106 to       0.071 to       scripts/check_views.py on
+                         2.955 ns        1.655 ns       1.096 ns       release 1.3's views
+clk_lr insertion, model  0.163 to        0.091 to       0.062 to       the same
+                         3.022 ns        1.693 ns       1.119 ns
+slowest clock to out     14.677 ns       8.680 ns       6.263 ns       the same
+wire capacitance         776.0 pF        713.6 pF       636.2 pF       the same
+======================== =============== ============== ============== ==========================
+
+Release 1.3's views are those of its recorded run (commit a376f26). Its
+LEF equals release 1.2's (the two files compared equal), so the outline,
+pins and straps are unchanged; the netlist has 125,777 instances, and the
+SDCs of both grades are among the views. Each model's insertion equals the
+insertion script's from an ideal edge at the pins (ratio 1.000 at every
+corner).
 
 Estimates
 ---------

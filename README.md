@@ -423,7 +423,7 @@ built at clk_hr 12.0 ns alone, with their own SDCs.
 | tests/ | model tests (pytest), generated bench cases, the rate-mux simulation, the scan flush and scan exit, the four-state reset simulation, and the write enable copy check with the timeline probe |
 | constraints/ | SDC for the modes hr, lr and shift, the flow's SDC, and grade.sdc, which sets the high-rate period from HR_PERIOD |
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
-| scripts/ | SRAM view preparation, floorplan check, clock insertion, view check, latency figures, layout picture, NCO table generator |
+| scripts/ | SRAM view preparation, floorplan check, clock insertion, clock spine report, view check, latency figures, layout picture, worst paths, power breakdown, NCO table generator |
 | signoff/ | the sign-off configurations of both speed grades, their locked limits and the pending list |
 | designs/ | the 100 MHz grade's design file (design.json with clk_hr at 10.0 ns) |
 | doc/ | specification, interface, design review, integration notes, the plan of release 1.1's ECO |
