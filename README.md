@@ -74,7 +74,7 @@ runs/release_1_1.rst.
 | the RTL against release 1.1's and 1.2's at the ports | equal to 1.2; to 1.1 except a threshold packet in the free span | equal to release 1.2 in all 1,964 early-preamble runs and 102 threshold-packet runs; equal to release 1.1 in the 1,964 runs, and the fade_threshold packet differs only at tlast n_pred - 250 to n_pred - 221, inside the free span to n_pred - 188 (both at clk_hr 12.0 ns in this run) | the same RTL (not run at 10.0 ns in R1.3) | 1,964 early-preamble runs equal to release 1.1 | tests/release_comparison |
 | scan chains, scan entry, reset_x, scan exit | pass | 8 chains flush (9 of 9 checks, 14,227 scan flops); scan entry from a running clock with both gates closed passes and its three planted faults fail it; no unknown control output after reset in hr and lr; scan exit passes | the same netlist | 9 of 9 flush checks; reset_x hr and lr; scan exit | tests/scan_flush, tests/reset_x on the final netlist |
 | hand-off views | every view matches the layout | 15 of 15 views pass (181 ports, 125,777 instances), the SDCs of hr, lr and shift of both grades among them; the models' insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | the same views | 12 of 12 | scripts/check_views.py |
-| CI | 20 minutes | **missed**: 1,530 s at the landing of a376f26, the record's commit (global placement is the long pole, Misses below) | the same run | 1,069 s at commit e3c4c68 | .ci/run |
+| CI | 20 minutes | **missed** by the CI's own run: 1,530 s at the landing of a376f26, the record's commit; a rehearsal of 1ff5b99 (`bash .ci/run` in a clean clone with an empty HOME on this machine's 15 cores, nothing beside it) took 1,070 s (Misses below) | the same run | 1,069 s at commit e3c4c68 | .ci/run |
 
 The size is 2.5 times the planned 38,000 cells at the smallest accepted lane
 count. runs/synthesis_lanes.rst gives the sweep and the cause.
@@ -112,10 +112,12 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   release 1.3's three recorded attempts, whose exact 12.000 ns runs give
   5.985 ns as release 1.2's do.
 - CI took 1,530 s at the landing of a376f26, the record's commit (1,314 s
-  at 93e92cc), over its aim of 20 minutes. Global placement of the
-  100,701-cell netlist, which CI runs, takes 15 to 17 minutes on 14 threads
-  (the record: 11:35 to 11:52), with two timing-driven rounds of
-  repair_design inside it.
+  at 93e92cc), over its aim of 20 minutes. A rehearsal of commit 1ff5b99
+  from a clean clone with an empty HOME, alone on this machine's 15 cores,
+  took 1,070 s (16:17 to 16:35), so the CI host's time, not measured here,
+  decides the miss. Global placement of the 100,701-cell netlist, which CI
+  runs, takes 15 to 17 minutes on 14 threads (the record: 11:35 to 11:52),
+  with two timing-driven rounds of repair_design inside it.
 - make signoff runs the release comparisons at clk_hr 12.0 ns only. The
   comparison with release 1.2 at 10.0 ns was run in development on the
   same RTL (runs/release_1_3_checks.rst), not in the record.
