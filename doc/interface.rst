@@ -85,16 +85,20 @@ The behaviour given here holds for input that keeps to the operating
 conditions of the Shaula-ACQ specification: one preamble in each frame, and
 payload in which every 32-sample window that holds no preamble sample has a
 stored energy below detect_threshold. A bound on the combined metric alone is
-not enough. Under these conditions the ports show exactly what release 1.1
-shows, in every cycle, except after a threshold packet with a free outcome
-(Packet against a boundary). In lock,
-release 1.2 stops the clock of the live correlator and combiner from each
+not enough. A preamble then gives at most one detection, at its last sample,
+and none when fewer than min_kept repetitions are kept there. Where a first or
+last repetition is faded, or kept with less energy than detect_threshold, and
+the window beyond the preamble's other end is as weak (silence, or payload),
+the samples also fit a preamble 32 samples away. The detection is then at the
+position with the greater margin, the earlier on a tie.
+
+In lock the clock of the live correlator and combiner is stopped from each
 frame's decision to a restart before the next window, and the detector takes
-no candidate in that span before sample n_pred - W - 480, DETECT_LOOKBACK =
-2 x 224 + 32 samples ahead of the window (Shaula-ACQ specification, Power). Outside the operating conditions, a detection that
-rests on a candidate in that span can differ from release 1.1's. Release 1.3
-has the same gates as release 1.2 and shows exactly what release 1.2 shows,
-in every cycle and for every threshold packet.
+no candidate in that span before sample n_pred - W - 510, DETECT_LOOKBACK =
+2 x 255 samples ahead of the window (Shaula-ACQ specification, Power). Under
+the operating conditions the ports show exactly what the same design with the
+live gate held open shows, in every cycle and for every threshold packet.
+Outside them, a detection that rests on a candidate in that span can differ.
 
 Configuration
 -------------
@@ -177,19 +181,11 @@ governs a preamble when its tlast is accepted at least 320 samples before the
 preamble's first sample and no candidate is held in between. Closer than that
 the outcome is free.
 
-In lock, the live correlator and combiner are stopped before each window, and
-a preamble that ends before sample n_pred - W - 225 has the start of its
-candidates cut off at the restart. Until cycle n_pred - W - 187 the detector
-can then hold other candidates than release 1.1 does, and take new thresholds
-at other edges. A threshold packet whose tlast is accepted from the previous frame's
-decision to edge n_pred - W - 188, in such a frame, has a free outcome for
-that frame's window (Shaula-ACQ specification, Power, Threshold packets).
-The first bound is the first candidate after the restart, n_pred - W - 480,
-plus the 255 samples by which a preamble's candidates can come before its
-end. The second is the last candidate of such a preamble, n_pred - W - 226,
-plus DETECT_OFFSET - 1 = 39 cycles to its confirmation, where DETECT_OFFSET
-is the live path's 8 cycles and the peak hold of 32 (Shaula-ACQ
-specification, Peak detector).
+In lock, the live correlator and combiner are stopped before each window. The
+restart comes early enough that every preamble with a candidate in the window
+is tested whole, so a threshold packet has the same outcome as with the live
+gate held open, wherever it falls (Shaula-ACQ specification, Power, Threshold
+packets).
 
 Sample output
 -------------
@@ -240,12 +236,12 @@ fields do:
   scan exit, which takes place while rst_n is asserted, is such a reset.
 - faded and kept_count come from one kept mask, so where the specification
   leaves the mask or the detection free (a threshold packet closer than 320
-  samples before a preamble, or one in lock before a cut preamble, as given
-  under Packet against a boundary), both are free together.
+  samples before a preamble, as given under Packet against a boundary), both
+  are free together.
 
-For a peak detected at sample n0, which is the preamble's last sample when the
-detection is aligned, the tagged sample is n0 + 1 and leaves at edge
-n0 + 2,057. For a coasted frame the tag goes on
+For a detection at sample n0, which is the preamble's last sample (Operating
+conditions gives the one exception), the tagged sample is n0 + 1 and leaves at
+edge n0 + 2,057. For a coasted frame the tag goes on
 sample :math:`n_\mathit{pred} + 1` with detected = 0. The tag belongs to the
 slot. When that slot is empty the tag is not shown, the frame count still
 advances, and the estimate still leaves in that cycle.
@@ -327,10 +323,6 @@ Meeting cases
    * - packet applied near a consumer boundary
      - as given under Packet against a boundary, not a mix of old and new
        fields
-   * - threshold packet in lock, from the previous decision to edge
-       n_pred - W - 188, in a frame whose preamble ends before
-       n_pred - W - 225
-     - free for that frame's window (Packet against a boundary)
    * - start beat while a packet is open
      - the open packet's pending writes are discarded and the new packet opens
    * - beat without start while no packet is open
@@ -355,8 +347,14 @@ Meeting cases
    * - rst_n during a search or with a tag pending
      - search aborted, tag and estimate not sent, frame count 0, flywheel in
        acquisition
-   * - preamble that starts before a core reset takes effect
-     - not detected
+   * - preamble that ends before sample t0 + 510, where t0 is the first
+       accepting edge after a core reset (it starts before t0 + 255)
+     - not detected, and no other sample of its run is detected in its place
+   * - preamble whose last sample keeps fewer than min_kept repetitions
+     - not detected, and no other sample of its run is detected in its place
+   * - preamble that ends outside the window in lock
+     - its detection is dropped and the frame is coasted, and no later sample
+       of it is detected inside the window
    * - rate switch or mux reset during a sample's transfer
      - the sample leaves 2,056 core cycles after its accept edge, shown once
    * - rate switch or mux reset during an estimate's three beats

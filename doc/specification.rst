@@ -233,7 +233,14 @@ energy of one repetition and e that of the neighbouring window. The peak
 detector therefore ranks candidates by their margin over the threshold, which
 gives 7P - 7T at the true position against 7P + e - 8T there. The true position
 wins whenever the detect threshold T is above e, which is already required to
-keep payload from being detected.
+keep payload from being detected. The argument needs the window beyond the
+preamble's other end to be kept. Where it is faded as well (silence), the two
+positions keep the same windows and tie. Where a first or last repetition is
+kept with less energy than T and that window is faded, or kept with more
+energy than the repetition, the other position has the greater margin. In
+both cases the samples also fit a preamble 32 samples away, and the detection
+is at the position with the greater margin, the earlier on a tie (Peak
+detector).
 
 .. math::
 
@@ -257,18 +264,50 @@ Sample n is a candidate when
 
 .. math::
 
-   K(n) \ge K_\mathit{min} \quad\text{and}\quad M(n) \ge T_\mathit{det}\,K(n)
+   K(n) \ge 1 \quad\text{and}\quad M(n) \ge T_\mathit{det}\,K(n)
 
-The margin of a candidate is :math:`M(n) - T_\mathit{det}\,K(n)`. The
-detector keeps the best candidate so far and replaces it only with a strictly
-greater margin, so the earlier of two equal candidates wins. A burst that
-follows silence has faded (silent) windows before its preamble, and the margin
-also ranks the true peak above the positions 32 and 64 samples early, which
-keep fewer repetitions. When the best
-candidate n0 is PEAK_HOLD = 32 samples old with no greater candidate in
-n0+1 to n0+32, the peak is confirmed, the detect pulse is given together with
-detect_kept_mask (the kept_mask of n0), and the best is cleared. A later
-candidate does not displace an unconfirmed best unless its margin is greater.
+and its margin is :math:`M(n) - T_\mathit{det}\,K(n)`. A candidate qualifies
+when :math:`K(n) \ge K_\mathit{min}`. Under the operating conditions every
+window that holds no preamble sample has :math:`E_s` below
+:math:`T_\mathit{det}`, so a candidate keeps at least one window of a
+preamble. The candidates of a preamble whose last sample is p therefore lie
+from p - RUN_SPAN to p + RUN_SPAN, with RUN_SPAN = PREAMBLE_LEN - 1 = 255,
+and they are called its run.
+
+The detector holds the best candidate so far and replaces it only with a
+strictly greater margin, so the earlier of two equal candidates wins. When the
+best candidate n0 is PEAK_HOLD = RUN_SPAN = 255 samples old with no greater
+candidate in n0+1 to n0+255, it is confirmed and cleared. A confirmed best is
+a detection when it qualifies and is eligible (below). The detect pulse is then
+given together with detect_kept_mask (the kept_mask of n0). Any other
+confirmed best is cleared without a pulse.
+
+The hold spans a whole run. Every candidate of a run that comes before its
+greatest candidate lies within 255 samples of it and is replaced by it, and
+every candidate after it lies within its hold. A run therefore has exactly one
+confirmed best, the candidate of greatest margin in the run (the earliest of
+equal ones), called its peak, and one preamble gives at most one detection.
+A preamble whose peak does not qualify gives none.
+
+Under the operating conditions the peak is the preamble's end p. The position
+p + 32k (k = 1 to 7) keeps repetitions k to 7 and k windows after the
+preamble, and p - 32k keeps repetitions 0 to 7 - k and k windows before it.
+Each outside window is faded, and so not kept, or is kept with :math:`E_s`
+below :math:`T_\mathit{det}` and lowers the margin, while each repetition with
+:math:`E_s` above :math:`T_\mathit{det}` raises it. A window between two
+alignments holds parts of two repetitions and less correlation energy than
+either. Where a first or last repetition is faded, or is kept with no more
+energy than :math:`T_\mathit{det}`, and the window beyond the preamble's other
+end is as weak (silence, or payload), the samples also fit a preamble 32
+samples away. The peak is then the position with the greater margin, the
+earlier on a tie. For example, after at least 32 empty slots a preamble whose
+repetition 7 is zero keeps the same seven windows at p and p - 32, and p - 32
+is detected.
+
+Positions of the run that keep more windows than p, because a window of
+payload takes the place of a faded repetition, have a smaller margin than p
+and are never confirmed. A preamble with fewer than :math:`K_\mathit{min}`
+repetitions kept at p is therefore not detected at all.
 
 The live path takes CORRELATOR_LATENCY = 5 cycles in the correlator,
 COMBINER_LATENCY = 1 in the combiner and PEAK_LATENCY = 2 in the detector, and
@@ -278,7 +317,7 @@ is the accept edge of the last preamble sample and
 .. math::
 
    \mathrm{DETECT\_OFFSET} = \mathrm{CORRELATOR\_LATENCY} + \mathrm{COMBINER\_LATENCY}
-   + \mathrm{PEAK\_LATENCY} + \mathrm{PEAK\_HOLD} = 5 + 1 + 2 + 32 = 40
+   + \mathrm{PEAK\_LATENCY} + \mathrm{PEAK\_HOLD} = 5 + 1 + 2 + 255 = 263
 
 The package and the model derive DETECT_OFFSET from these four parameters. The
 capture's read base, the tag delay, the search's start edge, both gates' spans
@@ -287,7 +326,7 @@ is counted in its unit's latency and moves them together, while n0 and the
 ports stay where they are. A stage that the live path shares with the
 capture's write path would also move the capture's write depth, which the read
 base takes separately. The figures in this specification are given for
-DETECT_OFFSET = 40.
+DETECT_OFFSET = 263.
 
 The detector latches detect_threshold, fade_threshold and min_kept while it
 holds no candidate, and its copy of fade_threshold is the one the combiner
@@ -295,8 +334,13 @@ uses. After a core reset the detector takes no candidate until its windows hold
 only samples accepted after the reset. No n earlier than t0 + 255 is a
 candidate, where t0 is the first accept edge after the reset. The blanking is
 needed because the correlator window and the combiner store are not reset.
-The detector blanks in the same way while the correlator and combiner clock
-is stopped and after it restarts (Power).
+A best earlier than t0 + 510 = t0 + 255 + RUN_SPAN is not eligible, because
+its run can begin before t0 + 255, where no candidate was tested, and its
+peak can lie there. A preamble that ends before t0 + 510 is therefore not
+detected, and one that ends at t0 + 510 or later is detected as without the
+reset, since its whole run is tested. The detector blanks in the same way
+while the correlator and combiner clock is stopped and after it restarts
+(Power).
 
 Capture buffer
 ~~~~~~~~~~~~~~
@@ -308,7 +352,7 @@ preamble samples n0-255 to n0. The search reads them in that order through
 read_index i = 0 to 255, which returns sample n0-255+i after
 CAPTURE_READ_LATENCY cycles. In the freeze cycle the write register holds
 sample n0 + DETECT_OFFSET - 1, so the first preamble sample lies
-PREAMBLE_LEN + DETECT_OFFSET - 2 = 256 + 40 - 2 = 294 words behind the write
+PREAMBLE_LEN + DETECT_OFFSET - 2 = 256 + 263 - 2 = 517 words behind the write
 pointer (the read base, BASE_OFFSET).
 The writes resume (release) when the search has read its last sample. The write
 port is idle while the capture is frozen, and the two ports cannot meet on one
@@ -491,7 +535,7 @@ frame's tagged sample has left the east port, and also while a search runs.
   is accepted in the same way, with :math:`n_\mathit{pred} \leftarrow n_0' + F`
   and misses = 0. Any other detection is dropped.
 - If no detection is accepted by cycle :math:`n_\mathit{pred} + W +
-  \mathrm{DETECT\_OFFSET}` (:math:`n_\mathit{pred} + W + 40`), the frame is
+  \mathrm{DETECT\_OFFSET}` (:math:`n_\mathit{pred} + W + 263`), the frame is
   coasted. A tag with detected = 0 is scheduled for sample
   :math:`n_\mathit{pred} + 1`, misses is incremented and
   :math:`n_\mathit{pred} \leftarrow n_\mathit{pred} + F`. When misses reaches
@@ -505,7 +549,7 @@ time. A LOCKED window starts at least 4,096 - 255 = 3,841 samples after the
 previous accepted peak and cannot overlap the busy time of that frame.
 
 A decision loads the tag countdown with TAG_DELAY = LATENCY - DETECT_OFFSET -
-EAST_OUTPUT_STAGES - 1 = 2,056 - 40 - 1 - 1 = 2,014 (less W for a coast, whose
+EAST_OUTPUT_STAGES - 1 = 2,056 - 263 - 1 - 1 = 1,791 (less W for a coast, whose
 decision comes W cycles after that of a peak at n_pred), so the tag pulse
 comes in the cycle before sample n0 + 1 enters the east output register,
 whatever DETECT_OFFSET is. The tag belongs to the slot of sample n0 + 1 whether
@@ -710,23 +754,23 @@ same figures. At LANES = 3 they are:
 ===================================== ===================== ======================
 event                                 edge                  signal
 ===================================== ===================== ======================
-detection                             n0 + 40               ``detect``
-search start and capture freeze       n0 + 40               ``accept``
-hypothesis passes start               n0 + 360, 649, 938,   ``u_search.pass_start``
-                                      1,227
-capture release                       n0 + 1,493            ``capture_release``
-result ready                          n0 + 1,515            ``result_valid``
+detection                             n0 + 263              ``detect``
+search start and capture freeze       n0 + 263              ``accept``
+hypothesis passes start               n0 + 583, 872, 1,161, ``u_search.pass_start``
+                                      1,450
+capture release                       n0 + 1,716            ``capture_release``
+result ready                          n0 + 1,738            ``result_valid``
 tag on m_axis                         n0 + 2,057            ``m_axis_tuser[16]``
 estimate beats                        n0 + 2,057 to 2,059   ``est_valid``
 ===================================== ===================== ======================
 
-The result is ready 542 cycles before the tagged sample leaves. The steps
+The result is ready 319 cycles before the tagged sample leaves. The steps
 between the events are:
 
 ============================================== ==================================
 step                                           cycles
 ============================================== ==================================
-live path and peak hold (DETECT_OFFSET)        40
+live path and peak hold (DETECT_OFFSET)        263
 frequency pass, CORDIC and the first pass's    317 + LANES
 start values
 one hypothesis pass, from start to start       286 + LANES (256 reads, the lane
@@ -741,9 +785,9 @@ The result is therefore ready at
 
    n_0 + \mathrm{DETECT\_OFFSET} + (317 + L) + (\mathrm{PASSES} - 1)(286 + L) + (285 + L)
 
-with L = LANES, which is n0 + 40 + 320 + 3 x 289 + 288 = n0 + 1,515 at
+with L = LANES, which is n0 + 263 + 320 + 3 x 289 + 288 = n0 + 1,738 at
 LANES = 3. The margin to the tag's edge is LATENCY + 1 less that figure,
-2,057 - 1,515 = 542 cycles. A stage added on the live path raises
+2,057 - 1,738 = 319 cycles. A stage added on the live path raises
 DETECT_OFFSET and a stage in a lane, the estimators or the search datapath
 lengthens a step, and each takes one cycle of this margin without moving the
 tag.
@@ -754,13 +798,13 @@ copy of the RTL (``--lanes``), and agree with the sum above:
 ======= ======== =========================== ===========================
 LANES   PASSES   result ready, from n0       margin to n0 + 2,057
 ======= ======== =========================== ===========================
-3       4        1,515                       542
-4       3        1,230                       827
-5       3        1,234                       823
-6       2        946                         1,111
+3       4        1,738                       319
+4       3        1,453                       604
+5       3        1,457                       600
+6       2        1,169                       888
 ======= ======== =========================== ===========================
 
-The capture sets no tighter bound. It is released at n0 + 1,493 and has been
+The capture sets no tighter bound. It is released at n0 + 1,716 and has been
 written over in full 1,024 cycles later. After an accepted detection the
 flywheel is LOCKED, and the next accepted detection comes at least
 4,096 - 255 = 3,841 samples later (F - W at its smallest), long after the
@@ -783,8 +827,8 @@ reset alone leaves clk_acq running and has these effects:
 - the flywheel returns to ACQUIRE with frame count 0
 - the configuration returns to the reset values and an open packet is discarded
 - a search in progress is aborted and the capture is released
-- the peak detector drops its candidate and takes none whose windows reach
-  back before the reset
+- the peak detector drops its candidate, takes none whose windows reach back
+  before the reset and detects no preamble that ends before t0 + 510
 
 rst_n must be low for at least 4 clk_acq cycles while clk_acq runs. Time while
 clk_acq is stopped does not count, because the synchronizer runs on clk_acq. The
@@ -1404,11 +1448,11 @@ SCE holds the gate open whatever GATE holds.
 Search gate
 ~~~~~~~~~~~
 
-busy is set by the start edge n0 + DETECT_OFFSET + 1 = n0 + 41, the edge that
+busy is set by the start edge n0 + DETECT_OFFSET + 1 = n0 + 264, the edge that
 takes accept, and cleared by edge n0 + LATENCY + 1 = n0 + 2,057, at which the
 east output takes the result with the tag (result_taken), not at the result
-(n0 + 1,515). clk_search therefore passes edges n0 + DETECT_OFFSET + 2 to
-n0 + LATENCY + 1, which is LATENCY - DETECT_OFFSET = 2,016 edges for each
+(n0 + 1,738). clk_search therefore passes edges n0 + DETECT_OFFSET + 2 to
+n0 + LATENCY + 1, which is LATENCY - DETECT_OFFSET = 1,793 edges for each
 detected frame. A register on clk_search sees neither the start edge nor any
 edge after n0 + 2,057, so search_control's state machine and every register
 that it loads at the start edge stay on clk_core. busy and result_valid are among
@@ -1416,9 +1460,9 @@ them and fall at n0 + 2,057 on clk_core.
 
 The edges from the result to n0 + 2,057 are margin in this design. busy and
 result_valid are on clk_core, and every clk_search register holds its value
-from the result (n0 + 1,515 at LANES = 3) on, so a gate that closed at the
+from the result (n0 + 1,738 at LANES = 3) on, so a gate that closed at the
 result would change nothing that is read and would save the margin of the
-Acquisition timeline, 542 of the 2,016 edges of each detected frame. The
+Acquisition timeline, 319 of the 1,793 edges of each detected frame. The
 enable is left on busy, and that saving is not taken.
 
 ============= ======================================================================================
@@ -1456,7 +1500,7 @@ clk_search figure falls by 4 (11 - 15). Added to the ORFS figures of release
 3,656 on clk_core, which an ORFS synthesis of release 1.3 has not yet
 confirmed.
 
-The first clk_search edge, n0 + 42, is the edge that takes frequency_start,
+The first clk_search edge, n0 + 265, is the edge that takes frequency_start,
 and every clk_search register that the search reads is loaded in the search
 before it is read: the lane and estimator pipelines by their start and valid
 terms, select_index, prepare_bit, offset_product and prepare_lane at that
@@ -1490,7 +1534,7 @@ live_enable is
    \mathit{live\_enable} \leftarrow \lnot\mathit{locked} \lor
    \bigl(\mathit{remaining} \le 2W + \mathrm{RESTART\_LEAD}\bigr)
 
-with W the flywheel's latched window and RESTART_LEAD = 777 (derived under
+with W the flywheel's latched window and RESTART_LEAD = 1,030 (derived under
 Restart and blanking), and it resets to 1. While LOCKED, remaining in cycle c
 is :math:`n_\mathit{pred} + W + \mathrm{DETECT\_OFFSET} - c`,
 so it is 2W in the detect cycle of the window's first sample
@@ -1501,76 +1545,70 @@ restart exactly as it moves the window.
 
 The peak detector's warmup counter is held at 0 while live_enable is 0. The
 detector takes no candidate while clk_live is stopped, and after a restart it
-takes none until its windows are full again, exactly as after a core reset.
+takes none until its windows are full again and treats no best as eligible
+until a run's span later, exactly as after a core reset (Peak detector).
 
-With D = DETECT_OFFSET = 40, RESTART_LEAD = 777 and the live path's
+With D = DETECT_OFFSET = 263, RESTART_LEAD = 1,030 and the live path's
 CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY - 1 = 7 cycles from a
 sample to its candidate test, the events of a frame in LOCKED are:
 
 ======================================= =================================================
 event                                   edge or cycle
 ======================================= =================================================
-decision (accept of n0', or coast)      cycle n0' + D = n0' + 40, or :math:`n_\mathit{pred} + W + 40`
-live_enable falls                       edge n0' + D + 2 = n0' + 42, or :math:`n_\mathit{pred} + W + 42`
+decision (accept of n0', or coast)      cycle n0' + D = n0' + 263, or :math:`n_\mathit{pred} + W + 263`
+live_enable falls                       edge n0' + D + 2 = n0' + 265, or :math:`n_\mathit{pred} + W + 265`
 last clk_live edge                      the same edge
-remaining = 2W + 777                    cycle :math:`n_\mathit{pred} - W + D - 777 = n_\mathit{pred} - W - 737`
-live_enable rises, warmup counter 0     edge :math:`n_\mathit{pred} - W - 736`
-first clk_live edge                     edge :math:`n_\mathit{pred} - W - 735`, which loads
-                                        sample :math:`n_\mathit{pred} - W - 736`
-first candidate                         sample :math:`n_\mathit{pred} - W - 480`, tested in
-                                        cycle :math:`n_\mathit{pred} - W - 480 + 7 = n_\mathit{pred} - W - 473`
+remaining = 2W + 1,030                  cycle :math:`n_\mathit{pred} - W + D - 1030 = n_\mathit{pred} - W - 767`
+live_enable rises, warmup counter 0     edge :math:`n_\mathit{pred} - W - 766`
+first clk_live edge                     edge :math:`n_\mathit{pred} - W - 765`, which loads
+                                        sample :math:`n_\mathit{pred} - W - 766`
+first candidate                         sample :math:`n_\mathit{pred} - W - 510`, tested in
+                                        cycle :math:`n_\mathit{pred} - W - 503`
+first eligible best                     sample :math:`n_\mathit{pred} - W - 255`
 ======================================= =================================================
 
 Restart and blanking
 ~~~~~~~~~~~~~~~~~~~~
 
-A preamble whose last sample is p gives aligned candidates from p - 224, where
-its first repetition is the newest window of the combiner, to p + 224, where
-its last repetition is the oldest (2 x COMBINER_DEPTH apart). The windows that
-hold only part of its first or last repetition can be candidates too when the
-preamble is strong and the payload windows are close to the detect threshold,
-so the run spans p - 255 to p + 255. The largest of them comes from Q against
-P, where the window 9 samples off alignment holds 14% of an aligned
-repetition's energy. With 20 T per repetition and payload windows of 0.86 T,
-p - 233 and p + 233 are candidates.
+A preamble whose last sample is p has its run from p - 255 to p + 255 (Peak
+detector). Its aligned candidates lie from p - 224, where its first repetition
+is the newest window of the combiner, to p + 224, where its last repetition is
+the oldest. The windows that hold only part of its first or last repetition can
+be candidates too when the preamble is strong and the payload windows are
+close to the detect threshold. The largest of them comes from Q against P,
+where the window 9 samples off alignment holds 14% of an aligned repetition's
+energy. With 20 T per repetition and payload windows of 0.86 T, p - 233 and
+p + 233 are candidates.
 
-The peak p has the greatest margin of its run (Repetition combiner), so a
-detector that tests p takes it whatever it holds, and from then on its state
-does not depend on the candidates before p. Blanking must therefore end before
-the peak of every preamble whose run can reach the window, at least 255
-samples before the window's first sample. With DETECT_LOOKBACK =
-2 x COMBINER_DEPTH + PEAK_HOLD = 480 it ends 480 samples before, and the two
-kinds of preamble are handled as follows:
+A run that has a candidate in the window reaches :math:`n_\mathit{pred} - W`,
+so it begins at :math:`n_\mathit{pred} - W - 510` or later. With
+DETECT_LOOKBACK = 2 x RUN_SPAN = 510 the first candidate after the restart is
+:math:`n_\mathit{pred} - W - 510`, and the gated detector tests every candidate
+of every run that reaches the window. Under the operating conditions no other
+preamble lies within a frame of it, so the gated and the ungated detector hold
+no candidate when such a run begins, hold the same best from its first
+candidate on, and confirm the same peak in the same cycle. Its peak is
+eligible in the gated detector whenever it lies in the window, because
+eligibility begins at :math:`n_\mathit{pred} - W - 255`.
 
-- A preamble that ends from n_pred - W - 480 to n_pred + W has its peak
-  tested by both the gated detector and the ungated one, and the two hold the
-  same candidate from that test on.
-- A preamble that ends earlier has its last candidate at p + 255, at most
-  n_pred - W - 226, and that candidate is confirmed by cycle
-  n_pred - W - 187. All its detections come before the window, and neither
-  detector holds one of its candidates when the window's first candidate is
-  tested. In between, the gated detector sees only the tail of the run and can
-  take other candidates of it. At W = 0 and p = n_pred - 481, release 1.1
-  takes p, p + 64, p + 128 and p + 192, and the gated detector p + 32,
-  p + 96, p + 160 and p + 224. Every one of them is dropped.
+A run that ends before the window, at :math:`n_\mathit{pred} - W - 1` or
+earlier, has no candidate in the window, and so no best that the flywheel can
+accept. The ungated detector detects its peak outside the window, where the
+detection is dropped. The gated detector can miss the start of such a run and
+confirm a lesser best of it, which is dropped in the same way, or is not
+eligible. A run cut by the restart begins at :math:`n_\mathit{pred} - W - 511`
+or earlier and so ends at :math:`n_\mathit{pred} - W - 1` or earlier, and the
+gated detector confirms its best by the test of sample
+:math:`n_\mathit{pred} - W + 254`, in cycle :math:`n_\mathit{pred} - W + 261`.
 
-A bound over the whole run, without the peak's precedence, would need
-255 + 255 + 32 = 542. Simulations of this RTL against release 1.1's, with
-20 T and 56 T per repetition and misaligned end candidates at p - 233 and
-p + 233, showed the same ports in every run: 1,280 runs with preambles 481 to
-560 samples before n_pred - W at W = 0, 8, 100 and 255, alone in their frame
-or with a second preamble on time, and 684 runs with preambles 200 to 480 and
-561 to 800 samples before n_pred - W at W = 8 and 255, some of them accepted
-at a misaligned end candidate inside the window. With one preamble in the frame,
-the two detectors' held candidates differed no later than cycle
-n_pred - W - 209.
-
-Blanking that ends after the peak changes detections. A frame 24 samples
-early at W = 8 is coasted by the ungated detector, since its peak is held and
-confirmed outside the window and the seven-repetition position 32 samples
-later comes in the confirming cycle. With blanking that ends at the window's
-opening, the detector would miss the peak, take that later position and
-accept it 32 samples late.
+A bound resting on the peak alone would need only RUN_SPAN, because an
+accepted peak lies in the window and its run begins at
+:math:`n_\mathit{pred} - W - 255` or later. That bound rests on the peak being
+the preamble's end. Where the peak is 32 samples from the end (Peak
+detector), a run with its peak before :math:`n_\mathit{pred} - W - 255` can
+still have candidates in the window, and a gated detector that cut that run
+could accept one of them. The lookback of two run spans rests on the span of a
+run alone.
 
 The lead follows from the latencies. Let remaining reach 2W + X in cycle
 :math:`c_r = n_\mathit{pred} - W + \mathrm{DETECT\_OFFSET} - X`. live_enable
@@ -1586,22 +1624,22 @@ is therefore computed exactly from n = :math:`c_r + 256` on, one sample before
 the warmup ends. The first candidate is :math:`c_r + 1 + \mathrm{WARMUP} - 7 =
 c_r + \mathrm{PREAMBLE\_LEN} + 1`, whatever the live path's latency, which is
 :math:`n_\mathit{pred} - W + \mathrm{DETECT\_OFFSET} + 257 - X`. It is
-:math:`n_\mathit{pred} - W - 480` or earlier when
+:math:`n_\mathit{pred} - W - 510` or earlier when
 
 .. math::
 
    X \ge \mathrm{DETECT\_OFFSET} + 1 + \mathrm{PREAMBLE\_LEN} + \mathrm{DETECT\_LOOKBACK}
-   = 40 + 1 + 256 + 480 = 777
+   = 263 + 1 + 256 + 510 = 1030
 
 The package sets RESTART_LEAD to exactly this figure, so a live stage that
 raises DETECT_OFFSET raises the lead with it and the blanking lead stays at
-DETECT_LOOKBACK. live_enable rises RESTART_LEAD - DETECT_OFFSET - 1 + 7 = 743
+DETECT_LOOKBACK. live_enable rises RESTART_LEAD - DETECT_OFFSET - 1 + 7 = 773
 cycles before the cycle in which the window's first candidate is tested, and
-blanking ends exactly 480 samples before the window's first sample.
+blanking ends exactly 510 samples before the window's first sample.
 
 At the decision, remaining is loaded with F + W' - 1 (accept) or
-F + W' - W - 1 (coast), where W' is the new window. Both exceed 2W' + 777
-whenever F > W + W' + RESTART_LEAD + 1, which is 255 + 255 + 778 = 1,288 at
+F + W' - W - 1 (coast), where W' is the new window. Both exceed 2W' + 1,030
+whenever F > W + W' + RESTART_LEAD + 1, which is 255 + 255 + 1,031 = 1,541 at
 most, so they do for every F.
 Every frame in LOCKED therefore has a stopped span, and the restart always
 comes after the close of the previous frame's span. The 21-bit count
@@ -1611,51 +1649,45 @@ Detections kept
 ~~~~~~~~~~~~~~~
 
 A detection accepted in LOCKED has its peak n0' between
-:math:`n_\mathit{pred} - W` and :math:`n_\mathit{pred} + W`. It is a candidate
-of a preamble whose run reaches the window, so that preamble ends at
-:math:`n_\mathit{pred} - W - 255` or later, and both detectors take its peak
-(Restart and blanking). The detect pulse rests on candidates from that peak to
-n0' + PEAK_HOLD, the last of which is tested in the confirming cycle
-n0' + DETECT_OFFSET - 1 = n0' + 39. All of them lie between
-:math:`n_\mathit{pred} - W - 480`, the first candidate after the restart, and
-:math:`n_\mathit{pred} + W + \mathrm{DETECT\_OFFSET} + 2 - 7 = n_\mathit{pred}
-+ W + 35`, the last candidate tested before the warmup counter is cleared by
-the close at the coast decision. A preamble that ends before the first
-candidate, at :math:`n_\mathit{pred} - W - 481` or earlier, has its last
-candidate at :math:`n_\mathit{pred} - W - 226` or earlier, and that candidate is
-confirmed DETECT_OFFSET - 1 = 39 cycles later, by cycle
-:math:`n_\mathit{pred} - W - 187`. Unless a threshold packet falls in
-the span given under Threshold packets, the detector's state is the same as
-without the gate in every cycle in which the flywheel can accept a detection,
-so no detection that the ungated design accepts is lost, and none is added.
-ACQUIRE begins at a core reset or at a coast decision
-inside the span, and in ACQUIRE the detector runs at every edge, so its state
-there is the ungated one's too. The figures do not depend on F, which sets
-only the length of the stopped span:
+:math:`n_\mathit{pred} - W` and :math:`n_\mathit{pred} + W`. Its run reaches the
+window, so both detectors test the whole run and give the same detection in
+the same cycle (Restart and blanking). The detect pulse rests on candidates
+from the run's first candidate to n0' + PEAK_HOLD, the last of which is
+tested in the confirming cycle n0' + DETECT_OFFSET - 1 = n0' + 262. All of
+them lie between :math:`n_\mathit{pred} - W - 510`, the first candidate after
+the restart, and :math:`n_\mathit{pred} + W + \mathrm{DETECT\_OFFSET} + 2 - 7 =
+n_\mathit{pred} + W + 258`, the last candidate tested before the warmup counter
+is cleared by the close at the coast decision. Under the operating conditions
+the detector's state is therefore the same as without the gate in every cycle
+in which the flywheel can accept a detection, so no detection that the
+ungated design accepts is lost, and none is added. ACQUIRE begins at a core
+reset or at a coast decision inside the span, and in ACQUIRE the detector runs
+at every edge, so its state there is the ungated one's too. The figures do not
+depend on F, which sets only the length of the stopped span:
 
 ========== ===== ===================== =================== ==========================
 F          W     first and last        running edges per   stopped edges per frame,
                  candidate read        frame, coast        coast (accept at n_pred)
 ========== ===== ===================== =================== ==========================
-4,096      0     n_pred - 480,         778                 3,318 (3,318)
-                 n_pred + 32
-4,096      255   n_pred - 735,         1,288               2,808 (3,063)
-                 n_pred + 287
-1,048,576  0     n_pred - 480,         778                 1,047,798 (1,047,798)
-                 n_pred + 32
-1,048,576  255   n_pred - 735,         1,288               1,047,288 (1,047,543)
-                 n_pred + 287
+4,096      0     n_pred - 510,         1,031               3,065 (3,065)
+                 n_pred + 258
+4,096      255   n_pred - 765,         1,541               2,555 (2,810)
+                 n_pred + 513
+1,048,576  0     n_pred - 510,         1,031               1,047,545 (1,047,545)
+                 n_pred + 258
+1,048,576  255   n_pred - 765,         1,541               1,047,035 (1,047,290)
+                 n_pred + 513
 ========== ===== ===================== =================== ==========================
 
 W = 0 is the smallest window that the field allows. A coasted frame runs from
 edge :math:`n_\mathit{pred} - W + \mathrm{DETECT\_OFFSET} - \mathrm{RESTART\_LEAD}
-+ 2 = n_\mathit{pred} - W - 735` to :math:`n_\mathit{pred} + W + \mathrm{DETECT\_OFFSET}
-+ 2 = n_\mathit{pred} + W + 42`, 2W + RESTART_LEAD + 1 = 2W + 778 edges. After
-an accept at n0' the span ends at edge n0' + 42.
++ 2 = n_\mathit{pred} - W - 765` to :math:`n_\mathit{pred} + W + \mathrm{DETECT\_OFFSET}
++ 2 = n_\mathit{pred} + W + 265`, 2W + RESTART_LEAD + 1 = 2W + 1,031 edges. After
+an accept at n0' the span ends at edge n0' + 265.
 
 A coast that reaches miss_limit returns to ACQUIRE at edge
 :math:`n_\mathit{pred} + W + \mathrm{DETECT\_OFFSET} + 1 = n_\mathit{pred} + W +
-41`, inside the span, so live_enable stays 1 and
+264`, inside the span, so live_enable stays 1 and
 the detector goes on with full windows and no new blanking. A core reset
 returns the flywheel to ACQUIRE and sets live_enable, and the warmup restarts
 from the reset as before. The correlator and the combiner have no reset, and
@@ -1666,62 +1698,42 @@ Threshold packets
 ~~~~~~~~~~~~~~~~~
 
 The detector takes new thresholds only while it holds no candidate (Peak
-detector), so a threshold packet can take effect at another edge than in
-release 1.1 whenever the gated and the ungated detector hold different
-candidates. After each close, release 1.1 goes on with the tail of the
-accepted preamble, and the thresholds and fade decisions that differ there are
-used only by candidates long before the next restart. Before a window, the
-restart cuts a preamble that ends before :math:`n_\mathit{pred} - W - 225`,
-because its run begins 255 samples before its end and so before the first
-candidate after the restart, :math:`n_\mathit{pred} - W - \mathrm{DETECT\_LOOKBACK}`.
-Release 1.1 can then hold candidates of it that the gated detector never
-tests, and the two hold different candidates until its peak is tested or,
-when the peak is cut as well, until its last candidate is confirmed, by cycle
-:math:`n_\mathit{pred} - W - 226 + \mathrm{DETECT\_OFFSET} - 1 = n_\mathit{pred}
-- W - 187` at the latest (Detections kept). The free span below ends one edge
-before that cycle.
-
-A threshold packet (detect_threshold, fade_threshold or min_kept) whose tlast
-is accepted from the previous frame's decision to edge
-:math:`n_\mathit{pred} - W - 188`, in a frame whose preamble ends before
-:math:`n_\mathit{pred} - W - 225`, has a free outcome for that frame's window.
-Both the thresholds used by the window's candidates and the fade decisions
-stored for its first repetitions can differ from release 1.1's. For example,
-at F = 4,096, W = 0 and a preamble ending at :math:`n_\mathit{pred} - 481`,
-release 1.1 holds its last candidate (p + 192) until cycle
-:math:`n_\mathit{pred} - 289 + 39 = n_\mathit{pred} - 250` and the gated
-detector its last (p + 224) until cycle :math:`n_\mathit{pred} - 257 + 39 =
-n_\mathit{pred} - 218`. The window's first repetition ends at
-:math:`n_\mathit{pred} - \mathrm{COMBINER\_DEPTH} = n_\mathit{pred} - 224`, and its
-fade decision is taken CORRELATOR_LATENCY = 5 cycles later, in cycle
-:math:`n_\mathit{pred} - 219`. A packet that lowers
-fade_threshold with its tlast at :math:`n_\mathit{pred} - 250` to
-:math:`n_\mathit{pred} - 221` is taken before that decision in release 1.1
-and at edge :math:`n_\mathit{pred} - 216` with the gate. A window power
-between the two thresholds is then kept in release 1.1 and faded with the gate.
+detector), so a threshold packet takes effect at another edge in the gated
+and the ungated detector whenever the two hold different candidates. Under the
+operating conditions they do so only for a run that ends before the window,
+whose start the restart cuts, or for the tail of a late preamble after the
+close. The two then hold different candidates until both have confirmed
+their best of that run, by cycle :math:`n_\mathit{pred} - W + 261` for a cut
+run, and the thresholds and fade decisions that differ in that span are
+used only by candidates whose windows hold a sample of that preamble, none of
+which lies in the window. The window's positions keep only payload windows of
+that frame in their place, whose energy lies below detect_threshold under the
+old and the new value, so they are no candidates whatever the fade decisions.
+A threshold packet therefore has the same outcome at the ports with and
+without the gate, wherever it falls.
 
 Operating conditions
 ~~~~~~~~~~~~~~~~~~~~
 
-The ports show exactly what release 1.1, which has no clock gate, shows in
-every cycle, provided the input keeps to the specification's operating
-conditions. The one exception is a threshold packet in the span given under
-Threshold packets, whose outcome is free. The conditions are one preamble in
-each frame, and payload in which every 32-sample window that holds no
-preamble sample has a stored energy :math:`E_s` below detect_threshold. A set
-of kept payload windows can then never be a candidate, whatever the fade
-decisions, because its metric is below :math:`T_\mathit{det}\,K` for every K of
-at least 1. The condition is set on each window because the fade decisions
-can differ between the two designs. With a bound on the combined metric alone,
-seven payload windows at 1.1 T and an eighth that release 1.1 keeps and the
-gated detector fades would give a metric of 7.7 T, below 8 T in release 1.1
-but not below 7 T with the gate, and the gated design would accept a
-detection that release 1.1 coasts. The live gate's equality rests on these
-conditions. Outside them the ungated detector can hold a candidate that the
-gated one never tests, because it falls in a stopped or blanked span, either
-into the window (a chain of payload candidates with growing margins) or
-across a threshold update (a second preamble shortly before the restart), and
-the ports can then differ. The search gate's equality rests on no condition.
+The ports show exactly what the same design with the live gate held open
+shows in every cycle, provided the input keeps to the specification's
+operating conditions. The conditions are one preamble in each frame, and
+payload in which every 32-sample window that holds no preamble sample has a
+stored energy :math:`E_s` below detect_threshold, before and after any
+threshold packet. A set of kept payload windows can then never be a candidate,
+whatever the fade decisions, because its metric is below
+:math:`T_\mathit{det}\,K` for every K of at least 1. The condition is set on
+each window because the fade decisions can differ between the two designs.
+With a bound on the combined metric alone, seven payload windows at 1.1 T and
+an eighth that the ungated design keeps and the gated detector fades would
+give a metric of 7.7 T, below 8 T without the gate but not below 7 T with it,
+and the gated design would accept a detection that the ungated one coasts. The
+live gate's equality rests on these conditions. Outside them the ungated
+detector can hold a candidate that the gated one never tests, because it falls
+in a stopped or blanked span, either into the window (a chain of payload
+candidates with growing margins) or across a threshold update (a second
+preamble shortly before the restart), and the ports can then differ. The
+search gate's equality rests on no condition.
 
 Test mode
 ~~~~~~~~~

@@ -75,12 +75,13 @@ class Stream:
         for _ in range(length):
             self._add(SAMPLE, gain=0.0, sigma=sigma)
 
-    def preamble(self, faded=(), fade_gain=0.02, gain=1.0, matrix=None, centre=True, signs=None):
+    def preamble(self, faded=(), fade_gain=0.02, gain=1.0, matrix=None, centre=True, signs=None, gains=None):
         start = len(self.kind)
         signs = signs or [1] * REPETITIONS
+        gains = gains or [fade_gain if repetition in faded else gain for repetition in range(REPETITIONS)]
         for n in range(PREAMBLE_LEN):
             repetition = n // SEGMENT_LEN
-            repetition_gain = (fade_gain if repetition in faded else gain) * signs[repetition]
+            repetition_gain = gains[repetition] * signs[repetition]
             self._add(SAMPLE, P_SYMBOLS[n % SEGMENT_LEN], Q_SYMBOLS[n % SEGMENT_LEN], repetition_gain, matrix=matrix)
         if centre:
             self.centres.append(start + (PREAMBLE_LEN - 1) / 2)

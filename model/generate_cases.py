@@ -62,7 +62,6 @@ class Case:
     summary: str
     stimulus: list
     expected: list
-    confirm_rule: bool = False
 
 
 # cases
@@ -244,7 +243,7 @@ def flywheel():
     second = stream.preamble()
 
     # third frame early, so it is coasted. Its peak is 16 samples before the window opens, and the candidate 32
-    # samples later, on the window's last position, is hidden only by the peak that the detector still holds.
+    # samples later, on the window's last position, lies in the peak's hold and is never confirmed.
     stream.payload(FRAME - EARLY_FRAME - PREAMBLE_LEN)
     stream.preamble()
 
@@ -261,7 +260,7 @@ def flywheel():
     return Case("flywheel", summary, stream.render(), [
         Expected(first + 1, 0, 1, winner), Expected(second + 1, 1, 1, winner),
         Expected(second + FRAME + 1, 1, 0), Expected(second + 2 * FRAME + 1, 1, 0),
-        Expected(fifth + 1, 0, 1, winner)], confirm_rule=True)
+        Expected(fifth + 1, 0, 1, winner)])
 
 
 # both end repetitions faded, none, one in the middle, and one in the middle again with the tagged slot idle, so
@@ -405,8 +404,83 @@ def limits():
     return Case("limits", summary, stream.render(), expected)
 
 
+# a burst that arrives W + 4 samples early and keeps that period. Each of its frames lies outside the window and
+# is coasted, the positions 64 samples later in its run lie inside the window and are never confirmed, and after
+# miss_limit misses the flywheel acquires the burst at its preamble end.
+EARLY_BURST = 52
+EARLY_WINDOW = 48
+EARLY_MISS_LIMIT = 15
+
+
+def early_burst():
+    winner = 5
+    stream = Stream(seed=131, amplitude=AMPLITUDE, noise=1.0, frequency=0.001, rate=rate_of(winner),
+                    rotation=0.3, rotation_speed=1e-5, retardance=0.5)
+    stream.config(setup(detect_threshold=6000, window=EARLY_WINDOW, miss_limit=EARLY_MISS_LIMIT))
+    stream.payload(LEAD_IN)
+    first = stream.preamble()
+    stream.payload(FRAME - PREAMBLE_LEN)
+    second = stream.preamble()
+    stream.payload(FRAME - EARLY_BURST - PREAMBLE_LEN)
+    early = []
+    for _ in range(EARLY_MISS_LIMIT + 2):
+        early.append(stream.preamble())
+        stream.payload(FRAME - PREAMBLE_LEN if len(early) < EARLY_MISS_LIMIT + 2 else 600)
+    expected = [Expected(first + 1, 0, 1, winner), Expected(second + 1, 1, 1, winner)]
+    expected += [Expected(second + k * FRAME + 1, 1, 0) for k in range(1, EARLY_MISS_LIMIT + 1)]
+    expected += [Expected(early[-2] + 1, 0, 1, winner), Expected(early[-1] + 1, 1, 1, winner)]
+    summary = (f"Lock at frame length {FRAME:,}, window {EARLY_WINDOW} and miss limit {EARLY_MISS_LIMIT}, then a burst "
+               f"{EARLY_BURST} samples early that keeps that period. Its frames are coasted "
+               f"{EARLY_MISS_LIMIT} times, and the flywheel then acquires it at its preamble end and locks again.")
+    return Case("early_burst", summary, stream.render(), expected)
+
+
+# min_kept 8 and bursts with one middle repetition at zero, so no position of their runs qualifies. A full burst
+# at the end is detected.
+def fewer_kept():
+    stream = Stream(seed=141, amplitude=AMPLITUDE, noise=1.0, frequency=0.002, rate=0,
+                    rotation=0.6, rotation_speed=1e-5, retardance=0.3)
+    stream.config([(ADDR_MIN_KEPT, REPETITIONS)])
+    stream.payload(LEAD_IN, gain=0.5)
+    for zero in (1, 3, 6):
+        stream.preamble(faded=(zero,), fade_gain=0.0)
+        stream.payload(800, gain=0.5)
+    full = stream.preamble()
+    stream.payload(600, gain=0.5)
+    summary = ("Minimum kept count 8 with every other register at its reset value. Three bursts with repetition 1, 3 "
+               "or 6 at zero keep seven repetitions and are not detected, and a full burst after them is.")
+    return Case("fewer_kept", summary, stream.render(), [Expected(full + 1, 0, 1, 0)])
+
+
+# reset thresholds, 96 empty slots, then repetitions at 28, 16 and 32 per component (E_s 6,272, 2,048 and 8,192).
+# The margins are 13,056 at p - 64, 11,008 at p - 32 and 15,104 at p, so a lesser best comes 64 samples ahead of
+# the peak. The second frame is the same at window 64, where both lie inside the window.
+LATE_PEAK_GAINS = [0.7] * 6 + [0.4, 0.8]
+LATE_PEAK_EMPTY = 96
+LATE_PEAK_WINDOW = 64
+
+
+def late_peak():
+    stream = Stream(seed=151, amplitude=AMPLITUDE, noise=0.0, frequency=0.0, rate=0,
+                    rotation=0.0, rotation_speed=0.0, retardance=0.0)
+    stream.config([(ADDR_FRAME_LENGTH, FRAME), (ADDR_WINDOW, LATE_PEAK_WINDOW)])
+    stream.payload(LEAD_IN, gain=0.5)
+    stream.idle(LATE_PEAK_EMPTY)
+    first = stream.preamble(gains=LATE_PEAK_GAINS)
+    stream.payload(FRAME - LATE_PEAK_EMPTY - PREAMBLE_LEN, gain=0.5)
+    stream.idle(LATE_PEAK_EMPTY)
+    second = stream.preamble(gains=LATE_PEAK_GAINS)
+    stream.payload(600, gain=0.5)
+    summary = ("Detector registers at their reset values, frame length 4,096 and window 64. Two frames, each after "
+               f"{LATE_PEAK_EMPTY} empty slots, whose repetitions 0 to 5, 6 and 7 carry 28, 16 and 32 per component. "
+               "Their run has a lesser best 64 samples ahead of the peak, which is detected at the preamble end, in "
+               "acquisition and inside the window.")
+    return Case("late_peak", summary, stream.render(), [Expected(first + 1, 0, 1, 0), Expected(second + 1, 1, 1, 0)])
+
+
 CASES = [workload, doppler_first, doppler_three, doppler_four, doppler_five, doppler_six, doppler_eight, doppler_last,
-         rate_outside, fades, fade_edges, faded_tags, margins, pairs, noise, gaps, config, limits, flywheel]
+         rate_outside, fades, fade_edges, faded_tags, margins, pairs, noise, gaps, config, limits, flywheel, early_burst,
+         fewer_kept, late_peak]
 
 
 # checks
@@ -447,13 +521,7 @@ def check_case(case):
         if outputs(run(case.stimulus, lanes=lanes, cache=cache)) != outputs(reference):
             problems.append(f"LANES = {lanes} differs")
     for timing in TIMING_VARIANTS[1:]:
-        differs = outputs(run(case.stimulus, timing=timing, cache=cache)) != outputs(reference)
-
-        # a case about the confirm rule must change when a candidate in the confirming cycle is held
-        if case.confirm_rule and timing.confirm_keeps_candidate:
-            if not differs:
-                problems.append(f"outputs do not depend on {timing}")
-        elif differs:
+        if outputs(run(case.stimulus, timing=timing, cache=cache)) != outputs(reference):
             problems.append(f"outputs depend on {timing}")
     if problems:
         raise RuntimeError(f"{case.name}: " + "; ".join(problems))
@@ -496,7 +564,8 @@ def readme(rows):
         "occupies the three edges starting at its tagged sample's output edge. Each stimulus ends with",
         f"{LATENCY + 16} idle cycles, so every expected beat leaves before the stimulus runs out. The cases",
         "start from reset with no configuration applied, and the model takes the correlator history before",
-        "line 0 as idle slots.",
+        f"line 0 as idle slots. Line 0 is the first accept edge after the reset, so no position before line",
+        f"{PREAMBLE_LEN - 1} is a candidate and a best before line {PREAMBLE_LEN - 1 + RUN_SPAN} gives no detection.",
         "",
         "Bit 19 of the tag (faded) is 1 on a detected tag whose detection kept fewer than eight repetitions, so it",
         "equals kept_count < 8 in beat 2 of the estimate that follows. It is 0 on coasted tags, and bits 23:20 are 0.",
@@ -504,8 +573,7 @@ def readme(rows):
         "Every case gives identical outputs at LANES from 3 to 6. The generator also checks that the outputs do",
         "not depend on the configuration apply latency, on the detector pipeline depth, on whether a candidate",
         "in the confirming cycle of a peak is held, or on whether a detection in the cycle that the last tag",
-        "leaves is dropped. The flywheel case is checked the other way round for the confirming cycle, since its",
-        "early third frame is coasted only because such a candidate is not held.",
+        "leaves is dropped.",
         "",
         "  case            cycles  samples  est  tags (slot:locked,detected,faded,hypothesis)",
     ]

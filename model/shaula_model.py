@@ -185,6 +185,11 @@ def correlate(samples):
 
 # combiner and peak detector
 
+# the cases start from a core reset at line 0 (t0 = 0)
+FIRST_CANDIDATE = PREAMBLE_LEN - 1
+FIRST_ELIGIBLE = FIRST_CANDIDATE + RUN_SPAN
+
+
 def detect_peaks(energy, power, timeline, timing):
     faded = []
     detects = []
@@ -207,18 +212,20 @@ def detect_peaks(energy, power, timeline, timing):
                 mask |= 1 << r
         check_unsigned(metric, METRIC_W, "combined metric")
         metrics.append((metric, kept, mask))
-        candidate = kept >= thresholds["min_kept"] and metric >= thresholds["detect_threshold"] * kept
+        candidate = n >= FIRST_CANDIDATE and kept >= 1 and metric >= thresholds["detect_threshold"] * kept
+        detectable = kept >= thresholds["min_kept"] and n >= FIRST_ELIGIBLE
 
-        # the peak is the greatest margin over the threshold, so a kept window with
-        # low correlation counts against its position
+        # the peak is the greatest margin over the threshold in a whole run, so a kept
+        # window with low correlation counts against its position
         score = metric - thresholds["detect_threshold"] * kept
         if held is not None and candidate and score > held[1]:
-            held = (n, score, mask)
+            held = (n, score, mask, detectable)
         elif held is not None and n - held[0] >= PEAK_HOLD:
-            detects.append((held[0], held[2]))
-            held = (n, score, mask) if candidate and timing.confirm_keeps_candidate else None
+            if held[3]:
+                detects.append((held[0], held[2]))
+            held = (n, score, mask, detectable) if candidate and timing.confirm_keeps_candidate else None
         elif held is None and candidate:
-            held = (n, score, mask)
+            held = (n, score, mask, detectable)
     return detects, metrics
 
 

@@ -25,7 +25,10 @@ COMBINER_DEPTH = SEGMENT_LEN * (REPETITIONS - 1)
 CORRELATOR_LATENCY = 5
 COMBINER_LATENCY = 1
 PEAK_LATENCY = 2
-PEAK_HOLD = 32
+
+# a preamble that ends at p can give candidates from p - RUN_SPAN to p + RUN_SPAN (its run)
+RUN_SPAN = PREAMBLE_LEN - 1
+PEAK_HOLD = RUN_SPAN
 
 # detection timing, in cycles after the last preamble sample is accepted
 DETECT_OFFSET = CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY + PEAK_HOLD
@@ -93,5 +96,5 @@ DELAY_INPUT_STAGES = LATENCY - DELAY_SPAN - 2 - DELAY_READ_STAGES - DELAY_OUTPUT
 CAPTURE_READ_LATENCY = 4
 
 # live detector restart, in counts of the flywheel's remaining before the window
-DETECT_LOOKBACK = 2 * COMBINER_DEPTH + PEAK_HOLD
+DETECT_LOOKBACK = 2 * RUN_SPAN
 RESTART_LEAD = DETECT_OFFSET + 1 + PREAMBLE_LEN + DETECT_LOOKBACK

@@ -17,8 +17,8 @@ module capture_buffer
   localparam int WORD_ADDRESS_W = 9;
   localparam int POINTER_W = WORD_ADDRESS_W + 1;
 
-  // in the freeze cycle the write register holds sample n0 + 39, which lies
-  // 294 words after the first preamble sample n0 - 255
+  // in the freeze cycle the write register holds sample n0 + DETECT_OFFSET - 1, which lies
+  // PREAMBLE_LEN + DETECT_OFFSET - 2 = 517 words after the first preamble sample n0 - 255
   localparam int BASE_OFFSET = PREAMBLE_LEN + DETECT_OFFSET - 2;
 
   // freeze and release

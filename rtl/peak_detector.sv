@@ -19,7 +19,8 @@ module peak_detector
   localparam int PRODUCT_W = ENERGY_W + KEPT_W;
   localparam int AGE_W = $clog2(PEAK_HOLD);
   localparam int WARMUP = PREAMBLE_LEN - 1 + CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY;
-  localparam int WARMUP_W = $clog2(WARMUP + 1);
+  localparam int ELIGIBLE = WARMUP + RUN_SPAN;
+  localparam int WARMUP_W = $clog2(ELIGIBLE + 1);
   localparam int COMPARE_W = PRODUCT_W + 2;
 
   function automatic logic [COMPARE_W-1:0] carry_save_sum(logic [COMPARE_W-1:0] a, logic [COMPARE_W-1:0] b, logic [COMPARE_W-1:0] c);
@@ -65,46 +66,58 @@ module peak_detector
   end
 
   // no candidates until every stage holds samples taken after reset, or after
-  // the correlator and combiner clock restarts
+  // the correlator and combiner clock restarts (settled), and no detection of a
+  // best tested before a whole run's span has been tested after that (eligible),
+  // since the run of a preamble that ended before the blanking would otherwise
+  // give a detection away from its end
   logic [WARMUP_W-1:0] warmup_count;
   logic settled;
+  logic eligible;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !live_enable)
       warmup_count <= '0;
-    else if (!settled)
+    else if (!eligible)
       warmup_count <= warmup_count + 1'b1;
   end
 
-  assign settled = warmup_count == WARMUP_W'(WARMUP);
+  assign settled = warmup_count >= WARMUP_W'(WARMUP);
+  assign eligible = warmup_count == WARMUP_W'(ELIGIBLE);
 
   // threshold product
   logic [PRODUCT_W-1:0] threshold_product;
+  logic any_kept;
   logic enough_kept;
   logic [METRIC_W-1:0] candidate_metric;
   logic [REPETITIONS-1:0] candidate_mask;
 
   always_ff @(posedge clk) begin
     threshold_product <= PRODUCT_W'(sample_detect_threshold) * PRODUCT_W'(kept_count);
+    any_kept <= kept_count != '0;
     enough_kept <= kept_count >= sample_min_kept;
     candidate_metric <= metric;
     candidate_mask <= kept_mask;
   end
 
   // peak hold
-  // the peak is the greatest margin of the metric over the threshold, so a
-  // kept window with low correlation counts against its position and a faded
-  // first or last repetition cannot lose to the position 32 samples away
+  // every position with a kept window and a metric at or above the threshold is
+  // a candidate, and the peak is the candidate with the greatest margin of the
+  // metric over the threshold, so a kept window with low correlation counts
+  // against its position. A best is confirmed when no greater candidate follows
+  // it within PEAK_HOLD = RUN_SPAN samples, so one preamble's run gives one
+  // confirmed best, and the best is a detection only when it keeps min_kept
+  // repetitions and is eligible
   logic candidate;
   logic replace;
   logic confirm;
   logic [PRODUCT_W-1:0] margin;
   logic [PRODUCT_W-1:0] best_margin;
   logic [REPETITIONS-1:0] best_mask;
+  logic best_detectable;
   logic [AGE_W-1:0] best_age;
 
   assign margin = PRODUCT_W'(candidate_metric) - threshold_product;
-  assign candidate = settled && enough_kept && PRODUCT_W'(candidate_metric) >= threshold_product;
+  assign candidate = settled && any_kept && PRODUCT_W'(candidate_metric) >= threshold_product;
 
   // greater margin
   // margin > best_margin is read as the sign of candidate_metric -
@@ -134,7 +147,7 @@ module peak_detector
       detect <= 1'b0;
     end else begin
       holding <= replace || (holding && !confirm);
-      detect <= confirm;
+      detect <= confirm && best_detectable;
     end
   end
 
@@ -142,6 +155,7 @@ module peak_detector
     if (replace) begin
       best_margin <= margin;
       best_mask <= candidate_mask;
+      best_detectable <= enough_kept && eligible;
       best_age <= '0;
     end else begin
       best_age <= best_age + 1'b1;
@@ -149,7 +163,7 @@ module peak_detector
   end
 
   always_ff @(posedge clk) begin
-    if (confirm)
+    if (confirm && best_detectable)
       detect_kept_mask <= best_mask;
   end
 

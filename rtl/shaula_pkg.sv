@@ -28,7 +28,11 @@ package shaula_pkg;
   localparam int CORRELATOR_LATENCY = 5;
   localparam int COMBINER_LATENCY = 1;
   localparam int PEAK_LATENCY = 2;
-  localparam int PEAK_HOLD = 32;
+
+  // a preamble that ends at p can give candidates from p - RUN_SPAN to p + RUN_SPAN (its run), and a
+  // best is confirmed only when no greater candidate follows it in a whole run's span
+  localparam int RUN_SPAN = PREAMBLE_LEN - 1;
+  localparam int PEAK_HOLD = RUN_SPAN;
 
   // detection timing, in cycles after the last preamble sample is accepted
   localparam int DETECT_OFFSET = CORRELATOR_LATENCY + COMBINER_LATENCY + PEAK_LATENCY + PEAK_HOLD;
@@ -99,8 +103,9 @@ package shaula_pkg;
 
   // live detector restart
   // The correlator and combiner clock restarts when the flywheel's remaining count falls to
-  // 2W + RESTART_LEAD, so that the first candidate after the refill is n_pred - W - DETECT_LOOKBACK.
-  localparam int DETECT_LOOKBACK = 2 * COMBINER_DEPTH + PEAK_HOLD;
+  // 2W + RESTART_LEAD, so that the first candidate after the refill is n_pred - W - DETECT_LOOKBACK,
+  // the first candidate of a preamble whose run reaches the window's first sample.
+  localparam int DETECT_LOOKBACK = 2 * RUN_SPAN;
   localparam int RESTART_LEAD = DETECT_OFFSET + 1 + PREAMBLE_LEN + DETECT_LOOKBACK;
 
 endpackage

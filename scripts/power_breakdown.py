@@ -16,6 +16,9 @@ sys.path.insert(0, str(ROOT / "tests" / "scan_flush"))
 
 from netlist import Netlist  # noqa: E402
 
+sys.path.insert(0, str(ROOT / "model"))
+from shaula_params import RESTART_LEAD  # noqa: E402
+
 TCL = ROOT / "scripts" / "power_breakdown.tcl"
 BENCH = ROOT / "tb" / "shaula_acq_tb.sv"
 SOURCES = [ROOT / "rtl" / "shaula_pkg.sv", ROOT / "tb" / "sram_model.v"]
@@ -35,10 +38,6 @@ KINDS = ["clock network", "registers", "logic", "macros"]
 PHYSICAL_MASTER = re.compile(r"__(fill|decap|tapvpwrvgnd|diode)_")
 SCAN_PINS = {"SCD", "SCE"}
 
-# the plan's live-detector span: from 743 samples before the window's opening to the coast
-# decision, which comes 40 samples after the window's last position
-DETECTOR_LEAD = 743
-DETECTOR_TAIL = 40
 
 
 def unit_of(name):
@@ -397,7 +396,7 @@ def read_cycles(out, units):
 
 def activity(records, units):
     cycles = len(records)
-    detector_gated = [locked and remaining > 2 * window + DETECTOR_LEAD + DETECTOR_TAIL
+    detector_gated = [locked and remaining > 2 * window + RESTART_LEAD
                       for busy, locked, remaining, window, changed in records]
     search_gated = [not busy for busy, locked, remaining, window, changed in records]
     result = {"cycles": cycles, "busy_cycles": cycles - sum(search_gated),

@@ -94,23 +94,43 @@ def test_config_decoder():
 
 # peak detector
 
-def peaks_for(spikes):
-    energy = [0] * 600
-    power = [100000] * 600
+def peaks_for(spikes, min_kept=1, faded=()):
+    energy = [0] * 1400
+    power = [100000] * 1400
     for n, value in spikes.items():
         energy[n] = value
-    timeline = ConfigTimeline([(0, {"detect_threshold": 100, "min_kept": 1})])
+    for n in faded:
+        power[n] = 0
+    timeline = ConfigTimeline([(0, {"detect_threshold": 100, "min_kept": min_kept})])
     detects, _ = detect_peaks(energy, power, timeline, Timing(config_delay=0, detector_lag=0))
     return [peak for peak, _ in detects]
 
 
 def test_peak_rule():
-    # one energy sample enters the metric eight times, 32 samples apart, so each repeat is a tie
-    assert peaks_for({100: 5000}) == [100, 164, 228, 292]
-    assert peaks_for({100: 5000, 131: 6000})[0] == 131
-    assert peaks_for({100: 5000, 132: 6000})[0] == 132
-    assert peaks_for({100: 5000, 133: 6000})[:2] == [100, 133]
-    assert peaks_for({100: 5000, 110: 5000})[0] == 100
+    # one energy sample enters the metric eight times, 32 samples apart, so its run is a row of ties
+    assert peaks_for({600: 5000}) == [600]
+    assert peaks_for({600: 5000, 631: 6000}) == [631]
+    assert peaks_for({600: 5000, 610: 5000}) == [600]
+
+    # a greater candidate PEAK_HOLD samples after the best replaces it, and one a sample later is a run of its own
+    assert peaks_for({600: 5000, 600 + PEAK_HOLD: 6000}) == [600 + PEAK_HOLD]
+    assert peaks_for({600: 5000, 601 + PEAK_HOLD: 6000}) == [600, 601 + PEAK_HOLD]
+
+
+def test_peak_needs_min_kept():
+    assert peaks_for({600: 5000}, min_kept=8) == [600]
+
+    # the faded window lowers K at 664 to 824, whose margin then beats the qualified 600 and 632
+    assert peaks_for({600: 5000}, min_kept=8, faded=(664,)) == []
+
+
+def test_reset_blanking():
+    # the cases start from a core reset at line 0
+    assert PREAMBLE_LEN - 1 + RUN_SPAN == 510
+    assert peaks_for({510: 5000}) == [510]
+    assert peaks_for({509: 5000}) == []
+    assert peaks_for({300: 5000}) == []
+    assert peaks_for({300: 5000, 700: 5000}) == [700]
 
 
 # search
@@ -308,12 +328,43 @@ def test_flywheel():
     reasons = {reason for _, reason in outcome.dropped}
     assert reasons == {"window", "busy"}
 
-    # the early frame's peak falls outside the window, and the candidate 32 samples later would be taken
+    # the early frame's peak falls outside the window, and the candidate 32 samples later lies in its hold
     predicted = case.expected[2].slot - 1
     early = predicted - generate_cases.EARLY_FRAME
     assert (early, "window") in outcome.dropped
-    held = run(case.stimulus, timing=Timing(confirm_keeps_candidate=True))
-    assert [(tag.slot, tag.locked, tag.detected) for tag in held.tags][2] == (early + SEGMENT_LEN + 1, 1, 1)
+    assert all(peak != early + SEGMENT_LEN for peak, _ in outcome.detects)
+
+
+def test_early_burst():
+    case = generate_cases.early_burst()
+    outcome = run(case.stimulus)
+    assert tag_list(case, outcome) == expected_list(case)
+    window = [peak for peak, reason in outcome.dropped if reason == "window"]
+    assert len(window) == generate_cases.EARLY_MISS_LIMIT
+    assert not any(abs(peak - (tag.slot - 1)) <= generate_cases.EARLY_WINDOW
+                   for peak in window for tag in outcome.tags if not tag.detected)
+
+    # one detection for each preamble, at its end
+    assert len(outcome.detects) == 4 + generate_cases.EARLY_MISS_LIMIT
+
+
+def test_fewer_kept():
+    case = generate_cases.fewer_kept()
+    outcome = run(case.stimulus)
+    assert tag_list(case, outcome) == expected_list(case)
+    assert [mask for _, mask in outcome.detects] == [0xFF]
+
+
+def test_late_peak():
+    case = generate_cases.late_peak()
+    outcome = run(case.stimulus)
+    assert tag_list(case, outcome) == expected_list(case)
+    for tag in outcome.tags:
+        margins = {}
+        for offset in (-64, -32, 0):
+            metric, kept, _ = outcome.metrics[tag.peak + offset]
+            margins[offset] = metric - RESET_DETECT_THRESHOLD * kept
+        assert margins == {-64: 13056, -32: 11008, 0: 15104}
 
 
 def test_config_timing():
