@@ -160,7 +160,9 @@ address field            width     reset clamp                            takes 
 
 frame_length is F, the samples from one preamble start to the next. window is
 the flywheel's half-width W in samples, and miss_limit the number of
-consecutive misses that returns the flywheel to acquisition. detect_threshold
+consecutive misses that returns the flywheel to acquisition. A coast decision
+compares the raised miss count with the miss_limit latched at the previous
+decision, and the new value applies from the next decision. detect_threshold
 is per kept repetition, in units of the stored energy, and fade_threshold is
 the 32-sample power below which a repetition counts as faded. min_kept is the
 number of kept repetitions that a detection needs. rate_base is the rate of
@@ -338,7 +340,11 @@ Meeting cases
      - the first is accepted and the second dropped
    * - coasted frame that reaches miss_limit
      - tagged with locked = 1 and detected = 0, then acquisition. A detection
-       after that tag has left is accepted.
+       whose pulse comes in cycle n_pred + 2,058 or later is accepted, and one
+       in cycle n_pred + 2,057, while the tagged sample is on the port, is
+       dropped. Here n_pred is the coasted frame's own, and the pulse for a
+       peak at n0 comes in cycle n0 + DETECT_OFFSET (Shaula-ACQ
+       specification, Peak detector).
    * - rst_n during a sample's transfer
      - the sample is lost, with all samples accepted before the reset took
        effect

@@ -524,8 +524,10 @@ Flywheel
 ~~~~~~~~
 
 The flywheel has two states, ACQUIRE after reset and LOCKED. It is busy from an
-accepted detection, or from the miss decision of a coasted frame, until that
-frame's tagged sample has left the east port, and also while a search runs.
+accepted detection or a coast decision through the cycle in which that frame's
+tagged sample is on the east port, and also while a search runs. For a tag on
+sample n + 1 that is cycle n + 2,057, which begins at the edge that presents
+the sample.
 
 - In ACQUIRE a detection while not busy is accepted. It freezes the capture,
   starts the search, schedules the tag for sample n0 + 1 and moves to LOCKED
@@ -542,10 +544,20 @@ frame's tagged sample has left the east port, and also while a search runs.
   miss_limit, that frame is still tagged and the state returns to ACQUIRE.
 
 F, W and miss_limit are latched at each accepted detection and coast decision,
-which are the flywheel's predicted frame starts. The frame count counts tags
-from reset (the first tag carries 0) and wraps at :math:`2^{16}`. Because
-F is at least 4,096 and the latency is 2,056, at most one tag is pending at any
-time. A LOCKED window starts at least 4,096 - 255 = 3,841 samples after the
+which are the flywheel's predicted frame starts. A coast decision compares the
+raised miss count with the miss_limit latched at the previous decision and
+returns to ACQUIRE when the count is at least that value. The miss_limit that
+it latches applies from the next decision, so a limit lowered from 15 to 1 at
+8 misses lets the next coast stay in LOCKED, and the coast after it returns.
+After a coast that returns to ACQUIRE, a detection whose pulse comes in cycle
+:math:`n_\mathit{pred}` + 2,057, while the tagged sample is on the port, is
+dropped, and one in cycle :math:`n_\mathit{pred}` + 2,058 or later is
+accepted. Here :math:`n_\mathit{pred}` is the coasted frame's own.
+
+The frame count counts tags from reset (the first tag carries 0) and wraps at
+:math:`2^{16}`. Because F is at least 4,096 and the latency is 2,056, at most
+one tag is pending at any time. A LOCKED window starts at least
+4,096 - 255 = 3,841 samples after the
 previous accepted peak and cannot overlap the busy time of that frame.
 
 A decision loads the tag countdown with TAG_DELAY = LATENCY - DETECT_OFFSET -
