@@ -378,10 +378,11 @@ part in the selection. The rate and start frequency of hypothesis h are
 
    f_{0,h} = \Bigl(f_c - \bigl((\rho_h\, n_{c8}) \ggg 3\bigr)\Bigr) \ \mathrm{mod}\ 2^{32}
 
-where the product is formed at full width and :math:`f_c` and :math:`n_{c8}`
-come from the frequency pass. The coarse frequency is measured in the middle of
-the kept repetitions. Each lane starts at that frequency moved back by its
-rate, and only the right hypothesis leaves no residual phase ramp.
+where :math:`\rho_h` is read as a signed 32-bit value, the product is formed at
+full width, and :math:`f_c` and :math:`n_{c8}` come from the frequency pass.
+The coarse frequency is measured in the middle of the kept repetitions. Each
+lane starts at that frequency moved back by its rate, and only the right
+hypothesis leaves no residual phase ramp.
 
 At the end of each pass the lanes' metrics are compared in the order
 h = 0, 1, ..., 11, and the best is replaced only by a strictly greater metric,
