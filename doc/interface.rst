@@ -298,7 +298,11 @@ Resets and clock stops
    * - rate_low change
      - clk_acq stops after stop_warning and restarts on the other clock within
        8 clk_lr cycles of the change at the rate_low pin. A
-       change held for 8 clk_lr cycles is always taken.
+       change held for 8 clk_lr cycles is always taken. After the last change
+       of any sequence of short pulses and reversals, clk_acq runs on the
+       clock that rate_low selects within 12 clk_lr cycles (300 ns) at both
+       grades. Until then it can switch to the other clock and back, with
+       every stop warned.
      - R1
    * - any clock stop
      - The valids load 0 at E_last and stay 0 until R1, while the data outputs

@@ -961,6 +961,47 @@ A shorter change may be taken or missed, and once taken the switch always
 completes. A reversal that arrives during a switch is taken as a second switch
 after the first one ends.
 
+After the last change of rate_low, whatever pulses and reversals came before
+it, clk_acq runs on the clock that rate_low selects within 12 clk_lr cycles
+(300 ns) at both grades. Let e1 be the first clk_lr edge at which the first
+synchronizer stage samples the final value, at most one clk_lr cycle after the
+change. A value sampled at an edge can be taken two edges later, and only once
+the last switch has finished. The latest switch away from the final value is
+therefore taken at e1 + 1, from a pulse that the first stage sampled at
+e1 - 1 and that ended just after that edge, with the mux resting on the final
+side. That switch completes, and the final value is taken when it has
+finished. Each change of hr_request is answered by hr_acknowledge 2 to 3 clk_hr
+cycles later (24 to 36 ns at 12.0 ns, 20 to 30 ns at 10.0 ns), less than two
+clk_lr cycles, so the acknowledge synchronizer samples it at the first or
+second clk_lr edge after the edge that changed hr_request. The worst case ends
+on clk_lr:
+
+======================================================= =====================
+event, final value 1 (clk_lr)                           clk_lr edge, at latest
+======================================================= =====================
+final value sampled by the first stage                  e1
+pulse's value taken, warning of the low-rate side       e1 + 1
+E_last on clk_lr                                        e1 + 2
+hr_request raised                                       e1 + 3
+raised acknowledge out of its synchronizer              e1 + 6
+final value taken, hr_request falls                     e1 + 7
+fallen acknowledge out of its synchronizer              e1 + 10
+first clk_lr pulse of clk_acq                           e1 + 11
+======================================================= =====================
+
+The last edge is at most 12 clk_lr cycles after the change. In between,
+clk_acq runs on clk_hr from the edge that raises hr_acknowledge to the E_last
+that follows its fall. When the final value selects clk_hr, the switch to
+clk_lr gives its first pulse at e1 + 5, the final value is taken at e1 + 6,
+hr_request is raised at e1 + 8, and the first clk_hr pulse comes at most 3
+clk_hr cycles after that. This is 9 clk_lr cycles and 3 clk_hr cycles after
+the change, 261 ns (10.44 clk_lr cycles) at 12.0 ns and 255 ns (10.2) at
+10.0 ns. The bound is counted from the change at the synchronizer's input to
+the pin edge that gives the first pulse, and the rate_low input path and the
+mux's own delay come on top. The rate-switch testbench does not time this
+bound, because it checks the selection no sooner than 28 clk_lr cycles after
+the last change.
+
 When clk_rst_n is asserted during a switch, whether the opening side opens
 before it closes again is free. In both cases each stop is preceded by
 stop_warning and no pulse is shorter than the half period.
