@@ -9,9 +9,10 @@ the Shaula-ACQ interface, and its design in the Shaula-ACQ specification.
 
 The layout figures below come from the second-pass layout (commit 249a4b8),
 read from its final DEF, its LEF and the project's scripts on its final
-database, except the clock insertion, which comes from the sixth pass (the
-clean run of commit d21308c, with its slew stage rebuilt at f0e378c). The pin and strap placement scripts have not changed since. Each
-table names its source, so that it can be replaced when the layout is rebuilt.
+database, except the clock figures, which come from the released layout,
+release 1.3's recorded run (attempt 3, commit a376f26). The pin and strap
+placement scripts have not changed since. Each table names its source, so that
+it can be replaced when the layout is rebuilt.
 
 Outline
 -------
@@ -95,26 +96,30 @@ register and macro behind the mux. scan_clk (40 ns) replaces both in scan
 shift. The chip must balance the clock of each neighbour with the insertion
 below, so that the port budgets hold.
 
-Insertion is the arrival of the rising edge at the clock pins of clk_acq,
-14,112 register and macro clock pins, from the pin clock's edge at the block
-pin, in the mode that selects that pin, with the pin driven by the SDCs'
+Insertion is the arrival of the rising edge at every register and macro clock
+pin of clk_acq, from the pin clock's edge at the block pin, in the mode that
+selects that pin, with the pin driven by the SDCs'
 ``sky130_fd_sc_hd__clkbuf_8``. The latest arrival is the insertion script's
 figure, with the 5% late derate of the mode SDCs. The earliest is that figure
 without the derate (divided by 1.05), less the script's skew. Both come from
-scripts/clock_insertion.tcl on the final database of the sixth pass, with
-wires extracted by the kit's rules. The banks' write copies in the edge
-channels are among the pins, and one of them is the earliest at every corner.
+scripts/clock_insertion.tcl, which make signoff ran on the final database of
+release 1.3's recorded run, with wires extracted by the kit's rules. The
+banks' write copies in the edge channels are among the pins. At ss the latest
+pins hang from a search-gate column's padding buffer (clock_pad_759) and the
+earliest from the west padding buffer clock_pad_6 (scripts/spine_report.tcl
+on the same layout).
 
-===== ======= ============= ============== ============ =====================
-mode  pin     corner        earliest (ns)  latest (ns)  skew (ns)
-===== ======= ============= ============== ============ =====================
-hr    clk_hr  ss_100C_1v60  2.487          3.080        0.446
-hr    clk_hr  tt_025C_1v80  1.405          1.714        0.227
-hr    clk_hr  ff_n40C_1v95  0.942          1.166        0.168
-lr    clk_lr  ss_100C_1v60  2.567          3.164        0.446
-lr    clk_lr  tt_025C_1v80  1.447          1.758        0.227
-lr    clk_lr  ff_n40C_1v95  0.969          1.194        0.168
-===== ======= ============= ============== ============ =====================
+===== ======= ============= ============== ============ ========== ===========================
+mode  pin     corner        earliest (ns)  latest (ns)  skew (ns)  source
+===== ======= ============= ============== ============ ========== ===========================
+hr    clk_hr  ss_100C_1v60  2.549          3.252        0.548      release 1.3's recorded run
+                                                                   (attempt 3, a376f26)
+hr    clk_hr  tt_025C_1v80  1.434          1.822        0.301      the same
+hr    clk_hr  ff_n40C_1v95  0.958          1.205        0.190      the same
+lr    clk_lr  ss_100C_1v60  2.621          3.327        0.548      the same
+lr    clk_lr  tt_025C_1v80  1.474          1.864        0.301      the same
+lr    clk_lr  ff_n40C_1v95  0.983          1.232        0.190      the same
+===== ======= ============= ============== ============ ========== ===========================
 
 The insertion limit of 3.5 ns and the skew limit of 0.6 ns are met in every
 mode and corner. Insertion from scan_clk in shift is not measured.
@@ -124,12 +129,12 @@ The Liberty models carry the insertion as the clock pins' rising
 straight through the mux. They are written from an ideal edge at the pins and
 without derate, so that the chip's own clock driver and variation come on
 top. Their maximum equals the insertion script's latest arrival read the same
-way (INSERTION_IDEAL_PIN=1) to the picosecond at every corner on the sixth
-pass, for example 2.792 ns (clk_hr) and 2.867 ns (clk_lr) at ss, which
-scripts/check_views.py holds within 1%. The table above is higher by the
-clkbuf_8's delay and slew at the pin and by the derate. The models' minimum is
-the earliest register of the pin clock, a synchronizer flop of the rate mux,
-which is not part of clk_acq.
+way (INSERTION_IDEAL_PIN=1), which scripts/check_views.py holds within 1%. On
+release 1.3's views the ratio is 1.000 at every corner, with 2.955 ns
+(clk_hr) and 3.022 ns (clk_lr) at ss (Views). The table above is higher by
+the clkbuf_8's delay and slew at the pin and by the derate. The models'
+minimum is the earliest register of the pin clock, a synchronizer flop of the
+rate mux, which is not part of clk_acq.
 
 Port budgets
 ------------
@@ -193,14 +198,29 @@ hold their value meanwhile. A neighbour that runs on its own copy of a pin
 clock therefore sees each beat once. The same warning precedes the stop of a
 mux reset.
 
-================================ ======================== =============================================
-figure                           value                    source
-================================ ======================== =============================================
-settle from the rate_low pin     7.04 clk_lr cycles (ss), tests/clock_mux on the final netlist of
-                                 7.01 (ff), limit 8       commit 249a4b8 with SDF, 200 switches
-narrowest clk_acq pulse          6.003 ns (ss),           same run
-                                 6.015 ns (ff), limit 6.0
-================================ ======================== =============================================
+tests/clock_mux simulates 200 switches of seed 1 on the final netlist with
+its SDF at ss and ff. Each phase of clk_acq and clk_core must last at least
+half the clk_hr period (6.0 ns at 12.0 ns, 5.0 ns at 10.0 ns), and a switch
+must settle within 8 clk_lr cycles of the rate_low pin. With the pin clocks at
+exactly 12.000 or 10.000 ns and 25.000 ns the narrowest phase misses the limit
+at both grades, and both runs are listed in signoff/pending. The narrowest
+phase is a high phase in every run:
+
+==================== ======================= ======================= ============ =============================
+clk_hr               narrowest phase, ss     narrowest phase, ff     settle       source
+                     (clk_acq, clk_core)     (clk_acq, clk_core)     (clk_lr)
+==================== ======================= ======================= ============ =============================
+12.033 ns            6.006, 6.010 ns         6.005, 6.001 ns         7.01         release 1.3's recorded run
+                                                                                  (attempt 3, a376f26)
+10.033 ns            5.006, 5.010 ns         5.005, 5.001 ns         7.01         the same
+exactly 12.000 ns    5.990, 5.994 ns,        5.989, 5.985 ns,        6.37         the same
+                     missed                  missed
+exactly 10.000 ns    4.990, 4.994 ns,        4.989, 4.985 ns,        6.37         the same
+                     missed                  missed
+==================== ======================= ======================= ============ =============================
+
+The settle is the worst, from the rate_low pin, of the switches made with the
+mux idle, counted in cycles of 25.0 ns.
 
 Scan
 ----

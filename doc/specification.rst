@@ -1340,29 +1340,27 @@ total with the 5% late derate         2.77
 
 The plan's pin buffer and four NAND stages are gone from the built mux, and
 the tree takes six inverter stages after it, because each stage drives 0.1 to
-0.5 pF of wire on the 2.8 mm die. On the final layout of the sixth pass
-(clean run of commit d21308c with its slew stage rebuilt at f0e378c), with
-wires extracted by the kit's rules at each corner's end,
-scripts/clock_insertion.tcl measured:
+0.5 pF of wire on the 2.8 mm die. On the released layout, with wires extracted
+by the kit's rules at each corner's end, scripts/clock_insertion.tcl measured:
 
-======  ==============  ==========  ========
-mode    corner          insertion   skew
-======  ==============  ==========  ========
-hr      ss_100C_1v60    3.080 ns    0.446 ns
-hr      tt_025C_1v80    1.714 ns    0.227 ns
-hr      ff_n40C_1v95    1.166 ns    0.168 ns
-lr      ss_100C_1v60    3.164 ns    0.446 ns
-lr      tt_025C_1v80    1.758 ns    0.227 ns
-lr      ff_n40C_1v95    1.194 ns    0.168 ns
-======  ==============  ==========  ========
+======  ==============  ==========  ========  ==========================================
+mode    corner          insertion   skew      run
+======  ==============  ==========  ========  ==========================================
+hr      ss_100C_1v60    3.252 ns    0.548 ns  release 1.3's recorded run (attempt 3,
+                                              commit a376f26), final database
+hr      tt_025C_1v80    1.822 ns    0.301 ns  the same
+hr      ff_n40C_1v95    1.205 ns    0.190 ns  the same
+lr      ss_100C_1v60    3.327 ns    0.548 ns  the same
+lr      tt_025C_1v80    1.864 ns    0.301 ns  the same
+lr      ff_n40C_1v95    1.232 ns    0.190 ns  the same
+======  ==============  ==========  ========  ==========================================
 
-Both limits are met in every mode and corner. The latest pin at ss is a
-correlator register (u_correlator.group_sum[3][8]) and the earliest a write
-copy of a delay bank (u_delay.bank_write_data[2][3]). On the fourth
-pass the latest pin sat in the west column whose root's net goes round a south
-macro to its channel branch (runs/reports/clock_latest_pin_pass4.txt).
-runs/clock_tree.rst, runs/clock_tree_leaves.rst and
-runs/clock_tree_closure.rst give the shapes tried and the causes.
+Both limits are met in every mode and corner. At ss the latest pins hang from
+a search-gate column's padding buffer (clock_pad_759) and the earliest from
+the west padding buffer clock_pad_6, as scripts/spine_report.tcl reads the
+same layout's hand-off SPEF (2.620 to 3.168 ns in lr without derate).
+runs/clock_tree.rst, runs/clock_tree_leaves.rst, runs/clock_tree_closure.rst
+and runs/release_1_3.rst give the shapes tried and the causes.
 
 Pulse width
 ~~~~~~~~~~~
@@ -1389,29 +1387,34 @@ visit. The core holds scan data after the exit, which concerns its outputs
 A pin clock of exactly the grade's period at 50% leaves no room for any
 difference between the rise and fall delays through the gate and merge NAND3s.
 The difference is a fixed number of picoseconds, so it misses 5.0 ns at
-exactly 10.000 ns by as much as 6.0 ns at exactly 12.000 ns (release 1.2's
-netlist: 4.985 ns at ff against 5.0, 5.985 ns against 6.0), and both
-exact-period runs are listed as pending (pulse_width_exact_12ns,
-pulse_width_exact_10ns). With ``--hr-period 10.0`` the testbench takes the
-100 MHz grade's period and limit. The tree
-stage prints that difference for each clock at ss and ff from the Liberty arcs
+exactly 10.000 ns by as much as 6.0 ns at exactly 12.000 ns. Both
+exact-period runs miss the limit and are listed in signoff/pending
+(pulse_width_exact_12ns, pulse_width_exact_10ns). With ``--hr-period 10.0``
+the testbench takes the 100 MHz grade's period and limit. The tree stage
+prints that difference for each clock at ss and ff from the Liberty arcs
 on placement parasitics (the ``mux duty`` lines of its log). The rate-switch
-testbench runs the pin clocks at exactly 12.000 ns and 25.000 ns with
-``--exact-periods``, keeping the seed's phases and switch times. On the sixth
-pass's routed netlist with its hand-off SDF, seed 1 gives:
+testbench runs the pin clocks at exactly the grade's period and 25.000 ns with
+``--exact-periods``, keeping the seed's phases and switch times, and otherwise
+at the seed's periods (12.033 and 10.033 ns for seed 1). On the released
+layout's routed netlist with its hand-off SDF, 200 switches of seed 1 give
+these narrowest phases, each a high phase:
 
-====== ========================= =========================
-corner clk_acq high, low         clk_core high, low
-====== ========================= =========================
-ss     6.002 ns, 5.998 ns        5.993 ns, 6.007 ns
-ff     5.987 ns, 6.013 ns        5.986 ns, 6.014 ns
-====== ========================= =========================
+==================== ======================= ======================= ===============================
+clk_hr               ss (clk_acq, clk_core)  ff (clk_acq, clk_core)  run
+==================== ======================= ======================= ===============================
+exactly 12.000 ns    5.990, 5.994 ns,        5.989, 5.985 ns,        release 1.3's recorded run
+                     missed                  missed                  (attempt 3, commit a376f26)
+exactly 10.000 ns    4.990, 4.994 ns,        4.989, 4.985 ns,        the same
+                     missed                  missed
+12.033 ns            6.006, 6.010 ns         6.005, 6.001 ns         the same
+10.033 ns            5.006, 5.010 ns         5.005, 5.001 ns         the same
+==================== ======================= ======================= ===============================
 
-The limit is missed by up to 14 ps (the fifth pass's netlist missed it by up
-to 15 ps). At ss a NAND3's fall lags its rise, more
-so with a heavier load and less so with a slower input edge. At ff its rise
-lags, and a heavier load and a slower input edge both add to that lag. The
-merge stage drives the tree from the gate's slower edge, so where its load
+At the exact period the limit is missed by up to 15 ps (clk_core at ff), and
+at the seed's periods it is met with 1 ps to spare. At ss a NAND3's fall lags
+its rise, more so with a heavier load and less so with a slower input edge. At
+ff its rise lags, and a heavier load and a slower input edge both add to that
+lag. The merge stage drives the tree from the gate's slower edge, so where its load
 balances the gate stage at ss, its rise lags by more than the gate's at ff
 (clk_core: 3.8 ps in the gate, 17.0 ps in the merge). With nand3_1, nand3_2
 and nand3_4 in the four stages on the clk_hr paths, the present sizes are the
