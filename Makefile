@@ -340,6 +340,7 @@ signoff: $(BLOCK_DIR)/final.gds views-handoff
 	python3 tests/clock_gating/run_clock_gating.py --faults --jobs 4 --build $(OWN_BUILD)/clock_gating 2>&1 | tee $(LOGS)/clock_gating.log || status=1; \
 	python3 tests/correlator/run_correlator.py --faults --jobs 2 --build $(OWN_BUILD)/correlator 2>&1 | tee $(LOGS)/correlator.log || status=1; \
 	python3 tests/peak_replace/run_peak_replace.py --faults --jobs 2 --build $(OWN_BUILD)/peak_replace 2>&1 | tee $(LOGS)/peak_replace.log || status=1; \
+	python3 tests/detector/run_detector.py --faults --jobs 2 --build $(OWN_BUILD)/detector 2>&1 | tee $(LOGS)/detector.log || status=1; \
 	$(MAKE) --no-print-directory release-comparison || status=1; \
 	exit $$status
 

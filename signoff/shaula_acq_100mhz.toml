@@ -36,6 +36,13 @@ reason = "the scan chains are stitched after placement, so the RTL and the synth
 [power]
 workload = "test=workload"
 
+# the peak detector's cases: one preamble gives at most one detection, at its end
+[[extra_bench]]
+top = "shaula_acq_detector_tb"
+files = ["tests/detector/detector_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_preamble", "+test=early_burst", "+test=fewer_kept", "+test=late_peak"]
+
 # a live detector restart so late that its blanking ends at the window's opening
 [[fault]]
 patch = "tests/faults/live_blanking_at_window.patch"
