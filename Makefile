@@ -379,16 +379,14 @@ own-checks: $(BLOCK_DIR)/final.gds views-handoff
 	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) flow/report_final_pipelines.tcl 2>&1 | tee $(LOGS)/pipelines_final.log || status=1; \
 	exit $$status
 
-# the RTL against release 1.1's (commit 1ab5431 with the faded ECO) and release 1.2's (c4463ee) at every output port
-# RELEASE_FAULT=window_first_position plants a fault in the release copy, which must fail the run
+# the RTL against the same RTL with its live clock gate held open, at every output port
+# RELEASE_FAULT=window_first_position plants a fault in the gated copy, which must fail the run
 RELEASE_FAULT ?=
 
 .PHONY: release-comparison
 release-comparison: | $(LOGS)
 	python3 tests/release_comparison/run_release_comparison.py --jobs 4 --build $(BLOCK_DIR)/release_comparison \
 	  $(if $(RELEASE_FAULT),--fault $(RELEASE_FAULT)) 2>&1 | tee $(LOGS)/release_comparison.log
-	python3 tests/release_comparison/run_release_comparison.py --release 1.2 --jobs 4 --build $(BLOCK_DIR)/release_comparison_1_2 \
-	  $(if $(RELEASE_FAULT),--fault $(RELEASE_FAULT)) 2>&1 | tee $(LOGS)/release_comparison_1_2.log
 
 # the peak detector's replace test against the specification's rule, with its planted faults
 .PHONY: peak-replace

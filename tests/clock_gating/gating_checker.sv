@@ -17,7 +17,9 @@ module clock_gating_checker
   input logic settled,
   input logic [METRIC_W-1:0] candidate_metric,
   input logic [ENERGY_W+KEPT_W-1:0] threshold_product,
+  input logic any_kept,
   input logic enough_kept,
+  input logic eligible,
   input logic [REPETITIONS-1:0] candidate_mask,
   input logic candidate,
   input logic detect,
@@ -90,7 +92,10 @@ module clock_gating_checker
 
   localparam int REPORTED = 10;
   localparam int CANDIDATE_TO_DETECT = PEAK_HOLD + 1;
-  localparam int LOOKBACK = 2 * COMBINER_DEPTH + PEAK_HOLD;
+
+  // spans from the preamble length alone, so that a wrong DETECT_LOOKBACK or RUN_SPAN in the package shows
+  localparam int SPAN = PREAMBLE_LEN - 1;
+  localparam int LOOKBACK = 2 * SPAN;
 
   // shadow live detector on the ungated clock
   logic [ENERGY_W-1:0] shadow_energy;
@@ -176,20 +181,27 @@ module clock_gating_checker
 
   // live candidates
   // A candidate in cycle c is confirmed as a detect in cycle c + PEAK_HOLD + 1. In lock it is compared when its
-  // position lies from LOOKBACK samples before the window to the window's end, that is while remaining is
-  // between PEAK_HOLD + 1 and 2W + PEAK_HOLD + 1 + LOOKBACK.
+  // position lies from LOOKBACK samples before the window, the first candidate after the restart, to the
+  // window's end, that is while remaining is between PEAK_HOLD + 1 and 2W + PEAK_HOLD + 1 + LOOKBACK.
+  // From SPAN samples before the window on, every best is eligible in both copies.
   logic [FRAME_LENGTH_W-1:0] span_high;
+  logic [FRAME_LENGTH_W-1:0] eligible_high;
   logic candidate_span;
   logic candidate_window;
+  logic eligible_span;
   logic candidate_differs;
 
   assign span_high = FRAME_LENGTH_W'({window, 1'b0}) + FRAME_LENGTH_W'(CANDIDATE_TO_DETECT + LOOKBACK);
+  assign eligible_high = FRAME_LENGTH_W'({window, 1'b0}) + FRAME_LENGTH_W'(CANDIDATE_TO_DETECT + SPAN);
   assign candidate_window = remaining >= FRAME_LENGTH_W'(CANDIDATE_TO_DETECT)
     && remaining <= FRAME_LENGTH_W'({window, 1'b0}) + FRAME_LENGTH_W'(CANDIDATE_TO_DETECT);
   assign candidate_span = !locked || (remaining >= FRAME_LENGTH_W'(CANDIDATE_TO_DETECT) && remaining <= span_high);
+  assign eligible_span = !locked || (remaining >= FRAME_LENGTH_W'(CANDIDATE_TO_DETECT) && remaining <= eligible_high);
   assign candidate_differs = settled !== u_shadow_peak.settled
+    || (eligible_span && eligible !== u_shadow_peak.eligible)
     || (settled && (candidate_metric !== u_shadow_peak.candidate_metric
                     || threshold_product !== u_shadow_peak.threshold_product
+                    || any_kept !== u_shadow_peak.any_kept
                     || enough_kept !== u_shadow_peak.enough_kept
                     || candidate_mask !== u_shadow_peak.candidate_mask));
 
@@ -309,9 +321,10 @@ module clock_gating_checker
         if (u_shadow_peak.candidate) candidates <= candidates + 1;
         if (candidate_differs) begin
           candidate_mismatches <= candidate_mismatches + 1;
-          report($sformatf("live candidate: settled %b metric %0d product %0d kept %b mask %02h, ungated %b %0d %0d %b %02h",
-                           settled, candidate_metric, threshold_product, enough_kept, candidate_mask,
-                           u_shadow_peak.settled, u_shadow_peak.candidate_metric, u_shadow_peak.threshold_product,
+          report($sformatf("live candidate: settled %b eligible %b metric %0d product %0d kept %b%b mask %02h, ungated %b %b %0d %0d %b%b %02h",
+                           settled, eligible, candidate_metric, threshold_product, any_kept, enough_kept,
+                           candidate_mask, u_shadow_peak.settled, u_shadow_peak.eligible,
+                           u_shadow_peak.candidate_metric, u_shadow_peak.threshold_product, u_shadow_peak.any_kept,
                            u_shadow_peak.enough_kept, u_shadow_peak.candidate_mask));
         end
       end
@@ -396,7 +409,9 @@ bind shaula_acq clock_gating_checker #(
   .settled(u_peak.settled),
   .candidate_metric(u_peak.candidate_metric),
   .threshold_product(u_peak.threshold_product),
+  .any_kept(u_peak.any_kept),
   .enough_kept(u_peak.enough_kept),
+  .eligible(u_peak.eligible),
   .candidate_mask(u_peak.candidate_mask),
   .candidate(u_peak.candidate),
   .detect(detect),

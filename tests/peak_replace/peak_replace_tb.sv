@@ -36,6 +36,8 @@ module peak_replace_tb;
   logic [PRODUCT_W-1:0] product_operand = '0;
   logic [PRODUCT_W-1:0] best_operand = '0;
   logic holding_operand = 0;
+  logic any_kept_operand = 1;
+  logic enough_kept_operand = 1;
 
   initial begin
     force u_peak.candidate_metric = metric_operand;
@@ -43,7 +45,8 @@ module peak_replace_tb;
     force u_peak.best_margin = best_operand;
     force u_peak.holding = holding_operand;
     force u_peak.settled = 1'b1;
-    force u_peak.enough_kept = 1'b1;
+    force u_peak.any_kept = any_kept_operand;
+    force u_peak.enough_kept = enough_kept_operand;
   end
 
   longint vectors = 0;
@@ -51,10 +54,13 @@ module peak_replace_tb;
   longint ties = 0;
   longint greater_by_one = 0;
   longint below = 0;
+  longint none_kept = 0;
+  longint too_few_kept = 0;
 
-  // replace against the specification: a candidate has M >= T K, and while a candidate is held
-  // only a strictly greater margin M - T K replaces it
-  task automatic check(longint metric, longint product, longint best, bit holding);
+  // replace against the specification: a candidate has K >= 1 and M >= T K, whether or not it keeps
+  // min_kept, and while a candidate is held only a strictly greater margin M - T K replaces it
+  task automatic check(longint metric, longint product, longint best, bit holding, bit any_kept = 1,
+                       bit enough_kept = 1);
     longint margin;
     bit candidate;
     bit greater;
@@ -63,20 +69,25 @@ module peak_replace_tb;
     product_operand = PRODUCT_W'(product);
     best_operand = PRODUCT_W'(best);
     holding_operand = holding;
+    any_kept_operand = any_kept;
+    enough_kept_operand = enough_kept;
     #1;
     margin = metric - product;
-    candidate = margin >= 0;
+    candidate = any_kept && margin >= 0;
     greater = margin > best;
     replace = candidate && (!holding || greater);
     vectors++;
     if (candidate && holding && margin == best) ties++;
     if (candidate && holding && margin == best + 1) greater_by_one++;
-    if (!candidate) below++;
+    if (margin < 0) below++;
+    if (!any_kept && margin >= 0) none_kept++;
+    if (any_kept && !enough_kept && replace) too_few_kept++;
     if (u_peak.replace !== replace || u_peak.greater_margin !== greater) begin
       mismatches++;
       if (mismatches <= SHOWN_MISMATCHES)
-        $display("peak_replace: MISMATCH metric %0d product %0d best_margin %0d holding %0d: replace %b greater_margin %b, expected %b %b",
-                 metric, product, best, holding, u_peak.replace, u_peak.greater_margin, replace, greater);
+        $display("peak_replace: MISMATCH metric %0d product %0d best_margin %0d holding %0d kept %b%b: replace %b greater_margin %b, expected %b %b",
+                 metric, product, best, holding, any_kept, enough_kept, u_peak.replace, u_peak.greater_margin,
+                 replace, greater);
     end
   endtask
 
@@ -98,12 +109,13 @@ module peak_replace_tb;
     void'($value$plusargs("count=%d", count));
     void'($urandom(seed));
 
-    // every combination of the extremes
+    // every combination of the extremes, with no window kept and with fewer than min_kept
     foreach (metric_edges[m])
       foreach (product_edges[p])
         foreach (best_edges[b])
           for (int holding = 0; holding < 2; holding++)
-            check(metric_edges[m], product_edges[p], best_edges[b], holding);
+            for (int kept = 0; kept < 3; kept++)
+              check(metric_edges[m], product_edges[p], best_edges[b], holding, kept != 0, kept == 2);
 
     // ties and near ties at the extremes, also with M at its largest and with M = T K
     foreach (product_edges[p])
@@ -124,15 +136,15 @@ module peak_replace_tb;
     // with best_margin within two of the margin
     for (longint n = 0; n < count; n++) begin
       check(longint'($urandom) & METRIC_TOP, longint'({$urandom, $urandom}) & PRODUCT_TOP,
-            longint'({$urandom, $urandom}) & PRODUCT_TOP, n[0]);
+            longint'({$urandom, $urandom}) & PRODUCT_TOP, n[0], $urandom % 8 != 0, $urandom % 2 != 0);
       product = (longint'($urandom) & THRESHOLD_TOP) * ($urandom % (REPETITIONS + 1));
       margin = longint'($urandom) % (METRIC_TOP + 1 - product);
       best = margin + longint'($urandom % 5) - 2;
       check(product + margin, product, best < 0 ? 0 : best, 1);
     end
 
-    $display("peak_replace: %0d vectors, %0d ties and %0d margins greater by one while holding, %0d below the threshold",
-             vectors, ties, greater_by_one, below);
+    $display("peak_replace: %0d vectors, %0d ties and %0d margins greater by one while holding, %0d below the threshold, %0d with no window kept, %0d replacing with fewer than min_kept",
+             vectors, ties, greater_by_one, below, none_kept, too_few_kept);
     $display("peak_replace: compared %0d vectors, %0d mismatches", vectors, mismatches);
     $finish;
   end

@@ -18,7 +18,7 @@ RUN_SECONDS = 120
 
 SUMMARY = re.compile(r"^peak_replace: compared (\d+) vectors, (\d+) mismatches$")
 CASES = re.compile(r"^peak_replace: \d+ vectors, \d+ ties and \d+ margins greater by one while holding, \d+ below the "
-                   r"threshold$")
+                   r"threshold, \d+ with no window kept, \d+ replacing with fewer than min_kept$")
 
 
 def prepare(variant, patch):

@@ -27,8 +27,14 @@ TONE_LEVEL = 0.86
 BURST_LEVEL = 1.125
 BURST_FIRST_GAIN = 0.25
 RANDOM_AMPLITUDE = 10.0
-THRESHOLD_EARLY = 481
 THRESHOLD_STRENGTH = 20
+
+# the second preamble of the case outside the operating conditions, which the gated detector tests
+# only from n_pred - W - 110 on
+THRESHOLD_EARLY = 400
+
+# repetitions of 56 T and 20 T give misaligned end candidates such as p - 233, and 3 T is a weak preamble
+STRENGTHS = (3, 20, 56)
 
 
 @dataclass
@@ -149,19 +155,24 @@ def levels(strength):
 
 
 def sweep_run(window, early, second, strength):
-    threshold, tone = levels(strength)
-    builder = Builder(seed=(window * 1000 + early) * 4 + second * 2 + (strength > 20))
+    # a weak preamble is a quieter one against the threshold of THRESHOLD_STRENGTH, since the tone
+    # for its own threshold would clip
+    threshold, tone = levels(max(strength, THRESHOLD_STRENGTH))
+    amplitude = AMPLITUDE * np.sqrt(min(strength / THRESHOLD_STRENGTH, 1.0))
+    builder = Builder(seed=((window * 2000 + early + 1000) * 2 + second) * 64 + strength)
     builder.config(setup(threshold, SWEEP_FADE_THRESHOLD, window))
     builder.tone(LEAD_IN, tone)
     lock = builder.preamble(AMPLITUDE)
     predicted = lock + FRAME
     peak = predicted - window - early
+    if second and peak > predicted - PREAMBLE_LEN:
+        raise ValueError(f"the preamble ending at {peak} overlaps the one on time")
     builder.tone(peak - PREAMBLE_LEN + 1 - len(builder), tone)
-    builder.preamble(AMPLITUDE)
+    builder.preamble(amplitude)
     if second:
         builder.tone(predicted - PREAMBLE_LEN + 1 - len(builder), tone)
         builder.preamble(AMPLITUDE)
-    builder.tone(predicted + window + TAIL - len(builder), tone)
+    builder.tone(max(predicted + window, peak) + TAIL - len(builder), tone)
     lines = builder.render()
 
     # the operating conditions: every window without a preamble sample below the detect threshold
@@ -175,25 +186,38 @@ def sweep_run(window, early, second, strength):
                {"threshold": threshold, "payload": highest / threshold})
 
 
-# offsets count samples before n_pred - W
+# early counts samples from the preamble's end p back to n_pred - W, the window's first sample
 def sweep_set():
+    first = DETECT_LOOKBACK
+    cut = DETECT_LOOKBACK + RUN_SPAN
     runs = []
-    for strength in (20, 56):
+    for strength in STRENGTHS:
         for window in (0, 8, 100, 255):
-            for second in (False, True):
-                for early in range(481, 561):
-                    runs.append((window, early, second, strength))
+            # runs cut by the restart, each sample at the three edges: the last run that reaches the window,
+            # the peak on the first candidate, and the run whose last candidate is the first candidate
+            edges = set()
+            for edge in (RUN_SPAN, first, cut):
+                edges.update(range(edge - 10, edge + 11))
+            edges.update(range(RUN_SPAN - 10, cut + 11, 4))
+            for early in sorted(edges):
+                for second in (False, True):
+                    if not second or early >= PREAMBLE_LEN - window:
+                        runs.append((window, early, second, strength))
 
-        # every second offset where the preamble's run can reach the window, every eighth beyond 560
-        for window in (8, 255):
-            for early in list(range(200, 481, 2)) + list(range(800, 561, -8)):
+            # preambles in the window, after it, and wholly before the restart
+            inside = range(-2 * window, 1, max(1, window // 16))
+            after = list(range(-2 * window - 1, -2 * window - 41, -1)) + list(range(-2 * window - 60,
+                                                                                    -2 * window - 301, -20))
+            before = range(cut + 16, cut + 400, 16)
+            for early in list(inside) + after + list(before) + list(range(0, RUN_SPAN - 10, 8)):
                 runs.append((window, early, False, strength))
-    return runs
+    return sorted(set(runs))
 
 
-# the threshold case without its packet, with the fade thresholds chosen from its powers
+# the threshold case without its packet, with the fade thresholds chosen from its powers, and with or
+# without a second preamble ending `early` samples before n_pred - W
 @functools.lru_cache(maxsize=None)
-def threshold_base():
+def threshold_base(early=None):
     threshold, _ = levels(THRESHOLD_STRENGTH)
     window = 0
     builder = Builder(seed=7)
@@ -202,9 +226,9 @@ def threshold_base():
     builder.random(LEAD_IN, RANDOM_AMPLITUDE)
     lock = builder.preamble(AMPLITUDE)
     predicted = lock + FRAME
-    early = predicted - window - THRESHOLD_EARLY
-    builder.random(early - PREAMBLE_LEN + 1 - len(builder), RANDOM_AMPLITUDE)
-    builder.preamble(AMPLITUDE)
+    if early is not None:
+        builder.random(predicted - window - early - PREAMBLE_LEN + 1 - len(builder), RANDOM_AMPLITUDE)
+        builder.preamble(AMPLITUDE)
     builder.random(predicted - PREAMBLE_LEN + 1 - len(builder), RANDOM_AMPLITUDE)
     builder.preamble(AMPLITUDE * np.sqrt(BURST_LEVEL / THRESHOLD_STRENGTH), BURST_FIRST_GAIN)
     builder.random(predicted + window + TAIL - len(builder), RANDOM_AMPLITUDE)
@@ -243,12 +267,13 @@ def threshold_base():
 
 
 # the packet's tlast on n_pred + offset, or no packet
-def threshold_run(offset):
-    lines, lock, predicted, window, facts = threshold_base()
+def threshold_run(early, offset):
+    lines, lock, predicted, window, facts = threshold_base(early)
     lines = list(lines)
+    name = "alone" if early is None else f"e{early}"
     if offset is None:
-        name = "no_packet"
+        name += "_no_packet"
     else:
         lines[predicted + offset] = config_line(ADDR_FADE_THRESHOLD, facts["new_fade"])
-        name = f"tlast_{offset:+d}"
-    return Run(name, lines, lock, predicted, window, dict(facts, offset=offset))
+        name += f"_tlast_{offset:+d}"
+    return Run(name, lines, lock, predicted, window, dict(facts, offset=offset, early=early))

@@ -27,21 +27,21 @@ module release_comparison_tb;
   logic scan_en = 0;
   logic [7:0] scan_in = 0;
 
-  wire [31:0] current_tdata;
-  wire current_tvalid;
-  wire [23:0] current_tuser;
-  wire current_est_valid;
-  wire [63:0] current_est_data;
-  wire [7:0] current_scan_out;
+  wire [31:0] gated_tdata;
+  wire gated_tvalid;
+  wire [23:0] gated_tuser;
+  wire gated_est_valid;
+  wire [63:0] gated_est_data;
+  wire [7:0] gated_scan_out;
 
-  wire [31:0] release_tdata;
-  wire release_tvalid;
-  wire [23:0] release_tuser;
-  wire release_est_valid;
-  wire [63:0] release_est_data;
-  wire [7:0] release_scan_out;
+  wire [31:0] ungated_tdata;
+  wire ungated_tvalid;
+  wire [23:0] ungated_tuser;
+  wire ungated_est_valid;
+  wire [63:0] ungated_est_data;
+  wire [7:0] ungated_scan_out;
 
-  shaula_acq u_current (
+  shaula_acq u_gated (
     .clk_hr(clk_hr),
     .clk_lr(clk_lr),
     .rate_low(rate_low),
@@ -49,22 +49,22 @@ module release_comparison_tb;
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tuser(s_axis_tuser),
     .s_axis_tlast(s_axis_tlast),
-    .m_axis_tdata(current_tdata),
-    .m_axis_tvalid(current_tvalid),
-    .m_axis_tuser(current_tuser),
-    .est_valid(current_est_valid),
-    .est_data(current_est_data),
+    .m_axis_tdata(gated_tdata),
+    .m_axis_tvalid(gated_tvalid),
+    .m_axis_tuser(gated_tuser),
+    .est_valid(gated_est_valid),
+    .est_data(gated_est_data),
     .rst_n(rst_n),
     .clk_rst_n(clk_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_clk(scan_clk),
     .scan_in(scan_in),
-    .scan_out(current_scan_out)
+    .scan_out(gated_scan_out)
   );
 
-  // the earlier release's RTL, its modules renamed by the run script
-  release_shaula_acq u_release (
+  // the same RTL with the live clock gate held open, its modules renamed by the run script
+  ungated_shaula_acq u_ungated (
     .clk_hr(clk_hr),
     .clk_lr(clk_lr),
     .rate_low(rate_low),
@@ -72,18 +72,18 @@ module release_comparison_tb;
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tuser(s_axis_tuser),
     .s_axis_tlast(s_axis_tlast),
-    .m_axis_tdata(release_tdata),
-    .m_axis_tvalid(release_tvalid),
-    .m_axis_tuser(release_tuser),
-    .est_valid(release_est_valid),
-    .est_data(release_est_data),
+    .m_axis_tdata(ungated_tdata),
+    .m_axis_tvalid(ungated_tvalid),
+    .m_axis_tuser(ungated_tuser),
+    .est_valid(ungated_est_valid),
+    .est_data(ungated_est_data),
     .rst_n(rst_n),
     .clk_rst_n(clk_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_clk(scan_clk),
     .scan_in(scan_in),
-    .scan_out(release_scan_out)
+    .scan_out(ungated_scan_out)
   );
 
   logic [35:0] stimulus_lines [STIMULUS_MAX];
@@ -113,18 +113,18 @@ module release_comparison_tb;
   endfunction
 
   function automatic void compare(longint at_edge, string phase);
-    if ({current_tvalid, current_tuser, current_tdata, current_est_valid, current_est_data, current_scan_out} ===
-        {release_tvalid, release_tuser, release_tdata, release_est_valid, release_est_data, release_scan_out})
+    if ({gated_tvalid, gated_tuser, gated_tdata, gated_est_valid, gated_est_data, gated_scan_out} ===
+        {ungated_tvalid, ungated_tuser, ungated_tdata, ungated_est_valid, ungated_est_data, ungated_scan_out})
       return;
     mismatches++;
     if (first_mismatch_edge < 0) first_mismatch_edge = at_edge;
     if (mismatches <= SHOWN_MISMATCHES)
-      $display("release_comparison: MISMATCH edge %0d %s, output line %0d: current %s, release %s", at_edge, phase,
+      $display("release_comparison: MISMATCH edge %0d %s, output line %0d: gated %s, ungated %s", at_edge, phase,
                output_line(at_edge),
-               show(current_tvalid, current_tuser, current_tdata, current_est_valid, current_est_data,
-                    current_scan_out),
-               show(release_tvalid, release_tuser, release_tdata, release_est_valid, release_est_data,
-                    release_scan_out));
+               show(gated_tvalid, gated_tuser, gated_tdata, gated_est_valid, gated_est_data,
+                    gated_scan_out),
+               show(ungated_tvalid, ungated_tuser, ungated_tdata, ungated_est_valid, ungated_est_data,
+                    ungated_scan_out));
   endfunction
 
   // tags and estimates as each design shows them
@@ -145,9 +145,9 @@ module release_comparison_tb;
       #(SAMPLE_DELAY);
       compare(hr_edges, "high");
       compared++;
-      if (current_tvalid) beats++;
-      note(0, "current", current_tvalid, current_tuser, current_est_valid, hr_edges);
-      note(1, "release", release_tvalid, release_tuser, release_est_valid, hr_edges);
+      if (gated_tvalid) beats++;
+      note(0, "gated", gated_tvalid, gated_tuser, gated_est_valid, hr_edges);
+      note(1, "ungated", ungated_tvalid, ungated_tuser, ungated_est_valid, hr_edges);
       #(hr_period / 2.0 - SAMPLE_DELAY);
       clk_hr = 0;
       #(SAMPLE_DELAY);
@@ -235,7 +235,7 @@ module release_comparison_tb;
     end
     idle(TAIL_SLOTS);
 
-    $display("release_comparison: compared %0d cycles, %0d beats, current %0d tags %0d estimate beats, release %0d tags %0d estimate beats, %0d mismatches, first at edge %0d",
+    $display("release_comparison: compared %0d cycles, %0d beats, gated %0d tags %0d estimate beats, ungated %0d tags %0d estimate beats, %0d mismatches, first at edge %0d",
              compared, beats, tags[0], estimate_beats[0], tags[1], estimate_beats[1], mismatches,
              first_mismatch_edge);
     $finish;

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
-import io
 import json
 import os
 import pathlib
@@ -9,7 +8,6 @@ import re
 import shutil
 import subprocess
 import sys
-import tarfile
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -18,11 +16,10 @@ sys.path.insert(0, str(HERE))
 sys.path.insert(0, str(ROOT / "model"))
 
 import release_cases
-from shaula_params import DETECT_OFFSET
+from shaula_params import DETECT_LOOKBACK, DETECT_OFFSET, RESTART_LEAD
 
-# release 1.1 is release 1.0 with the faded ECO's patch, and release 1.2 holds the bit in its RTL
-RELEASES = {"1.1": ("1ab5431", "eco/faded/rtl.patch"), "1.2": ("c4463ee", None)}
-PREFIX = "release_"
+PREFIX = "ungated_"
+OPEN_GATE = HERE / "live_gate_open.patch"
 TESTBENCH = HERE / "release_comparison_tb.sv"
 CELLS = ROOT / "tests" / "write_copies" / "cell_models.sv"
 SRAM_MODEL = ROOT / "tb" / "sram_model.v"
@@ -30,54 +27,65 @@ FAULT_MARK = "deliberate test bug"
 BUILD_SECONDS = 1200
 RUN_SECONDS = 300
 
-SUMMARY = re.compile(r"^release_comparison: compared (\d+) cycles, (\d+) beats, current (\d+) tags (\d+) estimate "
-                     r"beats, release (\d+) tags (\d+) estimate beats, (\d+) mismatches, first at edge (-?\d+)$")
-TAG = re.compile(r"^release_comparison: tag (current|release) line (-?\d+) tuser ([0-9a-f]{6})$")
+SUMMARY = re.compile(r"^release_comparison: compared (\d+) cycles, (\d+) beats, gated (\d+) tags (\d+) estimate "
+                     r"beats, ungated (\d+) tags (\d+) estimate beats, (\d+) mismatches, first at edge (-?\d+)$")
+TAG = re.compile(r"^release_comparison: tag (gated|ungated) line (-?\d+) tuser ([0-9a-f]{6})$")
 MISMATCH = "release_comparison: MISMATCH"
+DESIGNS = ("gated", "ungated")
+
+# threshold packets: tlast from THRESHOLD_SPAN before n_pred - W, across the restart, to THRESHOLD_LAST
+THRESHOLD_SPAN = 900
+THRESHOLD_LAST = -150
+THRESHOLD_STEP = 2
 
 
-def git(*arguments, binary=False):
-    result = subprocess.run(["git", "-C", str(ROOT)] + list(arguments), capture_output=True)
-    if result.returncode != 0:
-        raise RuntimeError(f"git {' '.join(arguments)}: {result.stderr.decode(errors='replace').strip()}")
-    return result.stdout if binary else result.stdout.decode()
-
-
-def release_rtl(folder, release, fault):
-    commit, eco = RELEASES[release]
+# a copy of the RTL that design.json lists, with patches applied
+def rtl_copy(folder, patches):
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
-    try:
-        git("cat-file", "-e", f"{commit}^{{commit}}")
-        archive = git("archive", commit, "rtl", "design.json", *([eco] if eco else []), binary=True)
-    except RuntimeError as error:
-        return None, f"release {release} cannot be read from git: {error}"
-    with tarfile.open(fileobj=io.BytesIO(archive)) as tar:
-        tar.extractall(folder)
-
-    if shutil.which("patch") is None:
+    design = json.loads((ROOT / "design.json").read_text())
+    files = []
+    for name in design["files"]:
+        path = pathlib.PurePosixPath(name)
+        if path.parts[0] != "rtl":
+            return None, f"design.json lists {name} outside rtl/"
+        target = folder / pathlib.Path(*path.parts)
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / pathlib.Path(*path.parts), target)
+        files.append(target)
+    if patches and shutil.which("patch") is None:
         return None, "patch is not installed"
-    patches = [folder / eco] if eco else []
-    if fault is not None:
-        lines = fault.read_text().splitlines()
-        if not lines or FAULT_MARK not in lines[0]:
-            return None, f"{fault.name}: the first line does not say '{FAULT_MARK}'"
-        patches.append(fault)
     for patch in patches:
         result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-i", str(patch)],
                                 cwd=folder, capture_output=True, text=True)
         if result.returncode != 0:
             return None, f"{patch.name} did not apply: {' '.join((result.stdout + result.stderr).split())}"
+    return files, None
+
+
+def gated_rtl(folder, fault):
+    patches = []
+    if fault is not None:
+        lines = fault.read_text().splitlines()
+        if not lines or FAULT_MARK not in lines[0]:
+            return None, f"{fault.name}: the first line does not say '{FAULT_MARK}'"
+        patches.append(fault)
+    return rtl_copy(folder, patches)
+
+
+def ungated_rtl(folder):
+    files, problem = rtl_copy(folder, [OPEN_GATE])
+    if problem:
+        return None, problem
 
     # every module and the package get the prefix, so the two designs can share one build
-    files = [folder / name for name in json.loads((folder / "design.json").read_text())["files"]]
     texts = {path: path.read_text() for path in files}
     names = set()
     for text in texts.values():
         names.update(re.findall(r"^\s*(?:module|package)\s+(\w+)", text, re.MULTILINE))
     if "shaula_acq" not in names or "shaula_pkg" not in names:
-        return None, f"release {release}'s file list has no shaula_acq or shaula_pkg"
+        return None, "the file list has no shaula_acq or shaula_pkg"
     pattern = re.compile(r"\b(" + "|".join(sorted(names)) + r")\b")
     renamed = []
     for path, text in texts.items():
@@ -88,24 +96,16 @@ def release_rtl(folder, release, fault):
     return renamed, None
 
 
-def current_rtl():
-    design = json.loads((ROOT / "design.json").read_text())
-    sources = []
-    for name in design["files"]:
-        path = pathlib.PurePosixPath(name)
-        if path.parts[0] != "rtl":
-            raise RuntimeError(f"design.json lists {name} outside rtl/")
-        sources.append(ROOT / pathlib.Path(*path.parts))
-    return sources, design["clocks"][0]["period_ns"]
+def period_ns():
+    return json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
 
 
-def build(folder, release_sources, jobs):
-    sources, _ = current_rtl()
+def build(folder, gated_sources, ungated_sources, jobs):
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(jobs),
                "--output-split", "3000", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "--top-module", "release_comparison_tb",
                "--Mdir", str(folder / "obj"), "-o", "sim", str(CELLS), str(SRAM_MODEL)]
-    command += [str(source) for source in sources] + [str(source) for source in release_sources]
+    command += [str(source) for source in gated_sources] + [str(source) for source in ungated_sources]
     command += [str(TESTBENCH)]
     log = folder / "build.log"
     (folder / "obj" / "sim").unlink(missing_ok=True)
@@ -125,7 +125,7 @@ def simulate(folder, run, period, keep):
     stimulus = folder / "stimulus" / f"{run.name}.hex"
     stimulus.write_text("".join(f"{line:09x}\n" for line in run.lines))
     log = folder / "logs" / f"{run.name}.log"
-    outcome = {"run": run, "problems": [], "summary": None, "tags": {"current": [], "release": []},
+    outcome = {"run": run, "problems": [], "summary": None, "tags": {design: [] for design in DESIGNS},
                "mismatch_lines": []}
     command = [str(folder / "obj" / "sim"), f"+stimulus={stimulus}", f"+lines={len(run.lines)}",
                f"+period_ns={period}"]
@@ -173,7 +173,7 @@ def generated(generator, entry, folder, period, keep):
     except ValueError as error:
         name = "_".join(str(value) for value in entry)
         return {"run": release_cases.Run(name, [], 0, 0, 0, {"payload": 0.0, "offset": entry[-1]}),
-                "problems": [f"stimulus: {error}"], "summary": None, "tags": {"current": [], "release": []},
+                "problems": [f"stimulus: {error}"], "summary": None, "tags": {design: [] for design in DESIGNS},
                 "mismatch_lines": []}
     return simulate(folder, run, period, keep)
 
@@ -210,20 +210,23 @@ def report_mismatches(outcome):
         print(f"    {line}")
 
 
-def sweep(folder, runs, period, jobs, keep, record, release):
+def sweep(folder, runs, period, jobs, keep, record):
     failed = []
     outcomes = {}
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         results = list(pool.map(lambda entry: generated(release_cases.sweep_run, entry, folder, period, keep), runs))
     highest = 0.0
+    cycles = 0
     for outcome in results:
         run = outcome["run"]
         count = mismatches(outcome)
         problems = list(outcome["problems"])
         if count:
             problems.append(f"{count} mismatches")
-        shown = (frame_outcome(outcome, "current"), frame_outcome(outcome, "release"))
+        if outcome["summary"] is not None:
+            cycles += outcome["summary"][0]
+        shown = tuple(frame_outcome(outcome, design) for design in DESIGNS)
         if shown[0] != shown[1]:
             kind = "outcomes differ"
         elif shown[0] == "accept +0":
@@ -234,15 +237,16 @@ def sweep(folder, runs, period, jobs, keep, record, release):
             kind = "coasted by both" if shown[0] == "coast" else "no tag"
         outcomes.setdefault(kind, []).append(shown[0])
         highest = max(highest, run.facts["payload"])
-        record.write(f"sweep {run.name} {'-' if count is None else count} mismatches, current {shown[0]}, "
-                     f"release {release} {shown[1]}{': ' + '; '.join(problems) if problems else ''}\n")
+        record.write(f"sweep {run.name} {'-' if count is None else count} mismatches, gated {shown[0]}, "
+                     f"ungated {shown[1]}{': ' + '; '.join(problems) if problems else ''}\n")
         if problems:
             failed.append(run.name)
             if len(failed) <= 8:
                 print(f"  {run.name}: FAIL {'; '.join(problems)}")
                 report_mismatches(outcome)
-    print(f"sweep: {len(results)} runs in {time.monotonic() - start:.0f} s, {len(results) - len(failed)} equal at "
-          f"every port, {len(failed)} failed; payload windows up to {highest:.3f} T")
+    print(f"sweep: {len(results)} runs in {time.monotonic() - start:.0f} s, {cycles} cycles, "
+          f"{len(results) - len(failed)} equal at every port, {len(failed)} failed; payload windows up to "
+          f"{highest:.3f} T")
     for kind, shown in sorted(outcomes.items(), key=lambda item: -len(item[1])):
         places = sorted({int(entry.split()[1]) for entry in shown if entry.startswith("accept")})
         where = f" (peaks {place(places[0])} to {place(places[-1])})" if kind.startswith("accepted elsewhere") else ""
@@ -250,91 +254,92 @@ def sweep(folder, runs, period, jobs, keep, record, release):
     return failed
 
 
-def threshold(folder, period, jobs, keep, record, release):
-    lines, lock, predicted, window, facts = release_cases.threshold_base()
-    # specification, Power, Threshold packets: against release 1.1, a tlast from the previous
-    # decision (the locking frame's accept, n0 + DETECT_OFFSET) to edge n_pred - W - 188 has a free
-    # outcome for the frame's window. Release 1.2 has the same gate, so no tlast is free against it.
-    free_first = lock + DETECT_OFFSET - predicted
-    free_last = -window - 188
-    gated = release != "1.1"
-    offsets = [None] + list(range(-260, -159))
-    print(f"threshold: F = {release_cases.FRAME}, W = {window}, T = {facts['threshold']}, preamble "
-          f"{release_cases.THRESHOLD_EARLY} samples early, burst metric {facts['kept_seven']:.3f} T with its first "
-          f"window faded and {facts['kept_eight']:.3f} T with it kept; fade_threshold {facts['old_fade']} lowered to "
-          f"{facts['new_fade']} (first window's power {facts['first_power']})")
-    if gated:
-        print(f"threshold: release {release} is gated as well, so no tlast is free; runs with tlast n_pred - 260 to "
-              f"n_pred - 160 and one without a packet")
-    else:
-        print(f"threshold: free span from the specification: tlast {place(free_first)} (the previous decision) to "
-              f"{place(free_last)}; runs with tlast n_pred - 260 to n_pred - 160 and one without a packet")
-    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(lambda offset: generated(release_cases.threshold_run, (offset,), folder, period,
-                                                         keep), offsets))
-    failed = []
-    differing = []
+# runs in a row with the same outcome
+def threshold_table(results, judged):
     groups = []
     for outcome in results:
-        run = outcome["run"]
-        offset = run.facts["offset"]
-        count = mismatches(outcome)
-        problems = list(outcome["problems"])
-        free = offset is not None and not gated and free_first <= offset <= free_last
-        if count and free:
-            differing.append(offset)
-        elif count:
-            problems.append(f"{count} mismatches" + ("" if gated else " outside the free span"))
-        shown = (frame_outcome(outcome, "current"), frame_outcome(outcome, "release"))
-        record.write(f"threshold {run.name} {'-' if count is None else count} mismatches, "
-                     f"{'free' if free else 'not free'}, current {shown[0]}, release {release} {shown[1]}"
-                     f"{': ' + '; '.join(problems) if problems else ''}\n")
-        if problems:
-            failed.append(run.name)
-            if len(failed) <= 8:
-                print(f"  {run.name}: FAIL {'; '.join(problems)}")
-                report_mismatches(outcome)
-        row = (count, shown, free, bool(problems))
-        if offset is not None and groups and groups[-1][1] == row and groups[-1][0][-1] == offset - 1:
+        offset = outcome["run"].facts["offset"]
+        shown = tuple(frame_outcome(outcome, design) for design in DESIGNS)
+        row = (mismatches(outcome), shown, judged and bool(outcome["problems"] or mismatches(outcome)))
+        if offset is not None and groups and groups[-1][1] == row and groups[-1][0][-1] == offset - THRESHOLD_STEP:
             groups[-1][0].append(offset)
         else:
             groups.append(([offset], row))
-
-    # runs in a row with the same outcome
-    print(f"  {'tlast':32} {'mismatches':>10}  {'current':12} {'release ' + release:12} span")
-    for offsets, (count, shown, free, bad) in groups:
+    print(f"  {'tlast':32} {'mismatches':>10}  {'gated':12} {'ungated':12}")
+    for offsets, (count, shown, bad) in groups:
         if offsets[0] is None:
             tlast = "no packet"
         elif len(offsets) == 1:
             tlast = place(offsets[0])
         else:
             tlast = f"{place(offsets[0])} to {place(offsets[-1])}"
-        verdict = "free" if free else "not free" + (", FAIL" if bad else "")
-        print(f"  {tlast:32} {'-' if count is None else count:>10}  {shown[0]:12} {shown[1]:12} {verdict}")
+        print(f"  {tlast:32} {'-' if count is None else count:>10}  {shown[0]:12} {shown[1]:12}{'  FAIL' if bad else ''}")
 
-    # the observed span against the specification's
-    if differing:
-        span = f"{place(min(differing))} to {place(max(differing))}"
-        whole = len(differing) == max(differing) - min(differing) + 1
-        print(f"threshold: outputs differ for tlast {span} ({len(differing)} runs{'' if whole else ', not contiguous'}),"
-              f" inside the free span; the specification's example gives n_pred - 250 to n_pred - 221")
-    elif gated:
-        print(f"threshold: no tlast gave a difference from release {release}")
-    else:
-        print("threshold: no tlast gave a difference, so this case no longer reaches the free outcome")
-    print(f"threshold: {len(results)} runs, {len(failed)} failed")
+
+def threshold(folder, period, jobs, keep, record):
+    window = release_cases.threshold_base()[3]
+    first = -window - DETECT_LOOKBACK
+    restart = -window + DETECT_OFFSET - RESTART_LEAD + 1
+    offsets = [None] + list(range(-window - THRESHOLD_SPAN, THRESHOLD_LAST + 1, THRESHOLD_STEP))
+    failed = []
+    for early in (None, release_cases.THRESHOLD_EARLY):
+        facts = release_cases.threshold_base(early)[4]
+        judged = early is None
+        with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+            results = list(pool.map(lambda offset: generated(release_cases.threshold_run, (early, offset), folder,
+                                                             period, keep), offsets))
+        if judged:
+            print(f"threshold: F = {release_cases.FRAME}, W = {window}, T = {facts['threshold']}, one preamble in "
+                  f"the frame, a burst ending at n_pred with metric {facts['kept_seven']:.3f} T with its first "
+                  f"window faded and {facts['kept_eight']:.3f} T with it kept; fade_threshold {facts['old_fade']} "
+                  f"lowered to {facts['new_fade']} (first window's power {facts['first_power']}) by a packet with "
+                  f"tlast {place(offsets[1])} to {place(offsets[-1])} every {THRESHOLD_STEP} lines, and one run "
+                  f"without it; live_enable rises at edge {place(restart)}, the first candidate is {place(first)}")
+        else:
+            print(f"threshold, outside the operating conditions: the same case with a second preamble of "
+                  f"{release_cases.THRESHOLD_STRENGTH} T ending at {place(-window - early)}, whose run the restart "
+                  f"cuts; differences are reported and do not fail")
+        differing = []
+        cycles = 0
+        for outcome in results:
+            run = outcome["run"]
+            count = mismatches(outcome)
+            problems = list(outcome["problems"])
+            if outcome["summary"] is not None:
+                cycles += outcome["summary"][0]
+            if count and judged:
+                problems.append(f"{count} mismatches")
+            elif count:
+                differing.append(run.facts["offset"])
+            shown = tuple(frame_outcome(outcome, design) for design in DESIGNS)
+            record.write(f"threshold {run.name} {'-' if count is None else count} mismatches, gated {shown[0]}, "
+                         f"ungated {shown[1]}{': ' + '; '.join(problems) if problems else ''}\n")
+            if problems:
+                failed.append(run.name)
+                if len(failed) <= 8:
+                    print(f"  {run.name}: FAIL {'; '.join(problems)}")
+                    report_mismatches(outcome)
+        threshold_table(results, judged)
+        packets = [offset for offset in differing if offset is not None]
+        if packets:
+            print(f"  outputs differ for {len(packets)} runs with a packet, tlast {place(min(packets))} to "
+                  f"{place(max(packets))}{', and for the run without it' if None in differing else ''}")
+        elif differing:
+            print("  outputs differ for the run without a packet")
+        elif not judged:
+            print("  no tlast gave a difference")
+        print(f"  {len(results)} runs, {cycles} cycles, {sum(run['run'].name in failed for run in results)} failed")
     return failed
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare rtl/ with an earlier release's RTL at every output port.")
+    parser = argparse.ArgumentParser(description="Compare rtl/ with a copy whose live clock gate is held open, at "
+                                                 "every output port.")
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "release_comparison")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--release", choices=sorted(RELEASES), default="1.1",
-                        help="1.1 (commit 1ab5431, no clock gates) or 1.2 (commit c4463ee, gated, equal in every run)")
     parser.add_argument("--period", type=float, help="clk_hr in ns, design.json's period when not given")
     parser.add_argument("--fault", type=pathlib.Path,
-                        help="a patch to the release copy (a file, or a name in faults/) that must fail the run")
+                        help="a patch to the gated copy (a file, or a name in faults/) that must fail the run")
     parser.add_argument("--keep", action="store_true", help="keep the stimulus of every run")
     parser.add_argument("--only", choices=["sweep", "threshold"])
     args = parser.parse_args()
@@ -356,28 +361,25 @@ def main():
         if (folder / name).exists():
             shutil.rmtree(folder / name)
         (folder / name).mkdir()
-    release = args.release
-    commit, eco = RELEASES[release]
-    release_sources, problem = release_rtl(folder / f"release_{release.replace('.', '_')}", release, fault)
+    gated_sources, problem = gated_rtl(folder / "gated", fault)
+    ungated_sources = None
     if problem is None:
-        problem = build(folder, release_sources, args.jobs)
+        ungated_sources, problem = ungated_rtl(folder / "ungated")
+    if problem is None:
+        problem = build(folder, gated_sources, ungated_sources, args.jobs)
     if problem:
         print(f"release_comparison: {problem}: FAIL")
         return 1
-    _, period = current_rtl()
-    if args.period is not None:
-        period = args.period
-    print(f"built rtl/ and release {release} (commit {commit}{' with ' + eco if eco else ''}"
-          f"{', planted fault ' + fault.name if fault else ''}) side by side in {time.monotonic() - start:.0f} s; "
-          f"clk_hr {period} ns")
+    period = args.period if args.period is not None else period_ns()
+    print(f"built rtl/{' with the planted fault ' + fault.name if fault else ''} and a copy with "
+          f"{OPEN_GATE.name} side by side in {time.monotonic() - start:.0f} s; clk_hr {period} ns")
 
     failed = []
     with open(folder / "runs.txt", "w") as record:
         if args.only in (None, "sweep"):
-            runs = release_cases.sweep_set()
-            failed += sweep(folder, runs, period, args.jobs, args.keep, record, release)
+            failed += sweep(folder, release_cases.sweep_set(), period, args.jobs, args.keep, record)
         if args.only in (None, "threshold"):
-            failed += threshold(folder, period, args.jobs, args.keep, record, release)
+            failed += threshold(folder, period, args.jobs, args.keep, record)
 
     print(f"run time {time.monotonic() - start:.0f} s, record in {folder / 'runs.txt'}")
     print(f"release_comparison: {'FAIL' if failed else 'pass'}, {len(failed)} failed runs")
