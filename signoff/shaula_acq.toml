@@ -36,12 +36,12 @@ reason = "the scan chains are stitched after placement, so the RTL and the synth
 [power]
 workload = "test=workload"
 
-# the peak detector's cases: one preamble gives at most one detection, at its end
+# the peak detector's cases, where one preamble gives at most one detection, at its end, and a core reset in a search
 [[extra_bench]]
 top = "shaula_acq_detector_tb"
 files = ["tests/detector/detector_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=reset_preamble", "+test=early_burst", "+test=fewer_kept", "+test=late_peak"]
+plusargs = ["+test=reset_preamble", "+test=early_burst", "+test=fewer_kept", "+test=late_peak", "+test=reset_in_search"]
 
 # a live detector restart so late that its blanking ends at the window's opening
 [[fault]]

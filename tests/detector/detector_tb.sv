@@ -22,6 +22,12 @@ module shaula_acq_detector_tb;
   localparam int PROBE_RATE_STEP = 32768;
   localparam int PROBE_RATE_BASE = -5 * PROBE_RATE_STEP;
   localparam int FIRST_ELIGIBLE = 2 * (PREAMBLE_LEN - 1);
+  // a threshold packet governs a preamble only when its tlast comes this many samples ahead of it
+  localparam int THRESHOLD_LEAD = 320;
+  // a packet opened this many slots after a detected frame's tag sample is cut by a reset that takes effect about 35
+  // cycles after the detect pulse, while the search loads its lanes, or about 550 cycles after it, in a hypothesis pass
+  localparam int LOAD_CUT = DETECT_OFFSET + 27;
+  localparam int PASS_CUT = DETECT_OFFSET + 27 + 2 * PREAMBLE_LEN;
   localparam string CASE_FOLDER = "tests/cases/";
 
   // ports
@@ -1079,6 +1085,63 @@ module shaula_acq_detector_tb;
     reset_preambles();
   endtask
 
+  // a detected frame whose search is cut by a core reset with a configuration packet open. The delay line, the search
+  // and the pending tag go with the reset, so neither the frame's tag nor its estimate is expected.
+  task automatic reset_in_search(int cut);
+    bit accepted;
+    longint accept_edge;
+    longint tag_edge;
+    logic [31:0] data;
+    if (flywheel_locked) fail("bench fault: a frame sent while the flywheel is locked");
+    for (int n = 0; n < PREAMBLE_LEN; n++) begin
+      data = probe_sample(n, NONE_FADED);
+      present({4'b0100, data}, accepted, accept_edge);
+      if (accepted) push_beat(data, 24'h0, accept_edge);
+    end
+    quiet_traffic(1);
+    tag_edge = edges_of(drive_clock) + 1;
+    while (edges_of(drive_clock) + 1 < tag_edge + cut) quiet_traffic(1);
+    send_config(1, 0, ADDR_DETECT_THRESHOLD, 24'h0fffff);
+    quiet_traffic(3);
+
+    // rst_n falls after the next accepting edge and takes effect three or four edges later
+    $display("reset in a search: packet at the tag + %0d, reset in effect %0d or %0d cycles after the detect pulse",
+             cut, edges_of(drive_clock) + 4 - (tag_edge - 1 + DETECT_OFFSET),
+             edges_of(drive_clock) + 5 - (tag_edge - 1 + DETECT_OFFSET));
+    core_reset(6, 1);
+  endtask
+
+  task automatic test_reset_in_search();
+    startup();
+    quiet_traffic(PROBE_QUIET);
+
+    // cut while the lanes are loaded. The first packet after the reset is taken, so its maximum threshold leaves the
+    // probe undetected.
+    reset_in_search(LOAD_CUT);
+    quiet_traffic(FIRST_ACCESS_SLOTS);
+    send_config(1, 1, ADDR_DETECT_THRESHOLD, 24'h0fffff);
+    quiet_traffic(THRESHOLD_LEAD);
+    probe_frame(0, 0, 0, 0, NONE_FADED);
+    send_config(1, 0, ADDR_DETECT_THRESHOLD, 24'(RESET_DETECT_THRESHOLD));
+    send_config(0, 0, ADDR_RATE_BASE, 24'(PROBE_RATE_BASE));
+    send_config(0, 1, ADDR_RATE_STEP, 24'(PROBE_RATE_STEP));
+    quiet_traffic(THRESHOLD_LEAD);
+    probe_frame(1, PROBE_RATE_BASE, PROBE_RATE_STEP, 0, NONE_FADED);
+    drain();
+
+    // cut in a hypothesis pass. The rest of the cut packet is ignored, so the threshold is back at its reset value,
+    // and the rates of the first packet after the reset pick hypothesis 5.
+    core_reset(6, 0);
+    quiet_until(FIRST_ELIGIBLE + PROBE_QUIET - PREAMBLE_LEN);
+    reset_in_search(PASS_CUT);
+    quiet_traffic(FIRST_ACCESS_SLOTS);
+    send_config(0, 1, ADDR_DETECT_THRESHOLD, 24'h0fffff);
+    send_probe_rates();
+    quiet_traffic(THRESHOLD_LEAD);
+    probe_frame(1, PROBE_RATE_BASE, PROBE_RATE_STEP, 0, NONE_FADED);
+    drain();
+  endtask
+
   initial begin
     real hr_phase;
     real lr_phase;
@@ -1102,6 +1165,7 @@ module shaula_acq_detector_tb;
 
     case (test_name)
       "reset_preamble": test_reset_preamble();
+      "reset_in_search": test_reset_in_search();
       "early_burst": single_case("early_burst");
       "fewer_kept": single_case("fewer_kept");
       "late_peak": single_case("late_peak");

@@ -16,8 +16,9 @@ TESTBENCH = HERE / "detector_tb.sv"
 TOP = "shaula_acq_detector_tb"
 CELLS = ROOT / "tests" / "write_copies" / "cell_models.sv"
 SRAM_MODEL = ROOT / "tb" / "sram_model.v"
-TESTS = ["reset_preamble", "early_burst", "fewer_kept", "late_peak"]
+TESTS = ["reset_preamble", "early_burst", "fewer_kept", "late_peak", "reset_in_search"]
 FAULT_MARK = "deliberate test bug"
+FAILS_MARK = "fails:"
 BUILD_SECONDS = 1200
 RUN_SECONDS = 120
 
@@ -51,6 +52,24 @@ def prepare(variant, patch):
     if result.returncode != 0:
         return None, f"{patch.name} did not apply: {' '.join((result.stdout + result.stderr).split())}"
     return sources, None
+
+
+# the tests that a planted fault must fail, from the header line "fails: TEST ..." ahead of the diff
+def fault_tests(patch):
+    named = None
+    for line in patch.read_text().splitlines():
+        if line.startswith(("diff ", "--- ")):
+            break
+        if line.startswith(FAILS_MARK):
+            if named is not None:
+                return None, f"{patch.name}: more than one '{FAILS_MARK}' line"
+            named = line[len(FAILS_MARK):].split()
+    if not named:
+        return None, f"{patch.name}: no '{FAILS_MARK}' line naming the tests it must fail"
+    unknown = [test for test in named if test not in TESTS]
+    if unknown:
+        return None, f"{patch.name}: '{FAILS_MARK}' names {', '.join(unknown)}, not tests of the bench"
+    return named, None
 
 
 def build(variant, sources, jobs):
@@ -100,8 +119,9 @@ def run(variant, test, period):
     return "PASS", "", seconds
 
 
-# every test must give `wanted`; returns the number of tests that did not, or None when nothing ran
-def variant_runs(name, variant, patch, wanted, period, jobs):
+# every test in `judged` must give `wanted` and every other test a verdict; returns the number of tests that did
+# not, or None when nothing ran
+def variant_runs(name, variant, patch, wanted, judged, period, jobs):
     sources, problem = prepare(variant, patch)
     if problem is None:
         problem = build(variant, sources, jobs)
@@ -114,6 +134,8 @@ def variant_runs(name, variant, patch, wanted, period, jobs):
     for test, (verdict, reason, seconds) in zip(TESTS, outcomes):
         if verdict is None:
             status = f"FAIL (no verdict: {reason})"
+        elif test not in judged:
+            status = "not required"
         elif verdict == wanted:
             status = "pass" if wanted == "PASS" else "pass, caught"
         else:
@@ -122,16 +144,17 @@ def variant_runs(name, variant, patch, wanted, period, jobs):
         print(f"{name:26} {test:15} {shown:11} {seconds:5.1f} s  {status}")
         if reason and verdict != "PASS":
             print(f"{'':26}   {reason[:160]}")
-        missed += verdict != wanted
+        missed += verdict is None or (test in judged and verdict != wanted)
     return missed
 
 
 def main():
-    parser = argparse.ArgumentParser(description="The detector bench's four tests on the RTL, each of which must pass, "
-                                                 "and with --faults on each planted fault, where each must fail.")
+    parser = argparse.ArgumentParser(description="The detector bench's tests on the RTL, each of which must pass, "
+                                                 "and with --faults on each planted fault, where each test named on "
+                                                 f"the patch's '{FAILS_MARK}' line must fail.")
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "detector")
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--faults", action="store_true", help="also run every patch in faults/, each must fail")
+    parser.add_argument("--faults", action="store_true", help="also run every patch in faults/")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -147,7 +170,7 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
 
     failures = 0
-    if variant_runs("rtl", folder / "rtl", None, "PASS", period, args.jobs) != 0:
+    if variant_runs("rtl", folder / "rtl", None, "PASS", TESTS, period, args.jobs) != 0:
         failures += 1
     if args.faults:
         patches = sorted((HERE / "faults").glob("*.patch"))
@@ -155,12 +178,17 @@ def main():
             print(f"detector: no fault patches in {HERE / 'faults'}: FAIL")
             failures += 1
         for patch in patches:
-            missed = variant_runs(patch.stem, folder / patch.stem, patch, "FAIL", period, args.jobs)
+            judged, problem = fault_tests(patch)
+            if problem:
+                print(f"{patch.stem:26} {problem}: FAIL")
+                failures += 1
+                continue
+            missed = variant_runs(patch.stem, folder / patch.stem, patch, "FAIL", judged, period, args.jobs)
             if missed is None:
                 print(f"{patch.stem}: the planted fault could not be run: FAIL")
                 failures += 1
             elif missed:
-                print(f"{patch.stem}: the planted fault was caught by {len(TESTS) - missed} of {len(TESTS)} tests: FAIL")
+                print(f"{patch.stem}: {missed} test(s) missed the planted fault or gave no verdict: FAIL")
                 failures += 1
     print(f"run time {time.monotonic() - start:.0f} s")
     print(f"detector: {'FAIL' if failures else 'pass'}")
