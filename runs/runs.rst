@@ -110,6 +110,13 @@ release 1.2, sign-off           final               +0.271  0.00   +0.078  n/a  
 1.3 A3, ECOs to final           routed ECO          +0.069  n/a    +0.076  n/a       0    hold -0.151 before its stage
 1.3 A3, sign-off 83.33 MHz      final               +2.009  0.00   +0.075  n/a       0    SIGNOFF PASS, 30 passed
 1.3 A3, sign-off 100 MHz        final               +0.069  0.00   +0.075  n/a       0    SIGNOFF PASS, 30 passed
+1.4 A1, placement               detailed placement  +0.37   0.00   n/a     n/a       n/a  cee2076; 100,893 cells
+1.4 A1, tree, repair            clock tree, repair  +0.11   0.00   +0.10   n/a       n/a  trim spread 0.619 ns (est.)
+1.4 A1, repair at GRT           global route        +0.01   0.00   +0.35   0         n/a  -0.54 before repair
+1.4 A1, detailed route          detailed route      +0.234  0.00   n/a     0         0    extracted at ss, before the ECOs
+1.4 A1, ECOs to final           routed ECO          +0.086  n/a    +0.070  n/a       0    hold -0.218 before its stage
+1.4 A1, sign-off 83.33 MHz      final               +2.026  0.00   +0.069  n/a       0    SIGNOFF FAIL, electrical
+1.4 A1, sign-off 100 MHz        final               +0.086  0.00   +0.069  n/a       0    SIGNOFF FAIL, electrical
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at
@@ -228,7 +235,9 @@ the development run's rows are the flow's own sessions with the flow SDC.
 Release 1.2's tree-stage TNS, -128.8 ns, is shown rounded. The A1, A2 and
 A3 rows are release 1.3's recorded attempts 1 to 3 (runs/release_1_3.rst);
 their sign-off rows are the command's figures, the rest the flow's own
-sessions at 10 ns.
+sessions at 10 ns. The 1.4 A1 rows are release 1.4's first recorded
+attempt (runs/release_1_4.rst), read in the same way; its detailed route
+row is the setup ECO session's first report on the extracted wires.
 
 The release 1.2 rows are the release run (runs/release_1_2.rst). Up to
 detailed route they are the flow's own sessions with the flow SDC, in which
@@ -241,4 +250,4 @@ Records: synthesis_lanes.rst, placement_first.rst, trial_clock_tree.rst,
 clock_tree.rst, routing_first.rst, rtl_names.rst, clock_tree_leaves.rst,
 eco_routed.rst, clock_tree_closure.rst, slew_closure.rst, write_pipelines.rst,
 eco_faded.rst, release_1_1.rst, tree_trial.rst, power.rst, gated_pass1.rst,
-release_1_2.rst, speed_grade.rst, release_1_3.rst.
+release_1_2.rst, speed_grade.rst, release_1_3.rst, release_1_4.rst.

@@ -1,0 +1,157 @@
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with the peak detector's detection rule mended, on
+a new layout closed against the 100 MHz constraints and signed off by both
+configurations. The layout was built by `make final` at commit cee2076 in
+/var/cache's build folder on 10 threads (23:19 to 01:58), and the sign-off
+was recorded by `make signoff SIGNOFF_FLAGS=--record` of commit ff5d849 on
+14 threads in a clean clone with the locked files beside it, whose build
+folder was that same folder. The commits between cee2076 and ff5d849
+change tests, records and documents, not the flow's inputs, so make found
+every flow stage up to date by the content of its sources and redid none.
+
+Cause and fix
+-------------
+
+The previous rule took a candidate only with min_kept repetitions kept,
+confirmed a best after PEAK_HOLD = 32 samples without a greater candidate,
+and cleared it. A preamble's run of candidates spans 255 samples on either
+side of its end, so the rest of the run could give further detections, and
+an early best of the run could be confirmed before the run's greatest
+margin was tested. Four inputs showed it:
+
+========================================= ================================== ==========================
+input                                     previous rule                      mended rule
+========================================= ================================== ==========================
+core reset taking effect one or two       detection at p + 32, tag on        no detection
+samples into a preamble                   p + 33, flywheel locked there
+burst 52 samples early at W 48 that       dropped at p, accepted at p + 64   coasted 15 times, then
+keeps its period                          in every later frame               acquired at its end
+min_kept 8, one of repetitions 1 to 6     detection at p - 160, p - 128,     no detection
+at zero                                   p - 64 or p + 64, kept mask ff
+run's greatest margin at p, a lesser      p - 64 confirmed, faded tag on     detection at p
+best at p - 64                            p - 63
+========================================= ================================== ==========================
+
+Every position with a kept window and a metric at or above the threshold is
+now a candidate, ranked by its margin, and a best is confirmed only after
+RUN_SPAN = 255 samples without a greater candidate, so a run has exactly one
+confirmed best. The best is a detection when it keeps min_kept repetitions
+and was tested at least 255 samples after the blanking ended. DETECT_OFFSET
+follows as 263, and the live gate's lookback of two run spans (510) gives
+RESTART_LEAD = 1,030 (specification, Peak detector, Restart and blanking).
+The four inputs are the extra bench's tests (tests/detector), each seen to
+fail with the previous rule planted.
+
+The layout run
+--------------
+
+Synthesis gave 100,893 cells (100,887 in sign-off's count, 186 more than
+release 1.3's 100,701), and the flow ran through without a stop: global
+route with no overflow, -0.54 ns before its repair and +0.01 ns after at
+10 ns, detailed route with 0 violations, the setup ECO +0.234 ns and then
++0.116 ns, the hold stage from -0.218 ns to +0.068 ns at ff, hold in lr
++0.066 ns, and the last slew stage +0.086 ns at ss. The final database was
+written at 01:58.
+
+Sign-off
+--------
+
+The two configurations ran one after the other on 14 threads each:
+
+=================================  ==================================  ==================================
+check                              83.33 MHz grade (shaula_acq)        100 MHz grade (shaula_acq_100mhz)
+=================================  ==================================  ==================================
+verdict                            **SIGNOFF FAIL shaula_acq: 29       **SIGNOFF FAIL shaula_acq_100mhz:
+                                   passed; failed: electrical**        29 passed; failed: electrical**
+slack                              66 of 66; setup +2.0260 ns (hr,     66 of 66; setup +0.0860 ns (hr,
+                                   ss), hold +0.0688 ns (ff, shift)    ss), hold +0.0688 ns (ff, shift)
+electrical                         25 of 28: slew at ss in hr, lr and  the same 25 of 28
+                                   shift, 7 pins over, worst
+                                   clock_core_407/A 0.5773 ns
+power on the workload              132.83 mW (goal 147 mW)             159.33 mW
+IR drop                            0.052% on VDD (0.94 mV)             0.062% on VDD (1.12 mV)
+bench, coverage                    17 of 17; 99.06% of lines, 99.12%   the same
+                                   of branches with the extra bench
+mutants                            29 of 30, 15 of 20 control          the same
+equiv, rtl, gatesim                6 of 6, 7 of 7, 24 of 24            the same
+routing, antenna, DRC, LVS         6 of 6, 1 of 1, 3 of 3, 10 of 10    the same
+cells                              100,887 synthesized, 125,988        the same netlist
+                                   placed, 52.9% utilization
+=================================  ==================================  ==================================
+
+Each run with --record wrote its figures to runs/signoff.csv in the clone,
+which is committed with this record. The verdict lines are in
+runs/reports/signoff_release_1_4.txt and the worst paths in
+runs/reports/worst_paths_release_1_4.txt and
+runs/reports/worst_paths_release_1_4_100mhz.txt.
+
+The electrical miss
+-------------------
+
+The seven pins are the driver and the six loads of one net of the clock
+tree, clock_core_net_430, one level below the root clock_core_452 of a far
+column. Its clkinv_16 (clock_core_430 at x 2,210 um, y 1,157 um) drives six
+inverters between y 771 and 1,737 um through 0.359 pF of wire, 0.566 pF in
+all, and reads 0.575 ns at ss. The tree stage builds and sizes its nets on
+placement estimates, and the routed stages keep repair away from the tree's
+nets; the slew stage splits only tree nets that reach both edge channels.
+The miss is listed in signoff/pending with its figure.
+
+A split of that net in the slew stage was tried in a scratch copy of this
+run's build folder (flow/eco_slew.tcl with a step that gives any tree net
+over 0.47 ns at ss, spine nets aside, a copy of its driver for the loads
+below it): the step split the net, with the
+three loads below the driver on a copy beside it. In the extraction of the
+next stage (the second hold stage) the remaining half still read 0.563 ns at
+ss, because its three loads still span 580 um above the driver, and the new
+net read no wire capacitance. The trial was stopped in the last slew stage
+and none of it was committed. A split that helps needs its copy at the far
+loads or a further stage for them, which belongs in the tree stage.
+
+Mutants
+-------
+
+The draw of the 83.33 MHz configuration leaves six survivors, four of them
+known from release 1.3 (1, 96, 104, 105) and two new in control logic: 93
+(frequency_estimator.sv:211, segment_count != 0 stuck at 1) and 109
+(search_control.sv:314, prepare_state == PREPARE_IDLE stuck at 0). 109
+survived because the locked testbench's core_reset run no longer resets a
+search in progress (README, Misses). Commit 4e4ae95, after the record, adds
+the extra bench's reset_in_search run, which fails with 109 applied by hand
+(hypothesis 0 in beat 2, where 5 is expected); a mutant run at that commit
+(`signoff run signoff/shaula_acq.toml --only lock,design,coverage,mutants`) gives 29 of 30 and 16 of 20 in control logic with 109 caught, and 15 of 20 from the main testbench alone, which binds at a release. 93 passes the new run as well. It changes product_active only when
+a segment arrives with segment_count 0 while a product is under way, and no
+input was found that does so; that it is equivalent was not proved.
+
+The project's own checks
+------------------------
+
+make signoff then ran the project's own checks on the final layout:
+
+- clock insertion at ss 3.361 ns (hr) and 3.434 ns (lr) against 3.5 ns, tt
+  1.881 and 1.922 ns, ff 1.270 and 1.297 ns, skew 0.548 ns at ss, 0.296 ns
+  at tt and 0.201 ns at ff against 0.6 ns (scripts/clock_insertion.tcl);
+- the rate-switch runs on the routed netlist with SDF pass at clk_hr 12.033
+  and 10.033 ns (narrowest phase 6.001 and 5.001 ns, clk_core high at ff,
+  settle 7.01 clk_lr at ss), and the four runs at exactly 12.000 and
+  10.000 ns miss as before (5.985 and 4.985 ns, clk_core high at ff),
+  which signoff/pending lists;
+- the scan flush (9 of 9, 14,233 scan flops), scan entry with its three
+  planted faults, scan exit, reset_x in hr and lr, latency 2,056 in both
+  modes at both grades, and the write pipelines at 0.465 ns worst (6 of
+  3,271 pins over 0.45 ns, none over 0.5 ns); the view check had passed 15
+  of 15 views (125,994 instances) before the sign-off.
+
+The RTL checks that make signoff runs last (write copies and timeline,
+clock gating, correlator, peak replace, detector bench and the comparison
+with the live gate held open) were also run beside it, from the same clone
+and commit, so that their results were ready before the session's end:
+write copies pass with both planted faults caught, the timeline gives
+detect at n0 + 263 and a margin of 319 cycles, the clock-gating check
+passes 12 runs and catches its four planted faults, the correlator and the
+replace test pass and catch their planted faults, the detector bench passes
+and its four detection runs fail with the previous rule planted, and the
+comparison finds every port equal in 5,826 sweep runs and 377
+threshold-packet runs. make signoff's own runs of them were still going when this record was written.

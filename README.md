@@ -14,70 +14,67 @@ release 1.3 adds on the same layout.
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The last recorded release is release 1.3,
-the 100 MHz speed grade on the layout that also signs off the 83.33 MHz
-grade. It was recorded from its third recorded attempt: one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` of commit a376f26 in a clean clone,
-with the locked limits beside it, an empty build folder and 14 threads
-(runs/release_1_3.rst). Both sign-off runs of that make, one for each
-configuration on the one final layout, ended **SIGNOFF PASS** with 30
-checks passed (runs/reports/signoff_release_1_3.txt, runs/signoff.csv):
-setup +2.009 ns at 12.0 ns and +0.069 ns at 10.0 ns (ss, hr), hold
-+0.075 ns (ff), power on the bench's workload 129.90 mW against the goal of
-147 mW and 155.82 mW at 10.0 ns. One target that the command does not
-measure is still missed at both grades: the 200-switch netlist simulation
-with the pin clocks at exactly 12.000 ns or 10.000 ns gives a narrowest
-clk_core phase of 5.985 ns and 4.985 ns at ff, against 6.0 and 5.0 ns. It
-passes with clk_hr at 12.033 and 10.033 ns. The misses stand in
-signoff/pending under the project's own keys pulse_width_exact_12ns and
-pulse_width_exact_10ns, and `signoff run --release` was not run. Every
-other project check passes on release 1.3's layout (Targets below), and the
-make target exits 1 for the four `--exact-periods` runs alone. The layout
-picture above is release 1.3's.
+The design is **not signed off**. The last recorded release is release 1.3
+(runs/release_1_3.rst). Release 1.4 mends the peak detector's detection rule
+so that one preamble gives at most one detection, at its end (Release 1.4
+below). Its first recorded attempt, `make signoff SIGNOFF_FLAGS=--record` of
+commit ff5d849 on a layout built by the same flow inputs from commit cee2076
+(runs/release_1_4.rst), ended **SIGNOFF FAIL** in both configurations on one
+check alone: electrical, where seven pins of one clock tree net read up to
+0.5773 ns of slew at ss against 0.5 ns. Every other sign-off check passed (29
+in each configuration): setup +2.026 ns at 12.0 ns and +0.086 ns at 10.0 ns
+(ss, hr), hold +0.069 ns (ff), power on the bench's workload 132.83 mW
+against the goal of 147 mW and 159.33 mW at 10.0 ns. The slew miss stands in
+signoff/pending with its figure and cause. The exact-period rate-switch
+runs of release 1.3 are still missed (pulse_width_exact_12ns and
+pulse_width_exact_10ns in signoff/pending), and `signoff run --release` was
+not run. The layout picture above is release 1.4's first attempt; release
+1.3's is runs/layout_release_1_3.png.
 
 ## Targets and measured results
 
-"ss" is ss_100C_1v60, "tt" tt_025C_1v80 and "ff" ff_n40C_1v95. "R1.3" is
-release 1.3's recorded run, attempt 3 at commit a376f26: the sign-off
-command of each configuration and the project's own checks on its one final
-layout (runs/release_1_3.rst). The 83.33 MHz column is signoff/shaula_acq.toml
-(clk_hr 12.0 ns), the 100 MHz column signoff/shaula_acq_100mhz.toml (clk_hr
-10.0 ns). "R1.2" is the recorded run of release 1.2, start 5 at commit
-c4463ee (runs/release_1_2.rst); release 1.1's figures are in
-runs/release_1_1.rst.
+"ss" is ss_100C_1v60, "tt" tt_025C_1v80 and "ff" ff_n40C_1v95. "R1.4" is
+release 1.4's first recorded attempt: `make signoff SIGNOFF_FLAGS=--record`
+of commit ff5d849, whose layout came from the same flow inputs at commit
+cee2076, with the sign-off command of each configuration and the project's
+own checks on its one final layout (runs/release_1_4.rst). "R1.3" is release
+1.3's recorded run, attempt 3 at commit a376f26 (runs/release_1_3.rst). The
+83.33 MHz figures are signoff/shaula_acq.toml's (clk_hr 12.0 ns), the 100 MHz
+figures signoff/shaula_acq_100mhz.toml's (clk_hr 10.0 ns). Release 1.2's
+figures are in runs/release_1_2.rst and release 1.1's in runs/release_1_1.rst.
 
-| target | limit | release 1.3, 83.33 MHz (R1.3) | release 1.3, 100 MHz (R1.3) | release 1.2 (R1.2) | run |
+| target | limit | release 1.4, attempt 1, 83.33 and 100 MHz (R1.4) | release 1.3, 83.33 MHz (R1.3) | release 1.3, 100 MHz (R1.3) | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed | SIGNOFF PASS, 30 passed | `signoff run --record`; runs/reports/signoff_release_1_3.txt |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL** in both, 29 passed; failed: electrical | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed | `signoff run --record`; runs/reports/signoff_release_1_4.txt and signoff_release_1_3.txt |
 | throughput | 1.0 sample per cycle or more | 1.0 | 1.0 | 1.0 | bench `+test=workload` |
-| sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in hr and in lr, spread 0 | 2,056 in hr and in lr, spread 0 | 2,056 in hr and in lr, spread 0; gatesim 24 of 24 | scripts/latency_figures.py and sign-off gatesim (24 of 24 in both) |
-| power on the bench's workload | at most 147 mW at 12.0 ns (20% below release 1.1) | 129.90 mW (sign-off power check) | 155.82 mW (no goal); 155.56 mW by unit, runs/reports/power_release_1_3_100mhz.txt | 128.37 mW; 128.14 mW by unit (runs/power.rst) | sign-off power and goals; make power-breakdown |
-| bench | every run passes | 17 of 17 | 17 of 17 | 17 of 17 | sign-off bench |
-| coverage | 90% of lines and branches | 98.9% of lines (1,580 of 1,597), 99.0% of branches (900 of 909) | the same | 98.9% (1,530 of 1,547), 99.0% (899 of 908) | sign-off coverage |
-| mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 control (one more proved equivalent); survivors below | the same draw | 30 of 30, 17 of 20 | sign-off mutants |
-| size | 38,000 cells planned | 100,701 cells synthesized at LANES 3 (+6,126 on release 1.2); 125,777 instances in the hand-off netlist; sign-off's size count 98,739, buffers and ties aside, against its bound of 114,000 | the same netlist | 94,575; 117,610 instances; 92,603 | sign-off size; check_views.py |
-| outline | frozen die 5,382,400 um2 at most | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um, as release 1.1 | the same layout | the same | sign-off size, placement |
-| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.252 ns (hr), 3.327 ns (lr); tt 1.822, 1.864 ns; ff 1.205, 1.232 ns | the same tree | ss 3.263 ns (hr), 3.337 ns (lr); tt 1.836, 1.877; ff 1.226, 1.253 | scripts/clock_insertion.tcl on final.odb |
-| clock skew | 0.6 ns | ss 0.548 ns, tt 0.301 ns, ff 0.190 ns | the same tree | ss 0.469, tt 0.275, ff 0.181 ns | the same |
-| narrowest clk_acq and clk_core phase, clk_hr at exactly 12.000 or 10.000 ns | half the high-rate period: 6.0 or 5.0 ns | **missed**: ss 5.990 ns (clk_acq high), 5.994 ns (clk_core high); ff 5.989 and 5.985 ns | **missed**: ss 4.990 and 4.994 ns; ff 4.989 and 4.985 ns | **missed**: ss 5.996 and 5.997 ns; ff 5.988 and 5.985 ns | tests/clock_mux `--exact-periods` on the routed netlist with SDF (pending rows) |
-| the same, clk_hr at 12.033 or 10.033 ns | 6.0 or 5.0 ns | ss 6.006 and 6.010 ns; ff 6.005 and 6.001 ns | ss 5.006 and 5.010 ns; ff 5.005 and 5.001 ns | ss 6.012 and 6.013 ns; ff 6.004 and 6.001 ns | tests/clock_mux, seed 1 |
-| rate switch settle | within 8 clk_lr cycles | 7.01 clk_lr cycles at ss, 7.00 at ff | 7.01 and 7.00 | 7.01 and 7.00 | the same |
-| setup and hold, all modes | no negative slack | setup +2.009 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3.txt | setup +0.069 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3_100mhz.txt | +0.271 ns, +0.078 ns | sign-off slack (66 of 66 in each) |
-| routing, antennas, parasitics | clean, every net | routing 6 of 6, antenna and parasitics pass | the same | the same | sign-off |
-| slew and capacitance | Liberty and SDC limits | met at every corner, 28 of 28 | 28 of 28 | 28 of 28 | sign-off electrical |
-| slew on the write pipelines and SRAM pins at global route | 0.45 ns at ss (90% of the limit) | worst 0.444 ns, 0 of 2,768 pins over; on the final layout 0.474 ns, 9 of 3,440 pins over 0.45 ns and none over 0.5 ns | the same layout | 0.443 ns; final 0.476 ns | flow/report_pipelines.tcl at global route; flow/report_final_pipelines.tcl |
+| sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in hr and in lr at both grades, spread 0; gatesim 24 of 24 | 2,056 in hr and in lr, spread 0 | 2,056 in hr and in lr, spread 0 | scripts/latency_figures.py and sign-off gatesim (24 of 24 in both) |
+| power on the bench's workload | at most 147 mW at 12.0 ns (20% below release 1.1) | 132.83 mW; 159.33 mW at 10.0 ns (no goal) | 129.90 mW (sign-off power check) | 155.82 mW (no goal); 155.56 mW by unit, runs/reports/power_release_1_3_100mhz.txt | sign-off power and goals; make power-breakdown |
+| bench | every run passes | 17 of 17 in both | 17 of 17 | 17 of 17 | sign-off bench |
+| coverage | 90% of lines and branches | 99.06% of lines (1,584 of 1,599), 99.12% of branches (901 of 909), with the extra bench; 98.9% and 99.0% by the main bench alone | 98.9% of lines (1,580 of 1,597), 99.0% of branches (900 of 909) | the same | sign-off coverage |
+| mutants | 85% of all, 70% of control | 29 of 30, 15 of 20 control; at 4e4ae95, after the record, 16 of 20 (survivors below) | 29 of 30, 17 of 20 control (one more proved equivalent); survivors below | the same draw | sign-off mutants |
+| size | 38,000 cells planned | 100,887 cells synthesized (+186 on release 1.3); 125,988 placed | 100,701 cells synthesized at LANES 3 (+6,126 on release 1.2); 125,777 instances in the hand-off netlist; sign-off's size count 98,739, buffers and ties aside, against its bound of 114,000 | the same netlist | sign-off size; check_views.py |
+| outline | frozen die 5,382,400 um2 at most | the same | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um, as release 1.1 | the same layout | sign-off size, placement |
+| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.361 ns (hr), 3.434 ns (lr); tt 1.881, 1.922 ns; ff 1.270, 1.297 ns | ss 3.252 ns (hr), 3.327 ns (lr); tt 1.822, 1.864 ns; ff 1.205, 1.232 ns | the same tree | scripts/clock_insertion.tcl on final.odb |
+| clock skew | 0.6 ns | ss 0.548 ns, tt 0.296 ns, ff 0.201 ns | ss 0.548 ns, tt 0.301 ns, ff 0.190 ns | the same tree | the same |
+| narrowest clk_acq and clk_core phase, clk_hr at exactly 12.000 or 10.000 ns | half the high-rate period: 6.0 or 5.0 ns | **missed**: at 12.000 ns ss 5.996 ns (clk_acq high) and 5.995 ns (clk_core high), ff 5.988 and 5.985 ns; at 10.000 ns ss 4.996 and 4.995 ns, ff 4.988 and 4.985 ns | **missed**: ss 5.990 ns (clk_acq high), 5.994 ns (clk_core high); ff 5.989 and 5.985 ns | **missed**: ss 4.990 and 4.994 ns; ff 4.989 and 4.985 ns | tests/clock_mux `--exact-periods` on the routed netlist with SDF (pending rows) |
+| the same, clk_hr at 12.033 or 10.033 ns | 6.0 or 5.0 ns | at 12.033 ns ss 6.012 and 6.011 ns, ff 6.004 and 6.001 ns; at 10.033 ns ss 5.012 and 5.011 ns, ff 5.004 and 5.001 ns | ss 6.006 and 6.010 ns; ff 6.005 and 6.001 ns | ss 5.006 and 5.010 ns; ff 5.005 and 5.001 ns | tests/clock_mux, seed 1 |
+| rate switch settle | within 8 clk_lr cycles | 7.01 clk_lr cycles at ss, 7.00 at ff, at both grades | 7.01 clk_lr cycles at ss, 7.00 at ff | 7.01 and 7.00 | the same |
+| setup and hold, all modes | no negative slack | setup +2.026 ns (12.0 ns) and +0.086 ns (10.0 ns) at ss in hr, hold +0.069 ns at ff; runs/reports/worst_paths_release_1_4.txt and _100mhz.txt | setup +2.009 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3.txt | setup +0.069 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3_100mhz.txt | sign-off slack (66 of 66 in each) |
+| routing, antennas, parasitics | clean, every net | the same checks pass | routing 6 of 6, antenna and parasitics pass | the same | sign-off |
+| slew and capacitance | Liberty and SDC limits | **missed**: 25 of 28, slew at ss in hr, lr and shift, 7 pins of clock_core_net_430 over, worst 0.5773 ns (signoff/pending) | met at every corner, 28 of 28 | 28 of 28 | sign-off electrical |
+| slew on the write pipelines and SRAM pins at global route | 0.45 ns at ss (90% of the limit) | worst 0.442 ns, 0 of 2,611 pins over at global route; on the final layout 0.465 ns, 6 of 3,271 pins over 0.45 ns and none over 0.5 ns | worst 0.444 ns, 0 of 2,768 pins over; on the final layout 0.474 ns, 9 of 3,440 pins over 0.45 ns and none over 0.5 ns | the same layout | flow/report_pipelines.tcl at global route; flow/report_final_pipelines.tcl |
 | clocks | built tree, sharp edges, port registers near the mean | 15 of 15 | 15 of 15 | 15 of 15 | sign-off clocks |
-| static IR drop, DRC, LVS | 3% per rail, clean | IR 0.052% (VDD) and 0.047% (VSS); DRC 3 of 3, LVS 10 of 10 | IR 0.062% (VDD, 1.12 mV, 7.2 mW per SRAM) and 0.057% (VSS); DRC 3 of 3, LVS 10 of 10 | IR 0.052% and 0.047%; DRC and LVS pass | sign-off ir, drc, lvs |
-| register equivalence | every register | equiv 6 of 6 (14,255 registers' next states, 14,251 clocks and resets); rtl 7 of 7, with 1 of 43,535 compare points (u_peak.best_margin[23]) resting on 64 random runs of 20,000 cycles, which find no difference | the same | equiv 6 of 6; rtl 7 of 7, 255 registers on the random runs | sign-off equiv and rtl |
-| clock gates against ungated copies | no difference where the ports can see it | 12 bench runs with 0 mismatches; the three planted faults (search gate closing one edge early, opening late, a late detector restart) caught | the same RTL | 12 bench runs, 0 mismatches, 3 planted faults caught | tests/clock_gating |
-| write enable copies, timeline, correlator sums, peak replace | pass, each seen to fail on its planted faults | write copies pass on six bench runs, both planted faults caught; timeline 4 frames, detect at 40, margin 542 cycles; correlator sums pass, its planted fault caught; the peak detector's replace test passes, its three planted faults caught | the same RTL | write copies and timeline pass (no correlator or peak replace test) | tests/write_copies, tests/correlator, tests/peak_replace |
-| the RTL against release 1.1's and 1.2's at the ports | equal to 1.2; to 1.1 except a threshold packet in the free span | equal to release 1.2 in all 1,964 early-preamble runs and 102 threshold-packet runs; equal to release 1.1 in the 1,964 runs, and the fade_threshold packet differs only at tlast n_pred - 250 to n_pred - 221, inside the free span to n_pred - 188 (both at clk_hr 12.0 ns in this run) | the same RTL (not run at 10.0 ns in R1.3) | 1,964 early-preamble runs equal to release 1.1 | tests/release_comparison |
-| scan chains, scan entry, reset_x, scan exit | pass | 8 chains flush (9 of 9 checks, 14,227 scan flops); scan entry from a running clock with both gates closed passes and its three planted faults fail it; no unknown control output after reset in hr and lr; scan exit passes | the same netlist | 9 of 9 flush checks; reset_x hr and lr; scan exit | tests/scan_flush, tests/reset_x on the final netlist |
-| hand-off views | every view matches the layout | 15 of 15 views pass (181 ports, 125,777 instances), the SDCs of hr, lr and shift of both grades among them; the models' insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | the same views | 12 of 12 | scripts/check_views.py |
-| CI | 20 minutes | **missed** by the CI's own run: 1,530 s at the landing of a376f26, the record's commit; a rehearsal of 1ff5b99 (`bash .ci/run` in a clean clone with an empty HOME on this machine's 15 cores, nothing beside it) took 1,070 s (Misses below) | the same run | 1,069 s at commit e3c4c68 | .ci/run |
+| static IR drop, DRC, LVS | 3% per rail, clean | IR 0.052% (VDD) at 12.0 ns, 0.062% at 10.0 ns; DRC 3 of 3, LVS 10 of 10 | IR 0.052% (VDD) and 0.047% (VSS); DRC 3 of 3, LVS 10 of 10 | IR 0.062% (VDD, 1.12 mV, 7.2 mW per SRAM) and 0.057% (VSS); DRC 3 of 3, LVS 10 of 10 | sign-off ir, drc, lvs |
+| register equivalence | every register | equiv 6 of 6; rtl 7 of 7, with 1 of 43,553 compare points (u_peak.best_margin[23]) resting on random runs | equiv 6 of 6 (14,255 registers' next states, 14,251 clocks and resets); rtl 7 of 7, with 1 of 43,535 compare points (u_peak.best_margin[23]) resting on 64 random runs of 20,000 cycles, which find no difference | the same | sign-off equiv and rtl |
+| clock gates against ungated copies | no difference where the ports can see it | 12 bench runs with 0 mismatches; the four planted faults (search gate closing one edge early, opening late, a late detector restart, a restart one sample late) caught | 12 bench runs with 0 mismatches; the three planted faults (search gate closing one edge early, opening late, a late detector restart) caught | the same RTL | tests/clock_gating |
+| write enable copies, timeline, correlator sums, peak replace | pass, each seen to fail on its planted faults | write copies pass on six bench runs, both planted faults caught; timeline 4 frames, detect at 263, margin 319 cycles; correlator sums pass, its planted fault caught; the replace test passes, its four planted faults caught; the detector bench passes and fails its four detection runs with the previous rule planted | write copies pass on six bench runs, both planted faults caught; timeline 4 frames, detect at 40, margin 542 cycles; correlator sums pass, its planted fault caught; the peak detector's replace test passes, its three planted faults caught | the same RTL | tests/write_copies, tests/correlator, tests/peak_replace |
+| the RTL against its own copy with the live gate held open (R1.4), against release 1.1's and 1.2's (R1.3) | equal at every port under the operating conditions (R1.4); equal to 1.2, to 1.1 except a threshold packet in the free span (R1.3) | equal at every port in 5,826 sweep runs and 377 threshold-packet runs at 12.0 ns; its planted fault caught in development | equal to release 1.2 in all 1,964 early-preamble runs and 102 threshold-packet runs; equal to release 1.1 in the 1,964 runs, and the fade_threshold packet differs only at tlast n_pred - 250 to n_pred - 221, inside the free span to n_pred - 188 (both at clk_hr 12.0 ns in this run) | the same RTL (not run at 10.0 ns in R1.3) | tests/release_comparison |
+| scan chains, scan entry, reset_x, scan exit | pass | 8 chains flush (9 of 9 checks, 14,233 scan flops); scan entry passes and its three planted faults fail it; no unknown control output after reset in hr and lr; scan exit passes | 8 chains flush (9 of 9 checks, 14,227 scan flops); scan entry from a running clock with both gates closed passes and its three planted faults fail it; no unknown control output after reset in hr and lr; scan exit passes | the same netlist | tests/scan_flush, tests/reset_x on the final netlist |
+| hand-off views | every view matches the layout | 15 of 15 views pass (181 ports, 125,994 instances) | 15 of 15 views pass (181 ports, 125,777 instances), the SDCs of hr, lr and shift of both grades among them; the models' insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | the same views | scripts/check_views.py |
+| CI | 20 minutes | a rehearsal of ff5d849 (`bash .ci/run` in a clean clone with an empty HOME, beside the record's sign-off runs at a lower priority) passed in 1,448 s; the CI's own time is the CI host's | **missed** by the CI's own run: 1,530 s at the landing of a376f26, the record's commit; a rehearsal of 1ff5b99 (`bash .ci/run` in a clean clone with an empty HOME on this machine's 15 cores, nothing beside it) took 1,070 s (Misses below) | the same run | .ci/run |
 
-The size is 2.5 times the planned 38,000 cells at the smallest accepted lane
-count. runs/synthesis_lanes.rst gives the sweep and the cause.
+The size is 2.6 times the planned 38,000 cells at the smallest accepted lane
+count (98,927 cells in sign-off's count, buffers and ties aside, at LANES 3). runs/synthesis_lanes.rst gives the sweep and the cause.
 
 ## Misses and weaknesses
 
@@ -118,9 +115,30 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   decides the miss. Global placement of the 100,701-cell netlist, which CI
   runs, takes 15 to 17 minutes on 14 threads (the record: 11:35 to 11:52),
   with two timing-driven rounds of repair_design inside it.
-- make signoff runs the release comparisons at clk_hr 12.0 ns only. The
-  comparison with release 1.2 at 10.0 ns was run in development on the
-  same RTL (runs/release_1_3_checks.rst), not in the record.
+- make signoff runs the comparison of the RTL with its live gate held open
+  (tests/release_comparison) at clk_hr 12.0 ns only.
+- The main testbench is locked, so the four cases of release 1.4's detection
+  rule run in an extra bench (tests/detector/detector_tb.sv). The sign-off
+  bench check does not run an extra bench; its coverage and mutant checks
+  do, and CI and make signoff run it through tests/detector/run_detector.py
+  with the previous rule planted.
+- The locked testbench's core_reset run cuts the workload 67 cycles after
+  the second frame's tag line (PREPARE_CUT) to reset the design while the
+  search loads its lanes. With DETECT_OFFSET 263 that reset now takes effect
+  before the detection, so that run no longer resets a search in progress.
+  The testbench is locked and keeps the literal. Whether another run resets
+  the design during a search was not checked.
+- A preamble that ends before t0 + 510 after a core reset, where t0 is the
+  first accepting edge, is not detected, although it may start after the
+  reset (specification, Peak detector). The detector cannot tell its run
+  from one that began before the reset.
+- The port comparison with the live gate held open does not catch a restart
+  one sample late (DETECT_LOOKBACK 509, tests/release_comparison/faults):
+  under the operating conditions the candidate that it skips never changes
+  a detection in the window. The clock-gating check catches it. A second
+  preamble in the frame, outside the operating conditions, with a
+  fade_threshold packet before the restart gives different ports, as the
+  specification allows (Power, Operating conditions).
 - The flow's repair sessions time one corner each. The slew ECO at ss
   resized a hold ECO's delay cell on the fifth pass's first build, which then
   missed output hold at ff by 0.085 ns; a second hold stage now follows it.
@@ -134,12 +152,12 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   which the specification leaves free while it holds every stated property),
   and capture_buffer line 51's hold value of the write pointer with bit 5
   stuck at 0. That mutant moves the write position back by 32 words only
-  while the capture is frozen, and a freeze reads only the 294 words written
+  while the capture is frozen, and a freeze reads only the 517 words written
   before it. The flywheel accepts the next detection no earlier than n0 +
   3,841, the capture is released 1,453 cycles after its freeze, a core reset
   blanks the detector until t0 + 255, and a stop pauses the capture and the
   flywheel alike (specification, Capture buffer, Flywheel, Core reset), so
-  every later freeze finds its 294 words written after the release. The bench
+  every later freeze finds its 517 words written after the release. The bench
   with the mutant put in by hand gave output logs identical to the RTL's in
   all twelve runs. These four are release 1.0's draw. The ECO
   configuration's draw, on the patched RTL, keeps the first three and 104 and
@@ -191,6 +209,17 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   prepare state in next_rate), 104 (capture_buffer line 51's write pointer
   bit 5) and 105 (search_control line 174's idle state at a start), which are
   three of the survivors described above. None lies in the gating logic.
+- Release 1.4's draw (R1.4, 29 of 30, 15 of 20 in control logic) keeps
+  survivors 1, 96, 104 and 105 and adds two in control logic. 109
+  (search_control.sv line 314, prepare_state == PREPARE_IDLE stuck at 0)
+  survived because the locked testbench's core_reset run no longer resets a
+  search in progress; the detector bench's reset_in_search run, committed
+  after the record (4e4ae95), fails with it, and a mutant run at that commit
+  gives 16 of 20. 93 (frequency_estimator.sv line 211, segment_count != 0
+  stuck at 1) survives both. It differs only when a segment arrives with
+  segment_count 0 while a product is under way, and no input was found that
+  does so; that it is equivalent was not proved. Survivor 1, the
+  correlator's operand bit, is caught by tests/correlator.
 - Release 1.2: a search gate that closes one edge early
   (at n0 + 2,056) changes nothing that the bench or the clock-gating check can
   see, because busy and result_valid are on clk_core and nothing on
@@ -233,7 +262,61 @@ count. runs/synthesis_lanes.rst gives the sweep and the cause.
   are withdrawn.
 - tests/reset_x models each synchronizer as taking a change one edge early or
   late, which stands in for metastability pessimistically.
-- The design is 2.5 times its planned size.
+- The design is 2.6 times its planned size (98,927 cells in sign-off's count).
+
+## Release 1.4
+
+Release 1.4 mends the peak detector's detection rule, so that one preamble
+gives at most one detection, at its end, and none when its end does not
+qualify (specification, Peak detector). The previous rule confirmed a local
+best after 32 samples and cleared it, so later positions of the same
+preamble's run became detections of their own: after a core reset whose
+blanking ended inside a preamble's run, for a frame just outside the lock
+window (dropped at its end, then accepted 64 samples late in every later
+frame), with min_kept 8 and a repetition at zero, and where the run's
+greatest margin came more than 32 samples after a lesser best. What changed:
+
+- Every position with a kept window and a metric at or above the threshold
+  is ranked by its margin, and a best is held for RUN_SPAN = 255 samples,
+  one run's span, before it is confirmed. The confirmed best is a detection
+  only when it keeps min_kept repetitions and was tested at least a run's
+  span after the blanking, so a preamble that ends before t0 + 510 after a
+  core reset is not detected.
+- DETECT_OFFSET follows from the hold and is 263 (was 40). The ports do not
+  move: the latency stays 2,056, and the tag and beat 0 stay in the tagged
+  sample's cycle. The result now comes 319 cycles before the tag at LANES 3
+  (was 542), measured by the timeline probe.
+- The live gate's restart is derived again: DETECT_LOOKBACK = 2 x RUN_SPAN
+  = 510 puts the first candidate after a restart at the first candidate of
+  any run that can reach the window, so RESTART_LEAD = 1,030 (was 777), and
+  a frame in lock runs the correlator and combiner for 2W + 1,031 edges
+  (was 2W + 778). Under the operating conditions no threshold packet has a
+  free outcome any more.
+- The four cases run in an extra bench of the same top,
+  tests/detector/detector_tb.sv, because the main testbench is locked. Each
+  fails with the previous rule planted (tests/detector/run_detector.py
+  --faults). A fifth run of that bench, reset_in_search, resets the design
+  while the search loads its lanes and again in a hypothesis pass, which the
+  locked bench's core_reset run no longer does with the longer offset. The reference model follows the new rule, with three new
+  generated cases, and none of the 19 earlier cases' expected outputs
+  changed.
+- tests/release_comparison now compares the RTL with the same RTL with its
+  live gate held open, since releases 1.1 to 1.3 detect by the previous
+  rule. The clock-gating check and the peak detector's replace test follow
+  the new figures and rule, each with a new planted fault.
+
+The first recorded attempt built its layout with `make final` at commit
+cee2076 (10 threads, 23:19 to 01:58) and ran `make signoff
+SIGNOFF_FLAGS=--record` of commit ff5d849 from 02:00 in a clean clone whose
+build folder was that same folder. No flow input changed between the two
+commits, so make redid no stage. Both sign-off runs failed on the slew of
+one clock tree net alone (runs/release_1_4.rst): the tree stage sizes its
+nets on placement estimates, and clock_core_net_430, one level below a far
+column's root, reads 0.575 ns at ss with six inverters over 970 um. A
+split of that net in the slew stage, tried on a copy of the run's build
+folder, left its other half at 0.563 ns and was not kept. The fix belongs
+in the tree stage and needs a run from the clock tree on and a new recorded
+attempt.
 
 ## Release 1.3
 
@@ -406,7 +489,10 @@ limits beside it. Release 1.2 is built by `make signoff` at commit c4463ee,
 or at any commit up to 3bfcc97, since those change only records and
 documents; later commits hold release 1.3's changes. Release 1.3 is built
 by `make signoff` at commit a376f26, in a clean clone with the locked
-files beside it; it runs both configurations.
+files beside it; it runs both configurations. Release 1.4's first recorded
+attempt is rebuilt by `make signoff` at commit ff5d849 (every commit from
+cee2076 to it gives the same layout); its testbench of the detector and the
+documents moved on after it.
 The lock check of a rebuild of release 1.0 or 1.1 compares the commit's
 bench with today's locked bench, which holds the faded bit and reads its
 cases from tests/cases/. It therefore fails there, although that bench and
@@ -422,7 +508,7 @@ built at clk_hr 12.0 ns alone, with their own SDCs.
 | rtl/ | SystemVerilog, one module per file, with the package `shaula_pkg` |
 | tb/ | the self-checking top-level bench and a quiet SRAM model |
 | model/ | the bit-exact reference model and the generator of tests/cases |
-| tests/ | model tests (pytest), generated bench cases, the rate-mux simulation, the scan flush and scan exit, the four-state reset simulation, and the write enable copy check with the timeline probe |
+| tests/ | model tests (pytest), generated bench cases, the detector bench (an extra bench of the top) with its runner, the rate-mux simulation, the scan flush and scan exit, the four-state reset simulation, and the write enable copy check with the timeline probe |
 | constraints/ | SDC for the modes hr, lr and shift, the flow's SDC, and grade.sdc, which sets the high-rate period from HR_PERIOD |
 | flow/ | ORFS synthesis settings and the project's OpenROAD stages |
 | scripts/ | SRAM view preparation, floorplan check, clock insertion, clock spine report, view check, latency figures, layout picture, worst paths, power breakdown, NCO table generator |
@@ -448,7 +534,8 @@ The test command is `bash .ci/run`. It runs the model tests, `signoff run
 signoff/shaula_acq.toml --only lock,design,bench,coverage,mutants`, `signoff
 run signoff/shaula_acq_100mhz.toml --only lock,design,bench`, the correlator
 sums test with its planted fault (tests/correlator), the peak detector's
-replace test with its planted faults (tests/peak_replace), the write enable
+replace test with its planted faults (tests/peak_replace), the detector
+bench with the previous detection rule planted (tests/detector), the write enable
 copy check (tests/write_copies), the clock-gating check against ungated
 copies with its planted faults (tests/clock_gating), the flow through global
 placement with its constraint checks in every mode, `signoff run --early` of
@@ -470,10 +557,10 @@ both configurations on the placed database, and the floorplan and scan check.
 | `make spine-report` | the clock spine's nets at ss on a routed layout (`SPINE_DB`, `SPINE_SPEF`, `SPINE_SDC`, by default the final layout's hand-off SPEF and lr SDC): register arrivals below each spine load and every spine pin's slew, a report that judges nothing (scripts/spine_report.tcl) |
 | `make tree-trial TRIAL_PLACE=...` | build/shaula_acq/tree_trial: stand-in clock gates on a placement of the ungated RTL, the tree stage and its trim, then insertion and skew at ss in hr and lr (runs/tree_trial.rst) |
 | `make power-breakdown` | build/shaula_acq/power: a gate-level run of the workload on the final netlist with its SAIF, then the power of every instance at tt_025C_1v80 by unit and by kind (scripts/power_breakdown.py; `POWER_DB`, `POWER_SPEF` and `POWER_DIR` measure another layout, `POWER_REFERENCE=<mW>` fails on a total more than 1% away) |
-| `make signoff` | everything above, then `signoff run` of both configurations one after the other, the project's own checks on the final layout (the rate-switch runs at both grades, the scan flush, entry and exit among them), the write enable copy check, the timeline probe, the clock-gating check with its faults, the correlator test, the peak detector's replace test and both release comparisons; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | everything above, then `signoff run` of both configurations one after the other, the project's own checks on the final layout (the rate-switch runs at both grades, the scan flush, entry and exit among them), the write enable copy check, the timeline probe, the clock-gating check with its faults, the correlator test, the peak detector's replace test, the detector bench with its planted fault (tests/detector) and the comparison with the live gate held open; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make endpoint-table ENDPOINT_DB=...` | failing setup endpoints at ss in hr, lr and shift by start and end unit, with their depth, and the worst paths into the clock gates' enables (`HR_PERIOD` picks the grade, `ENDPOINT_TREE=1` propagated clocks) |
-| `make release-comparison` | the RTL against release 1.1's (commit 1ab5431) and release 1.2's (commit c4463ee) at every port, on early preambles and the threshold-packet case (tests/release_comparison) |
-| `make peak-replace` | the peak detector's replace test against the specification's rule on forced operands at the extremes, at ties and at random, with its three planted faults (tests/peak_replace) |
+| `make release-comparison` | the RTL against the same RTL with its live clock gate held open at every port, on preambles before, inside and after the window and on threshold packets across the restart (tests/release_comparison; `RELEASE_FAULT=window_first_position` plants a fault that must fail it) |
+| `make peak-replace` | the peak detector's replace test against the specification's rule on forced operands at the extremes, at ties and at random, with its four planted faults (tests/peak_replace) |
 | `python3 model/generate_cases.py` | regenerates tests/cases |
 
 Each stage depends on content stamps of its sources, so a checkout that only
