@@ -144,14 +144,13 @@ make signoff then ran the project's own checks on the final layout:
   3,271 pins over 0.45 ns, none over 0.5 ns); the view check had passed 15
   of 15 views (125,994 instances) before the sign-off.
 
-The RTL checks that make signoff runs last (write copies and timeline,
-clock gating, correlator, peak replace, detector bench and the comparison
-with the live gate held open) were also run beside it, from the same clone
-and commit, so that their results were ready before the session's end:
-write copies pass with both planted faults caught, the timeline gives
-detect at n0 + 263 and a margin of 319 cycles, the clock-gating check
-passes 12 runs and catches its four planted faults, the correlator and the
-replace test pass and catch their planted faults, the detector bench passes
-and its four detection runs fail with the previous rule planted, and the
-comparison finds every port equal in 5,826 sweep runs and 377
-threshold-packet runs. make signoff's own runs of them were still going when this record was written.
+The RTL checks that make signoff runs last pass as well: write copies with
+both planted faults caught, the timeline with detect at n0 + 263 and a
+margin of 319 cycles, the clock-gating check on 12 runs with its four
+planted faults caught, the correlator and the replace test with their
+planted faults caught, the detector bench, whose four detection runs fail
+with the previous rule planted, and the comparison with the live gate held
+open, every port equal in 5,826 sweep runs and 377 threshold-packet runs.
+The same checks were also run beside the make from the same clone, with
+the same results. make exited 1 at 04:51 for the two sign-off verdicts and
+the four exact-period runs.
