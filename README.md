@@ -71,7 +71,7 @@ figures are in runs/release_1_2.rst and release 1.1's in runs/release_1_1.rst.
 | the RTL against its own copy with the live gate held open (R1.4), against release 1.1's and 1.2's (R1.3) | equal at every port under the operating conditions (R1.4); equal to 1.2, to 1.1 except a threshold packet in the free span (R1.3) | equal at every port in 5,826 sweep runs and 377 threshold-packet runs at 12.0 ns; its planted fault caught in development | equal to release 1.2 in all 1,964 early-preamble runs and 102 threshold-packet runs; equal to release 1.1 in the 1,964 runs, and the fade_threshold packet differs only at tlast n_pred - 250 to n_pred - 221, inside the free span to n_pred - 188 (both at clk_hr 12.0 ns in this run) | the same RTL (not run at 10.0 ns in R1.3) | tests/release_comparison |
 | scan chains, scan entry, reset_x, scan exit | pass | 8 chains flush (9 of 9 checks, 14,233 scan flops); scan entry passes and its three planted faults fail it; no unknown control output after reset in hr and lr; scan exit passes | 8 chains flush (9 of 9 checks, 14,227 scan flops); scan entry from a running clock with both gates closed passes and its three planted faults fail it; no unknown control output after reset in hr and lr; scan exit passes | the same netlist | tests/scan_flush, tests/reset_x on the final netlist |
 | hand-off views | every view matches the layout | 15 of 15 views pass (181 ports, 125,994 instances) | 15 of 15 views pass (181 ports, 125,777 instances), the SDCs of hr, lr and shift of both grades among them; the models' insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | the same views | scripts/check_views.py |
-| CI | 20 minutes | a rehearsal of ff5d849 (`bash .ci/run` in a clean clone with an empty HOME, beside the record's sign-off runs at a lower priority) passed in 1,448 s; the CI's own time is the CI host's | **missed** by the CI's own run: 1,530 s at the landing of a376f26, the record's commit; a rehearsal of 1ff5b99 (`bash .ci/run` in a clean clone with an empty HOME on this machine's 15 cores, nothing beside it) took 1,070 s (Misses below) | the same run | .ci/run |
+| CI | 20 minutes | a rehearsal of ff5d849 (`bash .ci/run` in a clean clone with an empty HOME, beside the record's sign-off runs at a lower priority) passed in 1,448 s, and one of 895334e beside the record's last checks in 1,298 s; the CI's own time is the CI host's | **missed** by the CI's own run: 1,530 s at the landing of a376f26, the record's commit; a rehearsal of 1ff5b99 (`bash .ci/run` in a clean clone with an empty HOME on this machine's 15 cores, nothing beside it) took 1,070 s (Misses below) | the same run | .ci/run |
 
 The size is 2.6 times the planned 38,000 cells at the smallest accepted lane
 count (98,927 cells in sign-off's count, buffers and ties aside, at LANES 3). runs/synthesis_lanes.rst gives the sweep and the cause.
