@@ -154,8 +154,12 @@ $(BLOCK_DIR)/5_3_7_slew.odb: $(BLOCK_DIR)/5_3_6_hold.odb $(BLOCK_DIR)/5_3_6_hold
   $(call stamp,flow/eco.tcl flow/eco_slew_last.tcl flow/slew_repeaters.tcl) $(LOAD)
 	LOAD_CORNERS=slow $(OPENROAD) flow/eco_slew_last.tcl 2>&1 | tee $(LOGS)/5_3_7_slew.log
 
-$(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.def $(BLOCK_DIR)/final.v &: $(BLOCK_DIR)/5_3_7_slew.odb $(call stamp,flow/final.tcl) $(LOAD)
-	FINAL_SOURCE=5_3_7_slew.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+# skew at ss on the routed tree, by a drive step on the earliest column's inverters
+$(BLOCK_DIR)/5_3_8_skew.odb: $(BLOCK_DIR)/5_3_7_slew.odb $(BLOCK_DIR)/5_3_7_slew_slow.spef $(call stamp,flow/eco.tcl flow/eco_skew.tcl) $(LOAD)
+	LOAD_CORNERS=slow $(OPENROAD) flow/eco_skew.tcl 2>&1 | tee $(LOGS)/5_3_8_skew.log
+
+$(BLOCK_DIR)/final.odb $(BLOCK_DIR)/final.def $(BLOCK_DIR)/final.v &: $(BLOCK_DIR)/5_3_8_skew.odb $(call stamp,flow/final.tcl) $(LOAD)
+	FINAL_SOURCE=5_3_8_skew.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS streamed by KLayout from the final DEF, with the cells' and the SRAM's layouts
 GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds

@@ -546,7 +546,7 @@ both configurations on the placed database, and the floorplan and scan check.
 | `make place` | 3_1_global_place.odb (write copies and rate mux fixed through global placement), 3_place.odb (chains stitched in bands, planned routes into the edge channels) |
 | `make cts` | 4_1_tree.odb (designed tree, mux cells sized), 4_2_setup.odb, 4_3_hold.odb (hold in hr), 4_cts.odb (hold in lr) |
 | `make route` | 5_1_global_route.odb (repair on the global routes at ss), 5_2_route.odb |
-| `make final` | 5_3_1_setup.odb (slew and setup at ss), 5_3_2_hold.odb (hold at ff in hr, antennas), 5_3_eco.odb (hold in lr), 5_3_4_opens.odb (nets left without wires), 5_3_5_slew.odb (slew at ss after the last diodes: tree nets into both edge channels split, repeaters into far output ports and SRAM pin buffers), 5_3_6_hold.odb (hold at ff again), 5_3_7_slew.odb (slew at ss on the hold stage's wires: repeaters beside slow drivers and before slow far loads), final.odb, final.def, final.v, final.gds |
+| `make final` | 5_3_1_setup.odb (slew and setup at ss), 5_3_2_hold.odb (hold at ff in hr, antennas), 5_3_eco.odb (hold in lr), 5_3_4_opens.odb (nets left without wires), 5_3_5_slew.odb (slew at ss after the last diodes: tree nets into both edge channels split, repeaters into far output ports and SRAM pin buffers), 5_3_6_hold.odb (hold at ff again), 5_3_7_slew.odb (slew at ss on the hold stage's wires: repeaters beside slow drivers and before slow far loads), 5_3_8_skew.odb (skew at ss: the earliest column's inverters a drive step down), final.odb, final.def, final.v, final.gds |
 | `make report-grt-antennas` | the antenna count on the global routes of 5_1_global_route.odb, without writing anything |
 | `make eco-check` | the ECO's own timing at ss and ff on 5_3_eco.odb |
 | `make layout-picture` | build/shaula_acq/layout.png, drawn from the final GDS and copied to runs/layout.png |
