@@ -3,13 +3,13 @@ Release 1.4
 
 Release 1.4 is release 1.3 with the peak detector's detection rule mended, on
 a new layout closed against the 100 MHz constraints and signed off by both
-configurations. The layout was built by `make final` at commit cee2076 in
-/var/cache's build folder on 10 threads (23:19 to 01:58), and the sign-off
-was recorded by `make signoff SIGNOFF_FLAGS=--record` of commit ff5d849 on
-14 threads in a clean clone with the locked files beside it, whose build
-folder was that same folder. The commits between cee2076 and ff5d849
-change tests, records and documents, not the flow's inputs, so make found
-every flow stage up to date by the content of its sources and redid none.
+configurations. Three recorded attempts were made, each by `make signoff
+SIGNOFF_FLAGS=--record` on 14 threads in a clean clone with the locked files
+beside it, whose build folder held a layout that `make final` had built from
+the same flow inputs. The first failed sign-off on the slew of one clock tree
+net, the second passed sign-off at both grades but missed the clock skew at
+ss in the project's own checks, and the third is described under Third
+recorded attempt.
 
 Cause and fix
 -------------
@@ -44,8 +44,18 @@ RESTART_LEAD = 1,030 (specification, Peak detector, Restart and blanking).
 The four inputs are the extra bench's tests (tests/detector), each seen to
 fail with the previous rule planted.
 
+First recorded attempt
+----------------------
+
+The layout was built by `make final` at commit cee2076 in /var/cache's build
+folder on 10 threads (23:19 to 01:58), and the sign-off was recorded by
+`make signoff SIGNOFF_FLAGS=--record` of commit ff5d849, whose build folder
+was that same folder. The commits between cee2076 and ff5d849 change tests,
+records and documents, not the flow's inputs, so make found every flow stage
+up to date by the content of its sources and redid none.
+
 The layout run
---------------
+~~~~~~~~~~~~~~
 
 Synthesis gave 100,893 cells (100,887 in sign-off's count, 186 more than
 release 1.3's 100,701), and the flow ran through without a stop: global
@@ -56,7 +66,7 @@ route with no overflow, -0.54 ns before its repair and +0.01 ns after at
 written at 01:58.
 
 Sign-off
---------
+~~~~~~~~
 
 The two configurations ran one after the other on 14 threads each:
 
@@ -83,12 +93,13 @@ cells                              100,887 synthesized, 125,988        the same 
 
 Each run with --record wrote its figures to runs/signoff.csv in the clone,
 which is committed with this record. The verdict lines are in
-runs/reports/signoff_release_1_4.txt and the worst paths in
-runs/reports/worst_paths_release_1_4.txt and
-runs/reports/worst_paths_release_1_4_100mhz.txt.
+runs/reports/signoff_release_1_4_attempt1.txt and the worst paths in
+runs/reports/worst_paths_release_1_4_attempt1.txt and
+runs/reports/worst_paths_release_1_4_attempt1_100mhz.txt. The layout
+picture of this attempt is runs/layout_release_1_4_attempt1.png.
 
 The electrical miss
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The seven pins are the driver and the six loads of one net of the clock
 tree, clock_core_net_430, one level below the root clock_core_452 of a far
@@ -111,14 +122,15 @@ and none of it was committed. A split that helps needs its copy at the far
 loads or a further stage for them, which belongs in the tree stage.
 
 Mutants
--------
+~~~~~~~
 
 The draw of the 83.33 MHz configuration leaves six survivors, four of them
 known from release 1.3 (1, 96, 104, 105) and two new in control logic: 93
 (frequency_estimator.sv:211, segment_count != 0 stuck at 1) and 109
 (search_control.sv:314, prepare_state == PREPARE_IDLE stuck at 0). 109
-survived because the locked testbench's core_reset run no longer resets a
-search in progress (README, Misses). Commit 4e4ae95, after the record, adds
+survived because the locked testbench's core_reset run, cut 67 cycles after
+a tag line, then reset the core before the detection and no longer during a
+search. Commit 4e4ae95, after the record, adds
 the extra bench's reset_in_search run, which fails with 109 applied by hand
 (hypothesis 0 in beat 2, where 5 is expected); a mutant run at that commit
 (`signoff run signoff/shaula_acq.toml --only lock,design,coverage,mutants`) gives 29 of 30 and 16 of 20 in control logic with 109 caught, and 15 of 20 from the main testbench alone, which binds at a release. 93 passes the new run as well. It changes product_active only when
@@ -126,7 +138,7 @@ a segment arrives with segment_count 0 while a product is under way, and no
 input was found that does so; that it is equivalent was not proved.
 
 The project's own checks
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 make signoff then ran the project's own checks on the final layout:
 
@@ -154,3 +166,90 @@ open, every port equal in 5,826 sweep runs and 377 threshold-packet runs.
 The same checks were also run beside the make from the same clone, with
 the same results. make exited 1 at 04:51 for the two sign-off verdicts and
 the four exact-period runs.
+
+Second recorded attempt
+-----------------------
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The tree stage sized each level's driver on placement estimates with no
+bound on its load, so one far column's second-level clkinv_16 was left with
+six loads over 970 um. flow/cts.tcl now holds every driver of the tree's
+levels to an estimated 0.42 pF. A group over it is cut along its longer
+side into parts that each get a driver of their own at their centroid, so
+a column may have several roots. On the first attempt's placement 12
+groups were cut, two of them column roots, the worst level net estimated
+on the placement went from 0.613 to 0.438 ns at ss, and the trim's spread
+from 0.619 to 0.581 ns.
+
+Routed after the new tree, the spine's first segment read 0.513 ns of slew
+at ss, with 0.166 pF of coupling against 0.137 pF on the first attempt.
+flow/global_route.tcl therefore puts the seven spine nets on a rule of
+double spacing (0.6 um on met3 and met4) before global route, and the
+segment then read 0.437 ns.
+
+The locked testbench's core_reset run now cuts the workload DETECT_OFFSET +
+27 cycles after the tag line, so that the core reset again lands while the
+search loads its lanes. With it the run fails with mutant 109 applied by
+hand (estimate beat 8 differs), and passes without it.
+
+The layout run
+~~~~~~~~~~~~~~
+
+`make final` ran from the tree stage on in a copy of the first attempt's
+build folder on 10 threads, at the flow inputs of commit c5f54d9: the tree
+at 06:20, global route with no overflow, -0.48 ns before its repair and
++0.07 ns after at 10 ns, detailed route with 0 violations at 08:26, the
+setup ECO +0.103 ns, hold from -0.251 to +0.051 ns at ff, hold in lr
++0.052 ns, the second hold stage from -0.215 to +0.052 ns and the last slew
+stage +0.081 ns at ss. The GDS was written at 10:19. The sign-off was
+recorded by `make signoff SIGNOFF_FLAGS=--record` of commit 2f60fdf from
+10:20, whose commits since c5f54d9 changed signoff/pending alone.
+
+Sign-off
+~~~~~~~~
+
+=================================  ==================================  ==================================
+check                              83.33 MHz grade (shaula_acq)        100 MHz grade (shaula_acq_100mhz)
+=================================  ==================================  ==================================
+verdict                            **SIGNOFF PASS shaula_acq: 30       **SIGNOFF PASS shaula_acq_100mhz:
+                                   passed**                            30 passed**
+slack                              66 of 66; setup +2.0193 ns (hr,     66 of 66; setup +0.0793 ns (hr,
+                                   ss), hold +0.0525 ns (hr, ff)       ss), hold +0.0525 ns (hr, ff)
+electrical                         28 of 28                            28 of 28
+power on the workload              133.12 mW (goal 147 mW)             159.68 mW
+IR drop                            0.052% on VDD (0.94 mV)             0.062% on VDD (1.12 mV)
+mutants                            29 of 30, 16 of 20 control          the same draw
+routing, antenna, DRC, LVS         6 of 6, 1 of 1, 3 of 3, 10 of 10    the same
+=================================  ==================================  ==================================
+
+The mutant survivors were 1, 93, 96, 104 and 105, so 109 was caught. The
+verdict lines are in runs/reports/signoff_release_1_4_attempt2.txt and the
+worst paths in runs/reports/worst_paths_release_1_4_attempt2.txt and
+runs/reports/worst_paths_release_1_4_attempt2_100mhz.txt.
+
+The skew miss
+~~~~~~~~~~~~~
+
+The project's clock insertion check failed at ss in both modes:
+
+.. code-block:: text
+
+   hr: clock_insertion: ss_100C_1v60: 14245 clock pins, insertion 3.246 ns at u_search.u_frequency.previous_x_im[12]$_DFFE_PP_/CLK (limit 3.5), skew 0.640 ns from u_delay.u_bank1.u_macro/clk1 (limit 0.6): FAIL
+   lr: clock_insertion: ss_100C_1v60: 14245 clock pins, insertion 3.325 ns at u_search.u_frequency.previous_x_im[12]$_DFFE_PP_/CLK (limit 3.5), skew 0.640 ns from u_delay.u_bank1.u_macro/clk1 (limit 0.6): FAIL
+
+At tt the skew was 0.331 and 0.344 ns, at ff 0.212 and 0.221 ns. Read by
+subtree on the sign-off's ss extraction, the far east column below
+clock_core_499 (459 clock pins) spanned 2.453 to 2.589 ns without derates,
+while every other column's earliest pin was at 2.534 ns or later and the
+gated search column reached 3.093 ns. The trim had balanced the columns on
+placement parasitics, before the spine's spacing rule was laid at global
+route, and 51 pins of that one column were more than 0.6 ns ahead of the
+latest. The rest of the own checks passed as in the first attempt, but
+for the four exact-period rate-switch runs, which signoff/pending lists.
+make exited 2 at 12:11.
+
+A routed ECO stage, flow/eco_skew.tcl, was added for this miss (Third
+recorded attempt).
+

@@ -117,6 +117,12 @@ release 1.2, sign-off           final               +0.271  0.00   +0.078  n/a  
 1.4 A1, ECOs to final           routed ECO          +0.086  n/a    +0.070  n/a       0    hold -0.218 before its stage
 1.4 A1, sign-off 83.33 MHz      final               +2.026  0.00   +0.069  n/a       0    SIGNOFF FAIL, electrical
 1.4 A1, sign-off 100 MHz        final               +0.086  0.00   +0.069  n/a       0    SIGNOFF FAIL, electrical
+1.4 A2, tree, repair            clock tree, repair  +0.12   0.00   +0.10   n/a       n/a  390378a; trim spread 0.581 ns (est.)
+1.4 A2, repair at GRT           global route        +0.07   0.00   +0.35   0         n/a  -0.48 before repair; spine NDR
+1.4 A2, detailed route          detailed route      +0.103  0.00   n/a     0         0    extracted at ss, before the ECOs
+1.4 A2, ECOs to final           routed ECO          +0.081  n/a    +0.052  n/a       0    hold -0.251 before its stage
+1.4 A2, sign-off 83.33 MHz      final               +2.019  0.00   +0.052  n/a       0    SIGNOFF PASS; own skew 0.640
+1.4 A2, sign-off 100 MHz        final               +0.079  0.00   +0.052  n/a       0    SIGNOFF PASS; own skew 0.640
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at

@@ -12,7 +12,7 @@ clk_hr is 12.0 ns in the 83.33 MHz speed grade (signoff/shaula_acq.toml)
 and 10.0 ns in the 100 MHz grade (signoff/shaula_acq_100mhz.toml), which
 release 1.3 adds on the same layout.
 
-![layout](runs/layout.png)
+![layout](runs/layout_release_1_4_attempt1.png)
 
 The design is **not signed off**. The last recorded release is release 1.3
 (runs/release_1_3.rst). Release 1.4 mends the peak detector's detection rule
@@ -45,7 +45,7 @@ figures are in runs/release_1_2.rst and release 1.1's in runs/release_1_1.rst.
 
 | target | limit | release 1.4, attempt 1, 83.33 and 100 MHz (R1.4) | release 1.3, 83.33 MHz (R1.3) | release 1.3, 100 MHz (R1.3) | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL** in both, 29 passed; failed: electrical | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed | `signoff run --record`; runs/reports/signoff_release_1_4.txt and signoff_release_1_3.txt |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL** in both, 29 passed; failed: electrical | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed | `signoff run --record`; runs/reports/signoff_release_1_4_attempt1.txt and signoff_release_1_3.txt |
 | throughput | 1.0 sample per cycle or more | 1.0 | 1.0 | 1.0 | bench `+test=workload` |
 | sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in hr and in lr at both grades, spread 0; gatesim 24 of 24 | 2,056 in hr and in lr, spread 0 | 2,056 in hr and in lr, spread 0 | scripts/latency_figures.py and sign-off gatesim (24 of 24 in both) |
 | power on the bench's workload | at most 147 mW at 12.0 ns (20% below release 1.1) | 132.83 mW; 159.33 mW at 10.0 ns (no goal) | 129.90 mW (sign-off power check) | 155.82 mW (no goal); 155.56 mW by unit, runs/reports/power_release_1_3_100mhz.txt | sign-off power and goals; make power-breakdown |
@@ -59,7 +59,7 @@ figures are in runs/release_1_2.rst and release 1.1's in runs/release_1_1.rst.
 | narrowest clk_acq and clk_core phase, clk_hr at exactly 12.000 or 10.000 ns | half the high-rate period: 6.0 or 5.0 ns | **missed**: at 12.000 ns ss 5.996 ns (clk_acq high) and 5.995 ns (clk_core high), ff 5.988 and 5.985 ns; at 10.000 ns ss 4.996 and 4.995 ns, ff 4.988 and 4.985 ns | **missed**: ss 5.990 ns (clk_acq high), 5.994 ns (clk_core high); ff 5.989 and 5.985 ns | **missed**: ss 4.990 and 4.994 ns; ff 4.989 and 4.985 ns | tests/clock_mux `--exact-periods` on the routed netlist with SDF (pending rows) |
 | the same, clk_hr at 12.033 or 10.033 ns | 6.0 or 5.0 ns | at 12.033 ns ss 6.012 and 6.011 ns, ff 6.004 and 6.001 ns; at 10.033 ns ss 5.012 and 5.011 ns, ff 5.004 and 5.001 ns | ss 6.006 and 6.010 ns; ff 6.005 and 6.001 ns | ss 5.006 and 5.010 ns; ff 5.005 and 5.001 ns | tests/clock_mux, seed 1 |
 | rate switch settle | within 8 clk_lr cycles | 7.01 clk_lr cycles at ss, 7.00 at ff, at both grades | 7.01 clk_lr cycles at ss, 7.00 at ff | 7.01 and 7.00 | the same |
-| setup and hold, all modes | no negative slack | setup +2.026 ns (12.0 ns) and +0.086 ns (10.0 ns) at ss in hr, hold +0.069 ns at ff; runs/reports/worst_paths_release_1_4.txt and _100mhz.txt | setup +2.009 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3.txt | setup +0.069 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3_100mhz.txt | sign-off slack (66 of 66 in each) |
+| setup and hold, all modes | no negative slack | setup +2.026 ns (12.0 ns) and +0.086 ns (10.0 ns) at ss in hr, hold +0.069 ns at ff; runs/reports/worst_paths_release_1_4_attempt1.txt and _100mhz.txt | setup +2.009 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3.txt | setup +0.069 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3_100mhz.txt | sign-off slack (66 of 66 in each) |
 | routing, antennas, parasitics | clean, every net | the same checks pass | routing 6 of 6, antenna and parasitics pass | the same | sign-off |
 | slew and capacitance | Liberty and SDC limits | **missed**: 25 of 28, slew at ss in hr, lr and shift, 7 pins of clock_core_net_430 over, worst 0.5773 ns (signoff/pending) | met at every corner, 28 of 28 | 28 of 28 | sign-off electrical |
 | slew on the write pipelines and SRAM pins at global route | 0.45 ns at ss (90% of the limit) | worst 0.442 ns, 0 of 2,611 pins over at global route; on the final layout 0.465 ns, 6 of 3,271 pins over 0.45 ns and none over 0.5 ns | worst 0.444 ns, 0 of 2,768 pins over; on the final layout 0.474 ns, 9 of 3,440 pins over 0.45 ns and none over 0.5 ns | the same layout | flow/report_pipelines.tcl at global route; flow/report_final_pipelines.tcl |
