@@ -5,7 +5,9 @@
 # read 0.640 ns against 0.6. This stage reads the routed wires at ss and takes the earliest pin's
 # highest tree inverter that still leaves room under the latest pin one drive step down, until the
 # spread is within the target. Skew is read with the derates at one, as the insertion check reads
-# it. The modes differ only ahead of the mux, so the flow SDC's mode stands for both.
+# it, and in the flow SDC's mode alone. In lr the free branch's earliest pin (clock_resumed) reads
+# about 0.02 ns earlier against the core branch than in hr, which the target's 0.04 ns under the
+# limit leaves room for.
 set ::clock_tree_built 1
 set start $::env(BLOCK_DIR)/5_3_7_slew.odb
 source $::env(FLOW_DIR)/load.tcl
