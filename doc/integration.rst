@@ -10,7 +10,7 @@ the Shaula-ACQ interface, and its design in the Shaula-ACQ specification.
 The layout figures below come from the second-pass layout (commit 249a4b8),
 read from its final DEF, its LEF and the project's scripts on its final
 database, except the clock figures, which come from the released layout,
-release 1.3's recorded run (attempt 3, commit a376f26). The pin and strap
+release 1.4's recorded run (attempt 3, commit cb53b4e). The pin and strap
 placement scripts have not changed since. Each table names its source, so that
 it can be replaced when the layout is rebuilt.
 
@@ -103,22 +103,22 @@ selects that pin, with the pin driven by the SDCs'
 figure, with the 5% late derate of the mode SDCs. The earliest is that figure
 without the derate (divided by 1.05), less the script's skew. Both come from
 scripts/clock_insertion.tcl, which make signoff ran on the final database of
-release 1.3's recorded run, with wires extracted by the kit's rules. The
+release 1.4's recorded run, with wires extracted by the kit's rules. The
 banks' write copies in the edge channels are among the pins. At ss the latest
-pins hang from a search-gate column's padding buffer (clock_pad_759) and the
-earliest from the west padding buffer clock_pad_6 (scripts/spine_report.tcl
+pins hang from the gated search column below clock_core_1044 and the earliest
+is the register clock_resumed on the free branch (scripts/spine_report.tcl
 on the same layout).
 
 ===== ======= ============= ============== ============ ========== ===========================
 mode  pin     corner        earliest (ns)  latest (ns)  skew (ns)  source
 ===== ======= ============= ============== ============ ========== ===========================
-hr    clk_hr  ss_100C_1v60  2.549          3.252        0.548      release 1.3's recorded run
-                                                                   (attempt 3, a376f26)
-hr    clk_hr  tt_025C_1v80  1.434          1.822        0.301      the same
-hr    clk_hr  ff_n40C_1v95  0.958          1.205        0.190      the same
-lr    clk_lr  ss_100C_1v60  2.621          3.327        0.548      the same
-lr    clk_lr  tt_025C_1v80  1.474          1.864        0.301      the same
-lr    clk_lr  ff_n40C_1v95  0.983          1.232        0.190      the same
+hr    clk_hr  ss_100C_1v60  2.519          3.212        0.540      release 1.4's recorded run
+                                                                   (attempt 3, cb53b4e)
+hr    clk_hr  tt_025C_1v80  1.396          1.793        0.312      the same
+hr    clk_hr  ff_n40C_1v95  0.939          1.194        0.198      the same
+lr    clk_lr  ss_100C_1v60  2.572          3.291        0.562      the same
+lr    clk_lr  tt_025C_1v80  1.426          1.837        0.324      the same
+lr    clk_lr  ff_n40C_1v95  0.957          1.222        0.207      the same
 ===== ======= ============= ============== ============ ========== ===========================
 
 The insertion limit of 3.5 ns and the skew limit of 0.6 ns are met in every
@@ -130,8 +130,8 @@ straight through the mux. They are written from an ideal edge at the pins and
 without derate, so that the chip's own clock driver and variation come on
 top. Their maximum equals the insertion script's latest arrival read the same
 way (INSERTION_IDEAL_PIN=1), which scripts/check_views.py holds within 1%. On
-release 1.3's views the ratio is 1.000 at every corner, with 2.955 ns
-(clk_hr) and 3.022 ns (clk_lr) at ss (Views). The table above is higher by
+release 1.4's views the ratio is 1.000 at every corner, with 2.919 ns
+(clk_hr) and 2.983 ns (clk_lr) at ss (Views). The table above is higher by
 the clkbuf_8's delay and slew at the pin and by the derate. The models'
 minimum is the earliest register of the pin clock, a synchronizer flop of the
 rate mux, which is not part of clk_acq.
@@ -210,17 +210,18 @@ phase is a high phase in every run:
 clk_hr               narrowest phase, ss     narrowest phase, ff     settle       source
                      (clk_acq, clk_core)     (clk_acq, clk_core)     (clk_lr)
 ==================== ======================= ======================= ============ =============================
-12.033 ns            6.006, 6.010 ns         6.005, 6.001 ns         7.01         release 1.3's recorded run
-                                                                                  (attempt 3, a376f26)
-10.033 ns            5.006, 5.010 ns         5.005, 5.001 ns         7.01         the same
-exactly 12.000 ns    5.990, 5.994 ns,        5.989, 5.985 ns,        6.37         the same
+12.033 ns            6.008, 6.013 ns         6.005, 6.001 ns         7.02         release 1.4's recorded run
+                                                                                  (attempt 3, cb53b4e)
+10.033 ns            5.008, 5.013 ns         5.005, 5.001 ns         7.02         the same
+exactly 12.000 ns    5.992, 5.997 ns,        5.989, 5.985 ns,        6.69         the same
                      missed                  missed
-exactly 10.000 ns    4.990, 4.994 ns,        4.989, 4.985 ns,        6.37         the same
+exactly 10.000 ns    4.992, 4.997 ns,        4.989, 4.985 ns,        6.69         the same
                      missed                  missed
 ==================== ======================= ======================= ============ =============================
 
 The settle is the worst, from the rate_low pin, of the switches made with the
-mux idle, counted in cycles of 25.0 ns.
+mux idle in both runs of each corner (the second with a scan visit), counted in
+cycles of 25.0 ns.
 
 Scan
 ----
@@ -237,13 +238,13 @@ by placement. The rate mux's synchronizers are not in any chain.
 ======== ======= ====== ====== ====== ====== ====== ====== ====== ============================
 chain    0       1      2      3      4      5      6      7      source
 ======== ======= ====== ====== ====== ====== ====== ====== ====== ============================
-flops    1,778   1,778  1,779  1,778  1,778  1,779  1,778  1,779  release 1.3's netlist,
+flops    1,779   1,779  1,779  1,779  1,779  1,779  1,779  1,780  release 1.4's netlist,
                                                                   tests/scan_flush in its
-                                                                  recorded run (a376f26)
+                                                                  recorded run (cb53b4e)
 ======== ======= ====== ====== ====== ====== ====== ====== ====== ============================
 
-The 14,227 scan flops shift through in tests/scan_flush on release 1.3's final
-netlist (release 1.1: 14,102; release 1.0: 14,100).
+The 14,233 scan flops shift through in tests/scan_flush on release 1.4's final
+netlist (release 1.3: 14,227; release 1.1: 14,102; release 1.0: 14,100).
 scan_out is 0 in the RTL before scan is inserted.
 
 Views
@@ -285,20 +286,21 @@ so shift is timed on the netlist, its SPEF and the shift SDC.
 ======================== =============== ============== ============== ==========================
 model figure             ss_100C_1v60    tt_025C_1v80   ff_n40C_1v95   source
 ======================== =============== ============== ============== ==========================
-clk_hr insertion, model  0.188 to        0.106 to       0.071 to       scripts/check_views.py on
-                         2.955 ns        1.655 ns       1.096 ns       release 1.3's views
-clk_lr insertion, model  0.163 to        0.091 to       0.062 to       the same
-                         3.022 ns        1.693 ns       1.119 ns
-slowest clock to out     14.677 ns       8.680 ns       6.263 ns       the same
-wire capacitance         776.0 pF        713.6 pF       636.2 pF       the same
+clk_hr insertion, model  0.186 to        0.104 to       0.070 to       scripts/check_views.py on
+                         2.919 ns        1.629 ns       1.085 ns       release 1.4's views
+clk_lr insertion, model  0.164 to        0.091 to       0.061 to       the same
+                         2.983 ns        1.664 ns       1.108 ns
+slowest clock to out     14.669 ns       8.690 ns       6.272 ns       the same
+wire capacitance         777.9 pF        715.2 pF       637.6 pF       the same
 ======================== =============== ============== ============== ==========================
 
-Release 1.3's views are those of its recorded run (commit a376f26). Its
-LEF equals release 1.2's (the two files compared equal), so the outline,
-pins and straps are unchanged; the netlist has 125,777 instances, and the
-SDCs of both grades are among the views. Each model's insertion equals the
-insertion script's from an ideal edge at the pins (ratio 1.000 at every
-corner).
+Release 1.4's views are those of its recorded run (commit cb53b4e). Its
+LEF has 181 signal pins, 138 supply straps and four obstruction rectangles.
+The pin and strap scripts have not changed since release 1.3, and the LEF
+file was not compared with release 1.3's. The netlist has 126,040
+instances, and the SDCs of both grades are among the views. Each model's
+insertion equals the insertion script's from an ideal edge at the pins
+(ratio 1.000 at every corner).
 
 Estimates
 ---------

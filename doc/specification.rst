@@ -1356,21 +1356,25 @@ by the kit's rules at each corner's end, scripts/clock_insertion.tcl measured:
 ======  ==============  ==========  ========  ==========================================
 mode    corner          insertion   skew      run
 ======  ==============  ==========  ========  ==========================================
-hr      ss_100C_1v60    3.252 ns    0.548 ns  release 1.3's recorded run (attempt 3,
-                                              commit a376f26), final database
-hr      tt_025C_1v80    1.822 ns    0.301 ns  the same
-hr      ff_n40C_1v95    1.205 ns    0.190 ns  the same
-lr      ss_100C_1v60    3.327 ns    0.548 ns  the same
-lr      tt_025C_1v80    1.864 ns    0.301 ns  the same
-lr      ff_n40C_1v95    1.232 ns    0.190 ns  the same
+hr      ss_100C_1v60    3.212 ns    0.540 ns  release 1.4's recorded run (attempt 3,
+                                              commit cb53b4e), final database
+hr      tt_025C_1v80    1.793 ns    0.312 ns  the same
+hr      ff_n40C_1v95    1.194 ns    0.198 ns  the same
+lr      ss_100C_1v60    3.291 ns    0.562 ns  the same
+lr      tt_025C_1v80    1.837 ns    0.324 ns  the same
+lr      ff_n40C_1v95    1.222 ns    0.207 ns  the same
 ======  ==============  ==========  ========  ==========================================
 
 Both limits are met in every mode and corner. At ss the latest pins hang from
-a search-gate column's padding buffer (clock_pad_759) and the earliest from
-the west padding buffer clock_pad_6, as scripts/spine_report.tcl reads the
-same layout's hand-off SPEF (2.620 to 3.168 ns in lr without derate).
-runs/clock_tree.rst, runs/clock_tree_leaves.rst, runs/clock_tree_closure.rst
-and runs/release_1_3.rst give the shapes tried and the causes.
+the gated search column below clock_core_1044, and the earliest is the
+register clock_resumed on the free branch, as scripts/spine_report.tcl reads
+the same layout's hand-off SPEF (2.572 to 3.134 ns in lr without derate).
+The tree's trim balances the columns on placement parasitics, so the routed
+skew stage moves the earliest column's root one drive step down where the
+spread at ss is over 0.56 ns (clock_core_499 on this layout).
+runs/clock_tree.rst, runs/clock_tree_leaves.rst, runs/clock_tree_closure.rst,
+runs/release_1_3.rst and runs/release_1_4.rst give the shapes tried and the
+causes.
 
 Pulse width
 ~~~~~~~~~~~
@@ -1412,12 +1416,12 @@ these narrowest phases, each a high phase:
 ==================== ======================= ======================= ===============================
 clk_hr               ss (clk_acq, clk_core)  ff (clk_acq, clk_core)  run
 ==================== ======================= ======================= ===============================
-exactly 12.000 ns    5.990, 5.994 ns,        5.989, 5.985 ns,        release 1.3's recorded run
-                     missed                  missed                  (attempt 3, commit a376f26)
-exactly 10.000 ns    4.990, 4.994 ns,        4.989, 4.985 ns,        the same
+exactly 12.000 ns    5.992, 5.997 ns,        5.989, 5.985 ns,        release 1.4's recorded run
+                     missed                  missed                  (attempt 3, commit cb53b4e)
+exactly 10.000 ns    4.992, 4.997 ns,        4.989, 4.985 ns,        the same
                      missed                  missed
-12.033 ns            6.006, 6.010 ns         6.005, 6.001 ns         the same
-10.033 ns            5.006, 5.010 ns         5.005, 5.001 ns         the same
+12.033 ns            6.008, 6.013 ns         6.005, 6.001 ns         the same
+10.033 ns            5.008, 5.013 ns         5.005, 5.001 ns         the same
 ==================== ======================= ======================= ===============================
 
 At the exact period the limit is missed by up to 15 ps (clk_core at ff), and

@@ -8,11 +8,12 @@ SIGNOFF_FLAGS=--record` on 14 threads in a clean clone with the locked files
 beside it, whose build folder held a layout that `make final` had built from
 the same flow inputs. The first failed sign-off on the slew of one clock tree
 net, the second passed sign-off at both grades but missed the clock skew at
-ss in the project's own checks, and the third is described under Third
-recorded attempt.
+ss in the project's own checks, and the third, the release's record,
+passed sign-off at both grades and every own check except the four
+exact-period rate-switch runs that signoff/pending lists.
 
-Cause and fix
--------------
+The detection rule
+------------------
 
 The previous rule took a candidate only with min_kept repetitions kept,
 confirmed a best after PEAK_HOLD = 32 samples without a greater candidate,
@@ -252,4 +253,111 @@ make exited 2 at 12:11.
 
 A routed ECO stage, flow/eco_skew.tcl, was added for this miss (Third
 recorded attempt).
+
+Third recorded attempt
+----------------------
+
+Cause and fix
+~~~~~~~~~~~~~
+
+flow/eco_skew.tcl is the stage 5_3_8_skew between the last slew stage and
+the final database. It reads the slew stage's wires extracted at ss and the
+arrival at every clock pin of clk_acq without derates. While the spread is
+over 0.56 ns, it takes the earliest pin's highest tree inverter whose latest
+pin is at least 0.3 ns ahead of the overall latest, and moves it one drive
+step down (clkinv_16 to 8 to 4 to 2, so no edge changes sense). A step is
+kept only if it narrows the spread and leaves every slew at that inverter's
+pins within 0.45 ns. The changed nets are routed again incrementally, with
+the antenna rounds of the other ECO stages.
+
+.. code-block:: text
+
+   eco_skew: skew 0.640 ns at ss, earliest u_delay.u_bank1.u_macro/clk1 at 2.452 ns, latest 3.091 ns
+   eco_skew: clock_core_499 sky130_fd_sc_hd__clkinv_16 -> sky130_fd_sc_hd__clkinv_8, skew 0.640 -> 0.548 ns, slew 0.290 ns
+   eco: 2 nets changed
+   eco: 0 router violations
+   eco: 0 antenna nets
+
+The pins below the column root clock_core_499 now arrive about 0.10 ns later. The other
+load of the spine net above it is the gated search column, which holds the
+latest pins, and it arrives about 0.03 ns earlier, because the smaller
+inverter loads that net less. Before the run, the same resize on the second
+attempt's sign-off extraction gave setup +0.079 to +0.057 ns at ss and
+10.0 ns in hr, and hold at ff unchanged at +0.052 ns.
+
+The layout run and the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`make final views-handoff` ran at commit cb53b4e on 8 threads in a copy of
+the second attempt's build folder, so only the new stage and what follows it
+ran: the extraction of 5_3_7_slew at ss, the skew stage (15:41 to 15:52,
+611 s), the final database and GDS at 15:53 and the views. `make signoff
+SIGNOFF_FLAGS=--record` of the same commit then ran from 16:12 in a clean
+clone with the locked files beside it, whose build folder was that folder,
+and make redid no stage.
+
+=================================  ==================================  ==================================
+check                              83.33 MHz grade (shaula_acq)        100 MHz grade (shaula_acq_100mhz)
+=================================  ==================================  ==================================
+verdict                            **SIGNOFF PASS shaula_acq: 30       **SIGNOFF PASS shaula_acq_100mhz:
+                                   passed**                            30 passed**
+slack                              66 of 66; setup +1.9888 ns (hr,     66 of 66; setup +0.0488 ns (hr,
+                                   ss), hold +0.0525 ns (hr, ff)       ss), hold +0.0525 ns (hr, ff)
+electrical                         28 of 28                            28 of 28
+power on the workload              133.11 mW (goal 147 mW)             159.67 mW
+IR drop                            0.052% on VDD (0.94 mV)             0.062% on VDD (1.12 mV)
+bench, coverage                    17 of 17; 98.9% of lines and 99.0%  the same
+                                   of branches by the main bench
+mutants                            29 of 30, 16 of 20 control          the same draw
+equiv, rtl, gatesim                6 of 6, 7 of 7, 24 of 24            the same
+routing, antenna, DRC, LVS         6 of 6, 1 of 1, 3 of 3, 10 of 10    the same
+cells                              100,887 synthesized, 126,040 in     the same netlist
+                                   the hand-off netlist
+=================================  ==================================  ==================================
+
+The mutant survivors are 1, 93, 96, 104 and 105. The verdict lines are in
+runs/reports/signoff_release_1_4.txt and the worst paths in
+runs/reports/worst_paths_release_1_4.txt and
+runs/reports/worst_paths_release_1_4_100mhz.txt. The figures of both runs
+are in runs/signoff.csv, and the layout picture is runs/layout.png.
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+make signoff ran the project's own checks on the final layout beside the
+two sign-off runs (build/shaula_acq/logs/checks.log of the run):
+
+.. code-block:: text
+
+   hr: clock_insertion: ss_100C_1v60: 14245 clock pins, insertion 3.212 ns at u_search.u_frequency.previous_x_im[12]$_DFFE_PP_/CLK (limit 3.5), skew 0.540 ns from clock_resumed$_DFF_P_/CLK (limit 0.6): pass
+   lr: clock_insertion: ss_100C_1v60: 14245 clock pins, insertion 3.291 ns at u_search.u_frequency.previous_x_im[12]$_DFFE_PP_/CLK (limit 3.5), skew 0.562 ns from clock_resumed$_DFF_P_/CLK (limit 0.6): pass
+
+- clock insertion and skew pass in both modes at every corner: at tt 1.793
+  and 1.837 ns with 0.312 and 0.324 ns of skew, at ff 1.194 and 1.222 ns
+  with 0.198 and 0.207 ns (hr and lr);
+- the rate-switch runs on the routed netlist with SDF pass at clk_hr 12.033
+  and 10.033 ns (narrowest phase 6.001 and 5.001 ns, clk_core high at ff,
+  settle at most 7.02 clk_lr at ss), and the four runs at exactly 12.000
+  and 10.000 ns miss as before (5.985 and 4.985 ns, clk_core high at ff),
+  which signoff/pending lists;
+- the scan flush (9 of 9, 14,233 scan flops), scan entry with its three
+  planted faults caught, scan exit, reset_x in hr and lr, latency 2,056 in
+  both modes at both grades, the write pipelines at 0.469 ns worst (1 of
+  3,375 pins over 0.45 ns, none over 0.5 ns), and the view check, 15 of 15
+  views (126,040 instances, model insertion ratio 1.000 at every corner);
+- the RTL checks: write copies with both planted faults caught, the
+  timeline with detect at n0 + 263 and a margin of 319 cycles, the
+  clock-gating check on 12 runs with its four planted faults caught, the
+  correlator and the replace test with their planted faults caught, the
+  detector bench, whose four detection runs fail with the previous rule
+  planted, and the comparison with the live gate held open, every port
+  equal in 5,826 sweep runs and 377 threshold-packet runs.
+
+make exited 2 at 17:45 for the four exact-period rate-switch runs alone.
+
+The 100 MHz grade's worst setup path, +0.0488 ns at ss in hr, runs from
+the core reset synchronizer (u_reset.u_sync.data_out) to the enable of the
+search gate u_search_gate.u_cell_492. The same path class was the worst in
+the first attempt at 12.0 ns. The estimate before the run, on the second
+attempt's extraction, was +0.057 ns.
 

@@ -123,6 +123,9 @@ release 1.2, sign-off           final               +0.271  0.00   +0.078  n/a  
 1.4 A2, ECOs to final           routed ECO          +0.081  n/a    +0.052  n/a       0    hold -0.251 before its stage
 1.4 A2, sign-off 83.33 MHz      final               +2.019  0.00   +0.052  n/a       0    SIGNOFF PASS; own skew 0.640
 1.4 A2, sign-off 100 MHz        final               +0.079  0.00   +0.052  n/a       0    SIGNOFF PASS; own skew 0.640
+1.4 A3, skew stage              routed ECO          n/a     n/a    n/a     n/a       0    cb53b4e; clock_core_499 to clkinv_8, skew 0.548 (est.)
+1.4 A3, sign-off 83.33 MHz      final               +1.989  0.00   +0.052  n/a       0    SIGNOFF PASS, 30 passed; skew 0.540/0.562
+1.4 A3, sign-off 100 MHz        final               +0.049  0.00   +0.052  n/a       0    SIGNOFF PASS, 30 passed
 ==============================  ==================  ======  =====  ======  ========  ===  =============================
 
 From the designed tree on, setup is at ss with slow libraries alone and hold at

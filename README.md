@@ -12,57 +12,56 @@ clk_hr is 12.0 ns in the 83.33 MHz speed grade (signoff/shaula_acq.toml)
 and 10.0 ns in the 100 MHz grade (signoff/shaula_acq_100mhz.toml), which
 release 1.3 adds on the same layout.
 
-![layout](runs/layout_release_1_4_attempt1.png)
+![layout](runs/layout.png)
 
-The design is **not signed off**. The last recorded release is release 1.3
-(runs/release_1_3.rst). Release 1.4 mends the peak detector's detection rule
-so that one preamble gives at most one detection, at its end (Release 1.4
-below). Its first recorded attempt, `make signoff SIGNOFF_FLAGS=--record` of
-commit ff5d849 on a layout built by the same flow inputs from commit cee2076
-(runs/release_1_4.rst), ended **SIGNOFF FAIL** in both configurations on one
-check alone: electrical, where seven pins of one clock tree net read up to
-0.5773 ns of slew at ss against 0.5 ns. Every other sign-off check passed (29
-in each configuration): setup +2.026 ns at 12.0 ns and +0.086 ns at 10.0 ns
-(ss, hr), hold +0.069 ns (ff), power on the bench's workload 132.83 mW
-against the goal of 147 mW and 159.33 mW at 10.0 ns. The slew miss stands in
-signoff/pending with its figure and cause. The exact-period rate-switch
-runs of release 1.3 are still missed (pulse_width_exact_12ns and
-pulse_width_exact_10ns in signoff/pending), and `signoff run --release` was
-not run. The layout picture above is release 1.4's first attempt; release
-1.3's is runs/layout_release_1_3.png.
+Release 1.4 is the current release. It mends the peak detector's detection
+rule so that one preamble gives at most one detection, at its end (Release
+1.4 below). Its third recorded attempt, `make signoff SIGNOFF_FLAGS=--record`
+of commit cb53b4e (runs/release_1_4.rst), ended **SIGNOFF PASS** in both
+configurations on one layout, 30 checks each: setup +1.989 ns at 12.0 ns
+and +0.049 ns at 10.0 ns (ss, hr), hold +0.052 ns (ff), power on the
+bench's workload 133.11 mW against the goal of 147 mW and 159.67 mW at
+10.0 ns. The project's own checks on that layout pass, clock skew 0.540 ns
+(hr) and 0.562 ns (lr) at ss among them, except the four rate-switch runs
+with the pin clocks at exactly 12.000 and 10.000 ns, whose narrowest phase
+misses half the period by up to 15 ps (pulse_width_exact_12ns and
+pulse_width_exact_10ns in signoff/pending). That target is therefore not
+met, and `signoff run --release` was not run. The layout picture above is
+that of the record.
 
 ## Targets and measured results
 
 "ss" is ss_100C_1v60, "tt" tt_025C_1v80 and "ff" ff_n40C_1v95. "R1.4" is
-release 1.4's first recorded attempt: `make signoff SIGNOFF_FLAGS=--record`
-of commit ff5d849, whose layout came from the same flow inputs at commit
-cee2076, with the sign-off command of each configuration and the project's
-own checks on its one final layout (runs/release_1_4.rst). "R1.3" is release
-1.3's recorded run, attempt 3 at commit a376f26 (runs/release_1_3.rst). The
-83.33 MHz figures are signoff/shaula_acq.toml's (clk_hr 12.0 ns), the 100 MHz
-figures signoff/shaula_acq_100mhz.toml's (clk_hr 10.0 ns). Release 1.2's
-figures are in runs/release_1_2.rst and release 1.1's in runs/release_1_1.rst.
+release 1.4's recorded run, its third recorded attempt: `make signoff
+SIGNOFF_FLAGS=--record` of commit cb53b4e, with the sign-off command of each
+configuration and the project's own checks on its one final layout
+(runs/release_1_4.rst). "R1.3" is release 1.3's recorded run, attempt 3 at
+commit a376f26 (runs/release_1_3.rst). The 83.33 MHz figures are
+signoff/shaula_acq.toml's (clk_hr 12.0 ns), the 100 MHz figures
+signoff/shaula_acq_100mhz.toml's (clk_hr 10.0 ns). The first two attempts
+of release 1.4 and the figures of releases 1.1 and 1.2 are in their run
+records.
 
-| target | limit | release 1.4, attempt 1, 83.33 and 100 MHz (R1.4) | release 1.3, 83.33 MHz (R1.3) | release 1.3, 100 MHz (R1.3) | run |
+| target | limit | release 1.4, 83.33 and 100 MHz (R1.4) | release 1.3, 83.33 MHz (R1.3) | release 1.3, 100 MHz (R1.3) | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL** in both, 29 passed; failed: electrical | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed | `signoff run --record`; runs/reports/signoff_release_1_4_attempt1.txt and signoff_release_1_3.txt |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** in both, 30 passed | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed | `signoff run --record`; runs/reports/signoff_release_1_4.txt and signoff_release_1_3.txt |
 | throughput | 1.0 sample per cycle or more | 1.0 | 1.0 | 1.0 | bench `+test=workload` |
 | sample latency, hr and lr | at most 2,056 cycles, equal in both modes | 2,056 in hr and in lr at both grades, spread 0; gatesim 24 of 24 | 2,056 in hr and in lr, spread 0 | 2,056 in hr and in lr, spread 0 | scripts/latency_figures.py and sign-off gatesim (24 of 24 in both) |
-| power on the bench's workload | at most 147 mW at 12.0 ns (20% below release 1.1) | 132.83 mW; 159.33 mW at 10.0 ns (no goal) | 129.90 mW (sign-off power check) | 155.82 mW (no goal); 155.56 mW by unit, runs/reports/power_release_1_3_100mhz.txt | sign-off power and goals; make power-breakdown |
+| power on the bench's workload | at most 147 mW at 12.0 ns (20% below release 1.1) | 133.11 mW; 159.67 mW at 10.0 ns (no goal) | 129.90 mW (sign-off power check) | 155.82 mW (no goal); 155.56 mW by unit, runs/reports/power_release_1_3_100mhz.txt | sign-off power and goals; make power-breakdown |
 | bench | every run passes | 17 of 17 in both | 17 of 17 | 17 of 17 | sign-off bench |
-| coverage | 90% of lines and branches | 99.06% of lines (1,584 of 1,599), 99.12% of branches (901 of 909), with the extra bench; 98.9% and 99.0% by the main bench alone | 98.9% of lines (1,580 of 1,597), 99.0% of branches (900 of 909) | the same | sign-off coverage |
-| mutants | 85% of all, 70% of control | 29 of 30, 15 of 20 control; at 4e4ae95, after the record, 16 of 20 (survivors below) | 29 of 30, 17 of 20 control (one more proved equivalent); survivors below | the same draw | sign-off mutants |
-| size | 38,000 cells planned | 100,887 cells synthesized (+186 on release 1.3); 125,988 placed | 100,701 cells synthesized at LANES 3 (+6,126 on release 1.2); 125,777 instances in the hand-off netlist; sign-off's size count 98,739, buffers and ties aside, against its bound of 114,000 | the same netlist | sign-off size; check_views.py |
+| coverage | 90% of lines and branches | 98.9% of lines and 99.0% of branches by the main bench alone | 98.9% of lines (1,580 of 1,597), 99.0% of branches (900 of 909) | the same | sign-off coverage |
+| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 control (survivors below) | 29 of 30, 17 of 20 control (one more proved equivalent); survivors below | the same draw | sign-off mutants |
+| size | 38,000 cells planned | 100,887 cells synthesized (+186 on release 1.3); 126,040 instances in the hand-off netlist | 100,701 cells synthesized at LANES 3 (+6,126 on release 1.2); 125,777 instances in the hand-off netlist; sign-off's size count 98,739, buffers and ties aside, against its bound of 114,000 | the same netlist | sign-off size; check_views.py |
 | outline | frozen die 5,382,400 um2 at most | the same | die 2,834.98 x 1,898.56 um, core 2,814.74 x 1,876.80 um, as release 1.1 | the same layout | sign-off size, placement |
-| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.361 ns (hr), 3.434 ns (lr); tt 1.881, 1.922 ns; ff 1.270, 1.297 ns | ss 3.252 ns (hr), 3.327 ns (lr); tt 1.822, 1.864 ns; ff 1.205, 1.232 ns | the same tree | scripts/clock_insertion.tcl on final.odb |
-| clock skew | 0.6 ns | ss 0.548 ns, tt 0.296 ns, ff 0.201 ns | ss 0.548 ns, tt 0.301 ns, ff 0.190 ns | the same tree | the same |
-| narrowest clk_acq and clk_core phase, clk_hr at exactly 12.000 or 10.000 ns | half the high-rate period: 6.0 or 5.0 ns | **missed**: at 12.000 ns ss 5.996 ns (clk_acq high) and 5.995 ns (clk_core high), ff 5.988 and 5.985 ns; at 10.000 ns ss 4.996 and 4.995 ns, ff 4.988 and 4.985 ns | **missed**: ss 5.990 ns (clk_acq high), 5.994 ns (clk_core high); ff 5.989 and 5.985 ns | **missed**: ss 4.990 and 4.994 ns; ff 4.989 and 4.985 ns | tests/clock_mux `--exact-periods` on the routed netlist with SDF (pending rows) |
-| the same, clk_hr at 12.033 or 10.033 ns | 6.0 or 5.0 ns | at 12.033 ns ss 6.012 and 6.011 ns, ff 6.004 and 6.001 ns; at 10.033 ns ss 5.012 and 5.011 ns, ff 5.004 and 5.001 ns | ss 6.006 and 6.010 ns; ff 6.005 and 6.001 ns | ss 5.006 and 5.010 ns; ff 5.005 and 5.001 ns | tests/clock_mux, seed 1 |
-| rate switch settle | within 8 clk_lr cycles | 7.01 clk_lr cycles at ss, 7.00 at ff, at both grades | 7.01 clk_lr cycles at ss, 7.00 at ff | 7.01 and 7.00 | the same |
-| setup and hold, all modes | no negative slack | setup +2.026 ns (12.0 ns) and +0.086 ns (10.0 ns) at ss in hr, hold +0.069 ns at ff; runs/reports/worst_paths_release_1_4_attempt1.txt and _100mhz.txt | setup +2.009 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3.txt | setup +0.069 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3_100mhz.txt | sign-off slack (66 of 66 in each) |
+| clock insertion from clk_hr and clk_lr | 3.5 ns at every corner | ss 3.212 ns (hr), 3.291 ns (lr); tt 1.793, 1.837 ns; ff 1.194, 1.222 ns | ss 3.252 ns (hr), 3.327 ns (lr); tt 1.822, 1.864 ns; ff 1.205, 1.232 ns | the same tree | scripts/clock_insertion.tcl on final.odb |
+| clock skew | 0.6 ns | ss 0.540 ns (hr), 0.562 ns (lr); tt 0.312, 0.324 ns; ff 0.198, 0.207 ns | ss 0.548 ns, tt 0.301 ns, ff 0.190 ns | the same tree | the same |
+| narrowest clk_acq and clk_core phase, clk_hr at exactly 12.000 or 10.000 ns | half the high-rate period: 6.0 or 5.0 ns | **missed**: at 12.000 ns ss 5.992 ns (clk_acq high) and 5.997 ns (clk_core high), ff 5.989 and 5.985 ns; at 10.000 ns ss 4.992 and 4.997 ns, ff 4.989 and 4.985 ns | **missed**: ss 5.990 ns (clk_acq high), 5.994 ns (clk_core high); ff 5.989 and 5.985 ns | **missed**: ss 4.990 and 4.994 ns; ff 4.989 and 4.985 ns | tests/clock_mux `--exact-periods` on the routed netlist with SDF (pending rows) |
+| the same, clk_hr at 12.033 or 10.033 ns | 6.0 or 5.0 ns | at 12.033 ns ss 6.008 and 6.013 ns, ff 6.005 and 6.001 ns; at 10.033 ns ss 5.008 and 5.013 ns, ff 5.005 and 5.001 ns | ss 6.006 and 6.010 ns; ff 6.005 and 6.001 ns | ss 5.006 and 5.010 ns; ff 5.005 and 5.001 ns | tests/clock_mux, seed 1 |
+| rate switch settle | within 8 clk_lr cycles | at most 7.02 clk_lr cycles at ss, 7.00 at ff, at both grades | 7.01 clk_lr cycles at ss, 7.00 at ff | 7.01 and 7.00 | the same |
+| setup and hold, all modes | no negative slack | setup +1.989 ns (12.0 ns) and +0.049 ns (10.0 ns) at ss in hr, hold +0.052 ns at ff; runs/reports/worst_paths_release_1_4.txt and _100mhz.txt | setup +2.009 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3.txt | setup +0.069 ns at ss (hr), hold +0.075 ns at ff; runs/reports/worst_paths_release_1_3_100mhz.txt | sign-off slack (66 of 66 in each) |
 | routing, antennas, parasitics | clean, every net | the same checks pass | routing 6 of 6, antenna and parasitics pass | the same | sign-off |
-| slew and capacitance | Liberty and SDC limits | **missed**: 25 of 28, slew at ss in hr, lr and shift, 7 pins of clock_core_net_430 over, worst 0.5773 ns (signoff/pending) | met at every corner, 28 of 28 | 28 of 28 | sign-off electrical |
-| slew on the write pipelines and SRAM pins at global route | 0.45 ns at ss (90% of the limit) | worst 0.442 ns, 0 of 2,611 pins over at global route; on the final layout 0.465 ns, 6 of 3,271 pins over 0.45 ns and none over 0.5 ns | worst 0.444 ns, 0 of 2,768 pins over; on the final layout 0.474 ns, 9 of 3,440 pins over 0.45 ns and none over 0.5 ns | the same layout | flow/report_pipelines.tcl at global route; flow/report_final_pipelines.tcl |
+| slew and capacitance | Liberty and SDC limits | met at every corner, 28 of 28 in both | met at every corner, 28 of 28 | 28 of 28 | sign-off electrical |
+| slew on the write pipelines and SRAM pins at global route | 0.45 ns at ss (90% of the limit) | worst 0.442 ns, 0 of 2,677 pins over at global route; on the final layout 0.469 ns, 1 of 3,375 pins over 0.45 ns and none over 0.5 ns | worst 0.444 ns, 0 of 2,768 pins over; on the final layout 0.474 ns, 9 of 3,440 pins over 0.45 ns and none over 0.5 ns | the same layout | flow/report_pipelines.tcl at global route; flow/report_final_pipelines.tcl |
 | clocks | built tree, sharp edges, port registers near the mean | 15 of 15 | 15 of 15 | 15 of 15 | sign-off clocks |
 | static IR drop, DRC, LVS | 3% per rail, clean | IR 0.052% (VDD) at 12.0 ns, 0.062% at 10.0 ns; DRC 3 of 3, LVS 10 of 10 | IR 0.052% (VDD) and 0.047% (VSS); DRC 3 of 3, LVS 10 of 10 | IR 0.062% (VDD, 1.12 mV, 7.2 mW per SRAM) and 0.057% (VSS); DRC 3 of 3, LVS 10 of 10 | sign-off ir, drc, lvs |
 | register equivalence | every register | equiv 6 of 6; rtl 7 of 7, with 1 of 43,553 compare points (u_peak.best_margin[23]) resting on random runs | equiv 6 of 6 (14,255 registers' next states, 14,251 clocks and resets); rtl 7 of 7, with 1 of 43,535 compare points (u_peak.best_margin[23]) resting on 64 random runs of 20,000 cycles, which find no difference | the same | sign-off equiv and rtl |
@@ -70,8 +69,8 @@ figures are in runs/release_1_2.rst and release 1.1's in runs/release_1_1.rst.
 | write enable copies, timeline, correlator sums, peak replace | pass, each seen to fail on its planted faults | write copies pass on six bench runs, both planted faults caught; timeline 4 frames, detect at 263, margin 319 cycles; correlator sums pass, its planted fault caught; the replace test passes, its four planted faults caught; the detector bench passes and fails its four detection runs with the previous rule planted | write copies pass on six bench runs, both planted faults caught; timeline 4 frames, detect at 40, margin 542 cycles; correlator sums pass, its planted fault caught; the peak detector's replace test passes, its three planted faults caught | the same RTL | tests/write_copies, tests/correlator, tests/peak_replace |
 | the RTL against its own copy with the live gate held open (R1.4), against release 1.1's and 1.2's (R1.3) | equal at every port under the operating conditions (R1.4); equal to 1.2, to 1.1 except a threshold packet in the free span (R1.3) | equal at every port in 5,826 sweep runs and 377 threshold-packet runs at 12.0 ns; its planted fault caught in development | equal to release 1.2 in all 1,964 early-preamble runs and 102 threshold-packet runs; equal to release 1.1 in the 1,964 runs, and the fade_threshold packet differs only at tlast n_pred - 250 to n_pred - 221, inside the free span to n_pred - 188 (both at clk_hr 12.0 ns in this run) | the same RTL (not run at 10.0 ns in R1.3) | tests/release_comparison |
 | scan chains, scan entry, reset_x, scan exit | pass | 8 chains flush (9 of 9 checks, 14,233 scan flops); scan entry passes and its three planted faults fail it; no unknown control output after reset in hr and lr; scan exit passes | 8 chains flush (9 of 9 checks, 14,227 scan flops); scan entry from a running clock with both gates closed passes and its three planted faults fail it; no unknown control output after reset in hr and lr; scan exit passes | the same netlist | tests/scan_flush, tests/reset_x on the final netlist |
-| hand-off views | every view matches the layout | 15 of 15 views pass (181 ports, 125,994 instances) | 15 of 15 views pass (181 ports, 125,777 instances), the SDCs of hr, lr and shift of both grades among them; the models' insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | the same views | scripts/check_views.py |
-| CI | 20 minutes | a rehearsal of ff5d849 (`bash .ci/run` in a clean clone with an empty HOME, beside the record's sign-off runs at a lower priority) passed in 1,448 s, and one of 895334e beside the record's last checks in 1,298 s; the CI's own time is the CI host's | **missed** by the CI's own run: 1,530 s at the landing of a376f26, the record's commit; a rehearsal of 1ff5b99 (`bash .ci/run` in a clean clone with an empty HOME on this machine's 15 cores, nothing beside it) took 1,070 s (Misses below) | the same run | .ci/run |
+| hand-off views | every view matches the layout | 15 of 15 views pass (181 ports, 126,040 instances), model insertion ratio 1.000 at every corner | 15 of 15 views pass (181 ports, 125,777 instances), the SDCs of hr, lr and shift of both grades among them; the models' insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | the same views | scripts/check_views.py |
+| CI | 20 minutes | 1,140 s at the landing of 2f60fdf; a rehearsal of cb53b4e (`bash .ci/run` in a clean clone with an empty HOME, beside the record's sign-off runs at a lower priority) passed in 1,457 s; the CI's own time is the CI host's | **missed** by the CI's own run: 1,530 s at the landing of a376f26, the record's commit; a rehearsal of 1ff5b99 (`bash .ci/run` in a clean clone with an empty HOME on this machine's 15 cores, nothing beside it) took 1,070 s (Misses below) | the same run | .ci/run |
 
 The size is 2.6 times the planned 38,000 cells at the smallest accepted lane
 count (98,927 cells in sign-off's count, buffers and ties aside, at LANES 3). runs/synthesis_lanes.rst gives the sweep and the cause.
@@ -79,24 +78,28 @@ count (98,927 cells in sign-off's count, buffers and ties aside, at LANES 3). ru
 ## Misses and weaknesses
 
 - The 6.0 ns phase of clk_acq and clk_core at a pin clock of exactly
-  12.000 ns is missed by up to 15 ps on release 1.2 (5.985 ns, clk_core at
-  ff; release 1.1: 14 ps, 5.986 ns). The gate and
+  12.000 ns is missed by up to 15 ps on release 1.4's recorded layout
+  (5.985 ns, clk_core at ff), as on releases 1.2 and 1.3 (release 1.1:
+  14 ps, 5.986 ns). The gate and
   merge NAND3s take the rising and the falling pin edge through different
   arcs, and the difference changes sign between ss and ff with the load and
   the input edge. Three attempts (every mix of the three NAND3 sizes, the
   clock on input C, a lighter core merge load) left at least 10 ps
   (runs/netlist_results.rst, specification, Pulse width). With clk_hr at
-  12.033 ns, as the bench picks it, every phase passes, with 1 ps to spare on
-  release 1.2 (clk_core high, 6.001 ns at ff).
-- Release 1.3's margins are thin at the 100 MHz grade: setup +0.069 ns at
-  ss in hr (a search lane's sample register to another lane's cosine
-  product register), the spine's first segment 0.481 ns of slew at ss
-  against 0.5 ns, and the skew at ss 0.548 ns against 0.6 ns
-  (runs/release_1_3.rst). Two recorded attempts failed before the record:
-  the first on two spine pins (0.5085 and 0.5062 ns of slew at ss) and the
-  100 MHz grade's peak detector setup (-0.2265 ns), the second on a
-  sign-off process killed by the kernel's OOM killer, two pending rows that
-  no longer failed and a skew of 0.600 ns at ss. The RTL synthesizes to
+  12.033 ns, as the bench picks it, every phase passes, with 1 ps to spare
+  (clk_core high, 6.001 ns at ff).
+- Release 1.4's margins are thin: setup +0.049 ns at ss in hr at the
+  100 MHz grade and the skew at ss 0.562 ns in lr against 0.6 ns
+  (runs/release_1_4.rst). The tree's trim balances the columns on
+  placement parasitics, while the spine's double-spacing rule is laid at
+  global route, after it. On release 1.4's second recorded attempt the far
+  east column then arrived about 0.1 ns early and the skew at ss read
+  0.640 ns, although both sign-off configurations passed. The routed skew
+  stage (flow/eco_skew.tcl) now moves that column's root a drive step down.
+  It reads the skew in the flow SDC's mode (hr) alone, and lr reads
+  0.022 ns wider on the record. Release 1.3's record had the same thin
+  margins (setup +0.069 ns at 10.0 ns, skew 0.548 ns), after two failed
+  attempts (runs/release_1_3.rst). Release 1.3's RTL synthesizes to
   100,701 cells, 6,126 more than release 1.2's. 3,852 of them came with a
   last change that adds no logic: ABC maps the flat design in one call and
   moves the count by about 4% on changes that leave the logic equal (a
@@ -106,15 +109,13 @@ count (98,927 cells in sign-off's count, buffers and ties aside, at LANES 3). ru
   narrowest phase is 4.985 ns (clk_core at ff) against 5.0 ns, for the same
   cause, and 5.001 ns at 10.033 ns (pulse_width_exact_10ns in
   signoff/pending), on release 1.2's netlist and again on the netlists of
-  release 1.3's three recorded attempts, whose exact 12.000 ns runs give
+  release 1.3's and 1.4's recorded attempts, whose exact 12.000 ns runs give
   5.985 ns as release 1.2's do.
-- CI took 1,530 s at the landing of a376f26, the record's commit (1,314 s
-  at 93e92cc), over its aim of 20 minutes. A rehearsal of commit 1ff5b99
-  from a clean clone with an empty HOME, alone on this machine's 15 cores,
-  took 1,070 s (16:17 to 16:35), so the CI host's time, not measured here,
-  decides the miss. Global placement of the 100,701-cell netlist, which CI
-  runs, takes 15 to 17 minutes on 14 threads (the record: 11:35 to 11:52),
-  with two timing-driven rounds of repair_design inside it.
+- CI took 1,140 s at the landing of 2f60fdf, under its aim of 20 minutes,
+  but 1,530 s at the landing of a376f26, release 1.3's record, so the margin
+  depends on the CI host. Global placement of the 100,887-cell netlist,
+  which CI runs, takes 15 to 17 minutes on 14 threads, with two
+  timing-driven rounds of repair_design inside it.
 - make signoff runs the comparison of the RTL with its live gate held open
   (tests/release_comparison) at clk_hr 12.0 ns only.
 - The main testbench is locked, so the four cases of release 1.4's detection
@@ -203,17 +204,16 @@ count (98,927 cells in sign-off's count, buffers and ties aside, at LANES 3). ru
   prepare state in next_rate), 104 (capture_buffer line 51's write pointer
   bit 5) and 105 (search_control line 174's idle state at a start), which are
   three of the survivors described above. None lies in the gating logic.
-- Release 1.4's draw (R1.4, 29 of 30, 15 of 20 in control logic) keeps
-  survivors 1, 96, 104 and 105 and adds two in control logic. 109
-  (search_control.sv line 314, prepare_state == PREPARE_IDLE stuck at 0)
-  survived because the locked testbench's core_reset run no longer resets a
-  search in progress; the detector bench's reset_in_search run, committed
-  after the record (4e4ae95), fails with it, and a mutant run at that commit
-  gives 16 of 20. 93 (frequency_estimator.sv line 211, segment_count != 0
-  stuck at 1) survives both. It differs only when a segment arrives with
-  segment_count 0 while a product is under way, and no input was found that
-  does so; that it is equivalent was not proved. Survivor 1, the
-  correlator's operand bit, is caught by tests/correlator.
+- Release 1.4's draw (R1.4, 29 of 30, 16 of 20 in control logic) keeps
+  survivors 1, 96, 104 and 105 and adds 93 (frequency_estimator.sv line
+  211, segment_count != 0 stuck at 1). It differs only when a segment
+  arrives with segment_count 0 while a product is under way, and no input
+  was found that does so; that it is equivalent was not proved. 109
+  (search_control.sv line 314, prepare_state == PREPARE_IDLE stuck at 0),
+  which survived the first attempt's draw, is caught by the locked
+  testbench's core_reset run and by the detector bench's reset_in_search
+  run. Survivor 1, the correlator's operand bit, is caught by
+  tests/correlator.
 - Release 1.2: a search gate that closes one edge early
   (at n0 + 2,056) changes nothing that the bench or the clock-gating check can
   see, because busy and result_valid are on clk_core and nothing on
@@ -303,18 +303,25 @@ greatest margin came more than 32 samples after a lesser best. What changed:
   rule. The clock-gating check and the peak detector's replace test follow
   the new figures and rule, each with a new planted fault.
 
-The first recorded attempt built its layout with `make final` at commit
-cee2076 (10 threads, 23:19 to 01:58) and ran `make signoff
-SIGNOFF_FLAGS=--record` of commit ff5d849 from 02:00 in a clean clone whose
-build folder was that same folder. No flow input changed between the two
-commits, so make redid no stage. Both sign-off runs failed on the slew of
-one clock tree net alone (runs/release_1_4.rst): the tree stage sizes its
-nets on placement estimates, and clock_core_net_430, one level below a far
-column's root, reads 0.575 ns at ss with six inverters over 970 um. A
-split of that net in the slew stage, tried on a copy of the run's build
-folder, left its other half at 0.563 ns and was not kept. The fix belongs
-in the tree stage and needs a run from the clock tree on and a new recorded
-attempt.
+The layout flow changed in three places for release 1.4:
+
+- The tree stage holds every driver of the tree's levels to an estimated
+  0.42 pF, cutting a group over it into parts with a driver each, so no
+  level net of a far column is left over the slew limit at ss.
+- Global route puts the seven spine nets on a double-spacing rule on met3
+  and met4.
+- A routed ECO stage, 5_3_8_skew (flow/eco_skew.tcl), brings the skew at
+  ss within 0.56 ns by moving the earliest column's root one drive step
+  down. On the record it resized clock_core_499 from clkinv_16 to clkinv_8.
+
+The record is the third recorded attempt. Its layout was built by `make
+final views-handoff` at commit cb53b4e, from the skew stage on, in a copy of
+the second attempt's build folder, and `make signoff SIGNOFF_FLAGS=--record`
+of the same commit ran from 16:12 in a clean clone with the locked files
+beside it, whose build folder was that folder, with no stage redone. The
+first attempt failed sign-off on one tree net's slew at ss, and the second
+passed sign-off at both grades but missed the skew at ss (0.640 ns); their
+figures and causes are in runs/release_1_4.rst.
 
 ## Release 1.3
 
@@ -487,10 +494,10 @@ limits beside it. Release 1.2 is built by `make signoff` at commit c4463ee,
 or at any commit up to 3bfcc97, since those change only records and
 documents; later commits hold release 1.3's changes. Release 1.3 is built
 by `make signoff` at commit a376f26, in a clean clone with the locked
-files beside it; it runs both configurations. Release 1.4's first recorded
-attempt is rebuilt by `make signoff` at commit ff5d849 (every commit from
-cee2076 to it gives the same layout); its testbench of the detector and the
-documents moved on after it.
+files beside it; it runs both configurations. Release 1.4 is
+built by `make signoff` at commit cb53b4e. Its first recorded attempt is
+rebuilt at commit ff5d849 (every commit from cee2076 to it gives the same
+layout) and its second at commit 2f60fdf (the same layout from c5f54d9 on).
 The lock check of a rebuild of release 1.0 or 1.1 compares the commit's
 bench with today's locked bench, which holds the faded bit and reads its
 cases from tests/cases/. It therefore fails there, although that bench and
