@@ -188,7 +188,8 @@ Routed after the new tree, the spine's first segment read 0.513 ns of slew
 at ss, with 0.166 pF of coupling against 0.137 pF on the first attempt.
 flow/global_route.tcl therefore puts the seven spine nets on a rule of
 double spacing (0.6 um on met3 and met4) before global route, and the
-segment then read 0.437 ns.
+segment then read 0.437 ns on the detailed route's extraction at ss (0.441
+ns on the third attempt's hand-off SPEF, by scripts/spine_report.tcl).
 
 The locked testbench's core_reset run now cuts the workload DETECT_OFFSET +
 27 cycles after the tag line, so that the core reset again lands while the
@@ -278,10 +279,10 @@ the antenna rounds of the other ECO stages.
    eco: 0 router violations
    eco: 0 antenna nets
 
-The pins below the column root clock_core_499 now arrive about 0.10 ns later. The other
-load of the spine net above it is the gated search column, which holds the
-latest pins, and it arrives about 0.03 ns earlier, because the smaller
-inverter loads that net less. Before the run, the same resize on the second
+The pins below the column root clock_core_499 now arrive about 0.10 ns
+later. The other load of the spine net above it is the gated search column,
+which holds the latest pins, and it arrives about 0.03 ns earlier, because
+the smaller inverter loads that net less. Before the run, the same resize on the second
 attempt's sign-off extraction gave setup +0.079 to +0.057 ns at ss and
 10.0 ns in hr, and hold at ff unchanged at +0.052 ns.
 
