@@ -478,9 +478,63 @@ def late_peak():
     return Case("late_peak", summary, stream.render(), [Expected(first + 1, 0, 1, 0), Expected(second + 1, 1, 1, 0)])
 
 
+# packets whose last beat writes the window, so that the field is taken from that beat itself. The first packet
+# opens the window to 40 and the second, sent after the first frame's decision, narrows it to 4. The second frame
+# comes 20 samples late, inside 40 and outside the reset window of 8, and the third 6 samples late, outside 4 and
+# inside 40. The fourth is on time.
+WIDE_WINDOW = 40
+NARROW_WINDOW = 4
+WIDE_LATE = 20
+NARROW_LATE = 6
+
+
+def window_packets():
+    winner = 6
+
+    def build(wide, narrow):
+        stream = Stream(seed=161, amplitude=AMPLITUDE, noise=1.0, frequency=0.002, rate=rate_of(winner),
+                        rotation=0.5, rotation_speed=1e-5, retardance=0.2)
+        writes = setup(detect_threshold=6000, window=wide)
+        stream.config([write for write in writes if write[0] != ADDR_WINDOW] + [(ADDR_WINDOW, wide)])
+        stream.payload(LEAD_IN)
+        first = stream.preamble()
+        stream.payload(1500)
+        stream.config([(ADDR_MISS_LIMIT, 3), (ADDR_WINDOW, narrow)])
+        stream.payload(first + FRAME + WIDE_LATE - PREAMBLE_LEN + 1 - len(stream))
+        second = stream.preamble()
+        stream.payload(FRAME + NARROW_LATE - PREAMBLE_LEN)
+        third = stream.preamble()
+        stream.payload(FRAME - NARROW_LATE - PREAMBLE_LEN)
+        fourth = stream.preamble()
+        stream.payload(600)
+        return stream, first, second, third, fourth
+
+    # the same stream with other windows: with the reset window in both packets the second frame is coasted, and
+    # with the first packet's window in both the third is detected, so each written window shows in the tags
+    def tags(wide, narrow):
+        stream = build(wide, narrow)[0]
+        case = Case("window_packets", "", stream.render(), [])
+        return [(tag.slot, tag.locked, tag.detected) for tag in visible_tags(case, run(case.stimulus))]
+
+    stream, first, second, third, fourth = build(WIDE_WINDOW, NARROW_WINDOW)
+    if tags(RESET_WINDOW, RESET_WINDOW)[1] != (first + FRAME + 1, 1, 0):
+        raise RuntimeError("window_packets: the second frame is not coasted at the reset window")
+    if tags(WIDE_WINDOW, WIDE_WINDOW)[2] != (third + 1, 1, 1):
+        raise RuntimeError("window_packets: the third frame is not detected when the window stays wide")
+
+    summary = (f"Two packets whose last beat writes the window: the first opens it to {WIDE_WINDOW}, and the second, "
+               f"during the first frame's payload, narrows it to {NARROW_WINDOW}. The second frame comes "
+               f"{WIDE_LATE} samples late and is detected, the third {NARROW_LATE} samples late and is coasted, and "
+               f"the fourth on time is detected. The generator checks that the second frame is coasted if both packets "
+               f"write the reset window of {RESET_WINDOW}, and that the third is detected if both write {WIDE_WINDOW}.")
+    return Case("window_packets", summary, stream.render(), [
+        Expected(first + 1, 0, 1, winner), Expected(second + 1, 1, 1, winner),
+        Expected(second + FRAME + 1, 1, 0), Expected(fourth + 1, 1, 1, winner)])
+
+
 CASES = [workload, doppler_first, doppler_three, doppler_four, doppler_five, doppler_six, doppler_eight, doppler_last,
          rate_outside, fades, fade_edges, faded_tags, margins, pairs, noise, gaps, config, limits, flywheel, early_burst,
-         fewer_kept, late_peak]
+         fewer_kept, late_peak, window_packets]
 
 
 # checks

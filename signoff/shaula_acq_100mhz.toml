@@ -36,12 +36,14 @@ reason = "the scan chains are stitched after placement, so the RTL and the synth
 [power]
 workload = "test=workload"
 
-# the peak detector's cases, where one preamble gives at most one detection, at its end, and a core reset in a search
+# the peak detector's cases, where one preamble gives at most one detection, at its end, a core reset in a search, and
+# configuration packets whose last beat writes the window
 [[extra_bench]]
 top = "shaula_acq_detector_tb"
 files = ["tests/detector/detector_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=reset_preamble", "+test=early_burst", "+test=fewer_kept", "+test=late_peak", "+test=reset_in_search"]
+plusargs = ["+test=reset_preamble", "+test=early_burst", "+test=fewer_kept", "+test=late_peak", "+test=reset_in_search",
+            "+test=window_packets"]
 
 # a live detector restart so late that its blanking ends at the window's opening
 [[fault]]

@@ -367,6 +367,20 @@ def test_late_peak():
         assert margins == {-64: 13056, -32: 11008, 0: 15104}
 
 
+def test_window_packets():
+    case = generate_cases.window_packets()
+    outcome = run(case.stimulus)
+    assert tag_list(case, outcome) == expected_list(case)
+
+    # the second frame lies inside the wide window and outside the reset one, the third outside the narrow window
+    first, second, coasted, fourth = [tag.slot - 1 for tag in generate_cases.visible_tags(case, outcome)]
+    assert second - (first + generate_cases.FRAME) == generate_cases.WIDE_LATE
+    assert RESET_WINDOW < generate_cases.WIDE_LATE <= generate_cases.WIDE_WINDOW
+    assert generate_cases.NARROW_WINDOW < generate_cases.NARROW_LATE <= generate_cases.WIDE_WINDOW
+    assert (coasted + generate_cases.NARROW_LATE, "window") in outcome.dropped
+    assert fourth == second + 2 * generate_cases.FRAME
+
+
 def test_config_timing():
     case = generate_cases.config()
     outcome = run(case.stimulus)

@@ -1169,6 +1169,7 @@ module shaula_acq_detector_tb;
       "early_burst": single_case("early_burst");
       "fewer_kept": single_case("fewer_kept");
       "late_peak": single_case("late_peak");
+      "window_packets": single_case("window_packets");
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("%0d beats with latency measured, %0d detected tags seen, %0d of them faded", latency_count,
