@@ -124,6 +124,18 @@ count (98,927 cells in sign-off's count, buffers and ties aside, at LANES 3). ru
   bench check does not run an extra bench; its coverage and mutant checks
   do, and CI and make signoff run it through tests/detector/run_detector.py
   with the previous rule planted.
+- No run of the locked main testbench shows a window that a configuration
+  packet writes on its last beat, which the decoder applies from that beat
+  itself rather than from its shadow register. The extra bench's
+  window_packets run covers it: a generated case with two packets that end
+  with a window write (40, then 4 during the first frame's payload) and
+  frames 20 and 6 samples late, so that the second frame is detected only
+  inside the wide window and the third coasted only outside the narrow one.
+  tests/detector/run_detector.py --faults plants the lost write
+  (tests/detector/faults/window_last_beat_lost.patch), and window_packets
+  fails it with a coasted tag at slot 4,674 where the detected tag is due at
+  4,694 (the run of commit 2abf2bb). Release 1.4's recorded bench, coverage
+  and mutant figures were made before this run was in the bench.
 - A preamble that ends before t0 + 510 after a core reset, where t0 is the
   first accepting edge, is not detected, although it may start after the
   reset (specification, Peak detector). The detector cannot tell its run
@@ -541,7 +553,8 @@ signoff/shaula_acq.toml --only lock,design,bench,coverage,mutants`, `signoff
 run signoff/shaula_acq_100mhz.toml --only lock,design,bench`, the correlator
 sums test with its planted fault (tests/correlator), the peak detector's
 replace test with its planted faults (tests/peak_replace), the detector
-bench with the previous detection rule planted (tests/detector), the write enable
+bench with its two planted faults, the previous detection rule and a window
+write lost on a packet's last beat (tests/detector), the write enable
 copy check (tests/write_copies), the clock-gating check against ungated
 copies with its planted faults (tests/clock_gating), the flow through global
 placement with its constraint checks in every mode, `signoff run --early` of
@@ -565,7 +578,7 @@ both configurations on the placed database, and the floorplan and scan check.
 | `make power-breakdown` | build/shaula_acq/power: a gate-level run of the workload on the final netlist with its SAIF, then the power of every instance at tt_025C_1v80 by unit and by kind (scripts/power_breakdown.py; `POWER_DB`, `POWER_SPEF` and `POWER_DIR` measure another layout, `POWER_REFERENCE=<mW>` fails on a total more than 1% away) |
 | `make signoff` | everything above, then `signoff run` of both configurations one after the other, with `make own-checks` and `make rtl-checks` beside them (log build/shaula_acq/logs/checks.log), then the latency figures from the sign-off benches; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make own-checks` | the project's own checks on the final layout: clock insertion and skew, the rate-switch runs at both grades, the scan flush, entry and exit, the reset X runs and the final pipelines |
-| `make rtl-checks` | the write enable copy check, the timeline probe, the clock-gating check with its faults, the correlator test, the peak detector's replace test, the detector bench with its planted fault (tests/detector) and the comparison with the live gate held open |
+| `make rtl-checks` | the write enable copy check, the timeline probe, the clock-gating check with its faults, the correlator test, the peak detector's replace test, the detector bench with its planted faults (tests/detector) and the comparison with the live gate held open |
 | `make endpoint-table ENDPOINT_DB=...` | failing setup endpoints at ss in hr, lr and shift by start and end unit, with their depth, and the worst paths into the clock gates' enables (`HR_PERIOD` picks the grade, `ENDPOINT_TREE=1` propagated clocks) |
 | `make release-comparison` | the RTL against the same RTL with its live clock gate held open at every port, on preambles before, inside and after the window and on threshold packets across the restart (tests/release_comparison; `RELEASE_FAULT=window_first_position` plants a fault that must fail it) |
 | `make peak-replace` | the peak detector's replace test against the specification's rule on forced operands at the extremes, at ties and at random, with its four planted faults (tests/peak_replace) |
