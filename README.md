@@ -70,7 +70,7 @@ records.
 | the RTL against its own copy with the live gate held open (R1.4), against release 1.1's and 1.2's (R1.3) | equal at every port under the operating conditions (R1.4); equal to 1.2, to 1.1 except a threshold packet in the free span (R1.3) | equal at every port in 5,826 sweep runs and 377 threshold-packet runs at 12.0 ns; its planted fault caught in development | equal to release 1.2 in all 1,964 early-preamble runs and 102 threshold-packet runs; equal to release 1.1 in the 1,964 runs, and the fade_threshold packet differs only at tlast n_pred - 250 to n_pred - 221, inside the free span to n_pred - 188 (both at clk_hr 12.0 ns in this run) | the same RTL (not run at 10.0 ns in R1.3) | tests/release_comparison |
 | scan chains, scan entry, reset_x, scan exit | pass | 8 chains flush (9 of 9 checks, 14,233 scan flops); scan entry passes and its three planted faults fail it; no unknown control output after reset in hr and lr; scan exit passes | 8 chains flush (9 of 9 checks, 14,227 scan flops); scan entry from a running clock with both gates closed passes and its three planted faults fail it; no unknown control output after reset in hr and lr; scan exit passes | the same netlist | tests/scan_flush, tests/reset_x on the final netlist |
 | hand-off views | every view matches the layout | 15 of 15 views pass (181 ports, 126,040 instances), model insertion ratio 1.000 at every corner | 15 of 15 views pass (181 ports, 125,777 instances), the SDCs of hr, lr and shift of both grades among them; the models' insertion equals the insertion script's from an ideal edge at the pins (ratio 1.000) | the same views | scripts/check_views.py |
-| CI | 20 minutes | 1,140 s at the landing of 2f60fdf; a rehearsal of cb53b4e (`bash .ci/run` in a clean clone with an empty HOME, beside the record's sign-off runs at a lower priority) passed in 1,457 s, and one of c687635 with nothing beside it in 1,263 s, over the aim; the CI's own time is the CI host's | **missed** by the CI's own run: 1,530 s at the landing of a376f26, the record's commit; a rehearsal of 1ff5b99 (`bash .ci/run` in a clean clone with an empty HOME on this machine's 15 cores, nothing beside it) took 1,070 s (Misses below) | the same run | .ci/run |
+| CI | 20 minutes | 1,140 s at the landing of 2f60fdf; a rehearsal of cb53b4e (`bash .ci/run` in a clean clone with an empty HOME, beside the record's sign-off runs at a lower priority) passed in 1,457 s, and one of c687635 with nothing beside it in 1,263 s, over the aim; 1,283 s at the landing of 17bffe9; after the detector bench's sixth run and second planted fault, a rehearsal of 8949aae with nothing beside it passed in 1,859 s on this session's machine, whose global placement took 23 minutes; the CI's own time is the CI host's | **missed** by the CI's own run: 1,530 s at the landing of a376f26, the record's commit; a rehearsal of 1ff5b99 (`bash .ci/run` in a clean clone with an empty HOME on this machine's 15 cores, nothing beside it) took 1,070 s (Misses below) | the same run | .ci/run |
 
 The size is 2.6 times the planned 38,000 cells at the smallest accepted lane
 count (98,927 cells in sign-off's count, buffers and ties aside, at LANES 3). runs/synthesis_lanes.rst gives the sweep and the cause.
@@ -112,10 +112,16 @@ count (98,927 cells in sign-off's count, buffers and ties aside, at LANES 3). ru
   release 1.3's and 1.4's recorded attempts, whose exact 12.000 ns runs give
   5.985 ns as release 1.2's do.
 - CI took 1,140 s at the landing of 2f60fdf, under its aim of 20 minutes,
-  but 1,530 s at the landing of a376f26, release 1.3's record, and a
-  rehearsal of c687635 from a clean clone with an empty HOME, alone on this
-  machine's 15 cores, took 1,263 s, so the margin depends on the CI host. Global placement of the 100,887-cell netlist,
-  which CI runs, takes 15 to 17 minutes on 14 threads, with two
+  but 1,530 s at the landing of a376f26, release 1.3's record, and 1,283 s
+  at the landing of 17bffe9. A rehearsal of c687635 from a clean clone with
+  an empty HOME, alone on that session's machine's 15 cores, took 1,263 s.
+  One of 8949aae, with the detector bench's window_packets run and its
+  planted fault, took 1,859 s alone on this session's machine (15 cores of
+  an Intel Xeon at 2.00 GHz), where global placement took 23 minutes beside
+  the benches; the benches and checks ended 8 minutes before the flow. The
+  margin therefore depends on the CI host, and the aim is missed on this
+  machine. Global placement of the 100,887-cell netlist, which CI runs, took
+  15 to 17 minutes on 14 threads on earlier machines, with two
   timing-driven rounds of repair_design inside it.
 - make signoff runs the comparison of the RTL with its live gate held open
   (tests/release_comparison) at clk_hr 12.0 ns only.
