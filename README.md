@@ -142,6 +142,12 @@ count (98,927 cells in sign-off's count, buffers and ties aside, at LANES 3). ru
   fails it with a coasted tag at slot 4,674 where the detected tag is due at
   4,694 (the run of commit 2abf2bb). Release 1.4's recorded bench, coverage
   and mutant figures were made before this run was in the bench.
+- The sign-off coverage report of the CI rehearsal of 8949aae
+  (coverage/uncovered.txt, all benches) lists two more last-beat writes
+  that no run reaches: a packet whose last beat writes frame_length
+  (rtl/config_decoder.sv line 186) or rate_base (line 216). A lost write of
+  either field on a last beat would pass every bench run. No test for them
+  has been added.
 - A preamble that ends before t0 + 510 after a core reset, where t0 is the
   first accepting edge, is not detected, although it may start after the
   reset (specification, Peak detector). The detector cannot tell its run
